@@ -1,0 +1,249 @@
+Design plan
+===========
+
+Senica-CHEST is the uplink DMRS channel estimator of a 64-antenna base-station
+baseband chip, built in ASAP7 at 1.0 GHz. It has two levels: ``chest_tile``, a hardened
+partition placed eight times, and ``chest_top``, which holds the tiles, twelve SRAMs
+and the shared logic. What is seen at the ports is specified in :doc:`interface`; this
+chapter covers how the block is built.
+
+Data flow
+---------
+
+The eight input streams cross from fft_clk to core_clk in ``chest_in_fifo``. Stream 0
+also carries configuration, which ``chest_cfg_parser`` executes into two configuration
+sets. ``chest_ref_seq`` generates the reference of a committed set into the reference
+memory of that set (both memories for Zadoff-Chu) and converts reads to I/Q.
+``chest_sched`` takes one sample beat from every stream at once, reads its reference,
+and issues window and task commands. ``chest_bcast`` registers the sample, reference,
+task and coefficient buses with the same depth to every tile.
+
+Every tile runs the same commands on its own stream. ``chest_despread`` multiplies each
+symbol by the conjugate reference and removes the time and frequency covers into eight
+port accumulators, which give one raw estimate per port and bin. ``chest_tap_window``
+keeps six bins of raw estimates and one staging bin. A task takes one lane, which
+latches the six taps of the layer's port through ``chest_xbar`` together with the
+coefficient row, and steps through the taps in six cycles. ``chest_est_pack`` packs
+two estimates into each word of the tile's estimate memory. ``chest_merge`` reads the
+estimate memories along the spine and sends one beat per antenna and bin.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - level
+     - module
+     - function
+   * - top
+     - ``chest_top``
+     - ports, instances, reset distribution
+   * - top
+     - ``chest_in_fifo``
+     - eight entries of 50 bits, Gray pointers, fft_clk to core_clk
+   * - top
+     - ``chest_cfg_parser``
+     - configuration beats, two register sets, coefficient writes, commit and set binding
+   * - top
+     - ``chest_ref_seq``
+     - Gold and Zadoff-Chu generation into the reference memories, reads to I/Q
+   * - top
+     - ``chest_sched``
+     - lockstep sample issue, window advance, task issue, estimate memory credits
+   * - top
+     - ``chest_bcast``
+     - pipeline registers of the broadcast buses
+   * - top
+     - ``chest_merge``
+     - estimate memory reads, output beats, trailer, output skid buffer
+   * - tile
+     - ``chest_tile``
+     - ports and port registers
+   * - tile
+     - ``chest_despread``
+     - conjugate reference multiply, TD-OCC and FD-OCC removal
+   * - tile
+     - ``chest_tap_window``
+     - six bins by eight ports of raw estimates and a staging bin
+   * - tile
+     - ``chest_xbar``
+     - port selection into each lane's operand buffer
+   * - tile
+     - ``chest_mac_lane``
+     - operand and coefficient buffers, multiplier, accumulator, rounding
+   * - tile
+     - ``chest_est_pack``
+     - two estimates to a word, write address
+   * - both
+     - ``chest_sram_256x64``, ``chest_sram_128x64_1r1w``, ``chest_clock_gate``,
+       ``chest_sync``, ``chest_reset_sync``
+     - wrappers of the macros, the ICG cell and the synchronizer flops
+
+Tile ports
+----------
+
+Every tile input is registered next to its pin and every output comes from a
+register, so each boundary path is one flop-to-flop hop. ``scan_en`` is the exception:
+it is a static net, buffered and never registered. ``TASK_LANE_W`` is the width of a lane
+number, 2 for ``MAC_LANES`` = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - port
+     - dir
+     - function
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - synchronous reset, active low, registered at the pin
+   * - ``re_valid``
+     - in
+     - a sample beat is present
+   * - ``re_sub[1:0]``
+     - in
+     - subcarrier s of the beat within its bin
+   * - ``re_data[47:0]``
+     - in
+     - the sample beat, as at the stream
+   * - ``ref_data[31:0]``
+     - in
+     - the beat's reference: [7:0] symbol 0 I, [15:8] symbol 0 Q, [23:16] symbol 1 I,
+       [31:24] symbol 1 Q
+   * - ``ctl_advance``
+     - in
+     - shift the window by one bin, taking the staging bin
+   * - ``ctl_zero``
+     - in
+     - with ``ctl_advance``: take a bin of zeros instead of the staging bin
+   * - ``ctl_task_valid``
+     - in
+     - a task starts
+   * - ``ctl_task_lane[TASK_LANE_W-1:0]``
+     - in
+     - the lane that takes it
+   * - ``ctl_task_port[2:0]``
+     - in
+     - the port whose taps it latches
+   * - ``ctl_task_layer[2:0]``
+     - in
+     - its layer
+   * - ``ctl_task_last``
+     - in
+     - it is the last task of its bin
+   * - ``ctl_task_slot[4:0]``
+     - in
+     - the estimate memory slot of its bin
+   * - ``coef_data[59:0]``
+     - in
+     - the task's coefficient row, w_i at [10i+9:10i]
+   * - ``est_wdata[63:0]``
+     - out
+     - estimate word: [31:0] layer 2j, [63:32] layer 2j + 1, each Q in the upper half
+   * - ``est_waddr[6:0]``
+     - out
+     - 4 x slot + j
+   * - ``est_wen``
+     - out
+     - write
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan chains
+
+Tile command timing
+~~~~~~~~~~~~~~~~~~~
+
+Times below are pin cycles: the cycle in which a command is present at the tile's
+input pins. The tile aligns its internal pipelines so that these rules hold.
+
+* A task in pin cycle T latches the window as left by every advance in pin cycles
+  before T. An advance in the same cycle as a task does not affect it.
+* A task's coefficient row is at ``coef_data`` in the same pin cycle as
+  ``ctl_task_valid``. At most one task starts per cycle.
+* A lane takes a new task no earlier than six cycles after its previous one.
+* A bin whose last beat (``re_sub`` = 3) is in pin cycle t can be taken by an advance
+  in pin cycle t + 4 or later. The last beat of the next bin may come no earlier than
+  the pin cycle of that advance minus 3, so that the staging bin is never overwritten
+  before it is taken.
+* A bin's first beat (``re_sub`` = 0) clears the port accumulators.
+* The tile writes four words for every bin that has tasks, j = 0 to 3 in order, once
+  both of their layers are known or known to be absent; words and halves of layers at
+  or above the bin's last task are 0. The words of one bin are written before any word
+  of the next. The write of word 3 shows that the bin is complete in every tile,
+  because all tiles run in lockstep.
+
+Coefficient path
+~~~~~~~~~~~~~~~~
+
+The path is fixed at four cycles and never stalls. Edge 0 registers the row address
+into the coefficient SRAM. Edge 1 registers the row in the broadcast register beside
+the SRAM. Edge 2 registers it in the tile's input register, together with the task
+command. Edge 3 loads the lane's coefficient buffer, and the crossbar, selected by the
+registered task port, loads the operand buffer at the same edge, so tap i always meets
+coefficient i. Edge 4 puts coefficient 0 and tap 0 into the multiplier's operand
+registers. The multiplier has two stages, and the accumulator is one 28-bit adder with
+its clear mux between two registers.
+
+Resets
+------
+
+Each raw reset passes a three-stage ``chest_reset_sync`` in each clock domain, so both
+domains see both resets. Every flop is reset synchronously, because ASAP7 has no scan
+flop with an asynchronous reset. The core reset reaches the tiles through two
+distribution registers and the tile's pin register.
+
+* The write side of each FIFO is in reset while either synchronized reset is seen in
+  fft_clk, and the read side while either is seen in core_clk. A side clears its
+  pointer only while it also sees the other side in reset, so neither side ever sees
+  the other's Gray pointer jump.
+* ``s_axis_fft<t>_tready`` is the AND of the FIFO's not-full flag and a port enable
+  register in fft_clk, which the second stage of either fft_clk synchronizer clears.
+  ``m_axis_det_tvalid`` comes from the output register, which the second stage of the
+  core_clk synchronizer clears. Neither port is driven by a raw reset.
+* A reset of the FFT domain alone reaches the core through its core_clk synchronizer
+  as an abort: the scheduler and the tiles are reset, the merge completes an offered
+  beat and sends the trailer with abort = 1, and the configuration is kept.
+* Every stream discards beats up to its restart marker after either reset.
+
+Minimum reset length: the assertion needs three stages of the slower clock in each
+domain (4.1 ns), then two distribution registers and the tile pin register before the
+last tile flop sees it, three core_clk cycles (3 ns). The two FIFO sides must then
+overlap in reset for the pointer handshake, which needs a further three stages of
+fft_clk (4.1 ns), and the abort must clear the lanes' six-cycle task pipeline (6 ns).
+That is 17.2 ns, and the specified 18 fft_clk cycles (24.4 ns) leave 7 ns of margin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``core_clk``
+     - ``core_clk``, mid-west
+     - 1.000 ns
+     - 10 ns
+   * - ``fft_clk``
+     - ``fft_clk``, west
+     - 1.3563 ns (737.28 MHz), asynchronous
+     - 10 ns
+
+Setup uncertainty is 30 ps and hold 8 ps in every mode, and OCV is 5%. The modes are
+``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1, both clocks at
+100 MHz from their own ports). The core_clk insertion from the port is at most 595 ps
+at SS with at most 100 ps of skew over every core_clk register. The fft_clk tree is
+balanced to the core_clk insertion, within 30 ps of the core_clk mean at SS and FF,
+with at most 50 ps of skew over its own registers, because the FFT block that drives
+the streams balances its own clock to the same insertion and a shorter fft_clk tree
+would turn into a hold failure at the FFT block.
