@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who
+were given only the requirements and the plan. They worked concrete cases through it
+and reported faults that they could show. A second round of cases arrived later and is
+listed as S1 to S6. Each row gives the failing case, its severity, the fix that the
+plan or the specification took, and the bench run or flow run that shows it. Bench
+runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Back-to-back occasions of different size and layer count: the next
+       configuration is parsed while the last tasks of the current one still run, so
+       they see the wrong allocation and port map. Holding stream 0 instead deadlocks.
+     - serious
+     - The configuration is double-buffered as a whole and every beat and task
+       carries a set tag. A set is bound to an occasion at its first sample beat.
+     - ``test=back_to_back``, ``test=virus``
+   * - R2
+     - One PRB gives three bins: the six-tap window takes the next antenna's bins, and
+       a bin below 15 is both among the first seven and the last eight.
+     - serious
+     - The window never spans two passes, taps are clamped to the band and zero
+       where the band has fewer than six bins, and for 16 bins or fewer the position
+       is the bin index.
+     - ``test=small``, ``test=full``
+   * - R3
+     - A reset of one domain alone in mid-traffic leaves the streams misaligned, and
+       after an FFT reset alone the core takes the restarted stream as the rest of the
+       old occasion.
+     - serious
+     - After any reset every stream discards up to a restart marker (see S1). An FFT
+       reset alone aborts the occasion in flight and ends it with an abort trailer.
+     - ``test=reset_core``, ``test=reset_fft``
+   * - R4
+     - The FIFO sides leave reset at different times, so a Gray pointer can jump by
+       several bits while the other side runs, and ``tready`` can be high while the
+       logic behind it is in reset.
+     - serious
+     - A FIFO side clears its pointer only while it sees the other side in reset.
+       The port enables come from registered reset synchronizer stages (see S5).
+       Minimum reset lengths are derived in the plan.
+     - ``test=reset_min``, the four-state reset simulation
+   * - R5
+     - The spine sized by the SRAM height carries more horizontal nets at column 1
+       than it has tracks.
+     - serious
+     - Samples flow west to east only, and the spine height is set by a track count
+       at its worst cross-section, written in the floorplan chapter.
+     - top placement and global route, with the congestion map in the run record
+   * - R6
+     - With five layers or fewer the detector stream, at one beat per antenna and
+       bin, limits the rate below the lane rate.
+     - moderate
+     - The interface chapter states the output-limited rate of 64 B cycles.
+     - ``test=backpressure`` (four layers, cycles reported)
+   * - R7
+     - With the low-PAPR initialisation, CDM group 1 has a Gold sequence of its own,
+       which one value per index cannot give.
+     - moderate
+     - ``LOW_PAPR`` gives each group its own ``CINIT`` and reference.
+     - ``test=zc_low_papr``
+   * - R8
+     - Taps latched one edge after the coefficients pair tap i with coefficient i + 1.
+     - moderate
+     - The task reaches the tile with its coefficient row, and taps and coefficients
+       are loaded into the lane at the same edge.
+     - ``test=classes``
+   * - R9
+     - ``scan_en`` registered at the tile pin and then stitched into a chain drops the
+       shift enable on thousands of flops.
+     - moderate
+     - ``scan_en`` is a buffered static net, and stitching skips any flop that drives
+       an SE pin.
+     - scan shift simulation through every chain
+   * - R10
+     - A 600/400 ps boundary split leaves nothing for the clock offset between levels
+       and OCV on the unshared clock paths.
+     - moderate
+     - 550 ps on the top's side, 380 ps on the tile's side, 70 ps reserved.
+     - flat timing across the levels, both modes, SS and FF
+   * - R11
+     - The tile's IR analysis fed along its whole M6 pins, and the top's seeing no
+       resistance inside the tile, count the M6 segments between M7 landings in
+       neither level.
+     - moderate
+     - The tile's analysis is fed at the top's M7 landing points, at most 10.8 um
+       apart per net.
+     - tile sign-off IR run, total IR script per tile
+   * - S1
+     - Streams skewed by one occasion when a core reset hits: each stream discards up
+       to its own next ``tlast``, so stream 0 restarts one occasion later than
+       stream 3 and stays misaligned.
+     - serious
+     - After a reset each stream discards up to a restart marker (``tuser`` and
+       ``tlast`` both 1) that the source sends on every stream after every reset.
+     - ``test=reset_min`` (skewed streams)
+   * - S2
+     - Configuration writes after a commit overwrite the pending set, and a commit
+       that arrives after the next occasion has started switches that occasion's set
+       after its first bin.
+     - serious
+     - A set is bound at the first sample beat of an occasion. Writes between a
+       commit and that beat are dropped and counted; writes while the shadow set is
+       still in use are held.
+     - ``test=config``
+   * - S3
+     - A second commit within one occasion holds stream 0 ahead of samples that the
+       swap waits for, and the block deadlocks.
+     - serious
+     - A configuration beat while a set is pending is dropped and counted, never held.
+       Holding happens only after the binding, when the earlier occasion's samples
+       are all in.
+     - ``test=config``
+   * - S4
+     - The fft_clk tree has no insertion target, so the FFT block, balanced to the
+       core insertion, can see a hold failure on ``tready``.
+     - moderate
+     - The fft_clk insertion is balanced to the core_clk insertion within 30 ps at SS
+       and FF, with 50 ps of skew, and the clock insertion script checks both clocks.
+     - clock insertion script (after clock tree synthesis)
+   * - S5
+     - Raw resets gate ``tready`` and ``tvalid`` asynchronously to the neighbour's
+       clock, so its registers can go metastable.
+     - serious
+     - Each port is gated by a register of its own clock, cleared from the second
+       synchronizer stage. No port is driven by a raw reset.
+     - ``test=reset_min``, the four-state reset simulation
+   * - S6
+     - A 16-bit ``tuser`` has no room for an abort flag beside six antenna bits and ten
+       bin bits.
+     - moderate
+     - Bin value 1023 marks a trailer beat, which ends every occasion and carries the
+       abort flag in its antenna field.
+     - ``test=reset_fft``
