@@ -180,6 +180,16 @@ input pins. The tile aligns its internal pipelines so that these rules hold.
   of the next. The write of word 3 shows that the bin is complete in every tile,
   because all tiles run in lockstep.
 
+Inside the tile a bin's last beat in pin cycle t writes the staging bin at the edge
+that ends cycle t + 4, and an advance in pin cycle A shifts the window at the edge that
+ends A + 1. A task in pin cycle T loads its lane's buffers at the edge that ends T + 1.
+An estimate word appears at ``est_*`` in pin cycle T + 14, where T is the pin cycle of
+the task that completes it, and further words of the bin follow in consecutive cycles.
+``chest_est_pack`` queues up to eight finished words, because a bin with one or two
+layers can finish faster than four words a bin are written, and an assertion guards the
+queue against overflow. A command is taken only when ``core_rst_n`` is high in the same
+pin cycle.
+
 Coefficient path
 ~~~~~~~~~~~~~~~~
 
