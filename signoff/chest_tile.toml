@@ -1,0 +1,39 @@
+include = "signoff/chest_tile.limits.toml"
+design = "designs/chest_tile.json"
+
+[files]
+synth = "build/chest_tile/1_synth.v"
+odb = "build/chest_tile/final.odb"
+gds = "build/chest_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chest_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest_tile.shift.sdc"]
+
+# boundary budget: 550 ps on the top's side, 380 ps on the tile's, 70 ps reserved
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
