@@ -417,8 +417,8 @@ Every occasion ends with one trailer beat, which follows its last data beat.
      - [15:6] = 1023, [5:1] = 0, [0] abort
    * - ``tdata``
      - [15:0] configuration beats dropped on stream 0, [31:16] configuration beats
-       dropped on streams 1 to 7, both since the previous trailer or reset and
-       saturating at 65535; other bits 0
+       dropped on streams 1 to 7, both since the previous trailer or core reset
+       and saturating at 65535; other bits 0
    * - ``tlast``
      - 1
 
@@ -470,7 +470,10 @@ neighbour's clock.
      - as ``core_rst_n`` alone
 
 An occasion is in flight from its first sample beat until its trailer has been
-transferred.
+transferred. An FFT reset can find two occasions in flight, one finishing and the next
+started, and each then gets its own abort trailer. A normal trailer that is already
+offered completes, and no abort trailer follows it. Beats discarded before a restart
+marker are not counted as dropped configuration beats.
 
 Each raw reset must be held low for at least 18 fft_clk cycles (24.4 ns, or 25
 core_clk cycles). After the release, ``tready`` rises within 16 fft_clk cycles and the

@@ -1,0 +1,430 @@
+module chest_ref_seq (
+  input  logic                   clock,
+  input  logic                   reset,
+  input  logic                   read_reset,
+  input  logic                   test_mode,
+
+  input  logic                   commit,
+  input  logic                   commit_set,
+  input  logic                   sampling,
+  input  logic                   sample_set,
+  output logic                   generation_done,
+
+  input  logic [1:0][9:0]        bin_count,
+  input  logic [1:0]             zadoff_chu,
+  input  logic [1:0]             low_papr,
+  input  logic [1:0][11:0]       ref_offset,
+  input  logic [1:0][3:0][30:0]  cinit,
+  input  logic [1:0][1:0][31:0]  zc_qstep,
+  input  logic [1:0][1:0][31:0]  zc_astep,
+
+  input  logic                   take,
+  input  logic                   take_bin_end,
+  input  logic                   take_pass_end,
+  input  logic [1:0]             next_sub,
+  input  logic                   read_set,
+  output logic [31:0]            reference,
+
+  output logic [1:0]             memory_enable,
+  output logic [1:0]             memory_write,
+  output logic [1:0][7:0]        memory_address,
+  output logic [1:0][63:0]       memory_write_data,
+  input  logic [1:0][63:0]       memory_read_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    ZC_PREPARE,
+    SKIP_TWO,
+    SKIP_WORD,
+    GOLD_OUTPUT,
+    ZC_OUTPUT
+  } state_t;
+
+  localparam logic [7:0] GOLD_PLUS = 8'd90;
+  localparam logic [7:0] GOLD_MINUS = 8'hA6;
+
+  function automatic logic [62:0] extend_first(input logic [30:0] value);
+    logic [62:0] result;
+    result[30:0] = value;
+    for (int position = 31; position < 63; position++) begin
+      result[position] = result[position-28] ^ result[position-31];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [62:0] extend_second(input logic [30:0] value);
+    logic [62:0] result;
+    result[30:0] = value;
+    for (int position = 31; position < 63; position++) begin
+      result[position] = result[position-28] ^ result[position-29] ^ result[position-30] ^ result[position-31];
+    end
+    return result;
+  endfunction
+
+  // parameters of the set being generated
+  logic        target_set;
+  logic        target_zc;
+  logic [9:0]  target_bins;
+  logic        target_low_papr;
+  logic [11:0] target_offset;
+  logic [1:0]  sample_zc;
+
+  assign target_zc = target_set ? zadoff_chu[1] : zadoff_chu[0];
+  assign target_bins = target_set ? bin_count[1] : bin_count[0];
+  assign target_low_papr = target_set ? low_papr[1] : low_papr[0];
+  assign target_offset = target_set ? ref_offset[1] : ref_offset[0];
+  assign sample_zc = zadoff_chu;
+
+  // generator control
+  state_t      state;
+  logic        group;
+  logic [8:0]  count;
+  logic [7:0]  word;
+  logic [2:0]  slot;
+  logic [10:0] phase_count;
+  logic        memory_free;
+  logic [8:0]  word_count;
+  logic [8:0]  skip_count;
+  logic [8:0]  first_count;
+  logic        working;
+  logic        group_done;
+  logic        skip_two;
+  logic        generator_clock;
+
+  // a zadoff-chu reference overwrites both memories, so it waits for the end of sampling
+  assign memory_free = target_zc ? ~sampling : ~(sampling & sample_zc[sample_set]);
+  assign skip_two = target_offset[3:0] != 4'd0;
+  assign skip_count = 9'd49 + {1'b0, target_offset[11:4]};
+  assign first_count = skip_two ? {5'd0, target_offset[3:0]} - 9'd1 : skip_count;
+  assign word_count = 9'(({1'b0, target_bins} + 11'd7) >> 3) - 9'd1;
+  assign group_done = ~target_low_papr | group;
+
+  // the generator's registers change only while it works
+  assign working = ((state == WAIT) & memory_free) | (state == ZC_PREPARE) | (state == SKIP_TWO)
+                 | (state == SKIP_WORD) | (state == GOLD_OUTPUT) | (state == ZC_OUTPUT);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      state <= IDLE;
+      generation_done <= 1'b0;
+      target_set <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (commit) begin
+            state <= WAIT;
+            target_set <= commit_set;
+            generation_done <= 1'b0;
+          end
+        end
+        WAIT: begin
+          if (memory_free) begin
+            if (target_zc) begin
+              state <= ZC_PREPARE;
+            end else if (skip_two) begin
+              state <= SKIP_TWO;
+            end else begin
+              state <= SKIP_WORD;
+            end
+          end
+        end
+        ZC_PREPARE: begin
+          state <= ZC_OUTPUT;
+        end
+        SKIP_TWO: begin
+          if (count == '0) begin
+            state <= SKIP_WORD;
+          end
+        end
+        SKIP_WORD: begin
+          if (count == '0) begin
+            state <= GOLD_OUTPUT;
+          end
+        end
+        GOLD_OUTPUT: begin
+          if (count == '0) begin
+            if (group_done) begin
+              state <= IDLE;
+              generation_done <= 1'b1;
+            end else if (skip_two) begin
+              state <= SKIP_TWO;
+            end else begin
+              state <= SKIP_WORD;
+            end
+          end
+        end
+        ZC_OUTPUT: begin
+          if ((slot == 3'd6) & (phase_count >= {target_bins, 1'b0} - 11'd1)) begin
+            state <= IDLE;
+            generation_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  chest_clock_gate u_generator_gate (
+    .clock       (clock),
+    .enable      (working),
+    .test_enable (test_mode),
+    .gated_clock (generator_clock)
+  );
+
+  // counts: 2-bit steps for REF_OFFSET mod 16, then 32-bit steps for the rest of
+  // 1600 + 2 REF_OFFSET, then one output word per step
+  always_ff @(posedge generator_clock) begin
+    case (state)
+      WAIT: begin
+        group <= 1'b0;
+        word <= '0;
+        slot <= '0;
+        phase_count <= '0;
+        count <= first_count;
+      end
+      SKIP_TWO: begin
+        count <= (count == '0) ? skip_count : count - 9'd1;
+      end
+      SKIP_WORD: begin
+        count <= (count == '0) ? word_count : count - 9'd1;
+        word <= '0;
+      end
+      GOLD_OUTPUT: begin
+        word <= word + 8'd1;
+        count <= (count == '0) ? first_count : count - 9'd1;
+        if (count == '0) begin
+          group <= 1'b1;
+        end
+      end
+      ZC_OUTPUT: begin
+        phase_count <= phase_count + 11'd1;
+        slot <= (slot == 3'd6) ? 3'd0 : slot + 3'd1;
+        if (slot == 3'd6) begin
+          word <= word + 8'd1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // gold: x1 is shared, x2 has one register for each symbol
+  logic        restart;
+  logic [30:0] first_state;
+  logic [62:0] first_sequence;
+
+  assign restart = (state == WAIT) | ((state == GOLD_OUTPUT) & (count == '0));
+  assign first_sequence = extend_first(first_state);
+
+  always_ff @(posedge generator_clock) begin
+    if (restart) begin
+      first_state <= 31'd1;
+    end else if (state == SKIP_TWO) begin
+      first_state <= first_sequence[32:2];
+    end else begin
+      first_state <= first_sequence[62:32];
+    end
+  end
+
+  logic [1:0][31:0] gold_bits;
+  logic [1:0][62:0] pack_next;
+
+  for (genvar symbol = 0; symbol < 2; symbol++) begin : g_symbol
+    logic [30:0] second_state;
+    logic [62:0] second_sequence;
+    logic [30:0] first_seed;
+    logic [30:0] second_seed;
+    logic [31:0] qstep;
+    logic [31:0] astep;
+    logic [31:0] theta;
+    logic [31:0] delta;
+    logic [53:0] pack;
+    logic [8:0]  phase;
+
+    // low-papr: group 1 has its own c_init and fills the upper half of the memory
+    assign first_seed = target_set ? cinit[1][symbol] : cinit[0][symbol];
+    assign second_seed = target_set ? cinit[1][2+symbol] : cinit[0][2+symbol];
+    assign qstep = target_set ? zc_qstep[1][symbol] : zc_qstep[0][symbol];
+    assign astep = target_set ? zc_astep[1][symbol] : zc_astep[0][symbol];
+    assign second_sequence = extend_second(second_state);
+    assign gold_bits[symbol] = first_sequence[31:0] ^ second_sequence[31:0];
+
+    always_ff @(posedge generator_clock) begin
+      if (state == WAIT) begin
+        second_state <= first_seed;
+      end else if (restart) begin
+        second_state <= second_seed;
+      end else if (state == SKIP_TWO) begin
+        second_state <= second_sequence[32:2];
+      end else begin
+        second_state <= second_sequence[62:32];
+      end
+    end
+
+    // zadoff-chu: theta grows by delta, which starts at ZC_ASTEP - ZC_QSTEP and falls by ZC_QSTEP
+    assign phase = 9'((theta[31:22] + 10'd1) >> 1);
+    assign pack_next[symbol] = {phase, pack};
+
+    always_ff @(posedge generator_clock) begin
+      if (state == WAIT) begin
+        theta <= '0;
+        delta <= astep;
+      end else begin
+        if (state == ZC_OUTPUT) begin
+          theta <= theta + delta;
+        end
+        delta <= delta - qstep;
+      end
+      pack <= pack_next[symbol][62:9];
+    end
+  end
+
+  // memory ports
+  logic [1:0] writer;
+  logic [1:0] write_now;
+
+  for (genvar memory = 0; memory < 2; memory++) begin : g_memory
+    assign writer[memory] = ((state == GOLD_OUTPUT) & (target_set == memory)) | (state == ZC_OUTPUT);
+    assign write_now[memory] = ((state == GOLD_OUTPUT) & (target_set == memory)) | ((state == ZC_OUTPUT) & (slot == 3'd6));
+  end
+
+  // read side
+  logic [10:0] bin_index;
+  logic [7:0]  zc_word;
+  logic [2:0]  zc_slot;
+  logic [10:0] index;
+  logic [7:0]  zc_address;
+  logic [2:0]  zc_position;
+  logic [7:0]  gold_address;
+  logic        read_zc;
+  logic        read_low_papr;
+  logic        info_zc;
+  logic        info_set;
+  logic [3:0]  info_position;
+  logic [7:0]  read_address;
+
+  assign read_zc = read_set ? zadoff_chu[1] : zadoff_chu[0];
+  assign read_low_papr = read_set ? low_papr[1] : low_papr[0];
+  assign index = bin_index + {10'd0, next_sub[1]};
+  assign gold_address = {next_sub[0] & read_low_papr, index[10:4]};
+  assign zc_address = (next_sub[1] & (zc_slot == 3'd6)) ? zc_word + 8'd1 : zc_word;
+  assign zc_position = ~next_sub[1] ? zc_slot : (zc_slot == 3'd6) ? 3'd0 : zc_slot + 3'd1;
+  assign read_address = read_zc ? zc_address : gold_address;
+
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      memory_enable[memory] = writer[memory] ? write_now[memory] : 1'b1;
+      memory_write[memory] = writer[memory] & write_now[memory];
+      memory_address[memory] = writer[memory] ? (target_zc ? word : {group, word[6:0]}) : read_address;
+    end
+  end
+
+  assign memory_write_data[0] = target_zc ? {1'b0, pack_next[0]} : {gold_bits[1], gold_bits[0]};
+  assign memory_write_data[1] = target_zc ? {1'b0, pack_next[1]} : {gold_bits[1], gold_bits[0]};
+
+  // index of the next beat, m = 2n + s/2, also counted in words of seven phases
+  always_ff @(posedge clock) begin
+    if (read_reset) begin
+      bin_index <= '0;
+      zc_word <= '0;
+      zc_slot <= '0;
+    end else if (take & take_pass_end) begin
+      bin_index <= '0;
+      zc_word <= '0;
+      zc_slot <= '0;
+    end else if (take & take_bin_end) begin
+      bin_index <= bin_index + 11'd2;
+      if (zc_slot >= 3'd5) begin
+        zc_word <= zc_word + 8'd1;
+        zc_slot <= zc_slot - 3'd5;
+      end else begin
+        zc_slot <= zc_slot + 3'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    info_zc <= read_zc;
+    info_set <= read_set;
+    info_position <= read_zc ? {1'b0, zc_position} : index[3:0];
+  end
+
+  // select and look up
+  logic [63:0] gold_word;
+  logic        stage_zc;
+  logic [31:0] stage_value;
+  logic [31:0] stage_next;
+
+  assign gold_word = info_set ? memory_read_data[1] : memory_read_data[0];
+
+  for (genvar symbol = 0; symbol < 2; symbol++) begin : g_lookup
+    logic [63:0] phase_word;
+    logic [1:0]  gold_pair;
+    logic [8:0]  zc_phase;
+    logic [6:0]  cosine;
+    logic [6:0]  sine;
+
+    assign phase_word = memory_read_data[symbol];
+    assign gold_pair = gold_word[32*symbol+2*info_position+:2];
+    assign zc_phase = phase_word[9*info_position[2:0]+:9];
+
+    chest_zc_table u_table (
+      .index  (zc_phase[6:0]),
+      .cosine (cosine),
+      .sine   (sine)
+    );
+
+    assign stage_next[16*symbol+:16] = info_zc ? {zc_phase[8:7], cosine, sine} : {14'd0, gold_pair};
+  end
+
+  always_ff @(posedge clock) begin
+    stage_zc <= info_zc;
+    stage_value <= stage_next;
+  end
+
+  // signs
+  for (genvar symbol = 0; symbol < 2; symbol++) begin : g_sign
+    logic [1:0] quadrant;
+    logic [7:0] cosine_part;
+    logic [7:0] sine_part;
+    logic [7:0] real_part;
+    logic [7:0] imaginary_part;
+
+    assign quadrant = stage_value[16*symbol+14+:2];
+    assign cosine_part = {1'b0, stage_value[16*symbol+7+:7]};
+    assign sine_part = {1'b0, stage_value[16*symbol+:7]};
+
+    always_comb begin
+      if (stage_zc) begin
+        case (quadrant)
+          2'd0: begin
+            real_part = cosine_part;
+            imaginary_part = sine_part;
+          end
+          2'd1: begin
+            real_part = -sine_part;
+            imaginary_part = cosine_part;
+          end
+          2'd2: begin
+            real_part = -cosine_part;
+            imaginary_part = -sine_part;
+          end
+          default: begin
+            real_part = sine_part;
+            imaginary_part = -cosine_part;
+          end
+        endcase
+      end else begin
+        real_part = stage_value[16*symbol] ? GOLD_MINUS : GOLD_PLUS;
+        imaginary_part = stage_value[16*symbol+1] ? GOLD_MINUS : GOLD_PLUS;
+      end
+    end
+
+    assign reference[16*symbol+:16] = {imaginary_part, real_part};
+  end
+
+endmodule
