@@ -24,7 +24,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - The configuration is double-buffered as a whole and every beat and task
        carries a set tag. A set is bound to an occasion at its first sample beat.
-     - ``test=back_to_back``, ``test=virus``
+     - ``test=full``, ``test=virus``
    * - R2
      - One PRB gives three bins: the six-tap window takes the next antenna's bins, and
        a bin below 15 is both among the first seven and the last eight.
@@ -40,7 +40,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - After any reset every stream discards up to a restart marker (see S1). An FFT
        reset alone aborts the occasion in flight and ends it with an abort trailer.
-     - ``test=reset_core``, ``test=reset_fft``
+     - ``test=core_reset``, ``test=fft_reset``
    * - R4
      - The FIFO sides leave reset at different times, so a Gray pointer can jump by
        several bits while the other side runs, and ``tready`` can be high while the
@@ -49,7 +49,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - A FIFO side clears its pointer only while it sees the other side in reset.
        The port enables come from registered reset synchronizer stages (see S5).
        Minimum reset lengths are derived in the plan.
-     - ``test=reset_min``, the four-state reset simulation
+     - ``test=reset_sweep``, the four-state reset simulation
    * - R5
      - The spine sized by the SRAM height carries more horizontal nets at column 1
        than it has tracks.
@@ -68,13 +68,13 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
        which one value per index cannot give.
      - moderate
      - ``LOW_PAPR`` gives each group its own ``CINIT`` and reference.
-     - ``test=zc_low_papr``
+     - ``test=reference``
    * - R8
      - Taps latched one edge after the coefficients pair tap i with coefficient i + 1.
      - moderate
      - The task reaches the tile with its coefficient row, and taps and coefficients
        are loaded into the lane at the same edge.
-     - ``test=classes``
+     - ``test=reference``
    * - R9
      - ``scan_en`` registered at the tile pin and then stitched into a chain drops the
        shift enable on thousands of flops.
@@ -103,7 +103,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - After a reset each stream discards up to a restart marker (``tuser`` and
        ``tlast`` both 1) that the source sends on every stream after every reset.
-     - ``test=reset_min`` (skewed streams)
+     - ``test=reset_sweep`` (skewed streams)
    * - S2
      - Configuration writes after a commit overwrite the pending set, and a commit
        that arrives after the next occasion has started switches that occasion's set
@@ -112,7 +112,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - A set is bound at the first sample beat of an occasion. Writes between a
        commit and that beat are dropped and counted; writes while the shadow set is
        still in use are held.
-     - ``test=config``
+     - ``test=config``, ``test=full``
    * - S3
      - A second commit within one occasion holds stream 0 ahead of samples that the
        swap waits for, and the block deadlocks.
@@ -134,11 +134,11 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - Each port is gated by a register of its own clock, cleared from the second
        synchronizer stage. No port is driven by a raw reset.
-     - ``test=reset_min``, the four-state reset simulation
+     - ``test=reset_sweep``, the four-state reset simulation
    * - S6
      - A 16-bit ``tuser`` has no room for an abort flag beside six antenna bits and ten
        bin bits.
      - moderate
      - Bin value 1023 marks a trailer beat, which ends every occasion and carries the
        abort flag in its antenna field.
-     - ``test=reset_fft``
+     - ``test=fft_reset``

@@ -1,0 +1,140 @@
+Verification
+============
+
+The testbench ``chest_tb`` (``tb/chest_tb.sv``) drives ``chest_top`` at its ports and
+checks every output beat against the reference model ``chest_model_pkg``
+(``tb/chest_model_pkg.sv``). Both were written from :doc:`interface` alone. The model
+computes the Gold and Zadoff-Chu references, the despread, the window with its
+clamping, the position and row, the filter with its rounding and saturation, the output
+order, the trailer and the configuration-set rules in stream 0 order. All stimulus is
+generated in the bench from a seed (``+seed=N``, default 1), so the project keeps no
+test input files.
+
+The bench drives core_clk from ``+period_ns`` and fft_clk at 1.3563 ns with a phase
+that follows the seed. Each run has a watchdog and ends with ``BENCH PASS`` or
+``BENCH FAIL``. Besides the beats, every run checks the port rules that it can see:
+no transfer while ``tready`` is low, an offered output beat held until taken,
+``tready`` low within three fft_clk edges of either reset and ``m_axis_det_tvalid`` low
+within three core_clk edges of a core reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - content
+     - figure
+   * - ``test=full``
+     - 273 PRBs with eight layers, then 64 PRBs with four layers and another port map,
+       then 5 PRBs with low-PAPR; each next set written and committed during the
+       current occasion
+     - ``occasion_cycles``, first sample beat on stream 0 to the first occasion's
+       trailer, at most 80,000
+   * - ``test=virus``
+     - the power virus: two back-to-back 64-PRB eight-layer Gold occasions, full-scale
+       random samples, alternating-sign full-scale coefficients, the shadow set written
+       throughout
+     - ``virus_cycles``, at most 40,000; ``virus_start_ns`` and ``virus_end_ns`` give
+       the power window
+   * - ``test=small``
+     - lone allocations of 1, 2, 4, 5 and 6 PRBs (B = 3, 6, 12, 15, 18)
+     -
+   * - ``test=reference``
+     - Zadoff-Chu occasions with their own steps per symbol, a Gold occasion after
+       them, low-PAPR, class changes at given bins for several layers with B of 16 or
+       less and above 16, and a bare commit back to a rewritten set
+     -
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic, a beat offered in the first cycle after the
+       reset ends, then a full check
+     -
+   * - ``test=fft_reset``
+     - FFT reset alone in mid-traffic: abort trailer, configuration kept, a beat in
+       the first cycle after the reset ends, then a full check
+     -
+   * - ``test=reset_sweep``
+     - forty resets of minimum length, alone and together, swept over successive
+       cycles of a transfer between the clocks, with stream 3 held short of its
+       ``tlast`` so that the restart marker decides the alignment
+     -
+   * - ``test=backpressure``
+     - detector stalls long enough to fill the estimate memories, then random ready,
+       with four layers
+     - ``four_layer_cycles`` against the output-limited 64 B
+   * - ``test=config``
+     - configuration on streams 1 to 7, a second commit while one is pending, writes
+       between a commit and the next occasion, writes held while the shadow set is in
+       use, ``COEF_LOW`` and ``COEF_HIGH`` out of pairs, unknown opcodes and addresses,
+       a restart marker outside the discard state
+     - drop counts in the trailers
+
+Results
+-------
+
+Results of commit d89f6d0, built with the same Verilator options as sign-off and run
+with seed 1. The figures are cycle counts, so they hold at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - wall time
+     - figure
+   * - ``test=full``
+     - pass
+     - 2.1 s
+     - occasion_cycles 79,237
+   * - ``test=virus``
+     - pass
+     - 1.3 s
+     - virus_cycles 37,703
+   * - ``test=small``
+     - pass
+     - 0.3 s
+     -
+   * - ``test=reference``
+     - pass
+     - 0.5 s
+     -
+   * - ``test=core_reset``
+     - pass
+     - 0.3 s
+     -
+   * - ``test=fft_reset``
+     - pass
+     - 0.5 s
+     -
+   * - ``test=reset_sweep``
+     - pass
+     - 1.7 s
+     -
+   * - ``test=backpressure``
+     - pass
+     - 0.7 s
+     - four_layer_cycles 6,470 (64 B = 6,144)
+   * - ``test=config``
+     - pass
+     - 0.4 s
+     -
+
+``fft_reset`` and ``reset_sweep`` also pass with seeds 2 to 9. With seeds 2 to 8,
+``occasion_cycles`` lies between 79,119 and 79,296, about 1% under the limit.
+
+Not checked
+-----------
+
+* Saturation of the drop counters at 65535, which needs too long a run.
+* ``N_PRB`` outside 1 to 273, and an occasion before the first commit after a core
+  reset, whose outcomes the interface leaves open.
+* A configuration beat in flight at a reset, and whether a dropped ``COEF_LOW``
+  changes the held coefficients (the bench always sends ``COEF_LOW`` again).
+* Abort latency is checked with a margin of 24 cycles, not exactly.
+* Only four layers among the counts below six is measured for rate.
+* The virus writes the shadow bank about one beat in nine, so not every SRAM is
+  accessed in every cycle.
+* ``scan_en`` and ``test_mode`` are held at 0. Scan shift is covered by its own
+  simulation once the chains are stitched.
