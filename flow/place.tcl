@@ -1,0 +1,105 @@
+source flow/platform.tcl
+set static_ports {}
+source $::env(PLACE_SETTINGS)
+
+# static ports are left free while placing and repairing, so that their nets
+# are buffered and the shift paths repaired too. the mode's case analysis
+# returns for the reports
+proc free_static_ports {} {
+  global static_ports
+  foreach {port value} $static_ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc hold_static_ports {} {
+  global static_ports
+  foreach {port value} $static_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# buffers that placement and repair insert join no group, so the legalizer
+# would push those inside a region out to the channels, up to 27 um from
+# their nets. each one that sits inside a region joins that region's group
+# before legalization
+proc adopt_buffers {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $box $group]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach entry $boxes {
+      lassign $entry box group
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "adopted $adopted cells into the groups of their regions"
+}
+
+if {$::env(PLACE_STEP) eq "global"} {
+  load_stage 4_scan.odb
+  free_static_ports
+
+  # synthesis buffers are removed so that timing-driven placement and repair
+  # buffer the placed nets afresh
+  remove_buffers
+
+  global_placement -timing_driven -routability_driven \
+    -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding \
+    {*}$global_placement_args
+
+  if {[info exists ::env(SCAN_STITCH)]} {
+    source $::env(SCAN_STITCH)
+  }
+
+  # port buffers come after the chains, which give the scan ports their
+  # loads and drivers. each is put at its pin and legalized with the rest
+  buffer_ports -inputs -outputs
+  adopt_buffers
+  estimate_parasitics -placement
+  hold_static_ports
+  report_stage 5_1_gpl
+  save_stage 5_1_gpl
+} else {
+  load_stage 5_1_gpl.odb
+  free_static_ports
+  estimate_parasitics -placement
+
+  # electrical repair
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  adopt_buffers
+  detailed_placement
+
+  # setup repair
+  # setup is repaired against ideal clocks before the tree, once on the
+  # legalized placement, and the moved cells are legalized again
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
+  adopt_buffers
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  hold_static_ports
+  report_stage 5_2_place 10
+  save_stage 5_2_place
+
+  # congestion estimate
+  tee -file $build/reports/5_2_congestion.txt \
+    [list global_route -allow_congestion -verbose \
+      -congestion_report_file $build/reports/5_2_congestion.rpt]
+}

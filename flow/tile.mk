@@ -1,0 +1,81 @@
+TILE := chest_tile
+TILE_BUILD := build/$(TILE)
+TILE_RTL := $(addprefix rtl/,chest_tile.sv chest_despread.sv chest_tap_window.sv chest_xbar.sv \
+  chest_mac_lane.sv chest_est_pack.sv chest_clock_gate.sv)
+TILE_KEEP := chest_despread chest_tap_window chest_xbar chest_mac_lane chest_est_pack
+TILE_SDC := constraints/$(TILE).func.sdc
+TILE_PERIOD := 1000
+TILE_LAYER := M6
+TILE_VIEW_SOURCE ?= 5_2_place
+
+TILE_ENV = DESIGN=$(TILE) BUILD=$(TILE_BUILD) SDC=$(TILE_SDC) MAX_LAYER=$(TILE_LAYER)
+TILE_PLATFORM := flow/platform.tcl
+TILE_PLACE := $(TILE_PLATFORM) flow/place.tcl flow/scan_stitch.tcl flow/tile/place.tcl $(TILE_SDC)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-views tile-lef tile-times
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+tile-pdn: $(TILE_BUILD)/3_pdn.odb
+tile-scan: $(TILE_BUILD)/4_scan.odb
+tile-gpl: $(TILE_BUILD)/5_1_gpl.odb
+tile-place: $(TILE_BUILD)/5_2_place.odb
+tile-lef: $(TILE_BUILD)/views/$(TILE).lef
+tile-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_ss.lib $(TILE_BUILD)/views/$(TILE)_ff.lib
+
+# synthesis
+$(TILE_BUILD)/1_synth.sha: flow/synth.tcl $(TILE_RTL) FORCE
+	$(call stamp,$^,TILE_RTL TILE_KEEP TILE_PERIOD PLATFORM_DIR)
+$(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.sha
+	$(call run,$(TILE_ENV) RTL="$(TILE_RTL)" SYNTH_KEEP="$(TILE_KEEP)" SYNTH_PERIOD=$(TILE_PERIOD) \
+	  $(YOSYS_RUN) flow/synth.tcl,$(TILE_BUILD)/logs/1_synth.log)
+
+# floorplan, pins and fences
+$(TILE_BUILD)/2_floorplan.sha: $(TILE_PLATFORM) flow/tile/floorplan.tcl flow/tile/pins.tcl \
+  flow/tile/regions.tcl $(TILE_SDC) $(TILE_BUILD)/1_synth.v FORCE
+	$(call stamp,$^,TILE_LAYER PLATFORM_DIR THREADS)
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.sha
+	$(call run,$(TILE_ENV) $(OPENROAD_RUN) flow/tile/floorplan.tcl,$(TILE_BUILD)/logs/2_floorplan.log)
+
+# power grid
+$(TILE_BUILD)/3_pdn.sha: $(TILE_PLATFORM) flow/tile/pdn.tcl $(TILE_SDC) $(TILE_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$^,TILE_LAYER THREADS)
+$(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/3_pdn.sha
+	$(call run,$(TILE_ENV) $(OPENROAD_RUN) flow/tile/pdn.tcl,$(TILE_BUILD)/logs/3_pdn.log)
+
+# scan flops
+$(TILE_BUILD)/4_scan.sha: $(TILE_PLATFORM) flow/scan_swap.tcl $(TILE_SDC) $(TILE_BUILD)/3_pdn.odb FORCE
+	$(call stamp,$^,TILE_LAYER THREADS)
+$(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/4_scan.sha
+	$(call run,$(TILE_ENV) SCAN_INPUT=3_pdn.odb $(OPENROAD_RUN) flow/scan_swap.tcl,$(TILE_BUILD)/logs/4_scan.log)
+
+# placement
+$(TILE_BUILD)/5_1_gpl.sha: $(TILE_PLACE) $(TILE_BUILD)/4_scan.odb FORCE
+	$(call stamp,$^,TILE_LAYER THREADS)
+$(TILE_BUILD)/5_1_gpl.odb: $(TILE_BUILD)/5_1_gpl.sha
+	$(call run,$(TILE_ENV) PLACE_STEP=global PLACE_SETTINGS=flow/tile/place.tcl SCAN_STITCH=flow/scan_stitch.tcl \
+	  $(OPENROAD_RUN) flow/place.tcl,$(TILE_BUILD)/logs/5_1_gpl.log)
+
+$(TILE_BUILD)/5_2_place.sha: $(TILE_PLACE) $(TILE_BUILD)/5_1_gpl.odb FORCE
+	$(call stamp,$^,TILE_LAYER THREADS)
+$(TILE_BUILD)/5_2_place.odb: $(TILE_BUILD)/5_2_place.sha
+	$(call run,$(TILE_ENV) PLACE_STEP=detail PLACE_SETTINGS=flow/tile/place.tcl \
+	  $(OPENROAD_RUN) flow/place.tcl,$(TILE_BUILD)/logs/5_2_place.log)
+
+# views for the top
+# each view is written in a session of its own with one corner loaded, since
+# with several corners the fast view gets the slow clock-to-output
+$(TILE_BUILD)/views.sha: $(TILE_PLATFORM) flow/views.tcl $(TILE_SDC) $(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb FORCE
+	$(call stamp,$^,TILE_VIEW_SOURCE THREADS)
+$(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views.sha
+	$(call run,$(TILE_ENV) VIEW=lef VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_lef.log)
+$(TILE_BUILD)/views/$(TILE)_ss.lib: $(TILE_BUILD)/views.sha
+	$(call run,$(TILE_ENV) VIEW=lib CORNERS=SS VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_ss.log)
+$(TILE_BUILD)/views/$(TILE)_ff.lib: $(TILE_BUILD)/views.sha
+	$(call run,$(TILE_ENV) VIEW=lib CORNERS=FF VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_ff.log)
+
+tile-times:
+	@grep -H "^elapsed" $(TILE_BUILD)/logs/*.log
+
+.PHONY: tile-clean
+tile-clean:
+	rm -rf $(TILE_BUILD)

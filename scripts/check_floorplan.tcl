@@ -1,0 +1,305 @@
+set level $::env(LEVEL)
+read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc verdict {name passed detail} {
+  global failures
+  if {$passed} {
+    puts [format "PASS  %-26s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-26s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc setting {file pattern} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line $pattern $text -> value]} {
+    error "no setting matching '$pattern' in $file"
+  }
+  return $value
+}
+
+proc layer_number {name} {
+  global block
+  return [[[$block getTech] findLayer $name] getRoutingLevel]
+}
+
+proc signal_bterms {} {
+  global block
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+proc cell_area {} {
+  global block
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# settings of the level
+if {$level eq "tile"} {
+  set start_utilization [setting flow/tile/floorplan.tcl {^set utilization ([0-9.]+)}]
+  set aspect [setting flow/tile/floorplan.tcl {^set aspect ([0-9.]+)}]
+  set placed_limit 0.70
+}
+set top_layer $::env(MAX_LAYER)
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# outline and utilization
+if {$level eq "tile"} {
+  set ratio [expr {double([$core dx]) / [$core dy]}]
+  verdict outline [expr {abs($ratio - $aspect) < 0.02}] \
+    [format "core %.3f x %.3f um, %.3f:1 against %.2f:1, long side north" \
+      [microns [$core dx]] [microns [$core dy]] $ratio $aspect]
+
+  set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+  if {$property eq "NULL"} {
+    verdict start_utilization 0 "the database holds no synthesized cell area"
+  } else {
+    set start [expr {[$property getValue] / $core_area}]
+    verdict start_utilization [expr {abs($start - $start_utilization) < 0.01}] \
+      [format "%.3f of the core at the floorplan, target %.2f" $start $start_utilization]
+  }
+  set placed [expr {[cell_area] / $core_area}]
+  verdict placed_utilization [expr {$placed <= $placed_limit}] \
+    [format "%.3f of the core, at most %.2f" $placed $placed_limit]
+}
+
+# placement
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+verdict placed [expr {$unplaced == 0}] "$unplaced instances not placed"
+
+# pins
+if {$level eq "tile"} {
+  set order {{^re_} {^ref_} {^ctl_} {^coef_} {^core_(clk|rst_n)$} {^est_} {^scan_}}
+  set off_edge {}
+  set wrong_layer {}
+  set group_x {}
+  foreach bterm [signal_bterms] {
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+      lappend off_edge [$bterm getName]
+      continue
+    }
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        if {[$box yMax] != [$die yMax]} {
+          lappend off_edge [$bterm getName]
+        }
+        if {[[$box getTechLayer] getName] ne "M5"} {
+          lappend wrong_layer [$bterm getName]
+        }
+      }
+      set x [[$pin getBBox] xCenter]
+    }
+    set index 0
+    foreach pattern $order {
+      if {[regexp $pattern [$bterm getName]]} break
+      incr index
+    }
+    dict lappend group_x $index $x
+  }
+  verdict pin_side [expr {![llength $off_edge]}] \
+    "[llength [signal_bterms]] signal pins, [llength [lsort -unique $off_edge]] off the north edge [lrange [lsort -unique $off_edge] 0 4]"
+  verdict pin_layer [expr {![llength $wrong_layer]}] \
+    "[llength [lsort -unique $wrong_layer]] signal pins off M5 [lrange [lsort -unique $wrong_layer] 0 4]"
+
+  set in_order 1
+  set previous -1
+  foreach index [lsort -integer [dict keys $group_x]] {
+    set xs [dict get $group_x $index]
+    if {$index == [llength $order]} {
+      set in_order 0
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$xs] <= $previous} {
+      set in_order 0
+    }
+    set previous [tcl::mathfunc::max {*}$xs]
+  }
+  verdict pin_order $in_order "groups west to east: re, ref, ctl, coef, clock and reset, est, scan"
+
+  set clock [lindex [[$block findBTerm core_clk] getBPins] 0]
+  set offset [microns [expr {[[$clock getBBox] xCenter] - [$die xCenter]}]]
+  verdict clock_pin [expr {abs($offset) < 1.0}] [format "core_clk %.3f um from the edge's centre" $offset]
+}
+
+# routing layers
+# signal pins and wires, and the supply grid, stay at or below the level's top
+# layer
+set limit [layer_number $top_layer]
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+        lappend high [$net getName]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $limit} {
+        lappend high [$net getName]
+      }
+    }
+  }
+}
+verdict routing_layers [expr {![llength $high]}] \
+  "nothing above $top_layer: [llength [lsort -unique $high]] pins or nets found there"
+
+if {$level eq "tile"} {
+  set supply_pins 0
+  set supply_layers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        incr supply_pins
+        lappend supply_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set supply_layers [lsort -unique $supply_layers]
+  verdict supply_pins [expr {$supply_pins > 0 && $supply_layers eq $top_layer}] \
+    "$supply_pins supply pin shapes on [join $supply_layers ,]"
+}
+
+# fences
+# every member of a region lies inside it, and nothing else lies inside an
+# exclusive one
+set regions [$block getRegions]
+if {$level eq "tile"} {
+  set lanes 0
+  foreach region $regions {
+    if {[string match lane* [$region getName]] && [$region getRegionType] eq "EXCLUSIVE"} {
+      incr lanes
+    }
+  }
+  verdict lane_fences [expr {$lanes > 0}] "$lanes exclusive lane fences"
+}
+set outside 0
+set intruders 0
+foreach region $regions {
+  set boxes [$region getBoundaries]
+  array unset members
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set members([$inst getName]) 1
+      set box [$inst getBBox]
+      set inside 0
+      foreach boundary $boxes {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+            [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+  }
+  if {[$region getRegionType] ne "EXCLUSIVE"} continue
+  foreach inst [$block getInsts] {
+    if {[info exists members([$inst getName])]} continue
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} continue
+    set box [$inst getBBox]
+    foreach boundary $boxes {
+      if {[$box xMin] < [$boundary xMax] && [$box xMax] > [$boundary xMin] &&
+          [$box yMin] < [$boundary yMax] && [$box yMax] > [$boundary yMin]} {
+        incr intruders
+      }
+    }
+  }
+}
+verdict fences [expr {$outside == 0 && $intruders == 0}] \
+  "[llength $regions] regions, $outside members outside, $intruders other cells inside exclusive ones"
+
+# scan flops
+set plain {}
+set scan 0
+set unconnected 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master]} {
+    lappend plain [$inst getName]
+  } elseif {[regexp {^SDF} $master]} {
+    incr scan
+    foreach pin {SE SI} {
+      if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+}
+verdict scan_flops [expr {![llength $plain] && $scan > 0 && $unconnected == 0}] \
+  "$scan scan flops, [llength $plain] plain flops, $unconnected open SE or SI pins"
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {$level eq "tile"} {
+  verdict no_macros [expr {![llength $macros]}] "[llength $macros] macros, the tile is logic only"
+} else {
+  set wrong {}
+  foreach inst $macros {
+    set orient [$inst getOrient]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend wrong "[$inst getName] not fixed"
+    }
+    if {[[$inst getMaster] getName] eq "chest_tile"} {
+      set upper [expr {[[$inst getBBox] yCenter] > [$die yCenter]}]
+      if {$orient ne [expr {$upper ? "MX" : "R0"}]} {
+        lappend wrong "[$inst getName] $orient"
+      }
+    }
+  }
+  verdict macro_orientation [expr {[llength $macros] > 0 && ![llength $wrong]}] \
+    "[llength $macros] macros, lower tiles R0 and upper tiles MX: [lrange $wrong 0 4]"
+}
+
+puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks failed"
+exit [expr {$failures ? 1 : 0}]
