@@ -41,6 +41,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 read_slang {*}$slang_args {*}$::env(RTL)
 setattr -unset init
+
+# a hardened block keeps only its ports in this netlist, so the parameters that
+# the elaborator writes on its instances go, or the netlist reader stops on them
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    setparam -unset MAC_LANES -unset TASK_LANE_W -unset index t:$module
+  }
+}
 hierarchy -check -top $design
 
 # kept hierarchy

@@ -1,0 +1,76 @@
+source flow/platform.tcl
+load_stage 2_floorplan.odb
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump array
+# Bumps sit at a 48 um pitch centred on the outline. The M8 and M9 straps of
+# both nets repeat every 8 um, so every 16 um pad covers two straps of each
+# net. M9 is thin, so its straps are as wide as the 1 um spacing allows, and
+# M8 as wide as its 2 um limit.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set bump_pitch 48.0
+set bump_columns [expr {int($die_width / $bump_pitch)}]
+set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set upper_pitch 8.0
+set m8_width 2.0
+set m9_width 3.0
+set vertical_offset [expr {fmod($bump_x0 - $upper_pitch / 4, $upper_pitch)}]
+set horizontal_offset [expr {fmod($bump_y0 - $upper_pitch / 4, $upper_pitch)}]
+
+# core grid
+# Rails exist only in the spine, where the rows are. M5 straps lie 10.8 um
+# apart per net to leave the tiles' M5 pins their tracks. M7 straps lie 5.4 um
+# apart per net, twice as dense as the tiles' landing rule asks, because the
+# drop from the bumps to the tiles' pins is mostly in M7 to M9.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$upper_pitch / 2 - $m8_width}] \
+  -pitch $upper_pitch -offset $horizontal_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$upper_pitch / 2 - $m9_width}] \
+  -pitch $upper_pitch -offset $vertical_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: M7 straps land on their M6 supply pins
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells chest_tile -halo {0 0 0 0}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 rails need M5 straps of both nets over every macro
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+source flow/top/bumps.tcl
+save_stage 3_pdn
