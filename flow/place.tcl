@@ -72,6 +72,8 @@ if {$::env(PLACE_STEP) eq "global"} {
   estimate_parasitics -placement
   hold_static_ports
   report_stage 5_1_gpl
+  # buffers from placement and repair get their supply pins here
+  global_connect
   save_stage 5_1_gpl
 } else {
   load_stage 5_1_gpl.odb
@@ -96,6 +98,8 @@ if {$::env(PLACE_STEP) eq "global"} {
   estimate_parasitics -placement
   hold_static_ports
   report_stage 5_2_place 10
+  # buffers from placement and repair get their supply pins here
+  global_connect
   save_stage 5_2_place
 
   # congestion estimate

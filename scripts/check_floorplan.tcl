@@ -156,36 +156,43 @@ if {$level eq "tile"} {
 # signal pins and wires, and the supply grid, stay at or below the level's top
 # layer
 set limit [layer_number $top_layer]
+set supply_limit $limit
+if {$level eq "top"} {
+  set supply_limit [layer_number M9]
+}
 set high {}
 foreach bterm [$block getBTerms] {
+  set pin_limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_limit : $limit}]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+      if {[[$box getTechLayer] getRoutingLevel] > $pin_limit} {
         lappend high [$bterm getName]
       }
     }
   }
 }
 foreach net [$block getNets] {
+  set net_limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_limit : $limit}]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     foreach shape [$wire getShapes] {
       if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+      if {[[$shape getTechLayer] getRoutingLevel] > $net_limit} {
         lappend high [$net getName]
       }
     }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $limit} {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $net_limit} {
         lappend high [$net getName]
       }
     }
   }
 }
+set supply_note [expr {$level eq "top" ? ", supply up to M9" : ""}]
 verdict routing_layers [expr {![llength $high]}] \
-  "nothing above $top_layer: [llength [lsort -unique $high]] pins or nets found there"
+  "signals up to $top_layer$supply_note: [llength [lsort -unique $high]] pins or nets beyond: [lrange [lsort -unique $high] 0 4]"
 
 if {$level eq "tile"} {
   set supply_pins 0
@@ -291,7 +298,8 @@ if {$level eq "tile"} {
       lappend wrong "[$inst getName] not fixed"
     }
     if {[[$inst getMaster] getName] eq "chest_tile"} {
-      set upper [expr {[[$inst getBBox] yCenter] > [$die yCenter]}]
+      set box [$inst getBBox]
+      set upper [expr {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]}]
       if {$orient ne [expr {$upper ? "MX" : "R0"}]} {
         lappend wrong "[$inst getName] $orient"
       }
@@ -299,6 +307,129 @@ if {$level eq "tile"} {
   }
   verdict macro_orientation [expr {[llength $macros] > 0 && ![llength $wrong]}] \
     "[llength $macros] macros, lower tiles R0 and upper tiles MX: [lrange $wrong 0 4]"
+}
+
+# macros inside the core and apart
+set clashes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend clashes "[$inst getName] outside the die"
+  }
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} continue
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box xMax] > [$box2 xMin] && [$box yMin] < [$box2 yMax] && [$box yMax] > [$box2 yMin]} {
+      lappend clashes "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+if {$level eq "top"} {
+  verdict macros_legal [expr {![llength $clashes]}] "[llength $clashes] macros outside the die or overlapping: [lrange $clashes 0 3]"
+}
+
+# supply connections
+# every supply pin of a cell or macro is on VDD or VSS
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+      lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_connected [expr {![llength $open_supply]}] \
+  "[llength $open_supply] supply pins open or on the wrong net: [lrange $open_supply 0 3]"
+
+# the top's rows, spine, channels and pins
+if {$level eq "top"} {
+  set tiles {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "chest_tile"} {
+      lappend tiles $inst
+    }
+  }
+  set lower {}
+  set upper {}
+  foreach inst $tiles {
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]} {
+      lappend upper [list [$box xMin] $box]
+    } else {
+      lappend lower [list [$box xMin] $box]
+    }
+  }
+  verdict tile_rows [expr {[llength $lower] == 4 && [llength $upper] == 4}] \
+    "[llength $lower] tiles in the lower row and [llength $upper] in the upper"
+
+  # channels between the columns of each row
+  set widest 0.0
+  set channel_cells 0
+  foreach row [list [lsort -real -index 0 $lower] [lsort -real -index 0 $upper]] {
+    for {set index 1} {$index < [llength $row]} {incr index} {
+      set west [lindex $row [expr {$index - 1}] 1]
+      set east [lindex $row $index 1]
+      set gap [microns [expr {[$east xMin] - [$west xMax]}]]
+      set widest [expr {max($widest, $gap)}]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin] &&
+            [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax]} {
+          incr channel_cells
+        }
+      }
+    }
+  }
+  verdict channels [expr {$widest <= 10.0 && $channel_cells == 0}] \
+    [format "widest channel %.3f um of at most 10, %d cells in channels" $widest $channel_cells]
+
+  # spine between the rows
+  set spine_low 0
+  set spine_high [$die yMax]
+  foreach entry $lower {
+    set spine_low [expr {max($spine_low, [[lindex $entry 1] yMax])}]
+  }
+  foreach entry $upper {
+    set spine_high [expr {min($spine_high, [[lindex $entry 1] yMin])}]
+  }
+  set spine [microns [expr {$spine_high - $spine_low}]]
+  verdict spine_height [expr {$spine >= 65.0}] [format "spine %.3f um, at least 65" $spine]
+
+  # pins: streams and clocks west, detector east, all within the spine
+  set misplaced {}
+  set clock_offset 1e9
+  foreach bterm [signal_bterms] {
+    set name [$bterm getName]
+    set side ""
+    if {[regexp {^(s_axis_fft|core_clk|fft_clk|core_rst_n|fft_rst_n)} $name]} {
+      set side west
+    } elseif {[regexp {^m_axis_det} $name]} {
+      set side east
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < $spine_low || $y > $spine_high} {
+          lappend misplaced "$name outside the spine"
+        }
+        if {$side eq "west" && [$box xMin] > [$die xMin]} {
+          lappend misplaced "$name not on the west edge"
+        }
+        if {$side eq "east" && [$box xMax] < [$die xMax]} {
+          lappend misplaced "$name not on the east edge"
+        }
+        if {$name eq "core_clk"} {
+          set clock_offset [microns [expr {abs(2 * $y - $spine_low - $spine_high) / 2}]]
+        }
+      }
+    }
+  }
+  verdict pin_sides [expr {![llength $misplaced]}] \
+    "[llength $misplaced] pins off their side or outside the spine: [lrange $misplaced 0 3]"
+  verdict clock_pin [expr {$clock_offset < 2.0}] [format "core_clk %.3f um from the spine's centre line" $clock_offset]
 }
 
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures checks failed"
