@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at SS in func mode with 5%
+OCV and the specification's uncertainties; before the clock tree they use ideal
+clocks. Overflow is the global-route estimate after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 9 12 8 8 8 9 7 16
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`tile_place_a`
+     - 2011857
+     - tile
+     - detailed placement
+     - -66
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - :doc:`tile_place_b`
+     - bd9c60f
+     - tile
+     - detailed placement
+     - +0.5
+     - 0
+     - +12.1
+     - 95
+     - not run
+     - 5,772 um2 cells, core 9,931 um2
+   * - :doc:`top_place_a`
+     - e38aa04
+     - top
+     - detailed placement
+     - +72.6
+     - 0
+     - +28.4
+     - 0
+     - not run
+     - 4,841 um2 own cells, die 120,010 um2
