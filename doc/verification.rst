@@ -29,8 +29,9 @@ Runs
      - figure
    * - ``test=full``
      - 273 PRBs with eight layers, then 64 PRBs with four layers and another port map,
-       then 5 PRBs with low-PAPR; each next set written and committed during the
-       current occasion
+       then 5 PRBs with low-PAPR, then 273 PRBs of Zadoff-Chu with five layers, which
+       reads every phase word of both reference memories; each next set written and
+       committed during the current occasion
      - ``occasion_cycles``, first sample beat on stream 0 to the first occasion's
        trailer, at most 80,000
    * - ``test=virus``
@@ -67,8 +68,9 @@ Runs
    * - ``test=config``
      - configuration on streams 1 to 7, a second commit while one is pending, writes
        between a commit and the next occasion, writes held while the shadow set is in
-       use, ``COEF_LOW`` and ``COEF_HIGH`` out of pairs, unknown opcodes and addresses,
-       a restart marker outside the discard state
+       use, ``COEF_LOW`` and ``COEF_HIGH`` out of pairs, a ``COEF_LOW`` whose row field
+       names a row that the next occasion reads and that no ``COEF_HIGH`` follows,
+       unknown opcodes and addresses, a restart marker outside the discard state
      - drop counts in the trailers
 
 Results
@@ -128,6 +130,12 @@ Not checked
 -----------
 
 * Saturation of the drop counters at 65535, which needs too long a run.
+* Saturation of the raw estimate, which no input reaches. Samples are at most 2048 and
+  reference parts at most 127 in magnitude, so the four terms of a bin sum to at most
+  4 x 2 x 2048 x 127 = 2,080,768 in magnitude, which rounds to at most 32,512, below
+  the saturation bound of 32,767.
+* Reads of a coefficient bank that no occasion uses, because their data reach no
+  output.
 * ``N_PRB`` outside 1 to 273, and an occasion before the first commit after a core
   reset, whose outcomes the interface leaves open.
 * A configuration beat in flight at a reset, and whether a dropped ``COEF_LOW``

@@ -14,6 +14,15 @@ sdc = ["constraints/chest_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/chest_tile.shift.sdc"]
 
+# the top's SRAMs, which the bench around the tile needs
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 # boundary budget: 550 ps on the top's side, 380 ps on the tile's, 70 ps reserved
 [[timing.port]]
 name = "*"

@@ -730,14 +730,21 @@ module chest_tb;
     if (limit > 0 && cycles > limit) fail($sformatf("%s %0d above %0d", name, cycles, limit));
   endfunction
 
-  // run 1 with review case R1: 273 PRBs and eight layers, then 64 PRBs and four layers, then 5 PRBs
+  // run 1 with review case R1: 273 PRBs and eight layers, then 64 PRBs and four layers, then 5 PRBs,
+  // then 273 PRBs of Zadoff-Chu
   task automatic test_full();
     chest_set first_set = random_settings(273, 8, 0, 0, 16);
     chest_set second_set = random_settings(64, 4, 0, 0, 6);
     chest_set third_set = random_settings(5, 3, 0, 1, 4);
+    chest_set fourth_set = random_settings(273, 5, 1, 0, 16);
     chest_occasion first = new_occasion(273, 2048);
     chest_occasion second = new_occasion(64, 2048);
     chest_occasion third = new_occasion(5, 1024);
+    chest_occasion fourth = new_occasion(273, 2048);
+
+    // q / 1637, the largest prime below the band's 1638 reference indices
+    for (int symbol = 0; symbol < 2; symbol++)
+      fourth_set.regs[REG_ZC_QSTEP + symbol] = 32'((64'($urandom_range(1, 1636)) << 32) / 1637);
     power_on();
     queue_settings(first_set, 1, 1);
     queue_commit();
@@ -753,8 +760,13 @@ module chest_tb;
     queue_commit();
     push_samples(second, 4, PASSES * second.subcarriers);
     drain_backlog();
-    push_occasion(third);
-    wait_done(150000, "occasions");
+    push_samples(third, 0, 4);
+    queue_settings(fourth_set, 0, 1);
+    queue_commit();
+    push_samples(third, 4, PASSES * third.subcarriers);
+    drain_backlog();
+    push_occasion(fourth);
+    wait_done(250000, "occasions");
     report_cycles("occasion_cycles", first.trailer_number, first.trailer_number, 80000);
     finish_test();
   endtask
@@ -1208,6 +1220,9 @@ module chest_tb;
         endcase
       end
     end
+
+    // COEF_LOW writes no row, so a row that the second occasion reads keeps its coefficients
+    push_config(0, OP_COEF_LOW, 8'(16 * second_set.class_at(0, 0) + second_set.position(0)), {2'b00, 30'($urandom)});
     push_config(0, OP_COMMIT, 8'h00, 32'h0);
 
     // while the set is pending: dropped and counted
