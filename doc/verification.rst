@@ -76,7 +76,7 @@ Runs
 Results
 -------
 
-Results of commit d89f6d0, built with the same Verilator options as sign-off and run
+Results of commit 6a16422, built with the same Verilator options as sign-off and run
 with seed 1. The figures are cycle counts, so they hold at any corner.
 
 .. list-table::
@@ -88,7 +88,7 @@ with seed 1. The figures are cycle counts, so they hold at any corner.
      - figure
    * - ``test=full``
      - pass
-     - 2.1 s
+     - 3.4 s
      - occasion_cycles 79,237
    * - ``test=virus``
      - pass
@@ -125,6 +125,45 @@ with seed 1. The figures are cycle counts, so they hold at any corner.
 
 ``fft_reset`` and ``reset_sweep`` also pass with seeds 2 to 9. With seeds 2 to 8,
 ``occasion_cycles`` lies between 79,119 and 79,296, about 1% under the limit.
+
+Mutants
+-------
+
+The sign-off mutant check passes at commit 6a16422 with three draws. Survivors are
+listed with the reason that no test catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 48
+
+   * - seed
+     - mutant
+     - caught
+     - survivor and reason
+   * - 1
+     - 28 of 30, control 20 of 20
+     - 93%
+     - ``u_coef_mem1`` enable stuck at 1 through ``coef_high`` in
+       ``chest_cfg_parser``: the write enable keeps its own term, so the mutant only
+       adds reads of an idle bank, whose data never reach a tile; despread saturation
+       in ``chest_despread``, which no input reaches (below)
+   * - 2
+     - 29 of 30, control 20 of 20
+     - 97%
+     - the clock gate of one class register of set 1 inverted: the register then loads
+       at the falling edge inside its own write cycle, and writes go only to a set
+       that nothing reads
+   * - 3
+     - 28 of 30, control 20 of 20
+     - 93%
+     - ``queue_last`` of ``chest_est_pack`` written without a push, which shows only
+       with the eight-entry word queue exactly full, not yet shown reachable; one
+       inverted low bit of the Zadoff-Chu phase accumulator, which changes a phase
+       only where it lands within a few units of 2^-32 of a rounding boundary, which
+       random steps do not hit. Neither has a test yet.
+
+The survivor of the Zadoff-Chu word address in the first draw was caught by the
+273-PRB Zadoff-Chu occasion added to ``test=full``.
 
 Not checked
 -----------
