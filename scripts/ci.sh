@@ -1,11 +1,8 @@
 #!/usr/bin/env bash
 set -u
-cores="${CI_CORES:-8}"
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out/results"
 
 step() {
   local name=$1
@@ -14,32 +11,41 @@ step() {
   local start=$SECONDS
   "$@" > "$log" 2>&1
   local status=$?
-  if [ $status -eq 0 ] && ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log"; then
-    passed=$((passed + 1))
-    printf "PASS  %-22s %5d s\n" "$name" $((SECONDS - start))
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    printf "FAIL  %-22s %5d s  (see %s)\n" "$name" $((SECONDS - start)) "$log"
-    tail -n 25 "$log"
+  local verdict=PASS
+  if [ $status -ne 0 ] || grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log"; then
+    verdict=FAIL
   fi
-  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|figures:" "$log" | sed 's/^/      /'
+  {
+    printf "%s  %-22s %5d s\n" $verdict "$name" $((SECONDS - start))
+    grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^figures:" "$log" | sed 's/^/      /'
+    if [ $verdict = FAIL ]; then
+      tail -n 25 "$log" | sed 's/^/      | /'
+    fi
+  } > "$out/$name.summary"
+  echo "$verdict $name" >> "$out/results"
+  cat "$out/$name.summary"
 }
 
-# function, both levels
-step function_top signoff run signoff/chest_top.toml --only lock,design,bench,mutants -j "$cores" --out "$out/signoff_top"
-step function_tile signoff run signoff/chest_tile.toml --only lock,design,bench,mutants -j "$cores" --out "$out/signoff_tile"
+# function checks of both levels, beside the flow
+(
+  step function_top signoff run signoff/chest_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top"
+  step function_tile signoff run signoff/chest_tile.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_tile"
+) &
+function_checks=$!
 
-# tile flow through global placement, then the views that the top reads
-step tile_place make tile-place THREADS="$cores"
-step tile_views make tile-views THREADS="$cores"
-step early_tile signoff run signoff/chest_tile.toml --early build/chest_tile/5_1_gpl.odb -j "$cores" --out "$out/early_tile"
+# tile flow through placement, then the views that the top reads
+step tile_place make tile-place THREADS=4
+step tile_views make tile-views THREADS=4
+step early_tile signoff run signoff/chest_tile.toml --early build/chest_tile/5_1_gpl.odb -j 4 --out "$out/early_tile"
+step floorplan_tile make check-floorplan-tile THREADS=4
 
-# top synthesis and floorplan, held to the plan
-step top_floorplan make top-pdn THREADS="$cores"
-step early_top signoff run signoff/chest_top.toml --early build/chest_top/1_synth.v -j "$cores" --out "$out/early_top"
-step floorplan_tile make check-floorplan-tile THREADS="$cores"
-step floorplan_top make check-floorplan-top THREADS="$cores"
+# top synthesis, floorplan and grid
+step top_pdn make top-pdn THREADS=4
+step early_top signoff run signoff/chest_top.toml --early build/chest_top/1_synth.v -j 4 --out "$out/early_top"
+step floorplan_top make check-floorplan-top THREADS=4
 
+wait $function_checks
+passed=$(grep -c "^PASS" "$out/results")
+failed=$(grep -c "^FAIL" "$out/results")
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
