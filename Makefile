@@ -12,8 +12,8 @@ check-floorplan-tile: $(TILE_BUILD)/5_2_place.odb
 	LEVEL=tile DB=$(TILE_BUILD)/5_2_place.odb MAX_LAYER=$(TILE_LAYER) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-check-floorplan-top: $(TOP_BUILD)/3_pdn.odb
-	LEVEL=top DB=$(TOP_BUILD)/3_pdn.odb MAX_LAYER=M7 \
+check-floorplan-top: $(TOP_BUILD)/5_2_place.odb
+	LEVEL=top DB=$(TOP_BUILD)/5_2_place.odb MAX_LAYER=M7 \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # continuous integration

@@ -39,9 +39,9 @@ step tile_views make tile-views THREADS=4
 step early_tile signoff run signoff/chest_tile.toml --early build/chest_tile/5_1_gpl.odb -j 4 --out "$out/early_tile"
 step floorplan_tile make check-floorplan-tile THREADS=4
 
-# top synthesis, floorplan and grid
-step top_pdn make top-pdn THREADS=4
-step early_top signoff run signoff/chest_top.toml --early build/chest_top/1_synth.v -j 4 --out "$out/early_top"
+# top through placement
+step top_place make top-place THREADS=4
+step early_top signoff run signoff/chest_top.toml --early build/chest_top/5_2_place.odb -j 4 --out "$out/early_top"
 step floorplan_top make check-floorplan-top THREADS=4
 
 wait $function_checks
