@@ -46,7 +46,8 @@ Runs
    * - ``test=reference``
      - Zadoff-Chu occasions with their own steps per symbol, a Gold occasion after
        them, low-PAPR, class changes at given bins for several layers with B of 16 or
-       less and above 16, and a bare commit back to a rewritten set
+       less and above 16, a bare commit back to a rewritten set, and a Zadoff-Chu
+       occasion whose phases lie just under rounding boundaries
      -
    * - ``test=core_reset``
      - core reset alone in mid-traffic, a beat offered in the first cycle after the
@@ -129,8 +130,9 @@ with seed 1. The figures are cycle counts, so they hold at any corner.
 Mutants
 -------
 
-The sign-off mutant check passes at commit 6a16422 with three draws. Survivors are
-listed with the reason that no test catches them.
+The sign-off mutant check passes with three draws, the first two at commit 6a16422 and
+the third with the boundary occasion of ``test=reference``. Survivors are listed with
+the reason that no test catches them.
 
 .. list-table::
    :header-rows: 1
@@ -154,16 +156,20 @@ listed with the reason that no test catches them.
        at the falling edge inside its own write cycle, and writes go only to a set
        that nothing reads
    * - 3
-     - 28 of 30, control 20 of 20
-     - 93%
+     - 29 of 30, control 20 of 20
+     - 97%
      - ``queue_last`` of ``chest_est_pack`` written without a push, which shows only
-       with the eight-entry word queue exactly full, not yet shown reachable; one
-       inverted low bit of the Zadoff-Chu phase accumulator, which changes a phase
-       only where it lands within a few units of 2^-32 of a rounding boundary, which
-       random steps do not hit. Neither has a test yet.
+       with the eight-entry word queue exactly full. No input fills it. A bin's tasks
+       start only when the window stands at its position, a bin takes four sample
+       beats to enter the window and the writer four cycles to write it, so only the
+       bins that share a clamped window at the start and end of a pass run ahead, and
+       the queue holds at most five words.
 
 The survivor of the Zadoff-Chu word address in the first draw was caught by the
-273-PRB Zadoff-Chu occasion added to ``test=full``.
+273-PRB Zadoff-Chu occasion added to ``test=full``. An inverted low bit of the
+Zadoff-Chu phase accumulator in the third draw was caught by the boundary occasion of
+``test=reference``. Its symbol 0 has ``ZC_QSTEP`` = 0 and ``ZC_ASTEP`` = 2^22 - 4, so
+theta(m) lies 4m under a rounding boundary at every odd m.
 
 Not checked
 -----------

@@ -831,7 +831,8 @@ module chest_tb;
     chest_set gold_low_papr = random_settings(10, 8, 0, 1, 16);
     chest_set gold_small = random_settings(5, 8, 0, 0, 16);
     chest_set zc_last = random_settings(2, 2, 1, 0, 2);
-    chest_occasion occasions [7];
+    chest_set zc_boundary;
+    chest_occasion occasions [8];
     occasions[0] = new_occasion(12, 2048);
     occasions[1] = new_occasion(7, 2048);
     occasions[2] = new_occasion(10, 2048);
@@ -905,6 +906,19 @@ module chest_tb;
     drain_backlog();
     push_samples(occasions[5], occasions[5].subcarriers, PASSES * occasions[5].subcarriers);
     push_occasion(occasions[6]);
+
+    // phases just under a rounding boundary, where an error of a few units in theta shows: symbol 0
+    // steps 4 short of half a phase unit, so theta(m) = m (2^22 - 4) lies 4m under a boundary at every
+    // odd m, and theta(1) = ZC_ASTEP - ZC_QSTEP of symbol 1 lies one under
+    zc_boundary = random_settings(2, 8, 1, 0, 4);
+    zc_boundary.regs[REG_ZC_QSTEP] = 32'h0;
+    zc_boundary.regs[REG_ZC_ASTEP] = 32'h003F_FFFC;
+    zc_boundary.regs[REG_ZC_ASTEP + 1] = zc_boundary.regs[REG_ZC_QSTEP + 1] + 32'h003F_FFFF;
+    occasions[7] = new_occasion(2, 2048);
+    queue_settings(zc_boundary, 0, 1);
+    queue_commit();
+    drain_backlog();
+    push_occasion(occasions[7]);
     finish_test();
   endtask
 
