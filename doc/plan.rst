@@ -257,3 +257,85 @@ balanced to the core_clk insertion, within 30 ps of the core_clk mean at SS and 
 with at most 50 ps of skew over its own registers, because the FFT block that drives
 the streams balances its own clock to the same insertion and a shorter fft_clk tree
 would turn into a hold failure at the FFT block.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's outline follows from its synthesized cell area at 54% utilization, because
+the crossbar is wire-bound. Synthesis gives 5,327.5 um2 of cells, so the core needs
+9,866 um2; at 1.25:1 with the long side on the spine this is 111.456 x 89.100 um of
+core and, with the rows' margins, a die of 113.616 x 91.260 um. Every signal pin lies
+on the north edge on M5, west to east in data-flow order: samples, reference, control,
+coefficients, clock and reset at the centre, estimates, scan. The upper row of tiles is
+mirrored about x, so their pins face south onto the spine.
+
+Inside, the despread sits behind the sample and reference pins and the window below
+it, in the west column. The crossbar takes a strip between the window and the lanes.
+The estimate packing takes a band under the estimate pins, with the four lanes in
+exclusive fences below it. Every region is sized at 65% density with 1.62 um channels
+between regions, so repair buffers have room. Taps stand on a 25 um checkerboard,
+within the kit's 30 um.
+
+The grid uses M1 and M2 rails and M5 and M6 straps in pairs every 5.4 um. The M6
+straps are the tile's supply pins, and the top's M7 straps land on them.
+
+Top
+~~~
+
+Two rows of four tiles flank a spine along the die's width. Tile t (t = 0 to 3) is in
+the lower row at column t in R0, and tile t + 4 above it in MX. The columns are 9.936 um
+apart, which leaves channels without rows. The spine height is set by the horizontal
+nets that cross it at its worst cross-section, column 1 over the estimate SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets
+   * - samples, west to east
+     - 306
+   * - reference, task and coefficient broadcast
+     - 109
+   * - merge chain
+     - 275
+   * - configuration to the SRAMs
+     - 74
+   * - FIFO heads
+     - 32
+   * - other
+     - 24
+   * - total
+     - 820
+
+Per um of height the spine offers 22.2 M2 and 20.8 M4 tracks, of which a quarter and
+three quarters are usable past the cell rows, outside the 37.6 um that the SRAMs block,
+and 15.6 M6 tracks at 65% past the grid. At a fill of 70% the 820 nets need 62.7 um, so
+the plan's floor of 65 um sets the height: 65.34 um, or 242 rows, with 1,253 usable
+tracks filled to 65%. Placement leaves 515 nets across column 1.
+
+The reference and coefficient SRAMs sit in the centre of the spine, with their pin
+edges toward the sequencer and the broadcast logic. Each column holds the estimate
+SRAMs of its two tiles and a merge stage. The FFT pins are on the west edge within the
+spine, alternating M4 and M6, with ``core_clk`` on the spine's centre line; the
+detector pins are on the east edge. The die is 484.176 x 247.860 um. Because the tiles
+are wider than planned, the farthest tile's coefficient pins are 218 um from the
+coefficient banks, against the 170 um that the plan assumed; the coefficient path to
+``u_tile3`` takes 336 ps of its cycle when placed.
+
+Supply
+~~~~~~
+
+Bumps stand at 48 um pitch over the whole outline, VDD and VSS alternating in a
+checkerboard, 10 by 5. Each bump feeds its own net's M9 straps under its pad. M9 (3 um)
+and M8 (2 um) straps of both nets interleave every 8 um per net. M7 straps of 0.544 um
+every 5.4 um per net land on the tiles' M6 pins and on the spine's M6 straps, which
+meets the limit of 10.8 um between landings over the tiles. The spine has M1 and M2
+rails, M5 straps every 10.8 um and M6 straps every 5.4 um, and the SRAMs' M4 pins are
+joined by M5 straps.
+
+The static drop is shared between the levels: 0.4% of 0.70 V (2.8 mV) inside the tile
+and 2.0% (14 mV) from the bumps to the tile pins and top cells, which at the virus's own
+power is 2.4% and leaves 0.6% at 1.25 times that power.
