@@ -336,6 +336,7 @@ meets the limit of 10.8 um between landings over the tiles. The spine has M1 and
 rails, M5 straps every 10.8 um and M6 straps every 5.4 um, and the SRAMs' M4 pins are
 joined by M5 straps.
 
-The static drop is shared between the levels: 0.4% of 0.70 V (2.8 mV) inside the tile
-and 2.0% (14 mV) from the bumps to the tile pins and top cells, which at the virus's own
-power is 2.4% and leaves 0.6% at 1.25 times that power.
+The limit of 21 mV (3% of 0.70 V) holds at 1.25 times the virus's average power.
+Static drop is linear in current, so at the virus's own power it is 2.4%. The levels'
+drops add, and the 2.4% is shared out as 0.4% (2.8 mV) inside the tile and 2.0% (14 mV)
+from the bumps to the tile pins and the top's cells.
