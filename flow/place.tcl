@@ -2,52 +2,6 @@ source flow/platform.tcl
 set static_ports {}
 source $::env(PLACE_SETTINGS)
 
-# static ports are left free while placing and repairing, so that their nets
-# are buffered and the shift paths repaired too. the mode's case analysis
-# returns for the reports
-proc free_static_ports {} {
-  global static_ports
-  foreach {port value} $static_ports {
-    unset_case_analysis [get_ports $port]
-  }
-}
-
-proc hold_static_ports {} {
-  global static_ports
-  foreach {port value} $static_ports {
-    set_case_analysis $value [get_ports $port]
-  }
-}
-
-# buffers that placement and repair insert join no group, so the legalizer
-# would push those inside a region out to the channels, up to 27 um from
-# their nets. each one that sits inside a region joins that region's group
-# before legalization
-proc adopt_buffers {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list $box $group]
-    }
-  }
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    foreach entry $boxes {
-      lassign $entry box group
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr adopted
-        break
-      }
-    }
-  }
-  puts "adopted $adopted cells into the groups of their regions"
-}
-
 if {$::env(PLACE_STEP) eq "global"} {
   load_stage 4_scan.odb
   free_static_ports

@@ -6,21 +6,24 @@ TILE_KEEP := chest_despread chest_tap_window chest_xbar chest_mac_lane chest_est
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_PERIOD := 1000
 TILE_LAYER := M6
-TILE_VIEW_SOURCE ?= 5_2_place
+TILE_VIEW_SOURCE ?= 6_cts
 
 TILE_ENV = DESIGN=$(TILE) BUILD=$(TILE_BUILD) SDC=$(TILE_SDC) MAX_LAYER=$(TILE_LAYER)
 TILE_PLATFORM := flow/platform.tcl
 TILE_PLACE := $(TILE_PLATFORM) flow/place.tcl flow/scan_stitch.tcl flow/tile/place.tcl $(TILE_SDC)
+TILE_CTS := $(TILE_PLATFORM) flow/cts.tcl flow/tile/cts.tcl $(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-views tile-lef tile-times
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-views tile-lef tile-times
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-pdn: $(TILE_BUILD)/3_pdn.odb
 tile-scan: $(TILE_BUILD)/4_scan.odb
 tile-gpl: $(TILE_BUILD)/5_1_gpl.odb
 tile-place: $(TILE_BUILD)/5_2_place.odb
+tile-cts: $(TILE_BUILD)/6_cts.odb $(TILE_BUILD)/reports/6_cts_ss.txt $(TILE_BUILD)/reports/6_cts_ff.txt
 tile-lef: $(TILE_BUILD)/views/$(TILE).lef
-tile-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_ss.lib $(TILE_BUILD)/views/$(TILE)_ff.lib
+tile-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_ss.lib \
+  $(TILE_BUILD)/views/$(TILE)_tt.lib $(TILE_BUILD)/views/$(TILE)_ff.lib
 
 # synthesis
 $(TILE_BUILD)/1_synth.sha: flow/synth.tcl $(TILE_RTL) FORCE
@@ -61,6 +64,19 @@ $(TILE_BUILD)/5_2_place.odb: $(TILE_BUILD)/5_2_place.sha
 	$(call run,$(TILE_ENV) PLACE_STEP=detail PLACE_SETTINGS=flow/tile/place.tcl \
 	  $(OPENROAD_RUN) flow/place.tcl,$(TILE_BUILD)/logs/5_2_place.log)
 
+# clock tree
+# the tree and its repair see SS and FF together. each corner is then
+# reported in a session of its own
+$(TILE_BUILD)/6_cts.sha: $(TILE_CTS) $(TILE_BUILD)/5_2_place.odb FORCE
+	$(call stamp,$^,TILE_LAYER THREADS)
+$(TILE_BUILD)/6_cts.odb: $(TILE_BUILD)/6_cts.sha
+	$(call run,$(TILE_ENV) CORNERS="SS FF" CTS_SETTINGS=flow/tile/cts.tcl \
+	  $(OPENROAD_RUN) flow/cts.tcl,$(TILE_BUILD)/logs/6_cts.log)
+$(TILE_BUILD)/reports/6_cts_ss.txt: flow/report.tcl $(TILE_BUILD)/6_cts.odb
+	$(call run,$(TILE_ENV) CORNERS=SS REPORT_STAGE=6_cts $(OPENROAD_RUN) flow/report.tcl,$(TILE_BUILD)/logs/6_cts_ss.log)
+$(TILE_BUILD)/reports/6_cts_ff.txt: flow/report.tcl $(TILE_BUILD)/6_cts.odb
+	$(call run,$(TILE_ENV) CORNERS=FF REPORT_STAGE=6_cts $(OPENROAD_RUN) flow/report.tcl,$(TILE_BUILD)/logs/6_cts_ff.log)
+
 # views for the top
 # each view is written in a session of its own with one corner loaded, since
 # with several corners the fast view gets the slow clock-to-output
@@ -70,6 +86,8 @@ $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views.sha
 	$(call run,$(TILE_ENV) VIEW=lef VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_lef.log)
 $(TILE_BUILD)/views/$(TILE)_ss.lib: $(TILE_BUILD)/views.sha
 	$(call run,$(TILE_ENV) VIEW=lib CORNERS=SS VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_ss.log)
+$(TILE_BUILD)/views/$(TILE)_tt.lib: $(TILE_BUILD)/views.sha
+	$(call run,$(TILE_ENV) VIEW=lib CORNERS=TT VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_tt.log)
 $(TILE_BUILD)/views/$(TILE)_ff.lib: $(TILE_BUILD)/views.sha
 	$(call run,$(TILE_ENV) VIEW=lib CORNERS=FF VIEW_SOURCE=$(TILE_VIEW_SOURCE) $(OPENROAD_RUN) flow/views.tcl,$(TILE_BUILD)/logs/views_ff.log)
 

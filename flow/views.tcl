@@ -9,6 +9,10 @@ if {$::env(VIEW) eq "lef"} {
 
 read_kit_libs
 
+# a source from the clock tree on is timed with propagated clocks, and its
+# port delays count from the mean clock arrival at the flops
+set ::clock_tree_built [expr {[scan $::env(VIEW_SOURCE) %d] >= 6}]
+
 # the views are timed without the port driver, which write_timing_model would
 # otherwise count into every arc, so set_driving_cell is skipped while the
 # constraints are read
@@ -19,8 +23,9 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 set_kit_layers
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 

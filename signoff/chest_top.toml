@@ -27,7 +27,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "chest_tile"
 lef = "build/chest_tile/views/chest_tile.lef"
 gds = "build/chest_tile/final.gds"
-lib = { slow = "build/chest_tile/views/chest_tile_ss.lib", fast = "build/chest_tile/views/chest_tile_ff.lib" }
+lib = { slow = "build/chest_tile/views/chest_tile_ss.lib", typical = "build/chest_tile/views/chest_tile_tt.lib", fast = "build/chest_tile/views/chest_tile_ff.lib" }
 
 [power]
 workload = "test=virus"
