@@ -49,3 +49,23 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - not run
      - 4,841 um2 own cells, die 120,010 um2
+   * - :doc:`tile_cts_a`
+     - 8791f62
+     - tile
+     - clock tree
+     - +4.5
+     - 0
+     - +15.0 (SS), +0.5 (FF)
+     - not run
+     - not run
+     - 5,887 um2 cells
+   * - :doc:`top_place_b`
+     - 8791f62
+     - top
+     - detailed placement
+     - +72.6
+     - 0
+     - +28.3 (SS), -12.9 (FF)
+     - 0
+     - not run
+     - 4,841 um2 own cells
