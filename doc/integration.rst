@@ -69,5 +69,7 @@ tiles, four of core_clk in the top and two of fft_clk.
 Views
 -----
 
-``make views`` writes the block's GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
-under ``build/views``.
+``make tile-views`` writes the tile's abstract LEF and its Liberty at SS, TT and FF
+under ``build/chest_tile/views``, each from the clocked tile in a session of its own.
+The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are written once
+the block is routed; that step does not exist yet.

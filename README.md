@@ -12,8 +12,9 @@ which holds the tiles, twelve SRAMs and the shared logic.
 ![chest_top after placement](runs/top_place_a.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and placed on
-the planned floorplan. Clock trees, routing, GDS and the full sign-off run are not done
-yet, so no timing, IR or DRC figure below is a sign-off figure.
+the planned floorplan, and the tile has its clock tree. The top's clock tree, routing,
+GDS and the full sign-off run are not done yet, so no timing, IR or DRC figure below is
+a sign-off figure. The open misses stand in `signoff/pending`.
 
 ## Targets
 
@@ -25,14 +26,16 @@ yet, so no timing, IR or DRC figure below is a sign-off figure.
 | coverage, lines and branches | 90% | passed | sign-off coverage check, commit d89f6d0 |
 | mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors | sign-off mutants check, commit d89f6d0 |
 | core clock, setup at SS (func) | 1.0 GHz, WNS within -50 ps when placed | tile +0.5 ps, top +72.6 ps, ideal clocks | runs `tile_place_b`, `top_place_a` |
-| hold at SS and FF | met | SS only: tile +12.1 ps, top +28.4 ps, ideal clocks | runs `tile_place_b`, `top_place_a` |
+| core clock, tile after its clock tree | met at SS | setup +4.5 ps, hold +15.0 ps at SS and +0.5 ps at FF | run `tile_cts_a` |
+| hold at SS and FF, top | met | +28.3 ps at SS, -12.9 ps at FF before hold repair, ideal clocks | run `top_place_b` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
 | SLVT share | at most 35% per level | tile 0.6%, top 0% | runs `tile_place_b`, `top_place_a` |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
 | channels between tiles | at most 10 um | 9.936 um, no cells | run `top_place_a` |
-| clock insertion and skew | 595 ps, 100 ps | not measured: no clock tree yet | |
+| clock insertion and skew, tile share | 220 ps, 40 ps at SS | 226.7 ps, 34.4 ps (flow estimate) | run `tile_cts_a` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | not measured: the top has no clock tree yet | |
 | static IR drop | 21 mV per rail at 1.25 x virus power | not measured at sign-off | |
 | scan shift, DRC, LVS, equivalence | pass | not run | |
 
@@ -54,14 +57,17 @@ OpenROAD; Verilator 5; and the ASAP7 platform of OpenROAD-flow-scripts under
 use and stops when one of the tools is missing.
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench and
-mutant checks on both levels, takes the tile through placement and its views, the top
-through its power grid, runs `signoff run --early` on both levels, and holds both to
-their floorplan and scan targets with `scripts/check_floorplan.tcl`. It ends with a
-line `N passed, N failed`.
+mutant checks on both levels, takes the tile through placement, its clock tree and its
+views, and the top through placement, runs `signoff run --early` on both levels, and
+holds both to their floorplan and scan targets with `scripts/check_floorplan.tcl`. It
+ends with a line `N passed, N failed`. `signoff run --early` is where an unconstrained
+endpoint or a constraint that matches nothing fails CI, and the floorplan check is where
+an illegal macro or an open supply pin fails it.
 
 | target | result |
 | --- | --- |
 | `make tile-place` | `build/chest_tile/5_2_place.odb` |
+| `make tile-cts` | `build/chest_tile/6_cts.odb` and its reports at SS and FF |
 | `make tile-views` | the tile's LEF and Liberty views for the top |
 | `make top-place top-report` | `build/chest_top/5_2_place.odb`, its report and layout picture |
 | `make check-floorplan` | floorplan and scan targets of both levels |
@@ -86,8 +92,11 @@ its inputs changes. `build/` is not part of the repository.
 
 ## Open items
 
-- Clock trees, routing, ECO stage, GDS and the hand-off views (`make views`) are not
+- The top's clock tree, routing, the ECO stage, GDS and the hand-off views are not
   built yet.
+- The tile's clock tree is 6.7 ps over its 220 ps share at SS, and its hold margin at
+  FF is 0.5 ps. The top misses hold at FF by 12.9 ps on the reference SRAMs' data pins
+  until its own hold repair.
 - The despread's product and cover-sum stages close only after repair, with about 1 ps
   of slack at placement. They want another pipeline stage before the clock tree.
 - The tile's congestion estimate after placement shows 95 overflowed global-route edges
@@ -96,5 +105,4 @@ its inputs changes. `build/` is not part of the repository.
   exists yet.
 - The four-state reset simulation is not written; `chest_est_pack` does not compile in
   Icarus as written.
-- Three mutants survive: one is unreachable (despread saturation), and two are being
-  answered with better tests.
+- Mutants that survive are listed in the verification chapter with their reasons.
