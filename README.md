@@ -89,6 +89,7 @@ its inputs changes. `build/` is not part of the repository.
 | `doc/` | specification, plan, integration notes, review, verification |
 | `runs/` | run table and run records |
 | `scripts/` | CI driver, floorplan check, layout picture, Zadoff-Chu table generator |
+| `tests/cases/` | inputs of the project's own checks, such as the floorplan check's fault |
 
 ## Open items
 
