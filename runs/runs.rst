@@ -69,3 +69,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - not run
      - 4,841 um2 own cells
+   * - :doc:`tile_place_c`
+     - 8791f62 with changed regions
+     - tile
+     - detailed placement; clock tree failed
+     - -40.7
+     - -154.4
+     - +10.9
+     - 0
+     - not run
+     - utilization 58.5%
