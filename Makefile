@@ -20,3 +20,8 @@ check-floorplan-top: $(TOP_BUILD)/5_2_place.odb
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# four-state reset simulation
+.PHONY: reset-x
+reset-x:
+	scripts/reset_x.sh

@@ -19,6 +19,7 @@ module chest_est_pack #(
   logic [4:0]  arrival_slot;
   logic        arrival_odd;
   logic        arrival_last;
+  logic [2:0]  lane_layer;
 
   always_comb begin
     arrival_valid = 1'b0;
@@ -27,11 +28,12 @@ module chest_est_pack #(
     arrival_odd = 1'b0;
     arrival_last = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_layer = result_layer[lane];
       if (result_valid[lane]) begin
         arrival_valid = 1'b1;
         arrival_estimate = arrival_estimate | result_estimate[lane];
         arrival_slot = arrival_slot | result_slot[lane];
-        arrival_odd = arrival_odd | result_layer[lane][0];
+        arrival_odd = arrival_odd | lane_layer[0];
         arrival_last = arrival_last | result_last[lane];
       end
     end

@@ -4,9 +4,12 @@ module chest_xbar (
   output logic [5:0][31:0]      port_taps
 );
 
+  logic [7:0][31:0] bin_taps;
+
   always_comb begin
     for (int bin = 0; bin < 6; bin++) begin
-      port_taps[bin] = taps[bin][port];
+      bin_taps = taps[bin];
+      port_taps[bin] = bin_taps[port];
     end
   end
 

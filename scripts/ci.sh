@@ -33,6 +33,9 @@ step() {
 ) &
 function_checks=$!
 
+# four-state reset simulation
+step reset_x make reset-x
+
 # tile flow through placement, then the views that the top reads
 step tile_place make tile-place THREADS=4
 step tile_views make tile-views THREADS=4
