@@ -456,7 +456,8 @@ neighbour's clock.
      - outcome
    * - ``core_rst_n`` alone
      - the occasion in flight is dropped with no trailer; ``m_axis_det_tvalid`` is 0
-       from the third core_clk edge after the assertion until reset ends; both sets
+       from the third core_clk edge after the assertion until reset ends, and
+       ``m_axis_det_tuser`` and ``m_axis_det_tlast`` are 0 from the fifth; both sets
        return to their reset values; the input FIFOs are cleared; ``tready`` of every
        stream is 0 from the third fft_clk edge after the assertion; every stream then
        discards up to its restart marker

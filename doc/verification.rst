@@ -127,6 +127,24 @@ with seed 1. The figures are cycle counts, so they hold at any corner.
 ``fft_reset`` and ``reset_sweep`` also pass with seeds 2 to 9. With seeds 2 to 8,
 ``occasion_cycles`` lies between 79,119 and 79,296, about 1% under the limit.
 
+Four-state reset simulation
+---------------------------
+
+``make reset-x`` runs ``tests/reset_x/chest_reset_x_tb.sv`` in Icarus, where every
+flop starts unknown. Both clocks run, both raw resets are held low for the minimum 18
+fft_clk cycles with the inputs at known values, and the test runs 400 core_clk cycles
+after the release. Outputs are sampled 1 ps after every edge of either clock.
+``m_axis_det_tvalid`` must be 0 from the third core_clk edge after the assertion,
+``m_axis_det_tuser`` and ``m_axis_det_tlast`` known from the fifth, every ``tready``
+known from the third fft_clk edge and 0 until the release, and 1 within 16 fft_clk
+edges after it. The clock gate cell is a four-state model of its own in the test
+folder.
+
+At commit 3a12458 it passes, with ``tready`` up five fft_clk edges after the release.
+It fails with a reset of three fft_clk cycles (the FIFO sides never overlap in reset, so
+``tready`` stays unknown) and on a copy of the RTL whose output valid has no reset.
+It covers both resets together only, with no traffic.
+
 Mutants
 -------
 

@@ -37,6 +37,7 @@ a sign-off figure. The open misses stand in `signoff/pending`.
 | clock insertion and skew, tile share | 220 ps, 40 ps at SS | 226.7 ps, 34.4 ps (flow estimate) | run `tile_cts_a` |
 | clock insertion and skew, from the top port | 595 ps, 100 ps | not measured: the top has no clock tree yet | |
 | static IR drop | 21 mV per rail at 1.25 x virus power | not measured at sign-off | |
+| four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, commit 3a12458 |
 | scan shift, DRC, LVS, equivalence | pass | not run | |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
@@ -104,6 +105,5 @@ its inputs changes. `build/` is not part of the repository.
   where the tap bus enters the crossbar.
 - Scan chains are swapped but not stitched at the top, and no scan shift simulation
   exists yet.
-- The four-state reset simulation is not written; `chest_est_pack` does not compile in
-  Icarus as written.
+- The four-state reset simulation covers both resets together without traffic.
 - Mutants that survive are listed in the verification chapter with their reasons.
