@@ -107,3 +107,6 @@ its inputs changes. `build/` is not part of the repository.
   exists yet.
 - The four-state reset simulation covers both resets together without traffic.
 - Mutants that survive are listed in the verification chapter with their reasons.
+- The broadcast buses leave one register stage beside the SRAMs for all tiles; the
+  plan's second sample register in each column is not built. Placed timing accepts it
+  (+418 ps into the farthest tile) before the top has a clock tree.
