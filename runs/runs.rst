@@ -79,3 +79,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - not run
      - utilization 58.5%
+   * - :doc:`floorplan_check_a`
+     - 10bc476
+     - both
+     - floorplan check on placed databases
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
