@@ -51,17 +51,23 @@ set core_y [microns [$core yMin]]
 set site 0.054
 set row 0.27
 
-proc region {name type box paths} {
+proc region {name type boxes paths} {
   global block dbu members core_x core_y site row regions_report
-  lassign $box x0 y0 x1 y1
-  set x0 [expr {$core_x + round(($x0 - $core_x) / $site) * $site}]
-  set x1 [expr {$core_x + round(($x1 - $core_x) / $site) * $site}]
-  set y0 [expr {$core_y + round(($y0 - $core_y) / $row) * $row}]
-  set y1 [expr {$core_y + round(($y1 - $core_y) / $row) * $row}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set box_area 0.0
+  set corners {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$core_x + round(($x0 - $core_x) / $site) * $site}]
+    set x1 [expr {$core_x + round(($x1 - $core_x) / $site) * $site}]
+    set y0 [expr {$core_y + round(($y0 - $core_y) / $row) * $row}]
+    set y1 [expr {$core_y + round(($y1 - $core_y) / $row) * $row}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+    lappend corners [format "%7.2f %7.2f %7.2f %7.2f" $x0 $y0 $x1 $y1]
+  }
   set group [odb::dbGroup_create $region $name]
   set area 0.0
   foreach path $paths {
@@ -70,8 +76,8 @@ proc region {name type box paths} {
       set area [expr {$area + [placed_area [$inst getMaster]]}]
     }
   }
-  puts $regions_report [format "%-10s %-9s %7.2f %7.2f %7.2f %7.2f  cells %7.1f um2  density %.2f" \
-    $name $type $x0 $y0 $x1 $y1 $area [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]]
+  puts $regions_report [format "%-10s %-9s %s  cells %7.1f um2  density %.2f" \
+    $name $type [join $corners ", "] $area [expr {$area / $box_area}]]
 }
 
 # unit areas
@@ -90,8 +96,8 @@ set core_right [expr {$core_x + $core_width}]
 # below it, west to east: the despread behind the sample and reference pins
 # with the window under it, the crossbar, then the estimate packing behind
 # the est pins with the lane fences under it. channels between the regions
-# take the clock and repair buffers, which join no group. the crossbar, being
-# wire-bound, is filled to three quarters of the others' density
+# take the clock and repair buffers, which join no group. the crossbar's
+# column, being wire-bound, is filled to three quarters of the others' density
 set band 2.70
 set channel 1.62
 set xbar_relief 0.75
@@ -138,25 +144,29 @@ puts $regions_report [format "core %.2f %.2f %.2f %.2f, region density %.3f" \
   $core_x $core_y $core_right $core_top $density]
 
 set top [expr {$core_top - $band}]
-set despread_height [expr {($height - $channel) * $despread / ($despread + $window)}]
 set x0 $core_x
-set x1 [expr {$x0 + $west}]
-region despread INCLUSIVE [list $x0 [expr {$top - $despread_height}] $x1 $top] [paths_of chest_despread]
-region window INCLUSIVE [list $x0 $core_y $x1 [expr {$top - $despread_height - $channel}]] \
-  [paths_of chest_tap_window]
+set x1 [expr {$x0 + $west + $channel + $middle}]
+
+# the despread sits behind its pins over the west part's full width. the
+# window and the crossbar share one region below it, so that each 8:1 select
+# sits beside the eight tap bits it takes: with the crossbar in a column of
+# its own, all 1,536 tap nets crossed the window's short east edge and
+# overflowed it
+set below [expr {$window + $xbar / $xbar_relief}]
+set despread_height [expr {($height - $channel) * $despread / ($despread + $below)}]
+region despread INCLUSIVE [list [list $x0 [expr {$top - $despread_height}] $x1 $top]] \
+  [paths_of chest_despread]
+region window INCLUSIVE [list [list $x0 $core_y $x1 [expr {$top - $despread_height - $channel}]]] \
+  [concat [paths_of chest_tap_window] [paths_of chest_xbar]]
 
 set x0 [expr {$x1 + $channel}]
-set x1 [expr {$x0 + $middle}]
-region xbar INCLUSIVE [list $x0 $core_y $x1 $top] [paths_of chest_xbar]
-
-set x0 [expr {$x1 + $channel}]
-region est_pack INCLUSIVE [list $x0 [expr {$top - $pack_height}] $core_right $top] \
+region est_pack INCLUSIVE [list [list $x0 [expr {$top - $pack_height}] $core_right $top]] \
   [paths_of chest_est_pack]
 set index 0
 foreach path $lanes {
   set lane_x [expr {$x0 + $index * ($lane_width + $channel)}]
-  region lane$index EXCLUSIVE [list $lane_x $core_y [expr {$lane_x + $lane_width}] \
-    [expr {$core_y + $lane_height}]] [list $path]
+  region lane$index EXCLUSIVE [list [list $lane_x $core_y [expr {$lane_x + $lane_width}] \
+    [expr {$core_y + $lane_height}]]] [list $path]
   incr index
 }
 close $regions_report
