@@ -5,8 +5,12 @@ set corner [string tolower $::env(CORNERS)]
 set ::clock_tree_built 1
 load_stage $stage.odb
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 report_stage ${stage}_$corner 5
 
 # insertion at the flops

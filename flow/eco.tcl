@@ -1,0 +1,75 @@
+source flow/platform.tcl
+set static_ports {}
+source $::env(ECO_SETTINGS)
+
+set ::clock_tree_built 1
+load_stage 7_3_fill.odb
+set_propagated_clock [all_clocks]
+
+# parasitics
+# the kit's rules have one corner, so the extracted file is read for every
+# loaded corner
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  global platform build
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/8_eco.spef
+  read_spef $build/8_eco.spef
+}
+
+extract
+hold_static_ports
+report_stage 8_eco_before 5
+
+# repair round
+# a round runs only where the extracted slack misses the margins: fillers
+# come out, the repaired nets lose their wires and are routed again, and the
+# fillers go back
+free_static_ports
+set setup_worst [sta::worst_slack -max]
+set hold_worst [sta::worst_slack -min]
+puts [format "extracted worst slack: setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
+if {$repair_round && ($setup_worst < $setup_target || $hold_worst < $hold_target)} {
+  remove_fillers
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
+  repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_args
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  flush stdout
+  global_route -end_incremental
+  set_kit_layers
+  detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  extract
+}
+
+hold_static_ports
+report_stage 8_eco 10
+save_stage 8_eco
