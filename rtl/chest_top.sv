@@ -60,9 +60,6 @@ module chest_top (
   localparam int MAC_LANES = 4;
   localparam int TASK_LANE_W = 2;
 
-  // scan chains are stitched after synthesis
-  assign scan_out = '0;
-
   // stream ports as arrays
   logic [7:0][47:0] stream_data;
   logic [7:0]       stream_valid;
@@ -637,6 +634,15 @@ module chest_top (
 
   assign tile_reset_n = ~tile_reset_second;
 
+  // scan chains
+  // chains 0 to 15 pass a lower tile and the tile above it. the top's own
+  // chains 16 to 21 are stitched after placement
+  assign scan_out[3:0] = tile_scan_out[4];
+  assign scan_out[7:4] = tile_scan_out[5];
+  assign scan_out[11:8] = tile_scan_out[6];
+  assign scan_out[15:12] = tile_scan_out[7];
+  assign scan_out[21:16] = '0;
+
   chest_tile u_tile0 (
     .core_clk       (core_clk),
     .core_rst_n     (tile_reset_n),
@@ -657,7 +663,7 @@ module chest_top (
     .est_waddr      (est_write_address[0]),
     .est_wen        (est_write_enable[0]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (scan_in[3:0]),
     .scan_out       (tile_scan_out[0])
   );
 
@@ -681,7 +687,7 @@ module chest_top (
     .est_waddr      (est_write_address[1]),
     .est_wen        (est_write_enable[1]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (scan_in[7:4]),
     .scan_out       (tile_scan_out[1])
   );
 
@@ -705,7 +711,7 @@ module chest_top (
     .est_waddr      (est_write_address[2]),
     .est_wen        (est_write_enable[2]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (scan_in[11:8]),
     .scan_out       (tile_scan_out[2])
   );
 
@@ -729,7 +735,7 @@ module chest_top (
     .est_waddr      (est_write_address[3]),
     .est_wen        (est_write_enable[3]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (scan_in[15:12]),
     .scan_out       (tile_scan_out[3])
   );
 
@@ -753,7 +759,7 @@ module chest_top (
     .est_waddr      (est_write_address[4]),
     .est_wen        (est_write_enable[4]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[0]),
     .scan_out       (tile_scan_out[4])
   );
 
@@ -777,7 +783,7 @@ module chest_top (
     .est_waddr      (est_write_address[5]),
     .est_wen        (est_write_enable[5]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[1]),
     .scan_out       (tile_scan_out[5])
   );
 
@@ -801,7 +807,7 @@ module chest_top (
     .est_waddr      (est_write_address[6]),
     .est_wen        (est_write_enable[6]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[2]),
     .scan_out       (tile_scan_out[6])
   );
 
@@ -825,7 +831,7 @@ module chest_top (
     .est_waddr      (est_write_address[7]),
     .est_wen        (est_write_enable[7]),
     .scan_en        (scan_en),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[3]),
     .scan_out       (tile_scan_out[7])
   );
 

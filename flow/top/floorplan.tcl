@@ -317,12 +317,22 @@ proc stream_pins {stream} {
     [port_names s_axis_fft${stream}_tready]]
 }
 
+# Scan chains 0 to 7 run through the tiles of columns 0 and 1 and enter and
+# leave on the west edge, chains 8 to 15 through columns 2 and 3 on the east
+# edge, so that no scan port is wired across the die. The top's own chains 16
+# to 21 are on the west edge with the FFT clock's.
 set pin_margin 1.0
-set scan_in [port_names scan_in*]
-set lower_west [concat [lrange $scan_in 0 10] [port_names scan_en] \
+proc scan_pins {low high} {
+  set names {}
+  for {set chain $low} {$chain <= $high} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+set lower_west [concat [scan_pins 0 3] [scan_pins 16 18] [port_names scan_en] \
   [stream_pins 3] [stream_pins 2] [stream_pins 1] [stream_pins 0] [port_names fft_rst_n]]
 set upper_west [concat [port_names core_rst_n] [stream_pins 4] [stream_pins 5] [stream_pins 6] \
-  [stream_pins 7] [port_names test_mode] [lrange $scan_in 11 end]]
+  [stream_pins 7] [port_names test_mode] [scan_pins 19 21] [scan_pins 4 7]]
 place_edge_pins $lower_west 0.2 [expr {$spine_low + $pin_margin}] [expr {$centre_line - 0.6}]
 place_edge_pins $upper_west 0.2 [expr {$centre_line + 0.6}] [expr {$spine_high - $pin_margin}]
 set clock_y [expr {0.016 + round(($centre_line - 0.016) / 0.064) * 0.064}]
@@ -332,10 +342,9 @@ set clock_y [expr {0.012 + round(($centre_line - 0.3 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name fft_clk -layer M4 -location [list 0.2 $clock_y] -pin_size {0.4 0.032} \
   -force_to_die_boundary
 
-set scan_out [port_names scan_out*]
-set east [concat [lrange $scan_out 0 10] [port_names m_axis_det_tdata*] [port_names m_axis_det_tuser*] \
+set east [concat [scan_pins 8 11] [port_names m_axis_det_tdata*] [port_names m_axis_det_tuser*] \
   [port_names m_axis_det_tvalid] [port_names m_axis_det_tlast] [port_names m_axis_det_tready] \
-  [lrange $scan_out 11 end]]
+  [scan_pins 12 15]]
 place_edge_pins $east [expr {$die_width - 0.2}] [expr {$spine_low + $pin_margin}] [expr {$spine_high - $pin_margin}]
 
 close $report
