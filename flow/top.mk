@@ -12,12 +12,22 @@ TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib
 
 TOP_PLACE := flow/platform.tcl flow/place.tcl flow/top/place.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS)
 
-TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 \
+# thread count, fixed because placement and routing results depend on it
+TOP_THREADS ?= 6
+TOP_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
+
+TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREADS=$(TOP_THREADS) \
   MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)" \
   MACRO_LIBS_SS="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_SS)" \
   MACRO_LIBS_FF="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FF)"
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-report top-times
+TOP_TILE_REPORT ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ss.txt
+TOP_CTS := flow/platform.tcl flow/top/cts.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
+TOP_GRT := flow/platform.tcl flow/global_route.tcl flow/top/route.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_ECO := flow/platform.tcl flow/eco.tcl flow/top/eco.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-report top-times \
+  top-cts top-grt top-route top-eco top-final top-gds
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -26,6 +36,12 @@ top-scan: $(TOP_BUILD)/4_scan.odb
 top-gpl: $(TOP_BUILD)/5_1_gpl.odb
 top-place: $(TOP_BUILD)/5_2_place.odb
 top-report: $(TOP_BUILD)/reports/5_3_report.txt
+top-cts: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/reports/6_cts_ss.txt $(TOP_BUILD)/reports/6_cts_ff.txt
+top-grt: $(TOP_BUILD)/7_1_grt.odb
+top-route: $(TOP_BUILD)/7_2_route.odb
+top-eco: $(TOP_BUILD)/8_eco.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/final_ss.txt $(TOP_BUILD)/reports/final_ff.txt
+top-gds: $(TOP_BUILD)/final.gds
 
 # synthesis
 # The tile is a hardened block: its RTL is read as a black box and its timing
@@ -41,45 +57,96 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sha
 # floorplan, grid and scan
 $(TOP_BUILD)/2_floorplan.sha: flow/platform.tcl flow/top/floorplan.tcl $(TOP_BUILD)/1_synth.v \
     $(TOP_TILE_LEF) $(TOP_SDC) FORCE
-	$(call stamp,$^,PLATFORM_DIR THREADS)
+	$(call stamp,$^,PLATFORM_DIR TOP_THREADS)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sha
-	$(call run,$(TOP_ENV) $(OPENROAD_RUN) flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
+	$(call run,$(TOP_ENV) $(TOP_RUN) flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 
-$(TOP_BUILD)/3_pdn.sha: flow/platform.tcl flow/top/pdn.tcl flow/top/bumps.tcl \
+$(TOP_BUILD)/3_pdn.sha: flow/platform.tcl flow/top/pdn.tcl flow/top/bumps.tcl flow/top/tile_sources.tcl \
     $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$^,THREADS)
+	$(call stamp,$^,TOP_THREADS)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sha
-	$(call run,$(TOP_ENV) $(OPENROAD_RUN) flow/top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
+	$(call run,$(TOP_ENV) $(TOP_RUN) flow/top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
 $(TOP_BUILD)/4_scan.sha: flow/platform.tcl flow/scan_swap.tcl $(TOP_SDC) $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call stamp,$^,THREADS)
+	$(call stamp,$^,TOP_THREADS)
 
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.sha
-	$(call run,$(TOP_ENV) SCAN_INPUT=3_pdn.odb $(OPENROAD_RUN) flow/scan_swap.tcl,$(TOP_BUILD)/logs/4_scan.log)
+	$(call run,$(TOP_ENV) SCAN_INPUT=3_pdn.odb $(TOP_RUN) flow/scan_swap.tcl,$(TOP_BUILD)/logs/4_scan.log)
 
 # placement
-$(TOP_BUILD)/5_1_gpl.sha: $(TOP_PLACE) $(TOP_BUILD)/4_scan.odb FORCE
-	$(call stamp,$^,THREADS)
+$(TOP_BUILD)/5_1_gpl.sha: $(TOP_PLACE) flow/scan_stitch.tcl $(TOP_BUILD)/4_scan.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
 
 $(TOP_BUILD)/5_1_gpl.odb: $(TOP_BUILD)/5_1_gpl.sha
-	$(call run,$(TOP_ENV) PLACE_STEP=global PLACE_SETTINGS=flow/top/place.tcl \
-	  $(OPENROAD_RUN) flow/place.tcl,$(TOP_BUILD)/logs/5_1_gpl.log)
+	$(call run,$(TOP_ENV) PLACE_STEP=global PLACE_SETTINGS=flow/top/place.tcl SCAN_STITCH=flow/scan_stitch.tcl \
+	  SCAN_CHAINS="core_clk:16-19 fft_clk:20-21" $(TOP_RUN) flow/place.tcl,$(TOP_BUILD)/logs/5_1_gpl.log)
 
 $(TOP_BUILD)/5_2_place.sha: $(TOP_PLACE) $(TOP_BUILD)/5_1_gpl.odb FORCE
-	$(call stamp,$^,THREADS)
+	$(call stamp,$^,TOP_THREADS)
 
 $(TOP_BUILD)/5_2_place.odb: $(TOP_BUILD)/5_2_place.sha
 	$(call run,$(TOP_ENV) PLACE_STEP=detail PLACE_SETTINGS=flow/top/place.tcl \
-	  $(OPENROAD_RUN) flow/place.tcl,$(TOP_BUILD)/logs/5_2_place.log)
+	  $(TOP_RUN) flow/place.tcl,$(TOP_BUILD)/logs/5_2_place.log)
 
 $(TOP_BUILD)/5_3_report.sha: flow/platform.tcl flow/top/report.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) \
     $(TOP_BUILD)/5_2_place.odb FORCE
-	$(call stamp,$^,THREADS)
+	$(call stamp,$^,TOP_THREADS)
 
 $(TOP_BUILD)/reports/5_3_report.txt: $(TOP_BUILD)/5_3_report.sha
-	$(call run,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/top/report.tcl,$(TOP_BUILD)/logs/5_3_report.log)
+	$(call run,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_RUN) flow/top/report.tcl,$(TOP_BUILD)/logs/5_3_report.log)
+
+# clock tree
+# trunk, taps and the register trees are built with SS and FF loaded, and
+# each corner is then reported in a session of its own
+$(TOP_BUILD)/6_cts.sha: $(TOP_CTS) $(TOP_BUILD)/5_2_place.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.sha
+	$(call run,$(TOP_ENV) CORNERS="SS FF" TILE_REPORT=$(TOP_TILE_REPORT) \
+	  $(TOP_RUN) flow/top/cts.tcl,$(TOP_BUILD)/logs/6_cts.log)
+$(TOP_BUILD)/reports/6_cts_ss.txt: flow/report.tcl $(TOP_BUILD)/6_cts.odb
+	$(call run,$(TOP_ENV) CORNERS=SS REPORT_STAGE=6_cts $(TOP_RUN) flow/report.tcl,$(TOP_BUILD)/logs/6_cts_ss.log)
+$(TOP_BUILD)/reports/6_cts_ff.txt: flow/report.tcl $(TOP_BUILD)/6_cts.odb
+	$(call run,$(TOP_ENV) CORNERS=FF REPORT_STAGE=6_cts $(TOP_RUN) flow/report.tcl,$(TOP_BUILD)/logs/6_cts_ff.log)
+
+# routing
+$(TOP_BUILD)/7_1_grt.sha: $(TOP_GRT) $(TOP_BUILD)/6_cts.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/7_1_grt.sha
+	$(call run,$(TOP_ENV) CORNERS="SS FF" ROUTE_SETTINGS=flow/top/route.tcl \
+	  $(TOP_RUN) flow/global_route.tcl,$(TOP_BUILD)/logs/7_1_grt.log)
+
+$(TOP_BUILD)/7_2_route.sha: flow/platform.tcl flow/detail_route.tcl flow/top/route.tcl $(TOP_BUILD)/7_1_grt.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_2_route.sha
+	$(call run,$(TOP_ENV) ROUTE_SETTINGS=flow/top/route.tcl \
+	  $(TOP_RUN) flow/detail_route.tcl,$(TOP_BUILD)/logs/7_2_route.log)
+
+$(TOP_BUILD)/7_3_fill.sha: flow/platform.tcl flow/fill.tcl $(TOP_BUILD)/7_2_route.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/7_3_fill.odb: $(TOP_BUILD)/7_3_fill.sha
+	$(call run,$(TOP_ENV) $(TOP_RUN) flow/fill.tcl,$(TOP_BUILD)/logs/7_3_fill.log)
+
+# repair on the routed database
+$(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
+	$(call run,$(TOP_ENV) CORNERS="SS FF" ECO_SETTINGS=flow/top/eco.tcl \
+	  $(TOP_RUN) flow/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
+
+# final database, netlist, parasitics and GDS
+$(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha
+	$(call run,$(TOP_ENV) $(TOP_RUN) flow/final.tcl,$(TOP_BUILD)/logs/final.log)
+$(TOP_BUILD)/reports/final_ss.txt: flow/report.tcl $(TOP_BUILD)/final.odb
+	$(call run,$(TOP_ENV) CORNERS=SS REPORT_STAGE=final $(TOP_RUN) flow/report.tcl,$(TOP_BUILD)/logs/final_ss.log)
+$(TOP_BUILD)/reports/final_ff.txt: flow/report.tcl $(TOP_BUILD)/final.odb
+	$(call run,$(TOP_ENV) CORNERS=FF REPORT_STAGE=final $(TOP_RUN) flow/report.tcl,$(TOP_BUILD)/logs/final_ff.log)
+$(TOP_BUILD)/final.gds: flow/gds.sh $(TOP_BUILD)/final.odb $(TOP_VIEWS)/chest_tile.gds
+	$(call run,MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)" flow/gds.sh $(TOP_BUILD) chest_top \
+	  $(TOP_VIEWS)/chest_tile.gds,$(TOP_BUILD)/logs/gds.log)
 
 top-times:
 	@grep -H "^elapsed" $(TOP_BUILD)/logs/*.log

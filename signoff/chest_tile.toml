@@ -1,4 +1,6 @@
-include = "signoff/chest_tile.limits.toml"
+# the landings of the top's M7 straps on the M6 supply pins, copied from the
+# top's power grid stage (make sources)
+include = ["signoff/chest_tile.limits.toml", "signoff/chest_tile.sources.toml"]
 design = "designs/chest_tile.json"
 
 [files]
@@ -22,6 +24,12 @@ model = ["models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# the tile's power is that of u_tile0 in the top's bench, over the virus alone
+[power]
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # boundary budget: 550 ps on the top's side, 380 ps on the tile's, 70 ps reserved
 [[timing.port]]

@@ -1,4 +1,6 @@
-include = "signoff/chest_top.limits.toml"
+# the bumps' feed points on M9, copied from the top's power grid stage
+# (make sources)
+include = ["signoff/chest_top.limits.toml", "signoff/chest_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -29,8 +31,11 @@ lef = "build/chest_tile/views/chest_tile.lef"
 gds = "build/chest_tile/final.gds"
 lib = { slow = "build/chest_tile/views/chest_tile_ss.lib", typical = "build/chest_tile/views/chest_tile_tt.lib", fast = "build/chest_tile/views/chest_tile_ff.lib" }
 
+# power over the virus alone, between the times that the bench reports
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -73,4 +73,5 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 source flow/top/bumps.tcl
+source flow/top/tile_sources.tcl
 save_stage 3_pdn

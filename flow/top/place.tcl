@@ -7,10 +7,12 @@ set place_padding 0
 set global_placement_args {}
 
 # repair
+# the resizer counts the tiles, 69% of the die, into the utilization that
+# its limit is compared with
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
-set repair_timing_args {-max_utilization 60}
+set repair_timing_args {-max_utilization 90}
 
 # static ports and their value in the constraints' mode
 set static_ports {scan_en 0 test_mode 0}

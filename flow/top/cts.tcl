@@ -1,0 +1,469 @@
+source flow/platform.tcl
+set static_ports {scan_en 0 test_mode 0}
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 5
+set repair_timing_args {-max_utilization 90}
+# the FIFO entries take the stream ports with no register between, so every
+# stream bit needs hold delay against the gated entry clocks, and the SRAM
+# inputs need about 50 ps each. the resizer's default of 20% of the
+# instances in buffers is too few for both
+set hold_buffer_percent 60
+load_stage 5_2_place.odb
+free_static_ports
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# a placed buffer at (x, y) um, from input_net to a new net of its own name
+proc clock_buffer {name master x y input_net} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# clock gates take the tree's threshold and drive before it is built
+# their output nets are renamed, since the tree builder does not find names
+# with escaped brackets (CTS-0056)
+set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    set net [[$inst findITerm GCLK] getNet]
+    $net rename clock_gated[llength $gated_nets]
+    lappend gated_nets $net
+  }
+}
+
+# trunk geometry
+# the column taps lie on the spine's centre line between the clock pins of
+# each column's two tiles
+set core_net [$block findNet core_clk]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "chest_tile"} {
+    regexp {tile(\d+)} [$inst getName] -> index
+    dict set tiles $index $inst
+  }
+}
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [centre_of [[dict get $tiles $column] findITerm core_clk]] x_low y_low
+  lassign [centre_of [[dict get $tiles [expr {$column + 4}]] findITerm core_clk]] x_high y_high
+  lappend columns [expr {($x_low + $x_high) / 2}]
+  set centre_y [expr {($y_low + $y_high) / 2}]
+}
+
+# sinks of each clock before the tree
+# tile pins go to the column taps, and the top's flops and clock gates to the
+# nearest column. SRAM clock pins are held apart and hang on the register
+# tree after it is built, since the tree builder would give macros a tree of
+# their own clocked well ahead of the flops
+set column_sinks [dict create 0 {} 1 {} 2 {} 3 {}]
+set gate_sinks [dict create 0 {} 1 {} 2 {} 3 {}]
+set sram_pins {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "chest_tile"} continue
+  if {[string match fake* [$master getName]]} {
+    lappend sram_pins $iterm
+    continue
+  }
+  lassign [centre_of $iterm] x y
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+      set nearest $column
+    }
+  }
+  if {[string match ICG* [$master getName]]} {
+    dict lappend gate_sinks $nearest $iterm
+  } else {
+    dict lappend column_sinks $nearest $iterm
+  }
+}
+
+# fft_clk sinks, all at the west end
+set fft_net [$block findNet fft_clk]
+set fft_sinks {}
+foreach iterm [$fft_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend fft_sinks $iterm
+  }
+}
+
+# trunk
+# a root buffer at the port, repeaters along the centre line to the middle
+# of the die, then two equal branches to the middles of columns 0-1 and 2-3
+# and two equal ones from each to its column taps, so every tap sits behind
+# the same number of stages and length of wire. repeaters stand up to 125 um
+# apart, because at 60 um the buffers' own delay made the trunk 420 ps long
+set trunk_master BUFx12_ASAP7_75t_L
+set repeater_span 125.0
+set middle [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set left [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+set right [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+
+proc run_to {prefix from_x to_x net} {
+  global trunk_master repeater_span centre_y
+  set stages [expr {max(1, int(ceil(abs($to_x - $from_x) / $repeater_span)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
+    set net [clock_buffer ${prefix}_$stage $trunk_master $x $centre_y $net]
+  }
+  return $net
+}
+
+set port_net $core_net
+foreach iterm [$core_net getITerms] {
+  $iterm disconnect
+}
+set root [clock_buffer clock_trunk_root $trunk_master 1.0 $centre_y $port_net]
+set middle_net [run_to clock_trunk_west 1.0 $middle $root]
+set left_net [run_to clock_trunk_left $middle $left $middle_net]
+set right_net [run_to clock_trunk_right $middle $right $middle_net]
+set tap_nets {}
+foreach column {0 1 2 3} from [list $left $left $right $right] net [list $left_net $left_net $right_net $right_net] {
+  set tap [run_to clock_tap$column $from [lindex $columns $column] $net]
+  lappend tap_nets $tap
+}
+
+# column branches
+# each tap drives three root buffers: one for its two tiles' clock pins, one
+# for the tree of the top's ungated flops nearest to it and one for that of
+# its clock gates. delay stages are added later ahead of the early branches,
+# because a gated branch is about 75 ps later than an ungated one behind the
+# same root and the tiles add their own insertion
+set register_roots {}
+foreach column {0 1 2 3} {
+  set x [lindex $columns $column]
+  set tiles_net [clock_buffer clock_tiles$column BUFx12_ASAP7_75t_L $x $centre_y [lindex $tap_nets $column]]
+  foreach index [list $column [expr {$column + 4}]] {
+    [[dict get $tiles $index] findITerm core_clk] connect $tiles_net
+  }
+  foreach {name sinks} [list column $column_sinks gates $gate_sinks] {
+    set root_net [clock_buffer clock_$name$column BUFx12_ASAP7_75t_L $x $centre_y [lindex $tap_nets $column]]
+    foreach iterm [dict get $sinks $column] {
+      $iterm connect $root_net
+    }
+    lappend register_roots $root_net
+  }
+}
+
+# fft_clk
+# a tap at the port drives the roots of the ungated flops and of the clock
+# gates, and the whole tree is later delayed to the core_clk registers
+foreach iterm $fft_sinks {
+  $iterm disconnect
+}
+set fft_tap [clock_buffer clock_fft_tap BUFx12_ASAP7_75t_L 1.0 $centre_y $fft_net]
+set fft_root [clock_buffer clock_fft_root BUFx12_ASAP7_75t_L 1.0 $centre_y $fft_tap]
+set fft_gates [clock_buffer clock_fft_gates BUFx12_ASAP7_75t_L 1.0 $centre_y $fft_tap]
+foreach iterm $fft_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $fft_gates
+  } else {
+    $iterm connect $fft_root
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# register trees
+set clock_nets {}
+foreach net [concat $register_roots [list $fft_root $fft_gates] $gated_nets] {
+  lappend clock_nets [$net getName]
+}
+clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -dont_use_dummy_load -repair_clock_nets
+
+# SRAM clock pins join the nearest leaf of the core_clk register tree
+set fft_loads [dict create]
+foreach iterm $fft_sinks {
+  dict set fft_loads [[$iterm getInst] getName] 1
+}
+proc ungated_column {inst} {
+  for {set step 0} {$step < 40} {incr step} {
+    if {[regexp {^clock_column\d$} [$inst getName]]} {
+      return 1
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0 && [ungated_column $inst]} {
+    lappend leaves [list [centre_of [$inst findITerm Y]] $net]
+  }
+}
+foreach iterm $sram_pins {
+  lassign [centre_of $iterm] x y
+  set best ""
+  set best_distance 1e9
+  foreach leaf $leaves {
+    lassign $leaf location net
+    set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s clock from %s, %.1f um" [[$iterm getInst] getName] [$best getName] $best_distance]
+}
+
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+free_static_ports
+estimate_parasitics -placement
+
+# balance
+# the top's registers of each column are delayed to the tiles' own mean
+# insertion behind the same tap, read from the tile's clock tree report, and
+# the fft_clk registers to the core_clk registers' mean
+set tile_insertion ""
+set handle [open $::env(TILE_REPORT)]
+foreach line [split [read $handle] "\n"] {
+  regexp {^insertion .* mean ([0-9.]+) } $line -> tile_insertion
+}
+close $handle
+if {$tile_insertion eq ""} {
+  error "no insertion line in $::env(TILE_REPORT)"
+}
+
+proc root_of {iterm} {
+  for {set step 0} {$step < 40} {incr step} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] || [$candidate getIoType] eq "OUTPUT"} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clock_(column\d|gates\d|fft_root|fft_gates)$} [$driver getName] -> name]} {
+      return $name
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+  }
+  return ""
+}
+
+proc register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set root [root_of $iterm]
+    if {$root ne ""} {
+      dict lappend arrivals $root [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# delay stages go in front of a root buffer, beside it
+proc add_stages {root count} {
+  global block db
+  set inst [$block findInst clock_$root]
+  set input [$inst findITerm A]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [$input getNet]
+    set index 0
+    while {[$block findInst clock_${root}_delay$index] ne "NULL"} {
+      incr index
+    }
+    lassign [$inst getLocation] x y
+    set delay [odb::dbInst_create $block [$db findMaster $::delay_master] clock_${root}_delay$index]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    [$delay findITerm A] connect $net
+    set output [odb::dbNet_create $block clock_${root}_delay$index]
+    $output setSigType CLOCK
+    [$delay findITerm Y] connect $output
+    $input connect $output
+  }
+}
+
+set delay_master BUFx4_ASAP7_75t_L
+set report [open $build/reports/6_cts_balance.txt w]
+puts $report [format "tile insertion (mean, from its report) %.1f ps" $tile_insertion]
+
+# each column's three branches meet the latest of them. a branch within half
+# a stage (13 ps) of it gets no stage
+proc branch_arrivals {column} {
+  global tile_insertion
+  set arrivals [register_arrivals]
+  set tiles [expr {[get_property [get_pins u_tile$column/core_clk] arrival_max_rise] + $tile_insertion}]
+  set result [dict create tiles $tiles]
+  foreach branch {column gates} {
+    if {[dict exists $arrivals $branch$column]} {
+      dict set result $branch [mean [dict get $arrivals $branch$column]]
+    }
+  }
+  return $result
+}
+
+proc balance {report branches_of targets_of} {
+  set first [dict create]
+  foreach key [dict keys $targets_of] {
+    set branches [{*}$branches_of $key]
+    set target [tcl::mathfunc::max {*}[dict values $branches]]
+    dict for {branch now} $branches {
+      if {$target - $now >= 13.0} {
+        if {[dict get $targets_of $key $branch] eq "none"} {
+          puts $report [format "%s %s: %.1f ps early, with no branch to delay" $key $branch [expr {$target - $now}]]
+          continue
+        }
+        add_stages [dict get $targets_of $key $branch] 1
+        dict set first $key $branch $now
+      }
+    }
+    dict set first $key target $target
+  }
+  estimate_parasitics -placement
+  dict for {key entries} $first {
+    set target [dict get $entries target]
+    set branches [{*}$branches_of $key]
+    dict for {branch before} $entries {
+      if {$branch eq "target"} continue
+      set step [expr {[dict get $branches $branch] - $before}]
+      set count [expr {max(0, round(($target - $before) / $step) - 1)}]
+      add_stages [dict get $targets_of $key $branch] $count
+      puts $report [format "%s %s: %d stages of %.1f ps toward %.1f ps" $key $branch [expr {$count + 1}] $step $target]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+set targets [dict create]
+foreach column {0 1 2 3} {
+  dict set targets $column [dict create tiles tiles$column column column$column gates gates$column]
+  puts $report "column $column before: [branch_arrivals $column]"
+}
+balance $report branch_arrivals $targets
+foreach column {0 1 2 3} {
+  puts $report "column $column after: [branch_arrivals $column]"
+}
+
+# fft_clk: its ungated flops to its gated ones, then the whole tree to the
+# core_clk registers' mean
+proc fft_arrivals {key} {
+  set arrivals [register_arrivals]
+  return [dict create root [mean [dict get $arrivals fft_root]] gates [mean [dict get $arrivals fft_gates]]]
+}
+balance $report fft_arrivals [dict create fft [dict create root fft_root gates fft_gates]]
+
+proc core_and_fft {key} {
+  set arrivals [register_arrivals]
+  set core_values {}
+  foreach column {0 1 2 3} {
+    foreach branch {column gates} {
+      if {[dict exists $arrivals $branch$column]} {
+        lappend core_values {*}[dict get $arrivals $branch$column]
+      }
+    }
+  }
+  set fft_values [concat [dict get $arrivals fft_root] [dict get $arrivals fft_gates]]
+  return [dict create core [mean $core_values] fft [mean $fft_values]]
+}
+puts $report "fft_clk before: [core_and_fft all]"
+balance $report core_and_fft [dict create all [dict create core none fft fft_tap]]
+puts $report "fft_clk after: [core_and_fft all]"
+close $report
+puts [exec cat $build/reports/6_cts_balance.txt]
+
+detailed_placement
+estimate_parasitics -placement
+
+# hold before repair, by endpoint kind
+set hold_file [open $build/reports/6_cts_hold_before.txt w]
+set kinds [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_full_name [get_property $path endpoint]]
+  regsub {\[\d+\]} $pin {[*]} kind
+  regsub {^u_tile\d} $kind {u_tile*} kind
+  regsub {\[\d+\]} $kind {[*]} kind
+  dict incr kinds [lindex [split $kind /] 0]/[lindex [split $kind /] end]
+}
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+  puts $hold_file [format "%6d %s" $count $kind]
+}
+close $hold_file
+save_stage 6_cts_tree
+
+# timing repair
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$repair_timing_args
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+hold_static_ports
+report_stage 6_cts 10
+global_connect
+save_stage 6_cts
