@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
 set -u
 out=build/ci
+
+# the top is placed against the tile's views from its clock tree stage, so
+# that the tile is not routed here
+export TILE_VIEW_SOURCE=6_cts
 mkdir -p "$out"
 rm -f "$out/results"
 
@@ -37,15 +41,16 @@ function_checks=$!
 step reset_x make reset-x
 
 # tile flow through placement, then the views that the top reads
-step tile_place make tile-place THREADS=4
-step tile_views make tile-views THREADS=4
+step tile_place make tile-place
+step tile_views make tile-views
 step early_tile signoff run signoff/chest_tile.toml --early build/chest_tile/5_1_gpl.odb -j 4 --out "$out/early_tile"
-step floorplan_tile make check-floorplan-tile THREADS=4
+step floorplan_tile make check-floorplan-tile
 
 # top through placement
-step top_place make top-place THREADS=4
+step top_place make top-place
 step early_top signoff run signoff/chest_top.toml --early build/chest_top/5_2_place.odb -j 4 --out "$out/early_top"
-step floorplan_top make check-floorplan-top THREADS=4
+step floorplan_top make check-floorplan-top
+step sources make check-sources
 
 wait $function_checks
 passed=$(grep -c "^PASS" "$out/results")
