@@ -258,6 +258,29 @@ with at most 50 ps of skew over its own registers, because the FFT block that dr
 the streams balances its own clock to the same insertion and a shorter fft_clk tree
 would turn into a hold failure at the FFT block.
 
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree is built by the tree builder from its clock pin at the centre of the
+spine edge, in LVT BUFx12 with clusters of up to 30 flops. Its clock gates are ICGx3.
+
+The top's core_clk tree is built by the flow's own script. A root buffer at the
+mid-west port drives repeaters along the spine's centre line to the middle of the die,
+then two equal branches to the middles of columns 0 and 1 and of columns 2 and 3, and
+from each two equal branches to the column taps, so every tap is behind five buffers
+and 428 um of wire. Each tap drives three root buffers: the clock pins of the column's
+two tiles, the tree of the top's ungated flops nearest to it and the tree of its clock
+gates. The tree builder builds the trees below those roots and below each clock gate.
+The SRAM clock pins are taken off the clock before the tree is built and hang on the
+nearest leaf of an ungated register tree afterwards.
+
+The three branches of a column are then balanced at SS by delay stages (LVT BUFx4,
+about 26 ps each) ahead of the early ones: a gated branch arrives about 75 ps after an
+ungated one, and the tiles add their own mean insertion, which is read from the tile's
+clock tree report. The fft_clk tree is built in the same way from its own port, its
+ungated flops are balanced to its gated ones, and the whole tree is then delayed to
+the mean arrival at the core_clk registers.
+
 Floorplan
 ---------
 
@@ -272,10 +295,12 @@ on the north edge on M5, west to east in data-flow order: samples, reference, co
 coefficients, clock and reset at the centre, estimates, scan. The upper row of tiles is
 mirrored about x, so their pins face south onto the spine.
 
-Inside, the despread sits behind the sample and reference pins and the window below
-it, in the west column. The crossbar takes a strip between the window and the lanes.
-The estimate packing takes a band under the estimate pins, with the four lanes in
-exclusive fences below it. Every region is sized at 65% density with 1.62 um channels
+Inside, the despread sits behind the sample and reference pins across the west part's
+full width, and the window and the crossbar share one region below it. Each 8:1 select
+of the crossbar is then placed among the eight tap bits that it takes, and only the
+768 lane operands leave the region; with the crossbar in a strip of its own, all 1,536
+tap nets crossed the window's edge and overflowed it. The estimate packing takes a
+band under the estimate pins, with the four lanes in exclusive fences below it. Every region is sized at 65% density with 1.62 um channels
 between regions, so repair buffers have room. Taps stand on a 25 um checkerboard,
 within the kit's 30 um.
 
