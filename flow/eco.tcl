@@ -7,17 +7,9 @@ load_stage 7_3_fill.odb
 set_propagated_clock [all_clocks]
 
 # parasitics
-# the kit's rules have one corner, so the extracted file is read for every
-# loaded corner
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global platform build
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/8_eco.spef
-  read_spef $build/8_eco.spef
-}
-
-extract
+# the routed wires' SPEF comes from the extraction stage, since extraction in
+# this session would drop the router's patches from the saved database
+read_spef $build/7_3_fill.spef
 hold_static_ports
 report_stage 8_eco_before 5
 
@@ -28,8 +20,10 @@ report_stage 8_eco_before 5
 free_static_ports
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
 puts [format "extracted worst slack: setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]
-if {$repair_round && ($setup_worst < $setup_target || $hold_worst < $hold_target)} {
+set repaired [expr {$repair_round && ($setup_worst < $setup_target || $hold_worst < $hold_target || $slew_misses > 0)}]
+if {$repaired} {
   remove_fillers
   set block [ord::get_db_block]
   set before [dict create]
@@ -37,9 +31,25 @@ if {$repair_round && ($setup_worst < $setup_target || $hold_worst < $hold_target
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
   repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_args
+
+  # only new and resized cells are legalized: every other placed cell is
+  # locked, so the nets that lose their wires are few
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -67,9 +77,13 @@ if {$repair_round && ($setup_worst < $setup_target || $hold_worst < $hold_target
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   check_placement -verbose
-  extract
 }
+save_stage 8_eco
 
+# the repaired database is extracted for its report only after it is saved
+if {$repaired} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 hold_static_ports
 report_stage 8_eco 10
-save_stage 8_eco

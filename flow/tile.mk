@@ -109,8 +109,14 @@ $(TILE_BUILD)/7_3_fill.sha: $(TILE_PLATFORM) flow/fill.tcl $(TILE_BUILD)/7_2_rou
 $(TILE_BUILD)/7_3_fill.odb: $(TILE_BUILD)/7_3_fill.sha
 	$(call run,$(TILE_ENV) $(TILE_RUN) flow/fill.tcl,$(TILE_BUILD)/logs/7_3_fill.log)
 
+# parasitics of the routed database
+$(TILE_BUILD)/7_4_extract.sha: $(TILE_PLATFORM) flow/extract.tcl $(TILE_BUILD)/7_3_fill.odb FORCE
+	$(call stamp,$^,TILE_THREADS)
+$(TILE_BUILD)/7_3_fill.spef: $(TILE_BUILD)/7_4_extract.sha
+	$(call run,$(TILE_ENV) $(TILE_RUN) flow/extract.tcl,$(TILE_BUILD)/logs/7_4_extract.log)
+
 # repair on the routed database
-$(TILE_BUILD)/8_eco.sha: $(TILE_ECO) $(TILE_BUILD)/7_3_fill.odb FORCE
+$(TILE_BUILD)/8_eco.sha: $(TILE_ECO) $(TILE_BUILD)/7_3_fill.odb $(TILE_BUILD)/7_3_fill.spef FORCE
 	$(call stamp,$^,TILE_LAYER TILE_THREADS)
 $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/8_eco.sha
 	$(call run,$(TILE_ENV) CORNERS="SS FF" ECO_SETTINGS=flow/tile/eco.tcl \

@@ -128,8 +128,14 @@ $(TOP_BUILD)/7_3_fill.sha: flow/platform.tcl flow/fill.tcl $(TOP_BUILD)/7_2_rout
 $(TOP_BUILD)/7_3_fill.odb: $(TOP_BUILD)/7_3_fill.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/fill.tcl,$(TOP_BUILD)/logs/7_3_fill.log)
 
+# parasitics of the routed database
+$(TOP_BUILD)/7_4_extract.sha: flow/platform.tcl flow/extract.tcl $(TOP_BUILD)/7_3_fill.odb FORCE
+	$(call stamp,$^,TOP_THREADS)
+$(TOP_BUILD)/7_3_fill.spef: $(TOP_BUILD)/7_4_extract.sha
+	$(call run,$(TOP_ENV) $(TOP_RUN) flow/extract.tcl,$(TOP_BUILD)/logs/7_4_extract.log)
+
 # repair on the routed database
-$(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb FORCE
+$(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef FORCE
 	$(call stamp,$^,TOP_THREADS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
 	$(call run,$(TOP_ENV) CORNERS="SS FF" ECO_SETTINGS=flow/top/eco.tcl \
