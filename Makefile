@@ -50,6 +50,31 @@ check-utilization-top: $(TOP_BUILD)/final.odb
 check-ir-total:
 	python3 scripts/check_ir_total.py build/signoff/chest_top build/signoff/chest_tile
 
+# flat timing and clock tree across the levels
+# both read the netlists and parasitics of the levels' sign-off runs, in one
+# session for each mode and corner
+FLAT_TOP ?= build/signoff/chest_top
+FLAT_TILE ?= build/signoff/chest_tile
+FLAT_BUILD ?= build/flat
+STA ?= sta
+FLAT_ENV = TOP_OUT=$(FLAT_TOP) TILE_OUT=$(FLAT_TILE)
+STA_RUN = $(STA) -no_init -no_splash -exit -threads $(THREADS)
+FLAT_TIMING_RUNS := $(addprefix flat-timing-,func-ss func-ff shift-ss shift-ff)
+CLOCK_TREE_RUNS := $(addprefix check-clock-tree-,ss ff)
+
+.PHONY: flat-timing check-clock-tree $(FLAT_TIMING_RUNS) $(CLOCK_TREE_RUNS)
+flat-timing: $(FLAT_TIMING_RUNS)
+check-clock-tree: $(CLOCK_TREE_RUNS)
+
+$(FLAT_TIMING_RUNS): flat-timing-%:
+	$(call run,$(FLAT_ENV) MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) \
+	  REPORT=$(FLAT_BUILD)/flat_timing_$(subst -,_,$*).txt $(STA_RUN) scripts/flat_timing.tcl,$(FLAT_BUILD)/logs/flat_timing_$(subst -,_,$*).log)
+	@grep -E "^(PASS|FAIL) " $(FLAT_BUILD)/flat_timing_$(subst -,_,$*).txt
+
+$(CLOCK_TREE_RUNS): check-clock-tree-%:
+	$(call run,$(FLAT_ENV) CORNER=$* REPORT=$(FLAT_BUILD)/clock_tree_$*.txt $(STA_RUN) scripts/check_clock_tree.tcl,$(FLAT_BUILD)/logs/clock_tree_$*.log)
+	@grep -E "^(PASS|FAIL) |^ +(core|fft)_clk " $(FLAT_BUILD)/clock_tree_$*.txt
+
 # hand-off views and full sign-off
 # make signoff builds both levels to GDS, runs the sign-off command on the
 # tile and then the top, and then the project's own checks

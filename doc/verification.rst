@@ -145,6 +145,44 @@ It fails with a reset of three fft_clk cycles (the FIFO sides never overlap in r
 ``tready`` stays unknown) and on a copy of the RTL whose output valid has no reset.
 It covers both resets together only, with no traffic.
 
+Scan shift simulation
+---------------------
+
+``make scan-shift`` (``scripts/scan_shift.sh``) writes the gate-level netlists of the
+tile and of the top from their databases and simulates them in Icarus with the kit's
+cell models, in the shift mode. Run-time copies of the models give every flop output
+10 ps of delay, since with none a flop behind a deeper clock tree takes its
+neighbour's new value. The clock gates use the four-state model of the reset test.
+Every chain shifts a 64-bit pattern and must return it after exactly its length from
+the chain report, inverted where the chain holds an odd number of SDFH cells (their
+output is QN). Both clocks come from one source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - length (flops)
+   * - tile
+     - 0 to 3
+     - 1,396, 1,396, 1,396, 1,395
+   * - top, through a tile pair
+     - 0 to 15
+     - 2,792 (2,790 for chains 4t + 3)
+   * - top, own core_clk flops
+     - 16 to 19
+     - 1,166, 1,166, 1,166, 1,165
+   * - top, own fft_clk flops
+     - 20 and 21
+     - 1,686, 1,685
+
+On the placed databases of commit fdad5ac every chain passes, in about 9 minutes. The
+first top run failed (chain 16 came out unknown) because a tie net that synthesis had
+named after ``scan_out[16]`` kept that name, so the written netlist tied the port; the
+stitch script now renames it. The simulation fails on a netlist with one SI connection
+cut (``tests/cases/scan_cut_si.sed``), with 64 of 64 bits wrong. It has not run on
+the routed databases in this session.
+
 Mutants
 -------
 
@@ -207,5 +245,5 @@ Not checked
 * Only four layers among the counts below six is measured for rate.
 * The virus writes the shadow bank about one beat in nine, so not every SRAM is
   accessed in every cycle.
-* ``scan_en`` and ``test_mode`` are held at 0. Scan shift is covered by its own
-  simulation once the chains are stitched.
+* ``scan_en`` and ``test_mode`` are held at 0 in the testbench. Scan shift is
+  simulated on the netlists (below).

@@ -32,8 +32,8 @@ step() {
 
 # function checks of both levels, beside the flow
 (
-  step function_top signoff run signoff/chest_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_top"
-  step function_tile signoff run signoff/chest_tile.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_tile"
+  step function_top signoff run signoff/chest_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_top"
+  step function_tile signoff run signoff/chest_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_tile"
 ) &
 function_checks=$!
 

@@ -34,8 +34,8 @@ step signoff_top signoff run signoff/chest_top.toml -j 8
 # the project's own checks
 step slvt make check-slvt
 step utilization make check-utilization
-step flat_timing make flat-timing
-step clock_tree make check-clock-tree
+step flat_timing make -k flat-timing
+step clock_tree make -k check-clock-tree
 step ir_total make check-ir-total
 step scan_shift env TILE_DB=build/chest_tile/final.odb TOP_DB=build/chest_top/final.odb make scan-shift
 step reset_x make reset-x
