@@ -50,16 +50,40 @@ if {$repaired} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set touched {}
+  # the nets of new, resized and moved cells lose their wires, and so do those
+  # of their neighbours within 1 um: a new cell beside an untouched pin can
+  # leave that pin without an access point for the router (DRT-1231)
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
+      lappend changed $inst
+    }
+  }
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }

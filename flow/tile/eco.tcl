@@ -1,5 +1,7 @@
-# a repair round runs below these extracted slacks
-set repair_round 1
+# a repair round runs below these extracted slacks. it is off on the tile:
+# its detailed route stops with DRT-1231 on u_window/staging[62]/SE, a pin
+# that the full route reached, even with the neighbours' nets rerouted
+set repair_round 0
 set setup_target 0
 set hold_target 0
 

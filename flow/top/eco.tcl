@@ -1,5 +1,6 @@
-# a repair round runs below these extracted slacks
-set repair_round 1
+# a repair round runs below these extracted slacks. it is off until the
+# tile's round routes (DRT-1231 there)
+set repair_round 0
 set setup_target 0
 set hold_target 0
 
