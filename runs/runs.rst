@@ -89,3 +89,43 @@ clocks. Overflow is the global-route estimate after placement.
      - 
      - not run
      - 
+   * - :doc:`tile_place_d`
+     - db3f03a
+     - tile
+     - clock tree
+     - +5.9
+     - 0
+     - +4.0 (SS and FF loaded)
+     - 0
+     - not run
+     - utilization 59.1%
+   * - :doc:`tile_route_a`
+     - a578b75
+     - tile
+     - routed, final files and GDS; ECO round failed
+     - -15.6
+     - -18.4
+     - +0.6 (SS), -3.5 (FF)
+     - 0
+     - 0 (router)
+     - 5,876.6 um2 cells before fill
+   * - :doc:`top_cts_a`
+     - 6cea15e
+     - top
+     - clock tree
+     - -75.4
+     - -85.7
+     - -2.0 (FF)
+     - not run
+     - not run
+     - 5,514.1 um2 own cells with 6,884 hold buffers
+   * - :doc:`tile_signoff_a`
+     - 34d4c23
+     - tile
+     - full sign-off run: FAIL on slack, electrical, record
+     - -15.6
+     - -18.4
+     - -2.4 (FF)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - 5,838 um2 cells, 191,494 um of wire

@@ -9,12 +9,16 @@ per antenna, bin and layer on a 256-bit AXI4-Stream output to the detector. It i
 as two levels: `chest_tile`, a hardened partition placed eight times, and `chest_top`,
 which holds the tiles, twelve SRAMs and the shared logic.
 
-![chest_top after placement](runs/top_place_a.png)
+![chest_tile after routing](runs/tile_route_a.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on
-the planned floorplan, and the tile has its clock tree. The top's clock tree, routing,
-GDS and the full sign-off run are not done yet, so no timing, IR or DRC figure below is
-a sign-off figure. The open misses stand in `signoff/pending`.
+**Status: not signed off.** The tile is routed to GDS and has had a full sign-off
+run (FAIL on 2 setup and 2 hold endpoints of a few ps, 18 slew pins and the missing
+record row). The top has its clock tree and global route; its detailed route was not
+finished, so it has no GDS and no sign-off run yet. The misses stand in
+`signoff/pending` with their figures, and the runs in `runs/` say what each showed.
+
+**RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## Targets
 
@@ -22,29 +26,38 @@ a sign-off figure. The open misses stand in `signoff/pending`.
 | --- | --- | --- | --- |
 | occasion, 273 PRBs, 8 layers | at most 80,000 cycles | 79,237 cycles | bench `test=full`, commit d89f6d0 |
 | power virus length | under 40,000 cycles | 37,703 cycles | bench `test=virus`, commit d89f6d0 |
-| bench runs | all pass | 9 of 9 pass under `signoff` | sign-off bench check, commit d89f6d0 |
-| coverage, lines and branches | 90% | passed | sign-off coverage check, commit d89f6d0 |
-| mutants | 26 of 30, 14 of 20 in control | passed, 3 survivors | sign-off mutants check, commit d89f6d0 |
-| core clock, setup at SS (func) | 1.0 GHz, WNS within -50 ps when placed | tile +0.5 ps, top +72.6 ps, ideal clocks | runs `tile_place_b`, `top_place_a` |
-| core clock, tile after its clock tree | met at SS | setup +4.5 ps, hold +15.0 ps at SS and +0.5 ps at FF | run `tile_cts_a` |
-| hold at SS and FF, top | met | +28.3 ps at SS, -12.9 ps at FF before hold repair, ideal clocks | run `top_place_b` |
+| bench runs | all pass | pass on both levels | sign-off bench check, commit 6af8201 (CI) |
+| coverage, lines and branches | 90% | passed | sign-off coverage check, commit 6af8201 (CI) |
+| mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants check, commit d89f6d0 |
+| tile setup at SS, routed and extracted | met | -15.6 ps on 2 endpoints | sign-off, run `tile_signoff_a` |
+| tile hold at SS and FF, routed and extracted | met | -2.4 ps at FF on 2 endpoints | sign-off, run `tile_signoff_a` |
+| tile slew, capacitance, fanout | within limits | 18 pins up to 329.4 ps against 320 ps at FF | sign-off, run `tile_signoff_a` |
+| tile global-route overflow | none | 0 (95 before the crossbar joined the window's region) | runs `tile_place_d`, `tile_route_a` |
+| tile routing, DRC, LVS | clean | pass | sign-off, run `tile_signoff_a` |
+| tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `tile_signoff_a` |
+| tile power under the virus | | 18.71 mW at TT | sign-off, run `tile_signoff_a` |
+| tile static IR drop | 0.4% (the tile's share) | 0.368%, 2.573 mV | sign-off, run `tile_signoff_a` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
-| SLVT share | at most 35% per level | tile 0.6%, top 0% | runs `tile_place_b`, `top_place_a` |
+| SLVT share | at most 35% per level | tile 1.52%, top 0.1% | `make check-slvt-tile`, run `top_cts_a` |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
 | channels between tiles | at most 10 um | 9.936 um, no cells | run `top_place_a` |
-| clock insertion and skew, tile share | 220 ps, 40 ps at SS | 226.7 ps, 34.4 ps (flow estimate) | run `tile_cts_a` |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | not measured: the top has no clock tree yet | |
-| static IR drop | 21 mV per rail at 1.25 x virus power | not measured at sign-off | |
+| clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
+| clock insertion, top to the tile pins | 330 ps at SS (plan share) | 361 ps | run `top_cts_a` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | 652 ps, 140.6 ps before hold repair (flat check) | run `top_cts_a` |
+| fft_clk balance | within 30 ps of core_clk, 50 ps skew | +14.6 ps, 31.2 ps skew at SS | run `top_cts_a` |
+| static IR drop, tile and top together | 21 mV per rail at 1.25 x virus power | tile's own part 3.2 mV; the top's not measured yet | run `tile_signoff_a` |
 | four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, commit 3a12458 |
-| scan shift, DRC, LVS, equivalence | pass | not run | |
+| scan shift through every chain | every chain | passes on the placed databases | `make scan-shift`, commit fdad5ac |
+| DRC, LVS, equivalence of the top | pass | not run yet | |
+| CI (`make ci`) | passes | 11 passed, 0 failed, 47 minutes on a loaded machine | commit 6af8201 |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
 104,832 cycles, beyond the 80,000 that the specification requires. The despread (11,490
 cells for eight 12 x 8 complex products a beat and the cover sums) and the lanes (5,091
-each) are most of the tile. The top holds 8,035 flops, mostly the eight input FIFOs,
+each) are most of the tile. The top holds 8,034 flops, mostly the eight input FIFOs,
 the two configuration sets and the merge chain. The outline and the die grew with the
 tiles, so the farthest coefficient pins are 218 um from the coefficient banks instead
 of the plan's 170 um.
@@ -57,10 +70,12 @@ OpenROAD; Verilator 5; and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME/platforms/asap7`. `.ci/run` installs the Debian packages that the scripts
 use and stops when one of the tools is missing.
 
-The test command is `make ci`. It runs the sign-off command's lock, design, bench and
-mutant checks on both levels, takes the tile through placement, its clock tree and its
-views, and the top through placement, runs `signoff run --early` on both levels, and
-holds both to their floorplan and scan targets with `scripts/check_floorplan.tcl`. It
+The test command is `make ci`. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks on both levels, takes the tile through placement, its clock
+tree and its views, and the top through placement, runs `signoff run --early` on both
+levels, holds both to their floorplan and scan targets with
+`scripts/check_floorplan.tcl`, and checks that the power feed points under `signoff/`
+match the top's grid stage. It
 ends with a line `N passed, N failed`. `signoff run --early` is where an unconstrained
 endpoint or a constraint that matches nothing fails CI, and the floorplan check is where
 an illegal macro or an open supply pin fails it.
@@ -69,13 +84,22 @@ an illegal macro or an open supply pin fails it.
 | --- | --- |
 | `make tile-place` | `build/chest_tile/5_2_place.odb` |
 | `make tile-cts` | `build/chest_tile/6_cts.odb` and its reports at SS and FF |
-| `make tile-views` | the tile's LEF and Liberty views for the top |
+| `make tile-final tile-gds` | the routed tile, its final database, netlist, SPEF, DEF and GDS |
+| `make tile-handoff` | the tile's LEF, Liberty at SS, TT and FF, netlist and GDS for the top |
 | `make top-place top-report` | `build/chest_top/5_2_place.odb`, its report and layout picture |
+| `make top-cts`, `top-final`, `top-gds` | the top's clock tree, routed and final database, GDS |
+| `make handoff` | the hand-off views of both levels |
 | `make check-floorplan` | floorplan and scan targets of both levels |
-| `make ci` | the checks above |
+| `make scan-shift`, `make reset-x` | scan shift and four-state reset simulations |
+| `make check-slvt check-utilization flat-timing check-clock-tree check-ir-total` | the targets that the sign-off command does not measure |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the checks above |
+| `make ci` | the CI checks |
 
 Each stage saves a database under `build/LEVEL/` and is redone when the content of
-its inputs changes. `build/` is not part of the repository.
+its inputs changes. Placement and routing depend on the thread count, so each level's
+is fixed (`TILE_THREADS` 8, `TOP_THREADS` 6). `build/` is not part of the repository.
+The SRAM models' Liberty is typical-only, so every figure that rests on the SRAMs
+(their timing with a 10% derate, their power of 3.0 and 2.0 mW) is an estimate.
 
 ## Contents
 
@@ -89,24 +113,23 @@ its inputs changes. `build/` is not part of the repository.
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, plan, integration notes, review, verification |
 | `runs/` | run table and run records |
-| `scripts/` | CI driver, floorplan check, layout picture, Zadoff-Chu table generator |
+| `scripts/` | CI and sign-off drivers, the project's own checks, IR map and layout picture, Zadoff-Chu table generator |
 | `tests/cases/` | inputs of the project's own checks, such as the floorplan check's fault |
 
 ## Open items
 
-- The top's clock tree, routing, the ECO stage, GDS and the hand-off views are not
-  built yet.
-- The tile's clock tree is 6.7 ps over its 220 ps share at SS, and its hold margin at
-  FF is 0.5 ps. The top misses hold at FF by 12.9 ps on the reference SRAMs' data pins
-  until its own hold repair.
-- The despread's product and cover-sum stages close only after repair, with about 1 ps
-  of slack at placement. They want another pipeline stage before the clock tree.
-- The tile's congestion estimate after placement shows 95 overflowed global-route edges
-  where the tap bus enters the crossbar.
-- Scan chains are swapped but not stitched at the top, and no scan shift simulation
-  exists yet.
+- The top is not yet routed to GDS and has had no full sign-off run; the tile's run
+  is listed in `signoff/pending` item by item.
+- The tile misses setup by 15.6 ps in lane 2's multiplier and hold at FF by 2.4 ps at
+  the first flop of scan chain 0. The ECO stage's repair round stops with DRT-1231 in
+  its incremental detailed route, so it is off (run `tile_route_a`).
+- The top's clock tree is over the insertion and skew targets (run `top_cts_a`), and
+  hold at the FIFO entries and SRAM pins took 6,884 buffers.
+- The despread's product and cover-sum stages close with a few ps; they want another
+  pipeline stage.
 - The four-state reset simulation covers both resets together without traffic.
 - Mutants that survive are listed in the verification chapter with their reasons.
 - The broadcast buses leave one register stage beside the SRAMs for all tiles; the
-  plan's second sample register in each column is not built. Placed timing accepts it
-  (+418 ps into the farthest tile) before the top has a clock tree.
+  plan's second sample register in each column is not built.
+- The scheduler's task queue and the estimate packing's word queue are two small
+  pointer FIFOs that one module could serve.
