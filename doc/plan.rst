@@ -300,9 +300,14 @@ full width, and the window and the crossbar share one region below it. Each 8:1 
 of the crossbar is then placed among the eight tap bits that it takes, and only the
 768 lane operands leave the region; with the crossbar in a strip of its own, all 1,536
 tap nets crossed the window's edge and overflowed it. The estimate packing takes a
-band under the estimate pins, with the four lanes in exclusive fences below it. Every region is sized at 65% density with 1.62 um channels
-between regions, so repair buffers have room. Taps stand on a 25 um checkerboard,
-within the kit's 30 um.
+band under the estimate pins, with the four lanes in exclusive fences below it. Every
+region is sized at 65% density with 1.62 um channels between regions, so repair
+buffers have room. Taps stand on a 25 um checkerboard, within the kit's 30 um.
+
+After routing, the tile's cells and taps, without fill, must take at most 70% of its
+core (the bar of the placed tile), and the top's cells and taps at most 50% of the
+spine's free row area, which leaves room for the clock tree and the hold buffers at
+the SRAM pins.
 
 The grid uses M1 and M2 rails and M5 and M6 straps in pairs every 5.4 um. The M6
 straps are the tile's supply pins, and the top's M7 straps land on them.
