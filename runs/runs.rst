@@ -129,3 +129,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 (sign-off drc and routing pass)
      - 5,838 um2 cells, 191,494 um of wire
+   * - :doc:`top_route_a`
+     - 6cea15e
+     - top
+     - global route; detailed route not finished
+     - -44.0
+     - -53.7
+     - -7.6 (SS and FF loaded)
+     - 0
+     - 1,472 router markers after pass 2
+     - 8,076 hold buffers in all
