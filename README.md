@@ -39,7 +39,8 @@ review or a failing test, written in its commit.
 | tile static IR drop | 0.4% (the tile's share) | 0.368%, 2.573 mV | sign-off, run `tile_signoff_a` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
-| SLVT share | at most 35% per level | tile 1.52%, top 0.1% | `make check-slvt-tile`, run `top_cts_a` |
+| SLVT share | at most 35% per level | tile 1.52%, top 0.11% (global-routed) | `scripts/check_slvt.tcl`, runs `tile_signoff_a`, `top_route_a` |
+| utilization after routing | tile core 70%, spine rows 50% | tile 59.2%, spine 25.5% (global-routed) | `scripts/check_utilization.tcl`, runs `tile_signoff_a`, `top_route_a` |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
 | channels between tiles | at most 10 um | 9.936 um, no cells | run `top_place_a` |
