@@ -25,8 +25,9 @@ runs, an ECO attempt and CI, took about 120 minutes for its first two passes:
    [INFO DRT-0199]   Number of violations = 11061.
    [INFO DRT-0199]   Number of violations = 1472.
 
-It was still in its third pass when the session ended, so the top has no routed
-database, GDS or sign-off run yet. Its repair after global route worked against the
+It was stopped in its third pass (1,083 markers at 60% of it) to leave the machine to
+CI before the session ended, so the top has no routed database, GDS or sign-off run
+yet. Its repair after global route worked against the
 same hold buffers that the clock tree stage had added on the stream and detector
 ports, which is where the setup misses are; the next attempt should add a register
 behind the FIFO write ports or move the hold delay into the gated entry clocks
