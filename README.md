@@ -52,7 +52,7 @@ review or a failing test, written in its commit.
 | four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, commit 3a12458 |
 | scan shift through every chain | every chain | passes on the placed databases | `make scan-shift`, commit fdad5ac |
 | DRC, LVS, equivalence of the top | pass | not run yet | |
-| CI (`make ci`) | passes | 11 passed, 0 failed, 47 minutes on a loaded machine | commit 6af8201 |
+| CI (`make ci`) | passes | 11 passed, 0 failed, 38 minutes on a loaded machine | commit 11cf58a, clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
