@@ -95,7 +95,6 @@ if {$repaired} {
   puts "eco: [dict size $touched] nets rerouted"
   flush stdout
   global_route -end_incremental
-  set_kit_layers
   detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -3,17 +3,6 @@ set ::clock_tree_built 1
 load_stage 8_eco.odb
 set_propagated_clock [all_clocks]
 
-# net names
-# a net that bears the name of a cell, as the top's clock tree buffers and
-# their output nets do, is renamed, because the SPEF reader takes the name for
-# the cell and drops the net's parasitics (STA-1652)
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
-
 # hand-off files
 # the database and DEF are written before extraction, which drops the
 # router's patches

@@ -48,7 +48,8 @@ from ``m_axis_det_tready`` had taken four hold buffers.
 Fourth finding, after routing. The clock buffers' output nets carried the buffers' own
 names, and the SPEF reader took such a name for the cell (STA-1652), so 65 clock nets
 lost their parasitics in flat timing and about 220 ps of insertion was hidden. The
-final stage now renames those nets.
+clock tree script now gives each of those nets a ``_net`` suffix (this run's
+database was built before that change).
 
 .. list-table::
    :header-rows: 1

@@ -27,14 +27,16 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# a placed buffer at (x, y) um, from input_net to a new net of its own name
+# a placed buffer at (x, y) um, from input_net to a new net named after it.
+# the net takes a suffix, since the SPEF reader takes a net that bears a
+# cell's name for the cell and drops its parasitics (STA-1652)
 proc clock_buffer {name master x y input_net} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -340,7 +342,7 @@ proc add_stages {root count} {
     $delay setPlacementStatus PLACED
     $input disconnect
     [$delay findITerm A] connect $net
-    set output [odb::dbNet_create $block clock_${root}_delay$index]
+    set output [odb::dbNet_create $block clock_${root}_delay${index}_net]
     $output setSigType CLOCK
     [$delay findITerm Y] connect $output
     $input connect $output
