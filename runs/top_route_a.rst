@@ -5,6 +5,8 @@ Top route, run a (not finished)
 route and into detailed route, at commit 6cea15e with six threads, against the tile's
 views from its clock tree stage. The tile's final LEF is identical to that view's LEF.
 
+.. image:: top_route_a.png
+
 Global route had no overflow, with 14.5% of the resources used and 495,323 um of
 wire. Repair on its parasitics found 7 setup and 1,086 hold endpoints and inserted
 1,192 more hold buffers, and left:
