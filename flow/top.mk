@@ -12,8 +12,11 @@ TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib
 
 TOP_PLACE := flow/platform.tcl flow/place.tcl flow/top/place.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS)
 
-# thread count, fixed because placement and routing results depend on it
-TOP_THREADS ?= 6
+# thread counts, fixed because placement and routing results depend on them.
+# detailed routing, most of the top's run time, takes more threads than the
+# other stages, which share the machine with the tile's runs
+TOP_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREADS=$(TOP_THREADS) \
@@ -118,10 +121,10 @@ $(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/7_1_grt.sha
 	  $(TOP_RUN) flow/global_route.tcl,$(TOP_BUILD)/logs/7_1_grt.log)
 
 $(TOP_BUILD)/7_2_route.sha: flow/platform.tcl flow/detail_route.tcl flow/top/route.tcl $(TOP_BUILD)/7_1_grt.odb FORCE
-	$(call stamp,$^,TOP_THREADS)
+	$(call stamp,$^,TOP_ROUTE_THREADS)
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_2_route.sha
-	$(call run,$(TOP_ENV) ROUTE_SETTINGS=flow/top/route.tcl \
-	  $(TOP_RUN) flow/detail_route.tcl,$(TOP_BUILD)/logs/7_2_route.log)
+	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_SETTINGS=flow/top/route.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/detail_route.tcl,$(TOP_BUILD)/logs/7_2_route.log)
 
 $(TOP_BUILD)/7_3_fill.sha: flow/platform.tcl flow/fill.tcl $(TOP_BUILD)/7_2_route.odb FORCE
 	$(call stamp,$^,TOP_THREADS)

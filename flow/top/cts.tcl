@@ -206,7 +206,11 @@ clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_lis
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load -repair_clock_nets
 
-# SRAM clock pins join the nearest leaf of the core_clk register tree
+# SRAM clock pins hang beside the nearest leaf of the core_clk register tree.
+# a clock pin of 25 fF on the leaf itself slowed its buffer and put the pin
+# 80 ps after the mean of the registers (run top_cts_a), so each pin takes a
+# buffer of its own, a sibling of the leaf buffer on the same input net,
+# placed just outside the macro's edge nearest to the pin
 set fft_loads [dict create]
 foreach iterm $fft_sinks {
   dict set fft_loads [[$iterm getInst] getName] 1
@@ -248,6 +252,7 @@ foreach inst [$block getInsts] {
     lappend leaves [list [centre_of [$inst findITerm Y]] $net]
   }
 }
+set sram_buffers 0
 foreach iterm $sram_pins {
   lassign [centre_of $iterm] x y
   set best ""
@@ -260,8 +265,26 @@ foreach iterm $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s clock from %s, %.1f um" [[$iterm getInst] getName] [$best getName] $best_distance]
+  set leaf_buffer ""
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_buffer [$candidate getInst]
+    }
+  }
+  set input_net [[$leaf_buffer findITerm A] getNet]
+  set macro [[$iterm getInst] getBBox]
+  set edges [list \
+    [list [expr {$x - [um [$macro xMin]]}] [expr {[um [$macro xMin]] - 3.0}] $y] \
+    [list [expr {[um [$macro xMax]] - $x}] [expr {[um [$macro xMax]] + 1.0}] $y] \
+    [list [expr {$y - [um [$macro yMin]]}] $x [expr {[um [$macro yMin]] - 2.0}]] \
+    [list [expr {[um [$macro yMax]] - $y}] $x [expr {[um [$macro yMax]] + 1.0}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> buffer_x buffer_y
+  set output [clock_buffer clock_sram$sram_buffers [[$leaf_buffer getMaster] getName] $buffer_x $buffer_y $input_net]
+  incr sram_buffers
+  $iterm disconnect
+  $iterm connect $output
+  puts [format "%s/%s clock from a buffer beside %s, %.1f um from the leaf" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_buffer getName] $best_distance]
 }
 
 detailed_placement
@@ -459,7 +482,13 @@ save_stage 6_cts_tree
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
+# the kit's delay cells (HB*xp67), which the platform bars with the other
+# fractional drives, are freed for hold repair only: one gives the 20 to 50 ps
+# that an SRAM input or a FIFO entry needs, where BUFx2 took two to five. on
+# the tree of run top_cts_a before repair, 3,066 insertions against 7,620
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$repair_timing_args
+set_kit_dont_use
 detailed_placement
 optimize_mirroring
 check_placement -verbose
