@@ -139,3 +139,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 1,472 router markers after pass 2
      - 8,076 hold buffers in all
+   * - :doc:`top_cts_b`
+     - 143a564
+     - top
+     - clock tree (trial on run top_cts_a's placement)
+     - -23.7
+     - -41.1
+     - +10.5 (SS), +2.9 (FF)
+     - not run
+     - not run
+     - 2,223 hold buffers

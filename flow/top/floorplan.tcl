@@ -347,5 +347,13 @@ set east [concat [scan_pins 8 11] [port_names m_axis_det_tdata*] [port_names m_a
   [scan_pins 12 15]]
 place_edge_pins $east [expr {$die_width - 0.2}] [expr {$spine_low + $pin_margin}] [expr {$spine_high - $pin_margin}]
 
+# one tie cell for each tied pin. synthesis gives one tie cell a constant,
+# and the write masks of the eight estimate banks alone made a tie net of 513
+# pins across the die (run top_route_a)
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 close $report
 save_stage 2_floorplan
