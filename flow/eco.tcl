@@ -46,13 +46,15 @@ if {$repaired} {
       lappend locked $inst
     }
   }
+  adopt_buffers
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   # the nets of new, resized and moved cells lose their wires, and so do those
-  # of their neighbours within 1 um: a new cell beside an untouched pin can
-  # leave that pin without an access point for the router (DRT-1231)
+  # of their neighbours within neighbour_reach um (none at 0): a new cell
+  # beside an untouched pin can leave that pin without an access point for
+  # the router (DRT-1231)
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -61,25 +63,29 @@ if {$repaired} {
       lappend changed $inst
     }
   }
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set touched {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set near 1
-        break
+  set near_cells $changed
+  if {$neighbour_reach > 0} {
+    set reach [expr {round($neighbour_reach * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set near_cells {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          lappend near_cells $inst
+          break
+        }
       }
     }
-    if {!$near} continue
+  }
+  set touched {}
+  foreach inst $near_cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -95,7 +101,32 @@ if {$repaired} {
   puts "eco: [dict size $touched] nets rerouted"
   flush stdout
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1
+  # the router can still find an untouched pin without an access point
+  # (DRT-1231). that pin's net loses its wires too and the route runs again
+  # the error's own text names only the message, so the log is read back
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/8_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempts
+    if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin_name: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point, net [$net getName] loses its wires, attempt [expr {$attempts + 1}]"
+    flush stdout
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect

@@ -149,3 +149,13 @@ clocks. Overflow is the global-route estimate after placement.
      - not run
      - not run
      - 2,223 hold buffers
+   * - :doc:`tile_eco_a`
+     - a578b75 routed database, ECO stage of this commit's parent
+     - tile
+     - ECO round: failed in its detailed route (DRT-1231)
+     - -15.6 (before)
+     - -18.4 (before)
+     - -2.8 (FF, before)
+     - 0
+     - 1,060 router markers after pass 2
+     - 4 + 285 buffers, 3 resized

@@ -10,6 +10,8 @@ set cap_margin 10
 set setup_margin 3
 set hold_margin 3
 set repair_timing_args {-max_utilization 90}
+# nets of cells within this many um of a changed cell are rerouted too
+set neighbour_reach 1.0
 
 # static ports and their value in the constraints' mode
 set static_ports {scan_en 0 test_mode 0}
