@@ -114,17 +114,38 @@ if {$repaired} {
     if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error "eco: detailed route failed: $message"
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # the router prints the instance's name as the database holds it, with
+    # its brackets escaped
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
       error "eco: no instance for pin $pin_name: $message"
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "eco: $pin_name has no access point, net [$net getName] loses its wires, attempt [expr {$attempts + 1}]"
+    # the pin's own net first; if the same pin stops the route again, the
+    # nets of every cell within 2 um of it as well
+    set nets [list [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]]
+    if {[info exists failed_pins($pin_name)]} {
+      set box [$inst getBBox]
+      set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
+            && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+          foreach iterm [$other getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+              lappend nets [$iterm getNet]
+            }
+          }
+        }
+      }
+    }
+    set failed_pins($pin_name) 1
+    puts "eco: $pin_name has no access point, [llength [lsort -unique $nets]] nets lose their wires, attempt [expr {$attempts + 1}]"
     flush stdout
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

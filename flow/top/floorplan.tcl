@@ -354,6 +354,13 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+# the new tie cells sit at their pins, many of them on an SRAM's edge where no
+# row lies, so they are left to global placement like every other cell
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 close $report
 save_stage 2_floorplan
