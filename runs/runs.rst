@@ -159,3 +159,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 1,060 router markers after pass 2
      - 4 + 285 buffers, 3 resized
+   * - :doc:`tile_signoff_b`
+     - e6d2f8e
+     - tile
+     - full sign-off run with --record: FAIL on record only (row removed), OPEN on slack, electrical
+     - -15.6
+     - -18.4
+     - -2.4 (FF)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - 5,838 um2 cells, 191,494 um of wire
