@@ -169,3 +169,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 (sign-off drc and routing pass)
      - 5,838 um2 cells, 191,494 um of wire
+   * - :doc:`tile_eco_b`
+     - 544fc88, on run tile_route_a's database
+     - tile
+     - ECO round trial: DRT-1231 twice, stopped in the third attempt
+     - -15.6 (before)
+     - -18.4 (before)
+     - -2.8 (FF, before)
+     - 0
+     - 312 router markers in the second attempt's pass 2
+     - 4 + 285 buffers, 3 resized
