@@ -42,3 +42,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# clock-domain crossings (design plan, Data flow and Resets)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fft_rst_n"]
+reason = "each raw reset passes a three-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo*.read_gray", "u_fifo*.u_write_gray_sync.data_in", "read_reset", "u_fifo0.write_reset"]
+reason = "the input FIFOs' Gray-coded pointers, and the levels that hold each FIFO side in reset until it sees the other side in reset, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo*.g_entry[*].stored"]
+reason = "FIFO words written in fft_clk and read in core_clk only at entries that the synchronized write pointer shows as written"
