@@ -179,3 +179,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 312 router markers in the second attempt's pass 2
      - 4 + 285 buffers, 3 resized
+   * - :doc:`top_route_b`
+     - 544fc88
+     - top
+     - routed, final files, GDS, full sign-off run: FAIL on crossings (since listed), ir, slack, clocks, electrical, levels, record
+     - +13.4 (sign-off)
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,290.8 um2 own cells, 431,289 um of wire, 873 hold buffers

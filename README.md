@@ -59,14 +59,17 @@ review or a failing test, written in its commit.
 | channels between tiles | at most 10 um | 9.936 um, no cells | run `top_place_a` |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b` (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | 613.0 ps at SS after the tree, 604.2 ps routed; the top's own registers spread 168 ps | run `top_route_b` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | 604.2 ps and 116.3 ps at SS, skew 83.2 ps at FF, flat over every core_clk register after routing | `make check-clock-tree`, run `top_route_b` |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +19.0 ps and 28.6 ps at SS, -15.8 ps and 19.0 ps at FF | `make check-clock-tree`, run `top_route_b` |
+| flat timing across the levels | met in both modes at SS and FF | setup -15.6 ps at SS (the tile's miss, 8 times); hold -6.7 ps at FF in func, -0.0 ps in shift; the rest met | `make flat-timing`, run `top_route_b` |
 | top hold buffers | | 373 after the tree, 500 after global route (6,884 and 1,192 in run `top_route_a`) | run `top_route_b` |
 | fft_clk balance | within 30 ps of core_clk, 50 ps skew | +11.3 ps at SS after the tree | run `top_route_b` |
-| static IR drop, tile and top together | 21 mV per rail at 1.25 x virus power | see `make check-ir-total` in run `top_route_b` | run `top_route_b` |
+| static IR drop, tile and top together | 21 mV per rail at 1.25 x virus power | worst 13.05 mV (u_tile3, VSS); every tile rail passes | `make check-ir-total`, run `top_route_b` |
 | four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, commit 3a12458 |
-| scan shift through every chain | every chain | passes on the placed databases | `make scan-shift`, commit fdad5ac |
-| top DRC | pass | see run `top_route_b` | sign-off, run `top_route_b` |
-| CI (`make ci`) | passes | 11 passed, 0 failed, about 52 minutes on a loaded machine | commit d864e5f, clean clone, empty HOME |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_b` |
+| top DRC | pass | pass (the deck on 245 of 1,225 windows) | sign-off, run `top_route_b` |
+| top power under the virus | | 245.92 mW (each tile at its own run's 18.71 mW) | sign-off, run `top_route_b` |
+| CI (`make ci`) | passes | 11 passed, 0 failed, about 37 minutes on a loaded machine | commit 40f284a, clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
