@@ -77,7 +77,7 @@ to drive.
 Sign-off
 --------
 
-``signoff run signoff/chest_top.toml -j 12``, 52 minutes (drc alone 51):
+``signoff run signoff/chest_top.toml -j 12``, 52 minutes, of which the drc check ran to 51.5:
 
 ::
 
