@@ -69,7 +69,7 @@ review or a failing test, written in its commit.
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_b` |
 | top DRC | pass | pass (the deck on 245 of 1,225 windows) | sign-off, run `top_route_b` |
 | top power under the virus | | 245.92 mW (each tile at its own run's 18.71 mW) | sign-off, run `top_route_b` |
-| CI (`make ci`) | passes | 11 passed, 0 failed, about 37 minutes on a loaded machine | commit 40f284a, clean clone, empty HOME |
+| CI (`make ci`) | passes | 11 passed, 0 failed, about 34 minutes | commit 2d3a08e, clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
