@@ -144,9 +144,10 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
   misses and the top's hold and slew misses are not repaired.
 - The top's slew misses are on the broadcast buses: one register per bus in the spine
   drives all eight tiles (the plan's per-column sample register is not built).
-- The top's clock tree is over the insertion target by 18 ps and its own registers
-  spread by 168 ps at SS, set by the clock gates' subtrees, which the tree builder
-  does not balance against each other (run `top_route_b`).
+- The top's clock tree is over the insertion target (604.2 ps against 595 ps) and the
+  skew target (116.3 ps against 100 ps) at SS, flat over every core_clk register after
+  routing; the spread is set by the clock gates' subtrees in the top, which the tree
+  builder does not balance against each other (run `top_route_b`).
 - The top's VDD drop (2.85%) peaks beside the SRAMs in the spine; not yet diagnosed.
 - `make signoff` has not been run end to end as one command; its steps were run one
   by one on the same build (run `top_route_b`).
