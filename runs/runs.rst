@@ -189,3 +189,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 (router); sign-off drc passes
      - 5,290.8 um2 own cells, 431,289 um of wire, 873 hold buffers
+   * - :doc:`make_signoff_a`
+     - 544fc88 (flow), ecc9b84 (sign-off configuration)
+     - both
+     - make signoff as one command: tile OPEN, top FAIL on its stale record row only, own checks 8 of 12 pass
+     - -15.6 (tile), +13.4 (top)
+     - -18.4 (tile)
+     - -2.4 (tile, FF), -6.7 (top, FF)
+     - 0
+     - 0 (router); sign-off drc passes on both
+     - unchanged from runs tile_signoff_b, top_route_b

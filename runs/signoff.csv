@@ -16,3 +16,21 @@ chest_tile,setup_slack_ns,-0.015593
 chest_tile,synth_cells,42380
 chest_tile,timed_endpoints,22494
 chest_tile,wire_length_um,191494
+chest_top,bench_four_layer_cycles,6470
+chest_top,bench_occasion_cycles,79237
+chest_top,bench_virus_cycles,37703
+chest_top,bench_virus_end_ns,38597
+chest_top,bench_virus_start_ns,894
+chest_top,cell_area_um2,5290.78
+chest_top,core_area_um2,120005
+chest_top,die_area_um2,120008
+chest_top,excepted_endpoints,2368
+chest_top,exceptions,16
+chest_top,hold_slack_ns,-0.006717
+chest_top,max_delays_ns,1
+chest_top,period_ns,1
+chest_top,power_mw,245.915
+chest_top,setup_slack_ns,0.013424
+chest_top,synth_cells,24060
+chest_top,timed_endpoints,37560
+chest_top,wire_length_um,431290

@@ -27,9 +27,10 @@ step top_build make handoff
 step sources make check-sources
 
 # the sign-off command, the tile first, since the top's levels check reads
-# the tile's run
-step signoff_tile signoff run signoff/chest_tile.toml -j 8
-step signoff_top signoff run signoff/chest_top.toml -j 8
+# the tile's run. --record renews each level's rows in runs/signoff.csv,
+# which the record check compares against
+step signoff_tile signoff run signoff/chest_tile.toml -j 8 --record
+step signoff_top signoff run signoff/chest_top.toml -j 8 --record
 
 # the project's own checks
 step slvt make check-slvt

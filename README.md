@@ -13,14 +13,15 @@ which holds the tiles, twelve SRAMs and the shared logic.
 
 ![chest_top after routing](runs/top_route_b.png)
 
-**Status: not signed off.** Both levels are routed to GDS (0 router markers) and have
-had a full sign-off run. The tile (run tile_signoff_b) is OPEN on 2 setup and 2 hold
-endpoints of a few ps and 18 slew pins, with its figures recorded in
-`runs/signoff.csv`. The top (run top_route_b) fails on hold by 6.7 ps at FF on 3 scan
-paths, 45 slew pins on the broadcast buses, 16 clock pins over the clock slew limit at
-TT and 2.85% of static IR drop on VDD against 2%; see the table for the rest. The
-misses stand in `signoff/pending` with their figures, and the runs in `runs/` say what
-each showed.
+**Status: not signed off.** Both levels are routed to GDS (0 router markers), and
+`make signoff` has run as one command (run `make_signoff_a`): both levels to GDS, the
+sign-off command on each with `--record`, then the project's own checks. The tile is
+OPEN on 2 setup and 2 hold endpoints of a few ps and 18 slew pins. The top fails on
+hold by 6.7 ps at FF on 3 scan paths, 45 slew pins on the broadcast buses, 16 clock
+pins over the clock slew limit at TT and 2.85% of static IR drop on VDD against 2%,
+and its levels item stays open while the tile's run is OPEN; its record item failed
+only on a stale pending row, since removed. The misses stand in `signoff/pending` with
+their figures, and the runs in `runs/` say what each showed.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -69,6 +70,7 @@ review or a failing test, written in its commit.
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_b` |
 | top DRC | pass | pass (the deck on 245 of 1,225 windows) | sign-off, run `top_route_b` |
 | top power under the virus | | 245.92 mW (each tile at its own run's 18.71 mW) | sign-off, run `top_route_b` |
+| `make signoff` as one command | runs to the end | 8 passed, 1 open (the tile's sign-off), 3 failed (the top's sign-off, flat timing, clock tree), 2 h 30 min | run `make_signoff_a` |
 | CI (`make ci`) | passes | 11 passed, 0 failed, about 34 minutes | commit 2d3a08e, clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
@@ -149,8 +151,6 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
   routing; the spread is set by the clock gates' subtrees in the top, which the tree
   builder does not balance against each other (run `top_route_b`).
 - The top's VDD drop (2.85%) peaks beside the SRAMs in the spine; not yet diagnosed.
-- `make signoff` has not been run end to end as one command; its steps were run one
-  by one on the same build (run `top_route_b`).
 - The despread's product and cover-sum stages close with a few ps; they want another
   pipeline stage.
 - The four-state reset simulation covers both resets together without traffic.
