@@ -64,7 +64,11 @@ if {$repaired} {
     }
   }
   set near_cells $changed
-  if {$neighbour_reach > 0} {
+  if {$reroute_all} {
+    # every placed cell's nets lose their wires: the router then finds every
+    # pin's access point on an empty block, as in the detailed route stage
+    set near_cells [$block getInsts]
+  } elseif {$neighbour_reach > 0} {
     set reach [expr {round($neighbour_reach * [$block getDbUnitsPerMicron])}]
     set boxes {}
     foreach inst $changed {

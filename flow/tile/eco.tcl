@@ -1,9 +1,11 @@
-# a repair round runs below these extracted slacks. it is off on the tile:
-# with 290 new or resized cells, 9,338 nets lost their wires, and the round's
-# detailed route stopped 43 minutes in, in its third pass, with DRT-1231 on
-# u_est_pack/queue_slot[34]/SI, a pin of a net it had not touched (run
-# tile_eco_a). flow/eco.tcl now reroutes such a net and tries again
-set repair_round 0
+# a repair round runs below these extracted slacks. an incremental round,
+# which reroutes only the changed cells' nets and their neighbours', stopped
+# with DRT-1231 (a pin with no access point) on scan pins of cells that it had
+# not moved, among routed wires (runs tile_eco_a and tile_eco_b). the round
+# therefore reroutes every signal net after its repair, as the detailed route
+# stage does on an empty block
+set repair_round 1
+set reroute_all 1
 set setup_target 0
 set hold_target 0
 

@@ -47,6 +47,112 @@ proc centre_of {iterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# clock buffers and the supply
+# rails run only in the rows, and the rows feed them from M5 straps that lie
+# 5.4 um apart, VDD and VSS by turns, and stop at each SRAM's halo. a clock
+# buffer legalized at a row's end beside an SRAM stood up to 10 um from its
+# nearest VDD strap, and the worst static drops of the top under the virus
+# were such buffers: 20.0 mV at clock_sram12 and 13 (327.7, 139.05), 19.4 and
+# 18.9 mV at two other SRAM buffer pairs, 16 to 17 mV at a column's stacked
+# roots and at tree buffers beside an SRAM, where the spine's median drop
+# was 2.9 mV (run top_route_b). every clock buffer and clock gate is
+# therefore moved along its row to the nearest site whose centre lies within
+# supply_reach um of both nets' straps that cross the rows
+set supply_reach 3.2
+
+proc row_straps {net_name} {
+  global block
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} continue
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y0 [um [$box yMin]]
+      set y1 [um [$box yMax]]
+      # a strap over an SRAM or its halo crosses no row and feeds no rail
+      foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1
+        if {$x > $rx0 + 0.2 && $x < $rx1 - 0.2 && $y0 < $ry1 && $y1 > $ry0} {
+          lappend straps [list $x $y0 $y1]
+          break
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+proc fed_x {x y width} {
+  global block supply_straps supply_reach
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [um [$box yMin]] && $y <= [um [$box yMax]]} {
+      lappend rows [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  set near {}
+  foreach net {VDD VSS} {
+    set xs {}
+    foreach strap [dict get $supply_straps $net] {
+      lassign $strap sx y0 y1
+      if {$y >= $y0 && $y <= $y1} {
+        lappend xs $sx
+      }
+    }
+    lappend near $xs
+  }
+  for {set step 0} {$step <= 600} {incr step} {
+    foreach sign {1 -1} {
+      set candidate [expr {$x + $sign * $step * 0.054}]
+      set centre [expr {$candidate + $width / 2}]
+      set fed 1
+      foreach xs $near {
+        set distance 1e9
+        foreach sx $xs {
+          set distance [expr {min($distance, abs($centre - $sx))}]
+        }
+        if {$distance > $supply_reach} {
+          set fed 0
+        }
+      }
+      if {!$fed} continue
+      foreach row $rows {
+        lassign $row rx0 rx1
+        if {$candidate >= $rx0 && $candidate + $width <= $rx1} {
+          return $candidate
+        }
+      }
+    }
+  }
+  return $x
+}
+
+proc feed_clock_buffers {} {
+  global block
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|ICG)} [$master getName]]} continue
+    set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set x [um [$box xMin]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set new_x [fed_x $x $y [um [$master getWidth]]]
+    if {abs($new_x - $x) > 0.001} {
+      $inst setLocation [dbu $new_x] [$box yMin]
+      incr moved
+    }
+  }
+  puts "clock buffers moved beside both supplies' straps: $moved"
+}
+
 # clock gates take the tree's threshold and drive before it is built
 # their output nets are renamed, since the tree builder does not find names
 # with escaped brackets (CTS-0056)
@@ -205,6 +311,46 @@ foreach net [concat $register_roots [list $fft_root $fft_gates] $gated_nets] {
 clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load -repair_clock_nets
+
+# a tree buffer that drives only registers, gates or macros goes to the
+# centre of its loads. the builder puts it at its branch point, and where that
+# falls on an SRAM legalization takes it to the row's end: clkbuf_4_2__f of
+# column 2 stood beside an SRAM 36 to 44 um from its 16 registers, and their
+# clock pins took 74.9 ps of slew at TT against 60 (run top_route_b)
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set leaf 1
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [centre_of $iterm] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  if {!$leaf} continue
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $loads] - [um [$master getWidth]] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [um [$master getHeight]] / 2}]
+  $inst setLocation [dbu $x] [dbu $y]
+  incr centred
+}
+puts "tree buffers moved to the centre of their loads: $centred"
+set supply_straps [dict create VDD [row_straps VDD] VSS [row_straps VSS]]
+detailed_placement
+feed_clock_buffers
+detailed_placement
 
 # SRAM clock pins hang beside the nearest leaf of the core_clk register tree.
 # a clock pin of 25 fF on the leaf itself slowed its buffer and put the pin
@@ -461,6 +607,10 @@ puts $report "fft_clk after: [core_and_fft all]"
 close $report
 puts [exec cat $build/reports/6_cts_balance.txt]
 
+# the SRAM clock buffers and the delay stages are placed beside the supplies
+# as well
+detailed_placement
+feed_clock_buffers
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,7 @@
 # a repair round runs below these extracted slacks. it is off until the
 # tile's round routes (DRT-1231 there)
 set repair_round 0
+set reroute_all 0
 set setup_target 0
 set hold_target 0
 
