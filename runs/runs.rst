@@ -199,3 +199,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 (router); sign-off drc passes on both
      - unchanged from runs tile_signoff_b, top_route_b
+   * - :doc:`tile_eco_c`
+     - 6a53a07
+     - tile
+     - ECO round with every net rerouted, final files, views, full sign-off run: slack and electrical pass
+     - +3.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,860.1 um2, 191,630 um of wire, 285 hold and 4 slew buffers

@@ -4,18 +4,18 @@ chest_tile,bench_occasion_cycles,79237
 chest_tile,bench_virus_cycles,37703
 chest_tile,bench_virus_end_ns,38597
 chest_tile,bench_virus_start_ns,894
-chest_tile,cell_area_um2,5838.04
+chest_tile,cell_area_um2,5860.12
 chest_tile,core_area_um2,9930.73
 chest_tile,die_area_um2,10368.6
 chest_tile,excepted_endpoints,0
 chest_tile,exceptions,2
-chest_tile,hold_slack_ns,-0.002449
+chest_tile,hold_slack_ns,0.00616
 chest_tile,period_ns,1
-chest_tile,power_mw,18.7144
-chest_tile,setup_slack_ns,-0.015593
+chest_tile,power_mw,18.7349
+chest_tile,setup_slack_ns,0.003483
 chest_tile,synth_cells,42380
 chest_tile,timed_endpoints,22494
-chest_tile,wire_length_um,191494
+chest_tile,wire_length_um,191634
 chest_top,bench_four_layer_cycles,6470
 chest_top,bench_occasion_cycles,79237
 chest_top,bench_virus_cycles,37703

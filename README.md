@@ -35,13 +35,13 @@ review or a failing test, written in its commit.
 | bench runs | all pass | pass on both levels | sign-off bench check, commit 6af8201 (CI) |
 | coverage, lines and branches | 90% | passed | sign-off coverage check, commit 6af8201 (CI) |
 | mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants check, commit d89f6d0 |
-| tile setup at SS, routed and extracted | met | -15.6 ps on 2 endpoints | sign-off, runs `tile_signoff_a`, `tile_signoff_b` |
-| tile hold at SS and FF, routed and extracted | met | -2.4 ps at FF on 2 endpoints | sign-off, runs `tile_signoff_a`, `tile_signoff_b` |
-| tile slew, capacitance, fanout | within limits | 18 pins up to 329.4 ps against 320 ps at FF | sign-off, run `tile_signoff_b` |
+| tile setup at SS, routed and extracted | met | +3.5 ps after the ECO round (-15.6 ps before it) | sign-off, run `tile_eco_c`, commit 6a53a07 |
+| tile hold at SS and FF, routed and extracted | met | +6.2 ps at FF (-2.4 ps before the ECO round) | sign-off, run `tile_eco_c`, commit 6a53a07 |
+| tile slew, capacitance, fanout | within limits | met (18 pins up to 329.4 ps at FF before the ECO round) | sign-off, run `tile_eco_c`, commit 6a53a07 |
 | tile global-route overflow | none | 0 (95 before the crossbar joined the window's region) | runs `tile_place_d`, `tile_route_a` |
 | tile routing, DRC, LVS | clean | pass | sign-off, run `tile_signoff_b` |
 | tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `tile_signoff_b` |
-| tile power under the virus | | 18.71 mW at TT | sign-off, run `tile_signoff_b` |
+| tile power under the virus | | 18.74 mW at TT | sign-off, run `tile_eco_c` |
 | tile static IR drop | 0.4% (the tile's share) | 0.368%, 2.573 mV | sign-off, run `tile_signoff_a` |
 | tile sign-off record | figures within 2% of `runs/signoff.csv` | recorded | run `tile_signoff_b`, commit d864e5f |
 | top setup at SS, routed and extracted | met | met | sign-off, run `top_route_b` |
@@ -139,11 +139,11 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 ## Open items
 
 - Both levels' sign-off misses are listed in `signoff/pending` item by item.
-- The ECO stage's repair round is off on both levels: on the tile its incremental
-  detailed route stops with DRT-1231 on pins of untouched scan nets in the window,
-  with 9,338 and with 580 nets rerouted, and retrying pin by pin costs a whole
-  detailed route each time (runs `tile_eco_a`, `tile_eco_b`). So the tile's few-ps
-  misses and the top's hold and slew misses are not repaired.
+- The ECO stage's repair round reroutes every signal net on the tile (run
+  `tile_eco_c`), since an incremental round stopped with DRT-1231 on pins that it had
+  not moved (runs `tile_eco_a`, `tile_eco_b`). It costs a whole detailed route, so the
+  top, whose detailed route takes about 100 minutes, keeps its round off, and the
+  top's hold and slew misses are not repaired on the routed database.
 - The top's slew misses are on the broadcast buses: one register per bus in the spine
   drives all eight tiles (the plan's per-column sample register is not built).
 - The top's clock tree is over the insertion target (604.2 ps against 595 ps) and the
