@@ -202,10 +202,20 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`tile_eco_c`
      - 6a53a07
      - tile
-     - ECO round with every net rerouted, final files, views, full sign-off run: slack and electrical pass
+     - ECO round with every net rerouted, final files, views, two full sign-off runs: SIGNOFF PASS
      - +3.5
      - 0
      - +6.2 (FF)
      - 0
      - 0 (router); sign-off drc passes
      - 5,860.1 um2, 191,630 um of wire, 285 hold and 4 slew buffers
+   * - :doc:`top_route_c`
+     - 6a53a07
+     - top
+     - detailed route, stopped in its third pass
+     - +6.5 (global route)
+     - 0
+     - +3.7 (global route, short of the 15 ps margin)
+     - 0
+     - 1,439 router markers after pass 2
+     - 1,347 + 7 hold buffers, 87 slew buffers

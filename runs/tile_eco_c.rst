@@ -54,6 +54,20 @@ What it showed:
   rows that no longer fail; they are removed. Power 18.735 mW, 191,630 um of wire.
 - The tile's views were rebuilt from this database, so the top is built again on them.
 
+A second full run on the same build, ``signoff run signoff/chest_tile.toml -j 4
+--record`` with those rows removed (53 minutes on a machine shared with the top's
+detailed route and CI)::
+
+   PASS  electrical   13 of 13 items passed, 2570 s
+   PASS  slack        30 of 30 items passed, 2574 s
+   PASS  drc          3 of 3 items passed, 3014 s
+   PASS  ir           2 of 2 items passed, 3132 s
+   SIGNOFF PASS chest_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+   levels, goals, faults, record
+
+Static IR drop 0.319% on VDD and 0.368% on VSS against 0.4%; the drc deck ran on 36 of
+the tile's 120 windows, as the command samples them.
+
 Decision: the repair round with ``reroute_all`` is on for the tile. It costs a whole
 detailed route; the top keeps its round off, since its detailed route takes about 100
 minutes.

@@ -49,6 +49,9 @@ scheme = "reset"
 from = ["core_rst_n", "fft_rst_n"]
 reason = "each raw reset passes a three-stage reset synchronizer in each clock domain"
 
+# "u_fifo0.write_reset" is the name that synthesis gives the top's own write-reset
+# register; if synthesis names it otherwise, the crossings check fails on the
+# unlisted crossing instead of passing
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo*.read_gray", "u_fifo*.u_write_gray_sync.data_in", "read_reset", "u_fifo0.write_reset"]

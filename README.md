@@ -13,15 +13,17 @@ which holds the tiles, twelve SRAMs and the shared logic.
 
 ![chest_top after routing](runs/top_route_b.png)
 
-**Status: not signed off.** Both levels are routed to GDS (0 router markers), and
-`make signoff` has run as one command (run `make_signoff_a`): both levels to GDS, the
-sign-off command on each with `--record`, then the project's own checks. The tile is
-OPEN on 2 setup and 2 hold endpoints of a few ps and 18 slew pins. The top fails on
-hold by 6.7 ps at FF on 3 scan paths, 45 slew pins on the broadcast buses, 16 clock
-pins over the clock slew limit at TT and 2.85% of static IR drop on VDD against 2%,
-and its levels item stays open while the tile's run is OPEN; its record item failed
-only on a stale pending row, since removed. The misses stand in `signoff/pending` with
-their figures, and the runs in `runs/` say what each showed.
+**Status: the tile is signed off; the top is not.** The tile passes every check of
+the sign-off command (SIGNOFF PASS, run `tile_eco_c`) since its ECO round reroutes
+every net after the repair. `make signoff` has run as one command (run
+`make_signoff_a`, on the tile before that round): both levels to GDS, the sign-off
+command on each with `--record`, then the project's own checks. There the top fails
+on hold by 6.7 ps at FF on 3 scan paths, 45 slew pins on the broadcast buses, 16 clock
+pins over the clock slew limit at TT and 2.85% of static IR drop on VDD against 2%.
+The top has not yet been routed on the signed-off tile, nor with the clock tree
+changes meant for its slew and IR misses (run `top_route_c` stopped in its detailed
+route). The misses stand in `signoff/pending` with their figures, and the runs in
+`runs/` say what each showed.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -39,11 +41,11 @@ review or a failing test, written in its commit.
 | tile hold at SS and FF, routed and extracted | met | +6.2 ps at FF (-2.4 ps before the ECO round) | sign-off, run `tile_eco_c`, commit 6a53a07 |
 | tile slew, capacitance, fanout | within limits | met (18 pins up to 329.4 ps at FF before the ECO round) | sign-off, run `tile_eco_c`, commit 6a53a07 |
 | tile global-route overflow | none | 0 (95 before the crossbar joined the window's region) | runs `tile_place_d`, `tile_route_a` |
-| tile routing, DRC, LVS | clean | pass | sign-off, run `tile_signoff_b` |
-| tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `tile_signoff_b` |
+| tile routing, DRC, LVS | clean | pass | sign-off, run `tile_eco_c` |
+| tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `tile_eco_c` |
 | tile power under the virus | | 18.74 mW at TT | sign-off, run `tile_eco_c` |
-| tile static IR drop | 0.4% (the tile's share) | 0.368%, 2.573 mV | sign-off, run `tile_signoff_a` |
-| tile sign-off record | figures within 2% of `runs/signoff.csv` | recorded | run `tile_signoff_b`, commit d864e5f |
+| tile static IR drop | 0.4% (the tile's share) | VDD 0.319%, VSS 0.368% (2.58 mV) | sign-off, run `tile_eco_c` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded in `runs/signoff.csv` | run `tile_eco_c`, commit 6a53a07 |
 | top setup at SS, routed and extracted | met | met | sign-off, run `top_route_b` |
 | top hold at FF | met | -6.7 ps on 3 scan shift endpoints | sign-off, run `top_route_b` |
 | top slew | 320 ps | 45 pins up to 407.4 ps at SS (broadcast buses into the far tiles) | sign-off, run `top_route_b` |
@@ -150,7 +152,18 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
   skew target (116.3 ps against 100 ps) at SS, flat over every core_clk register after
   routing; the spread is set by the clock gates' subtrees in the top, which the tree
   builder does not balance against each other (run `top_route_b`).
-- The top's VDD drop (2.85%) peaks beside the SRAMs in the spine; not yet diagnosed.
+- The top's VDD drop (2.85%) peaks at clock buffers that legalization put at row ends
+  beside the SRAMs, up to 10 um from their nearest VDD strap, where the spine's median
+  drop is 2.9 mV (run `top_route_b`). Since commit 6a53a07 the clock tree stage places
+  every clock buffer within 3.2 um of both supplies' straps and each register leaf at
+  the centre of its registers; a top routed with this has not yet been made (run
+  `top_route_c` was stopped in its detailed route), so the drop and the clock pin slew
+  at TT are not yet measured again.
+- The top's hold repair after global route stops short of its 15 ps margin (7 buffers,
+  3.7 ps, RSZ-0064, run `top_route_c`); the paths that stop it have not been read.
+- The top has not been routed on the tile's views of run `tile_eco_c`; every top figure
+  in the table comes from the top of run `top_route_b`, built on the tile of run
+  `tile_route_a`.
 - The despread's product and cover-sum stages close with a few ps; they want another
   pipeline stage.
 - The four-state reset simulation covers both resets together without traffic.
