@@ -47,7 +47,8 @@ What it showed:
   the moves changed the skew that hold repair works against.
 - Global route repaired 268 slew violations at the 30% margin, with 0 overflow.
 - Hold repair at the 15 ps margin inserted only 7 buffers and stopped at 3.7 ps
-  (RSZ-0064): the margin is not reached on most of the 4,319 endpoints under it, so
-  the larger margin does not carry hold through extraction by itself. The cause (setup
-  limits on the same paths, or the cells that hold repair may use after the tree) is
-  not yet read from the paths.
+  (RSZ-0064), so the larger margin does not carry hold through extraction by itself.
+  Read back on the saved database with global-route parasitics, at SS and FF: 137
+  endpoints lie under 15 ps of hold, every one with 30 ps or more of setup slack, most
+  of them scan inputs (SI) with over 700 ps; so setup does not limit the repair there.
+  What stops it is not yet found.

@@ -160,7 +160,8 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
   `top_route_c` was stopped in its detailed route), so the drop and the clock pin slew
   at TT are not yet measured again.
 - The top's hold repair after global route stops short of its 15 ps margin (7 buffers,
-  3.7 ps, RSZ-0064, run `top_route_c`); the paths that stop it have not been read.
+  3.7 ps, RSZ-0064, run `top_route_c`), although each of the 137 endpoints under the
+  margin has 30 ps or more of setup slack; the cause is not yet found.
 - The top has not been routed on the tile's views of run `tile_eco_c`; every top figure
   in the table comes from the top of run `top_route_b`, built on the tile of run
   `tile_route_a`.
