@@ -219,3 +219,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 1,439 router markers after pass 2
      - 1,347 + 7 hold buffers, 87 slew buffers
+   * - :doc:`top_eco_a`
+     - ee895dd
+     - top
+     - ECO round trial, incremental, stopped at 30% of the first detailed route pass
+     - +9.4 (extracted, before repair)
+     - not recorded
+     - -3.7 (extracted, before repair)
+     - not recorded
+     - 1,810 router markers at 30% of pass 1
+     - 37 resized, 8 slew and 71 hold buffers

@@ -145,7 +145,9 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
   `tile_eco_c`), since an incremental round stopped with DRT-1231 on pins that it had
   not moved (runs `tile_eco_a`, `tile_eco_b`). It costs a whole detailed route, so the
   top, whose detailed route takes about 100 minutes, keeps its round off, and the
-  top's hold and slew misses are not repaired on the routed database.
+  top's hold and slew misses are not repaired on the routed database. An incremental
+  trial on the top met no DRT-1231, but its first pass walked the whole die at about
+  the pace of a full route (run `top_eco_a`, stopped).
 - The top's slew misses are on the broadcast buses: one register per bus in the spine
   drives all eight tiles (the plan's per-column sample register is not built).
 - The top's clock tree is over the insertion target (604.2 ps against 595 ps) and the
