@@ -1,5 +1,8 @@
-# a repair round runs below these extracted slacks. it is off until the
-# tile's round routes (DRT-1231 there)
+# a repair round runs below these extracted slacks. it is off on the top:
+# rerouting every net, as the tile's round does, costs the top's detailed
+# route of about 100 minutes, and an incremental round passed pin access but
+# walked the whole die in its first pass at about the same pace (run
+# top_eco_a)
 set repair_round 0
 set reroute_all 0
 set setup_target 0

@@ -73,7 +73,7 @@ review or a failing test, written in its commit.
 | top DRC | pass | pass (the deck on 245 of 1,225 windows) | sign-off, run `top_route_b` |
 | top power under the virus | | 245.92 mW (each tile at its own run's 18.71 mW) | sign-off, run `top_route_b` |
 | `make signoff` as one command | runs to the end | 8 passed, 1 open (the tile's sign-off), 3 failed (the top's sign-off, flat timing, clock tree), 2 h 30 min | run `make_signoff_a` |
-| CI (`make ci`) | passes | 11 passed, 0 failed, about 34 minutes | commit 2d3a08e, clean clone, empty HOME |
+| CI (`make ci`) | passes | 11 passed, 0 failed, about 42 minutes | commit ee895dd, clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
