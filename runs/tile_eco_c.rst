@@ -68,6 +68,16 @@ detailed route and CI)::
 Static IR drop 0.319% on VDD and 0.368% on VSS against 0.4%; the drc deck ran on 36 of
 the tile's 120 windows, as the command samples them.
 
+The tile after the round, and the static IR maps of the passing run (VDD worst 2.23 mV,
+VSS worst 2.58 mV):
+
+.. image:: tile_eco_c.png
+
+.. list-table::
+
+   * - .. image:: tile_eco_c_ir_vdd.png
+     - .. image:: tile_eco_c_ir_vss.png
+
 Decision: the repair round with ``reroute_all`` is on for the tile. It costs a whole
 detailed route; the top keeps its round off, since its detailed route takes about 100
 minutes.

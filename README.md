@@ -9,7 +9,7 @@ per antenna, bin and layer on a 256-bit AXI4-Stream output to the detector. It i
 as two levels: `chest_tile`, a hardened partition placed eight times, and `chest_top`,
 which holds the tiles, twelve SRAMs and the shared logic.
 
-![chest_tile after routing](runs/tile_route_a.png)
+![chest_tile after routing and its ECO round](runs/tile_eco_c.png)
 
 ![chest_top after routing](runs/top_route_b.png)
 
