@@ -70,3 +70,7 @@ max = 80000
 [[goal]]
 figure = "bench_virus_cycles"
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"
+max = 120600
