@@ -47,8 +47,13 @@ check-utilization-tile: $(TILE_BUILD)/final.odb
 check-utilization-top: $(TOP_BUILD)/final.odb
 	LEVEL=top DB=$(TOP_BUILD)/final.odb $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_utilization.tcl
 
+# total static drop of both levels, read from their sign-off runs
+IR_TOP ?= build/signoff/chest_top
+IR_TILE ?= build/signoff/chest_tile
+
 check-ir-total:
-	python3 scripts/check_ir_total.py build/signoff/chest_top build/signoff/chest_tile
+	python3 scripts/check_ir_total.py $(IR_TOP) $(IR_TILE) --tile-sources signoff/chest_tile.sources.toml \
+	  --tile-design designs/chest_tile.json
 
 # flat timing and clock tree across the levels
 # both read the netlists and parasitics of the levels' sign-off runs, in one
