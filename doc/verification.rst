@@ -183,6 +183,96 @@ stitch script now renames it. The simulation fails on a netlist with one SI conn
 cut (``tests/cases/scan_cut_si.sed``), with 64 of 64 bits wrong. It has not run on
 the routed databases in this session.
 
+Total static drop
+-----------------
+
+The sign-off command holds each level to its own share of the drop, and ``make
+check-ir-total`` (``scripts/check_ir_total.py``) adds the two. It reads the sign-off
+output folders of both levels (the power and IR checks of each report, the solvers'
+pin voltages and segment currents, the top's and the tile's DEF) and the tile's feed
+points in ``signoff/chest_tile.sources.toml``. VDD is judged as the drop below 0.70 V
+and VSS as the rise above 0 V. Every drop is multiplied by 1.25 for 1.25 times the
+virus's average power, since static drop is linear in current, and must then be at most
+21 mV at every pin. The check fails on a missing file or column, a line that does not
+parse, a power check that did not pass and a power that is not the virus's.
+
+The spine's pins are those of the top's own cells and SRAMs. The tile is analysed once,
+at the power of ``u_tile0`` in the top's bench, because the tiles run the same tasks in
+lockstep and the top counts every tile at that power too. Where the two runs give the
+tile different powers, both levels' drops are scaled to the larger. A tile pin takes
+its own drop from the tile's analysis plus the worst drop among its tile's feed points,
+the landings of the top's M7 straps on its M6 pins. This is never optimistic: with the
+tile's own current counted in its analysis, the top's share at a tile node is a
+weighted mean of the shares at the feed points. Grid nodes draw no current, so none has
+more drop than the pins that it feeds, and judging every pin judges every node.
+
+The top's solver writes voltages only at pins, so the drop at the feed points is
+bounded from the segment currents. The top draws a tile's current at the tile's pin
+node, which is fed from the middle of each M6 pin. Walking out from there, the check
+finds the direction of each M6 segment's current from Kirchhoff's law and requires
+the currents into the pin node to add up to the tile's current within 0.5%. A segment
+whose current flows outwards adds I x R to the drop (M6 at the solver's 0.38 ohm a
+square, 0.288 um wide), and one whose current flows inwards takes it away, which the
+check leaves out. A tile's feed value is its pin node's drop plus the largest such
+growth, so no feed point has more. It is pessimistic by the drop along the pins
+between the landings and the pin node.
+
+A tile is judged with the tile's analysis only when each of its pins has as many
+landings as the analysis is fed at, with no pin end beyond its outermost landing and
+no span between landings longer. Otherwise its rail fails as not judged.
+
+The check ran on copies of the sign-off folders of run ``make_signoff_a`` (the top of
+run ``top_route_b``, built on the tile of run ``tile_route_a``) and of the tile's
+second run in ``tile_eco_c``, in 16 seconds. The top counts each tile at 18.71 mW and
+the tile's run gives 18.73 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rail
+     - worst pin
+     - at 1.25 times
+     - result
+   * - spine
+     - VDD
+     - ``clock_sram13`` (327.726, 139.050)
+     - 24.99 mV
+     - fail, 100 pins over 21 mV
+   * - spine
+     - VSS
+     - ``place6016`` (191.052, 117.180)
+     - 16.52 mV
+     - pass
+   * - every tile
+     - VDD
+     - ``u_tile0/lane[2].u_lane/place4998`` (96.714, 21.870)
+     - 14.53 mV
+     - pass
+   * - ``u_tile0``, ``u_tile4``
+     - VSS
+     - ``u_tile4/lane[3].u_lane/place4930`` (97.200, 225.720)
+     - 12.37 mV
+     - pass
+   * - the other six tiles
+     - VSS
+     - ``u_tile3/lane[3].u_lane/place4930`` (467.760, 22.140)
+     - 14.36 mV
+     - not judged
+
+The spine's VDD miss is the top's own 2.85% at ``clock_sram13``. The VDD feed values lie
+between 6.60 and 9.39 mV, of which 1.44 to 1.85 mV is growth along the pins. On VSS
+the top's straps land 20 times on each pin of ``u_tile2``, ``u_tile3``, ``u_tile6`` and
+``u_tile7``, where the tile's analysis is fed 21 times, and leave up to 5.010 um of pin
+beyond the outermost landing against 2.970 um. On ``u_tile1`` and ``u_tile5`` a pin end
+reaches 3.618 um. The figures for these six come from the analysis of ``u_tile0`` and
+stand for no judgement.
+
+The check fails as unreadable on a copy of the top's VDD voltages without the row of
+``u_tile5`` (``tests/cases/ir_total_drop_tile.sh``). On a copy whose first spine pin has
+20 mV on VSS (``tests/cases/ir_total_spine_node.sh``) the spine's VSS fails at that pin,
+``FILLER_225_8951``, with 25.03 mV and 1 pin over.
+
 Mutants
 -------
 
