@@ -189,9 +189,9 @@ def read_tile_sources(path):
 
 
 def pin_rows(placements, size, stripes):
-    # each tile pin in die coordinates: y of the row, x extent, x of the centre
+    # each tile pin in die coordinates: x extent and the pin's y in the tile
     rows = {}
-    width, height = size
+    height = size[1]
     for name, (origin_x, origin_y, orientation) in placements.items():
         for y, (x_low, x_high, _) in stripes.items():
             die_y = origin_y + (y if orientation == "N" else height - y)
