@@ -81,6 +81,125 @@ Units
        ``chest_sync``, ``chest_reset_sync``
      - wrappers of the macros, the ICG cell and the synchronizer flops
 
+Sizes
+-----
+
+The first estimates were 28,000 cells a tile and 14,000 of the top's own. Synthesis
+gives 42,380 cells a tile, 5,327.5 um2 (runs ``tile_place_b`` and ``tile_eco_c``), and
+24,060 of the top's own, 3,938 um2 (runs ``top_route_b`` and ``top_route_c``; the
+earlier RTL of run ``top_place_a`` gave 23,948). The specification plans 56,000 cells
+for the tile and 28,000 for the top, and sign-off holds the synthesized cells without
+buffers and ties to 1.5 times these: 39,302 against 84,000 for the tile (run
+``tile_eco_c``) and 22,521 against 42,000 for the top (run ``make_signoff_a``).
+
+The tile's figures are those of its synthesis report, which keeps every unit as a
+module of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 8 10 46
+
+   * - module
+     - copies
+     - cells
+     - flops
+     - area (um2)
+     - what sets the size
+   * - ``chest_despread``
+     - 1
+     - 11,490
+     - 623
+     - 1,322.9
+     - eight 12 x 8 products a beat (one complex product per symbol) in one cycle,
+       four 22-bit four-operand cover sums, and sixteen 23-bit port accumulators with
+       their rounding and saturation
+   * - ``chest_mac_lane``
+     - 4
+     - 5,091 each
+     - 583 each
+     - 640.8 each
+     - a 192-bit tap buffer and a 60-bit coefficient buffer, 42 bits of six-way
+       operand select, six 16 x 4 partial products, two 26-bit product sums and two
+       28-bit accumulators
+   * - ``chest_tap_window``
+     - 1
+     - 4,183
+     - 1,792
+     - 671.7
+     - seven bins (six taps and the staging bin) of eight ports at 32 bits
+   * - ``chest_est_pack``
+     - 1
+     - 3,639
+     - 675
+     - 476.9
+     - a queue of eight 64-bit words with their slots, the held low half and the
+       output registers
+   * - ``chest_xbar``
+     - 1
+     - 2,372
+     - 0
+     - 238.0
+     - one 192-bit 8:1 port select, shared by the lanes
+   * - ``chest_tile``
+     - 1
+     - 332
+     - 161
+     - 54.9
+     - the port registers
+   * - total
+     -
+     - 42,380
+     - 5,583
+     - 5,327.5
+     -
+
+The despread and the lanes make three quarters of the tile's cells, and the window
+holds a third of its flops. Four MAC lanes are kept. Three would bring the tile to
+about 37,300 cells, but an eight-layer 273-PRB occasion would then take
+8 x 819 x 48 / 3 = 104,832 cycles, beyond the specification's 80,000.
+
+The top is synthesized flat, so its logic cells carry no unit name. Its 8,034 flops,
+a third of its cells, are counted by unit from their register names in the
+synthesized netlist of run ``top_route_c``, which is that of run ``top_route_b``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - flops
+     - content
+   * - ``chest_in_fifo`` (8)
+     - 3,585
+     - eight entries of 50 bits each, with the Gray pointers and their synchronizers
+   * - ``chest_merge``
+     - 1,785
+     - the 256-bit chain stages along the spine, the realignment at the east end and
+       the output skid buffer
+   * - ``chest_cfg_parser``
+     - 1,436
+     - two configuration sets: class segments (736), Gold c_init (248), Zadoff-Chu
+       steps (256), port maps, offsets and band limits, and the held coefficients
+   * - ``chest_bcast``
+     - 517
+     - the sample (384), reference, task and coefficient registers beside the SRAMs
+   * - ``chest_ref_seq``
+     - 430
+     - the Gold and Zadoff-Chu generators and the word packing
+   * - ``chest_sched``
+     - 258
+     - sample, window and task issue, the task queue and the credits
+   * - resets
+     - 23
+     - the reset synchronizers and distribution registers, the port enable and the
+       abort
+   * - total
+     - 8,034
+     -
+
+The flops and the 160 clock gates take 2,382 um2, 60% of the top's cell area
+(synthesis report of run ``top_route_c``), so most of the top is storage.
+
 Tile ports
 ----------
 
@@ -88,6 +207,12 @@ Every tile input is registered next to its pin and every output comes from a
 register, so each boundary path is one flop-to-flop hop. ``scan_en`` is the exception:
 it is a static net, buffered and never registered. ``TASK_LANE_W`` is the width of a lane
 number, 2 for ``MAC_LANES`` = 4.
+
+A boundary hop has one 1,000 ps cycle, split into 550 ps on the top's side (clock to
+output and spine wire), 380 ps on the tile's side and 70 ps held back for the clock
+offset between the levels and OCV on the clock paths that the two ends do not share.
+The tile's constraints therefore put 620 ps outside each of its ports in func mode. The
+tile's clock to output at SS was 374 ps at the smallest load (run ``top_place_b``).
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +383,54 @@ with at most 50 ps of skew over its own registers, because the FFT block that dr
 the streams balances its own clock to the same insertion and a shorter fft_clk tree
 would turn into a hold failure at the FFT block.
 
+Insertion and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 595 ps of insertion and the 100 ps of skew are shared out between the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - part of the tree
+     - insertion
+     - skew
+     - measured at SS
+   * - port to the tile clock pins
+     - 330 ps
+     - 40 ps
+     - 349.6 ps after the tree, 343.3 ps after routing (run ``top_route_b``)
+   * - tile clock pin to its registers
+     - 220 ps
+     - 40 ps
+     - 175.1 to 214.7 ps from the first clock cell, spread 39.5 ps (run ``tile_eco_c``)
+   * - between the levels
+     -
+     - 20 ps
+     -
+   * - balancing the top's registers to the tiles
+     - 45 ps
+     -
+     -
+   * - every core_clk register, flat
+     - 595 ps
+     - 100 ps
+     - 487.9 to 604.2 ps, skew 116.3 ps (``make check-clock-tree``, run ``top_route_b``)
+
+The tile's share holds its deepest branch, the window's gated clock, which has six
+stages (five BUFx12 and the gate) of 30 to 45 ps each (run ``tile_cts_a``). The top's
+share holds the trunk of five repeaters up to 125 um apart and the column's tile root.
+Each 120 um stage took 71 to 79 ps with the platform's wire estimate, and the tile pins
+were reached at 361 ps (run ``top_cts_a``). The 45 ps that remain let the top's
+registers of a column be delayed to the tiles' mean insertion behind the same tap.
+
+After routing the tiles' registers arrive between 522.8 and 577.0 ps and the top's
+own between 487.9 and 604.2 ps (run ``top_route_b``), so the insertion miss of 9.2 ps
+and the skew miss of 16.3 ps both lie among the top's own registers, whose spread the
+gated branches set (run ``top_cts_b``). At FF the skew is 83.2 ps. The fft_clk mean is
+19.0 ps after the core_clk mean at SS and 15.8 ps before it at FF, with 28.6 ps and
+19.0 ps of skew (run ``top_route_b``).
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -271,15 +444,23 @@ from each two equal branches to the column taps, so every tap is behind five buf
 and 428 um of wire. Each tap drives three root buffers: the clock pins of the column's
 two tiles, the tree of the top's ungated flops nearest to it and the tree of its clock
 gates. The tree builder builds the trees below those roots and below each clock gate.
-The SRAM clock pins are taken off the clock before the tree is built and hang on the
-nearest leaf of an ungated register tree afterwards.
+The SRAM clock pins are taken off the clock before the tree is built. Each then gets a
+buffer of its own beside the nearest leaf of an ungated register tree, on the leaf's
+input net, because a 25 fF macro clock pin on the leaf itself put the pin 80 ps after
+the registers' mean (runs ``top_cts_a`` and ``top_cts_b``).
 
 The three branches of a column are then balanced at SS by delay stages (LVT BUFx4,
 about 26 ps each) ahead of the early ones: a gated branch arrives about 75 ps after an
-ungated one, and the tiles add their own mean insertion, which is read from the tile's
-clock tree report. The fft_clk tree is built in the same way from its own port, its
-ungated flops are balanced to its gated ones, and the whole tree is then delayed to
-the mean arrival at the core_clk registers.
+ungated one (run ``top_cts_a``), and the tiles add their own mean insertion, which is
+read from the tile's clock tree report. The fft_clk tree is built in the same way from
+its own port, its ungated flops are balanced to its gated ones, and the whole tree is
+then delayed to the mean arrival at the core_clk registers.
+
+Every clock buffer, clock gate and delay stage of the top is finally moved along its
+row to a site within 3.2 um of both supplies' straps, since the worst static drops of
+run ``top_route_b`` were clock buffers that legalization had left at row ends beside
+the SRAMs. A top routed with this step has not yet been made (run ``top_route_c`` was
+stopped in its detailed route).
 
 Floorplan
 ---------
@@ -287,27 +468,37 @@ Floorplan
 Tile
 ~~~~
 
-The tile's outline follows from its synthesized cell area at 54% utilization, because
-the crossbar is wire-bound. Synthesis gives 5,327.5 um2 of cells, so the core needs
-9,866 um2; at 1.25:1 with the long side on the spine this is 111.456 x 89.100 um of
-core and, with the rows' margins, a die of 113.616 x 91.260 um. Every signal pin lies
-on the north edge on M5, west to east in data-flow order: samples, reference, control,
-coefficients, clock and reset at the centre, estimates, scan. The upper row of tiles is
-mirrored about x, so their pins face south onto the spine.
+The tile's outline follows from its synthesized cell area at 54% starting utilization,
+a low figure because the crossbar is wire-bound. The 5,327.5 um2 of cells (run
+``tile_place_b``) need a core of 5,327.5 / 0.54 = 9,866 um2. At 1.25:1 with the long
+side on the spine, the height is the square root of 9,866 / 1.25, 88.84 um, rounded up
+to whole row pairs (0.54 um) so that the top can place mirrored copies on the same
+tracks: 89.100 um. The width is 1.25 x 89.100 = 111.375 um, rounded up to a multiple of
+0.432 um (8 sites and 9 M5 tracks): 111.456 um. The core then starts at 53.6%, and with
+1.08 um margins the die is 113.616 x 91.260 um, or 10,368.6 um2 against the
+specification's 10,420 um2 (run ``tile_eco_c``). The first estimate, about 3,600 um2 of
+cells, had given about 92 x 73 um.
+
+Every signal pin lies on the north edge on M5, west to east in data-flow order:
+samples, reference, control, coefficients, clock and reset at the centre, estimates,
+scan. The upper row of tiles is mirrored about x, so their pins face south onto the
+spine.
 
 Inside, the despread sits behind the sample and reference pins across the west part's
 full width, and the window and the crossbar share one region below it. Each 8:1 select
 of the crossbar is then placed among the eight tap bits that it takes, and only the
-768 lane operands leave the region; with the crossbar in a strip of its own, all 1,536
-tap nets crossed the window's edge and overflowed it. The estimate packing takes a
-band under the estimate pins, with the four lanes in exclusive fences below it. Every
-region is sized at 65% density with 1.62 um channels between regions, so repair
-buffers have room. Taps stand on a 25 um checkerboard, within the kit's 30 um.
+768 lane operands leave the region. With the crossbar in a strip of its own, all 1,536
+tap nets crossed the window's edge and overflowed it (95 edges, run ``tile_place_b``,
+and none in run ``tile_place_d``). The estimate packing takes a band under the estimate
+pins, with the four lanes in exclusive fences below it. Every region is sized at 65%
+density with 1.62 um channels between regions, so repair buffers have room. Taps stand
+on a 25 um checkerboard, within the kit's 30 um.
 
 After routing, the tile's cells and taps, without fill, must take at most 70% of its
 core (the bar of the placed tile), and the top's cells and taps at most 50% of the
 spine's free row area, which leaves room for the clock tree and the hold buffers at
-the SRAM pins.
+the SRAM pins. The routed levels take 59.2% and 24.7% (runs ``tile_signoff_a`` and
+``top_route_b``).
 
 The grid uses M1 and M2 rails and M5 and M6 straps in pairs every 5.4 um. The M6
 straps are the tile's supply pins, and the top's M7 straps land on them.
@@ -316,16 +507,17 @@ Top
 ~~~
 
 Two rows of four tiles flank a spine along the die's width. Tile t (t = 0 to 3) is in
-the lower row at column t in R0, and tile t + 4 above it in MX. The columns are 9.936 um
-apart, which leaves channels without rows. The spine height is set by the horizontal
-nets that cross it at its worst cross-section, column 1 over the estimate SRAMs:
+the lower row at column t in R0, and tile t + 4 above it in MX. The channels between
+the columns are 9.888 to 9.936 um wide and hold no rows (floorplan report of run
+``top_route_b``). The spine height is set by the horizontal nets that cross it at its
+worst cross-section, column 1 over the estimate SRAMs:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - nets
-   * - samples, west to east
+   * - samples of six tiles, west to east
      - 306
    * - reference, task and coefficient broadcast
      - 109
@@ -335,38 +527,74 @@ nets that cross it at its worst cross-section, column 1 over the estimate SRAMs:
      - 74
    * - FIFO heads
      - 32
-   * - other
+   * - resets, abort, credits and scan
      - 24
    * - total
      - 820
 
-Per um of height the spine offers 22.2 M2 and 20.8 M4 tracks, of which a quarter and
-three quarters are usable past the cell rows, outside the 37.6 um that the SRAMs block,
-and 15.6 M6 tracks at 65% past the grid. At a fill of 70% the 820 nets need 62.7 um, so
-the plan's floor of 65 um sets the height: 65.34 um, or 242 rows, with 1,253 usable
-tracks filled to 65%. Placement leaves 515 nets across column 1.
+Each um of spine height carries 22.22 M2 tracks (six a row), of which a quarter are
+usable beside the cell pins, and 20.83 M4 tracks, of which three quarters are left
+after the global router's adjustment. Together that is o = 21.18 tracks a um, except
+over the 37.6 um that the estimate SRAMs and their halos block. M6 passes over the
+SRAMs too, with 15.62 tracks a um of which 65% are left after the supply straps and the
+adjustment, v = 10.19 tracks a um. At a fill of 70% the 820 nets need 1,171 tracks, so
+the height h must meet (h - 37.6) o + h v >= 1,171, which gives h = 62.7 um. The floor
+of 65 um is higher and sets the spine: 65.34 um (242 rows, an even count), with 1,253
+usable tracks filled to 65% (floorplan reports of runs ``top_place_a`` and
+``top_route_b``). After placement 515 nets cross column 1, and global routing has no
+overflow (runs ``top_place_a`` and ``top_route_b``).
 
 The reference and coefficient SRAMs sit in the centre of the spine, with their pin
 edges toward the sequencer and the broadcast logic. Each column holds the estimate
 SRAMs of its two tiles and a merge stage. The FFT pins are on the west edge within the
-spine, alternating M4 and M6, with ``core_clk`` on the spine's centre line; the
-detector pins are on the east edge. The die is 484.176 x 247.860 um. Because the tiles
-are wider than planned, the farthest tile's coefficient pins are 218 um from the
-coefficient banks, against the 170 um that the plan assumed; the coefficient path to
-``u_tile3`` takes 336 ps of its cycle when placed.
+spine, alternating M4 and M6, with ``core_clk`` on the spine's centre line, and the
+detector pins are on the east edge. The die is 484.176 x 247.860 um, or 120,008 um2
+against the specification's 120,600 um2 (run ``make_signoff_a``). Because the tiles are
+wider than first planned, the farthest tile's coefficient pins are 218 um from the
+coefficient banks instead of about 170 um, and the coefficient path to ``u_tile3``
+takes 336 ps of its cycle when placed (run ``top_place_a``).
+
+The broadcast buses have one register stage beside the SRAMs for all tiles. A second
+sample register in each column, planned at first, is not built, and the
+placement buffers that drive those buses into the far tiles are the top's slew misses
+(run ``top_route_b``).
 
 Supply
 ~~~~~~
 
 Bumps stand at 48 um pitch over the whole outline, VDD and VSS alternating in a
-checkerboard, 10 by 5. Each bump feeds its own net's M9 straps under its pad. M9 (3 um)
-and M8 (2 um) straps of both nets interleave every 8 um per net. M7 straps of 0.544 um
-every 5.4 um per net land on the tiles' M6 pins and on the spine's M6 straps, which
-meets the limit of 10.8 um between landings over the tiles. The spine has M1 and M2
-rails, M5 straps every 10.8 um and M6 straps every 5.4 um, and the SRAMs' M4 pins are
-joined by M5 straps.
+checkerboard, 10 by 5. Each bump feeds its own net's M9 straps under its 16 um pad.
+M9 (3 um) and M8 (2 um) straps of both nets interleave every 8 um per net, so every
+pad covers two straps of each net. M7 straps of 0.544 um every 5.4 um per net land on
+the tiles' M6 pins and on the spine's M6 straps, which meets the limit of 10.8 um
+between landings over the tiles. The spine has M1 and M2 rails, M5 straps every
+10.8 um and M6 straps every 5.4 um, and the SRAMs' M4 pins are joined by M5 straps.
 
 The limit of 21 mV (3% of 0.70 V) holds at 1.25 times the virus's average power.
-Static drop is linear in current, so at the virus's own power it is 2.4%. The levels'
-drops add, and the 2.4% is shared out as 0.4% (2.8 mV) inside the tile and 2.0% (14 mV)
-from the bumps to the tile pins and the top's cells.
+Static drop is linear in current, so at the virus's own power, where sign-off measures
+it, the limit is 21 / 1.25 = 16.8 mV, or 2.4%. The levels' drops add, and the 2.4% is
+shared out as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - part of the path
+     - share
+     - measured under the virus
+   * - inside the tile, from the M7 landings to its cells
+     - 0.4% (2.8 mV)
+     - VDD 0.319% (2.23 mV), VSS 0.368% (2.58 mV), in the lanes (run ``tile_eco_c``)
+   * - bumps to the tile pins and the top's cells
+     - 2.0% (14 mV)
+     - VDD 2.85% (20 mV) at an SRAM clock buffer in the spine, VSS 1.8% (12.8 mV)
+       (run ``top_route_b``)
+   * - each tile's rails, both together, at 1.25 times
+     - 21 mV
+     - worst 13.05 mV, ``u_tile3`` VSS (``make check-ir-total``, run ``top_route_b``)
+
+The total over the tiles stays within the limit, but the spine's worst VDD drop would
+be 25 mV at 1.25 times, over it. The top's power in that run, 245.92 mW, counts each
+tile at the 18.71 mW of the tile before its ECO round, and the SRAMs only by their
+typical-only models and the specification's estimates, so the top's power and drop are
+estimates.
