@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Senica-CHEST sits between the FFT block, which drives its eight input streams, and the
-detector, which takes its output stream into channel memory. These notes list what the
-chip around it must provide and what it can rely on.
+detector, which takes its output stream into channel memory. These notes give what the
+chip around it must provide and what it can rely on. Every measured figure names the
+run that gave it, and runs of the top so far are built on the tile before its ECO round.
 
 Neighbours
 ----------
@@ -15,31 +16,170 @@ Neighbours
    * - neighbour
      - obligation
    * - FFT block
-     - drives ``s_axis_fft<t>_*`` from fft_clk with at most 610 ps of output delay and
-       takes ``tready`` with 610 ps of input delay, both counted from the mean clock
-       arrival at this block's registers; sends a restart marker on all eight streams
-       after every reset of either domain, ahead of the next occasion; sends ``tlast``
-       on the last sample beat of every occasion on every stream; sends configuration
-       on stream 0 only
+     - drives ``s_axis_fft<t>_*`` from fft_clk within the port budgets below and
+       clocks its registers at this block's fft_clk insertion; sends a restart marker
+       on all eight streams after every reset of either domain, ahead of the next
+       occasion; sends ``tlast`` on the last sample beat of every occasion on every
+       stream; sends configuration on stream 0 only
    * - detector
-     - takes ``m_axis_det_*`` from core_clk with 500 ps in each direction; accepts the
-       trailer beat (bin value 1023) that ends every occasion, and reads the abort
-       flag in it
+     - takes ``m_axis_det_*`` from core_clk within the port budgets below and clocks
+       its registers at this block's core_clk insertion; accepts the trailer beat (bin
+       value 1023) that ends every occasion, and reads the abort flag in it
    * - clock generation
-     - core_clk at 1.0 GHz and fft_clk at 737.28 MHz, asynchronous; both at 100 MHz in
-       scan shift
+     - core_clk at 1.0 GHz and fft_clk at 737.28 MHz, asynchronous to each other;
+       both at 100 MHz in scan shift
    * - reset control
      - holds each raw reset low for at least 18 fft_clk cycles; either reset may come
        alone and at any time
+   * - supply
+     - VDD and VSS on every bump of the block's outline, and nothing else on its grid
 
-Clock balancing
----------------
+Clocks
+------
 
-The core_clk tree has at most 595 ps of insertion from the port at SS. The FFT block
-and the detector balance their own clocks to that insertion, so the port budgets need
-no latency terms. The fft_clk tree of this block is balanced to the core_clk insertion
-as well, so the FFT block sees ``tready`` change at the same time as its own
-registers' clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 10 28
+
+   * - clock
+     - port
+     - func
+     - shift
+     - mean arrival at the port registers, SS / TT / FF
+   * - ``core_clk``
+     - ``core_clk``, west edge, on the spine's centre line
+     - 1.000 ns
+     - 10 ns
+     - 514.1 / 396.3 / 328.4 ps
+   * - ``fft_clk``
+     - ``fft_clk``, west edge
+     - 1.3563 ns (737.28 MHz)
+     - 10 ns
+     - 532.7 / 395.6 / 315.0 ps
+
+The arrivals are those of the top's sign-off run in run ``make_signoff_a``, on the top
+of run ``top_route_b``. The core_clk insertion from the port is at most 595 ps at SS,
+and the FFT block and the detector balance their own clocks to it. Every port budget
+counts from the mean clock arrival at this block's port registers, so a neighbour
+whose registers are clocked at that mean needs no latency term, and one clocked later
+loses the difference from its side of the budget. The port registers of each clock lie
+within 19.5 ps (core_clk, 280 registers) and 18.5 ps (fft_clk, 3,265 registers) of
+their mean at SS, against 5% of the period.
+
+The fft_clk tree of this block is balanced to the core_clk insertion as well, so the
+FFT block sees ``tready`` change at the same time as its own registers' clock. Flat
+over every register after routing, the fft_clk mean is 19.0 ps after the core_clk mean
+at SS and 15.8 ps before it at FF, against 30 ps (``make check-clock-tree``, run
+``top_route_b``). The core_clk tree itself misses its targets there: the latest
+register is at 604.2 ps against 595 ps and the skew is 116.3 ps against 100 ps, both
+among the top's own registers (see Open items).
+
+Resets
+------
+
+Both raw resets, ``core_rst_n`` and ``fft_rst_n``, are asynchronous and active low.
+Either may be asserted and released at any time, alone or together, with no relation
+to either clock, because each passes a three-stage synchronizer in each clock domain.
+Inside the block the path from each reset port to its synchronizers is bounded to
+1,000 ps and has no hold check.
+
+* Each raw reset must stay low for at least 18 fft_clk cycles (24.4 ns, or 25 core_clk
+  cycles). The plan derives this from the synchronizers, the reset distribution, the
+  pointer handshake of the input FIFOs and the lanes' task pipeline, which need
+  17.2 ns.
+* While either reset is low no stream accepts a beat (``tready`` is 0 from the third
+  fft_clk edge), and while the core reset is low no output beat is offered
+  (``m_axis_det_tvalid`` is 0 from the third core_clk edge).
+* After the release ``tready`` rises within 16 fft_clk cycles. In the four-state reset
+  simulation (``make reset-x``, commit 3a12458) it rose five fft_clk edges after the
+  release.
+* After every reset of either domain the FFT block must send a restart marker
+  (``tuser`` and ``tlast`` both 1) on all eight streams before the next occasion and
+  its configuration. Each stream discards everything up to its marker.
+* A core reset drops the occasion in flight with no trailer and returns both
+  configuration sets to their reset values. The coefficient banks keep their contents
+  but must be written again before they are used.
+* An FFT reset alone aborts the occasion in flight, which ends with a trailer whose
+  abort flag is 1, and keeps the configuration, a pending commit included.
+
+The outcome of each reset at the ports is specified in :doc:`interface` (Resets). The
+bench covers each reset alone in mid-traffic with an access in the first cycle after
+it (``test=core_reset``, ``test=fft_reset``) and forty resets of the minimum length,
+alone and together, over successive cycles of a transfer between the clocks
+(``test=reset_sweep``).
+
+Port timing
+-----------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. Delays
+are outside the block and count from the mean clock arrival at its port registers.
+Each minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - ports
+     - clock
+     - func, maximum delay
+     - shift, maximum delay
+   * - ``s_axis_fft<t>_tdata``, ``_tvalid``, ``_tuser``, ``_tlast``
+     - fft_clk
+     - 610 ps input
+     - 2,000 ps input
+   * - ``s_axis_fft<t>_tready``
+     - fft_clk
+     - 610 ps output
+     - 2,000 ps output
+   * - ``m_axis_det_tready``
+     - core_clk
+     - 500 ps input
+     - 2,000 ps input
+   * - ``m_axis_det_tdata``, ``_tvalid``, ``_tuser``, ``_tlast``
+     - core_clk
+     - 500 ps output
+     - 2,000 ps output
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - core_clk
+     - 500 ps
+     - 2,000 ps
+   * - ``scan_in[21:20]``, ``scan_out[21:20]``
+     - fft_clk
+     - 500 ps
+     - 2,000 ps
+   * - ``core_rst_n``, ``fft_rst_n``
+     - none
+     - 1,000 ps to the synchronizers, no hold check
+     - as in func
+   * - ``scan_en``, ``test_mode``
+     - static
+     - held at 0
+     - held at 1
+
+On the top of run ``top_route_b``, setup at every port and hold at every output are
+met at SS, TT and FF in both modes (top sign-off in run ``make_signoff_a``). The worst
+of these paths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - check
+     - slack
+     - path
+   * - input setup, func, SS
+     - +37.9 ps
+     - ``m_axis_det_tready`` to the enable of the merge's output clock gate
+   * - output setup, func, SS
+     - +13.4 ps
+     - ``u_tile5/scan_out[0]`` to ``scan_out[4]``
+   * - output hold, func, FF
+     - +42.9 ps
+     - ``m_axis_det_tdata[119]`` register to its port
+
+The SDC that the flow writes with the final database is the func mode's, with each
+port's mean arrival resolved to a reference register pin. The constraint files of both
+modes are under ``constraints/``.
 
 Software
 --------
@@ -56,20 +196,152 @@ Power
 -----
 
 The block has one supply, VDD at 0.70 V nominal (0.63 V at SS), and VSS. Both are fed
-only by the bumps over the block's outline, at 48 um pitch in a VDD and VSS
-checkerboard on M9.
+only by the bumps over the block's outline: 10 by 5 bumps at 48 um pitch with 16 um
+pads, VDD and VSS in a checkerboard, 25 of each. Each bump feeds its own net's M9
+straps under its pad, and M8 and M9 carry nothing but VDD and VSS. The grid stage
+writes the bump feed points (``make sources`` copies them under ``signoff/``), and the
+IR analysis holds every bump at the ideal supply, so any drop ahead of the bumps is
+outside the block's budget.
+
+Under the power virus at TT the top draws 245.92 mW, with each of the eight tiles
+counted at 18.71 mW (run ``top_route_b``, tiles of run ``tile_route_a``). The
+signed-off tile draws 18.735 mW (run ``tile_eco_c``).
+
+The static drop is at most 21 mV per rail at 1.25 times the virus's average power,
+which is 2.4% of 0.70 V at the virus's own power. The plan shares this out as 0.4%
+inside the tile and 2.0% from the bumps to the tile pins and the top's cells. The tile
+takes 0.368% on VSS (run ``tile_eco_c``). The top takes 2.85% (20 mV) on VDD at an SRAM
+clock buffer in the spine and 1.8% on VSS (run ``top_route_b``), so its VDD share is
+not met. The tiles' rails, both levels together at 1.25 times, reach at most 13.05 mV
+(``make check-ir-total``, run ``top_route_b``).
 
 Scan
 ----
 
-``scan_en`` and ``test_mode`` are both 1 in scan shift and both 0 in functional
-operation. The block has 22 scan chains, each of one clock: sixteen through pairs of
-tiles, four of core_clk in the top and two of fft_clk.
+``scan_en`` and ``test_mode`` are static: both 1 in scan shift and both 0 in functional
+operation. ``scan_en`` drives the SE pins of every flop, buffered and never registered,
+and the clock gates' test enables inside the tiles. ``test_mode`` drives the test
+enables of the top's clock gates. Every flop of both levels is an SDFH cell on a chain,
+and no flop steers a scan enable (scan reports of both levels). Chains never mix
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 16 14
+
+   * - chains
+     - clock
+     - path from ``scan_in[n]`` to ``scan_out[n]``
+     - flops
+     - inverted
+   * - 4t + c, t and c = 0 to 3
+     - core_clk
+     - chain c of ``u_tile<t>``, then chain c of ``u_tile<t+4>``
+     - 2,792 (2,790 for c = 3)
+     - no
+   * - 16 to 18
+     - core_clk
+     - the top's own flops
+     - 1,166
+     - no
+   * - 19
+     - core_clk
+     - the top's own flops
+     - 1,165
+     - yes
+   * - 20
+     - fft_clk
+     - the top's own flops
+     - 1,686
+     - no
+   * - 21
+     - fft_clk
+     - the top's own flops
+     - 1,685
+     - yes
+
+In the tile alone chains 0 to 2 hold 1,396 flops and chain 3 holds 1,395, inverted.
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 100 MHz. A bit
+applied at ``scan_in[n]`` before a shift edge appears at ``scan_out[n]`` after exactly
+the chain's length in further edges, inverted where the chain holds an odd number of
+SDFH cells, whose output is QN. A full load of the longest chains takes 2,792 edges,
+27.9 us. The shift simulation (``make scan-shift``) holds both raw resets high and the
+stream and detector inputs idle, drives both clocks from one source, and shifts a
+64-bit pattern through every chain. It passes on every chain of both levels (runs
+``top_route_b`` and ``make_signoff_a``).
+
+Estimates from the SRAM models
+------------------------------
+
+The kit ships no usable model for its SRAM macros, so the project's behavioural models
+carry the LEF's pins and the Liberty is typical-only. These figures rest on it and
+are estimates:
+
+* every timing path into or out of an SRAM at SS and FF, which carries a 10% derate
+  on the typical arcs. This includes the coefficient path and the hold delay at the
+  SRAM data pins.
+* the clock loads of the SRAM clock pins (25 fF each), which set their clock buffers
+  and the top's insertion and skew figures
+* the SRAMs' power, which the specification estimates at 3.0 mW per 256x64 and 2.0 mW
+  per 128x64, and so the top's power of 245.92 mW
+* the top's static IR drop and the total drop per tile, which follow from that power
+
+The tile holds no SRAM, so its own timing, power and drop do not rest on these models.
+
+Open items
+----------
+
+The tile is signed off (SIGNOFF PASS, run ``tile_eco_c``). The top is not, and these
+items stand open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - item
+     - figure
+     - run
+   * - hold at FF, func and shift
+     - -6.7 ps on 3 of 18,406 endpoints, ``coef_write_data[38]`` to
+       ``segment_first[408]/SI``, a scan shift path
+     - ``top_route_b``
+   * - slew at SS, func and shift
+     - 45 pins over 320 ps, worst 407.4 ps, on placement buffers that drive the
+       broadcast buses into the far tiles
+     - ``top_route_b``
+   * - clock pin slew at TT, func and shift
+     - 16 of 8,034 clock pins over 60 ps, worst 74.9 ps at ``ref_data[18]``
+     - ``top_route_b``
+   * - static IR drop, VDD
+     - 2.85% (20 mV) against 2.0%, at an SRAM clock buffer in the spine
+     - ``top_route_b``
+   * - levels
+     - the top has not been run against the signed-off tile
+     - ``make_signoff_a``
+   * - core_clk insertion
+     - 604.2 ps against 595 ps, flat after routing
+     - ``top_route_b``
+   * - core_clk skew
+     - 116.3 ps against 100 ps, flat after routing
+     - ``top_route_b``
+   * - flat setup at SS
+     - -15.6 ps, the miss of the tile before its ECO round in each tile
+     - ``top_route_b``, ``make_signoff_a``
+   * - flat hold at FF
+     - -6.7 ps in func mode, -0.0 ps in shift mode
+     - ``top_route_b``
+
+The top has not been routed on the views of the signed-off tile, nor with the clock
+buffers placed beside both supplies, which are meant for its slew and IR misses (run
+``top_route_c`` was stopped in its detailed route).
 
 Views
 -----
 
-``make tile-views`` writes the tile's abstract LEF and its Liberty at SS, TT and FF
-under ``build/chest_tile/views``, each from the clocked tile in a session of its own.
-The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are written once
-the block is routed; that step does not exist yet.
+``make tile-handoff`` writes the tile's abstract LEF, its Liberty at SS, TT and FF, its
+netlist and its GDS under ``build/chest_tile/views``, each Liberty from the clocked tile
+in a session of its own. ``make handoff`` adds the top's final database, netlist (with
+and without supply pins), DEF, SPEF, SDC and GDS under ``build/chest_top``. No LEF or
+Liberty of the top is written. The top's files in the build are those of run
+``top_route_b``.
