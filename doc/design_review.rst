@@ -3,14 +3,18 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who
 were given only the requirements and the plan. They worked concrete cases through it
-and reported faults that they could show. A second round of cases arrived later and is
-listed as S1 to S6. Each row gives the failing case, its severity, the fix that the
-plan or the specification took, and the bench run or flow run that shows it. Bench
-runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verification`.
+and reported faults that they could show (R1 to R11). Rows S1 to S6 are later cases in
+the same form. Each row gives the failing case, its severity, the fix that the plan or
+the specification took, and the test or run that covers it.
+
+Bench runs are named by their plusargs (``test=NAME``) and are defined in
+:doc:`verification`. Every one of them passes in the sign-off bench and gatesim checks
+of runs ``tile_eco_c`` and ``top_route_b``. The project's own checks are named by their
+make targets, and runs by their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 9 32 20
+   :widths: 5 28 8 27 32
 
    * - id
      - failing case
@@ -24,7 +28,9 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - The configuration is double-buffered as a whole and every beat and task
        carries a set tag. A set is bound to an occasion at its first sample beat.
-     - ``test=full``, ``test=virus``
+     - ``test=full`` (273 PRBs and eight layers, then 64 PRBs and four layers with
+       another port map, each next set committed during the current occasion),
+       ``test=virus``
    * - R2
      - One PRB gives three bins: the six-tap window takes the next antenna's bins, and
        a bin below 15 is both among the first seven and the last eight.
@@ -32,7 +38,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - The window never spans two passes, taps are clamped to the band and zero
        where the band has fewer than six bins, and for 16 bins or fewer the position
        is the bin index.
-     - ``test=small``, ``test=full``
+     - ``test=small`` (B = 3, 6, 12, 15 and 18), ``test=full`` (B = 819)
    * - R3
      - A reset of one domain alone in mid-traffic leaves the streams misaligned, and
        after an FFT reset alone the core takes the restarted stream as the rest of the
@@ -40,7 +46,8 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - After any reset every stream discards up to a restart marker (see S1). An FFT
        reset alone aborts the occasion in flight and ends it with an abort trailer.
-     - ``test=core_reset``, ``test=fft_reset``
+     - ``test=core_reset``, ``test=fft_reset``, each with a full occasion and an access
+       in the first cycle after the reset
    * - R4
      - The FIFO sides leave reset at different times, so a Gray pointer can jump by
        several bits while the other side runs, and ``tready`` can be high while the
@@ -49,45 +56,56 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - A FIFO side clears its pointer only while it sees the other side in reset.
        The port enables come from registered reset synchronizer stages (see S5).
        Minimum reset lengths are derived in the plan.
-     - ``test=reset_sweep``, the four-state reset simulation
+     - ``test=reset_sweep``; ``make reset-x`` (commit 3a12458), which also fails with a
+       reset of three fft_clk cycles; the sign-off crossings check (run
+       ``make_signoff_a``)
    * - R5
      - The spine sized by the SRAM height carries more horizontal nets at column 1
        than it has tracks.
      - serious
-     - Samples flow west to east only, and the spine height is set by a track count
-       at its worst cross-section, written in the floorplan chapter.
-     - top placement and global route, with the congestion map in the run record
+     - Samples flow west to east only, registered at the FIFOs and again in each
+       column with the same depth to every tile, and the spine height is set by a
+       track count at its worst cross-section, written in the floorplan chapter.
+     - the floorplan's track count, 820 nets on 1,253 tracks at column 1, and no
+       global-route overflow (runs ``top_place_a`` and ``top_route_b``). No congestion
+       map is recorded. The per-column sample register is not built (below).
    * - R6
      - With five layers or fewer the detector stream, at one beat per antenna and
        bin, limits the rate below the lane rate.
      - moderate
      - The interface chapter states the output-limited rate of 64 B cycles.
-     - ``test=backpressure`` (four layers, cycles reported)
+     - ``test=backpressure``: 6,470 cycles at four layers against 64 B = 6,144
    * - R7
      - With the low-PAPR initialisation, CDM group 1 has a Gold sequence of its own,
        which one value per index cannot give.
      - moderate
      - ``LOW_PAPR`` gives each group its own ``CINIT`` and reference.
-     - ``test=reference``
+     - ``test=reference``, ``test=full`` (5 PRBs with low-PAPR)
    * - R8
      - Taps latched one edge after the coefficients pair tap i with coefficient i + 1.
      - moderate
      - The task reaches the tile with its coefficient row, and taps and coefficients
        are loaded into the lane at the same edge.
-     - ``test=reference``
+     - ``test=reference`` (class changes at given bins for B = 30 and B = 15, every
+       tile's beats against the model). No assertion on the four-cycle coefficient
+       latency is written.
    * - R9
      - ``scan_en`` registered at the tile pin and then stitched into a chain drops the
        shift enable on thousands of flops.
      - moderate
      - ``scan_en`` is a buffered static net, and stitching skips any flop that drives
        an SE pin.
-     - scan shift simulation through every chain
+     - ``make scan-shift`` through every chain of both levels (runs ``top_route_b`` and
+       ``make_signoff_a``), which fails on ``tests/cases/scan_cut_si.sed``; no flop
+       steers a scan enable in either level's scan report
    * - R10
      - A 600/400 ps boundary split leaves nothing for the clock offset between levels
        and OCV on the unshared clock paths.
      - moderate
      - 550 ps on the top's side, 380 ps on the tile's side, 70 ps reserved.
-     - flat timing across the levels, both modes, SS and FF
+     - ``make flat-timing`` in both modes at SS and FF (run ``top_route_b``). It fails:
+       setup -15.6 ps at SS, the miss of the tile before its ECO round, and hold
+       -6.7 ps at FF. It has not run on the signed-off tile.
    * - R11
      - The tile's IR analysis fed along its whole M6 pins, and the top's seeing no
        resistance inside the tile, count the M6 segments between M7 landings in
@@ -95,7 +113,9 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - moderate
      - The tile's analysis is fed at the top's M7 landing points, at most 10.8 um
        apart per net.
-     - tile sign-off IR run, total IR script per tile
+     - the tile's sign-off ir check fed at the 357 landings per rail, 0.368% (run
+       ``tile_eco_c``); ``make check-ir-total``, 13.05 mV at 1.25 times (run
+       ``top_route_b``); ``make check-sources`` in CI keeps the landings current
    * - S1
      - Streams skewed by one occasion when a core reset hits: each stream discards up
        to its own next ``tlast``, so stream 0 restarts one occasion later than
@@ -103,7 +123,7 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - serious
      - After a reset each stream discards up to a restart marker (``tuser`` and
        ``tlast`` both 1) that the source sends on every stream after every reset.
-     - ``test=reset_sweep`` (skewed streams)
+     - ``test=reset_sweep``, with stream 3 held short of its ``tlast``
    * - S2
      - Configuration writes after a commit overwrite the pending set, and a commit
        that arrives after the next occasion has started switches that occasion's set
@@ -127,18 +147,48 @@ runs are named by their plusargs (``test=NAME``) and are defined in :doc:`verifi
      - moderate
      - The fft_clk insertion is balanced to the core_clk insertion within 30 ps at SS
        and FF, with 50 ps of skew, and the clock insertion script checks both clocks.
-     - clock insertion script (after clock tree synthesis)
+     - ``make check-clock-tree``: fft_clk mean +19.0 ps at SS and -15.8 ps at FF from
+       the core_clk mean, skew 28.6 ps (run ``top_route_b``)
    * - S5
      - Raw resets gate ``tready`` and ``tvalid`` asynchronously to the neighbour's
        clock, so its registers can go metastable.
      - serious
      - Each port is gated by a register of its own clock, cleared from the second
        synchronizer stage. No port is driven by a raw reset.
-     - ``test=reset_sweep``, the four-state reset simulation
+     - ``test=reset_sweep`` and the bench's port rules on ``tready`` and
+       ``m_axis_det_tvalid``; ``make reset-x`` (commit 3a12458)
    * - S6
      - A 16-bit ``tuser`` has no room for an abort flag beside six antenna bits and ten
        bin bits.
      - moderate
      - Bin value 1023 marks a trailer beat, which ends every occasion and carries the
        abort flag in its antenna field.
-     - ``test=fft_reset``
+     - ``test=fft_reset`` (abort trailers), ``test=config`` (drop counts in the
+       trailers)
+
+Changes after the review
+------------------------
+
+These departures from the reviewed plan came with the implementation. No review of
+them is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - change
+     - effect
+     - run
+   * - the tile synthesizes to 42,380 cells instead of about 28,000, so its die is
+       113.616 x 91.260 um instead of about 92 x 73 um
+     - the top's die is 484.176 x 247.860 um
+     - ``tile_place_b``, ``top_place_a``
+   * - the farthest coefficient pins are 218 um from the coefficient banks instead of
+       about 170 um
+     - the coefficient path to ``u_tile3`` takes 336 ps of its cycle when placed
+     - ``top_place_a``
+   * - the broadcast buses have one register stage beside the SRAMs for all tiles,
+       without the per-column sample register of R5
+     - 45 pins over the slew limit at SS on the buffers that drive the buses into the
+       far tiles
+     - ``top_route_b``
