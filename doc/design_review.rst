@@ -56,9 +56,9 @@ make targets, and runs by their records in ``runs/``.
      - A FIFO side clears its pointer only while it sees the other side in reset.
        The port enables come from registered reset synchronizer stages (see S5).
        Minimum reset lengths are derived in the plan.
-     - ``test=reset_sweep``; ``make reset-x`` (commit 3a12458), which also fails with a
-       reset of three fft_clk cycles; the sign-off crossings check (run
-       ``make_signoff_a``)
+     - ``test=reset_sweep``, and ``make reset-x`` (commit 3a12458), which fails with a
+       reset of three fft_clk cycles. The sign-off crossings check passes (run
+       ``make_signoff_a``).
    * - R5
      - The spine sized by the SRAM height carries more horizontal nets at column 1
        than it has tracks.
@@ -66,7 +66,7 @@ make targets, and runs by their records in ``runs/``.
      - Samples flow west to east only, registered at the FIFOs and again in each
        column with the same depth to every tile, and the spine height is set by a
        track count at its worst cross-section, written in the floorplan chapter.
-     - the floorplan's track count, 820 nets on 1,253 tracks at column 1, and no
+     - The floorplan's track count, 820 nets on 1,253 tracks at column 1, and no
        global-route overflow (runs ``top_place_a`` and ``top_route_b``). No congestion
        map is recorded. The per-column sample register is not built (below).
    * - R6
@@ -96,8 +96,8 @@ make targets, and runs by their records in ``runs/``.
      - ``scan_en`` is a buffered static net, and stitching skips any flop that drives
        an SE pin.
      - ``make scan-shift`` through every chain of both levels (runs ``top_route_b`` and
-       ``make_signoff_a``), which fails on ``tests/cases/scan_cut_si.sed``; no flop
-       steers a scan enable in either level's scan report
+       ``make_signoff_a``), which fails on ``tests/cases/scan_cut_si.sed``. No flop
+       steers a scan enable in either level's scan report.
    * - R10
      - A 600/400 ps boundary split leaves nothing for the clock offset between levels
        and OCV on the unshared clock paths.
@@ -113,9 +113,9 @@ make targets, and runs by their records in ``runs/``.
      - moderate
      - The tile's analysis is fed at the top's M7 landing points, at most 10.8 um
        apart per net.
-     - the tile's sign-off ir check fed at the 357 landings per rail, 0.368% (run
-       ``tile_eco_c``); ``make check-ir-total``, 13.05 mV at 1.25 times (run
-       ``top_route_b``); ``make check-sources`` in CI keeps the landings current
+     - The tile's sign-off ir check, fed at the 357 landings per rail, gives 0.368%
+       (run ``tile_eco_c``). ``make check-ir-total`` gives 13.05 mV at 1.25 times (run
+       ``top_route_b``). ``make check-sources`` in CI keeps the landings current.
    * - S1
      - Streams skewed by one occasion when a core reset hits: each stream discards up
        to its own next ``tlast``, so stream 0 restarts one occasion later than
@@ -156,7 +156,7 @@ make targets, and runs by their records in ``runs/``.
      - Each port is gated by a register of its own clock, cleared from the second
        synchronizer stage. No port is driven by a raw reset.
      - ``test=reset_sweep`` and the bench's port rules on ``tready`` and
-       ``m_axis_det_tvalid``; ``make reset-x`` (commit 3a12458)
+       ``m_axis_det_tvalid``, and ``make reset-x`` (commit 3a12458)
    * - S6
      - A 16-bit ``tuser`` has no room for an abort flag beside six antenna bits and ten
        bin bits.

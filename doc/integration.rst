@@ -16,23 +16,24 @@ Neighbours
    * - neighbour
      - obligation
    * - FFT block
-     - drives ``s_axis_fft<t>_*`` from fft_clk within the port budgets below and
-       clocks its registers at this block's fft_clk insertion; sends a restart marker
+     - Drives ``s_axis_fft<t>_*`` from fft_clk within the port budgets below, with
+       its registers clocked at this block's fft_clk insertion. Sends a restart marker
        on all eight streams after every reset of either domain, ahead of the next
-       occasion; sends ``tlast`` on the last sample beat of every occasion on every
-       stream; sends configuration on stream 0 only
+       occasion. Sends ``tlast`` on the last sample beat of every occasion on every
+       stream, and configuration on stream 0 only.
    * - detector
-     - takes ``m_axis_det_*`` from core_clk within the port budgets below and clocks
-       its registers at this block's core_clk insertion; accepts the trailer beat (bin
-       value 1023) that ends every occasion, and reads the abort flag in it
+     - Takes ``m_axis_det_*`` from core_clk within the port budgets below, with its
+       registers clocked at this block's core_clk insertion. Accepts the trailer beat
+       (bin value 1023) that ends every occasion, and reads the abort flag in it.
    * - clock generation
-     - core_clk at 1.0 GHz and fft_clk at 737.28 MHz, asynchronous to each other;
-       both at 100 MHz in scan shift
+     - Gives core_clk at 1.0 GHz and fft_clk at 737.28 MHz, asynchronous to each
+       other, and both at 100 MHz in scan shift.
    * - reset control
-     - holds each raw reset low for at least 18 fft_clk cycles; either reset may come
-       alone and at any time
+     - Holds each raw reset low for at least 18 fft_clk cycles. Either reset may come
+       alone and at any time.
    * - supply
-     - VDD and VSS on every bump of the block's outline, and nothing else on its grid
+     - Gives VDD and VSS on every bump of the block's outline, and nothing else feeds
+       its grid.
 
 Clocks
 ------
@@ -57,12 +58,14 @@ Clocks
      - 10 ns
      - 532.7 / 395.6 / 315.0 ps
 
-The arrivals are those of the top's sign-off run in run ``make_signoff_a``, on the top
+The arrivals come from the top's sign-off in run ``make_signoff_a``, on the top
 of run ``top_route_b``. The core_clk insertion from the port is at most 595 ps at SS,
 and the FFT block and the detector balance their own clocks to it. Every port budget
 counts from the mean clock arrival at this block's port registers, so a neighbour
-whose registers are clocked at that mean needs no latency term, and one clocked later
-loses the difference from its side of the budget. The port registers of each clock lie
+whose registers are clocked at that mean needs no latency term. A neighbour's register
+clocked later than the mean loses the difference from the budget of the data that it
+launches and from the hold margin of the data that it captures, and one clocked
+earlier loses it the other way round. The port registers of each clock lie
 within 19.5 ps (core_clk, 280 registers) and 18.5 ps (fft_clk, 3,265 registers) of
 their mean at SS, against 5% of the period.
 

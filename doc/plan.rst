@@ -86,8 +86,8 @@ Sizes
 
 The first estimates were 28,000 cells a tile and 14,000 of the top's own. Synthesis
 gives 42,380 cells a tile, 5,327.5 um2 (runs ``tile_place_b`` and ``tile_eco_c``), and
-24,060 of the top's own, 3,938 um2 (runs ``top_route_b`` and ``top_route_c``; the
-earlier RTL of run ``top_place_a`` gave 23,948). The specification plans 56,000 cells
+24,060 of the top's own, 3,938 um2 (runs ``top_route_b`` and ``top_route_c``). The
+earlier RTL of run ``top_place_a`` gave 23,948 for the top. The specification plans 56,000 cells
 for the tile and 28,000 for the top, and sign-off holds the synthesized cells without
 buffers and ties to 1.5 times these: 39,302 against 84,000 for the tile (run
 ``tile_eco_c``) and 22,521 against 42,000 for the top (run ``make_signoff_a``).
@@ -396,11 +396,12 @@ The 595 ps of insertion and the 100 ps of skew are shared out between the levels
      - insertion
      - skew
      - measured at SS
-   * - port to the tile clock pins
+   * - top, from the port to the tile clock pins
      - 330 ps
-     - 40 ps
-     - 349.6 ps after the tree, 343.3 ps after routing (run ``top_route_b``)
-   * - tile clock pin to its registers
+     - 40 ps over its own registers
+     - tile pins at 349.6 ps after the tree and 343.3 ps after routing, own registers
+       at 487.9 to 604.2 ps (run ``top_route_b``)
+   * - tile, from its clock pin to its registers
      - 220 ps
      - 40 ps
      - 175.1 to 214.7 ps from the first clock cell, spread 39.5 ps (run ``tile_eco_c``)
@@ -424,7 +425,7 @@ Each 120 um stage took 71 to 79 ps with the platform's wire estimate, and the ti
 were reached at 361 ps (run ``top_cts_a``). The 45 ps that remain let the top's
 registers of a column be delayed to the tiles' mean insertion behind the same tap.
 
-After routing the tiles' registers arrive between 522.8 and 577.0 ps and the top's
+After routing, the tiles' registers arrive between 522.8 and 577.0 ps and the top's
 own between 487.9 and 604.2 ps (run ``top_route_b``), so the insertion miss of 9.2 ps
 and the skew miss of 16.3 ps both lie among the top's own registers, whose spread the
 gated branches set (run ``top_cts_b``). At FF the skew is 83.2 ps. The fft_clk mean is
