@@ -10,7 +10,7 @@ TOP_SYNTH_SCRIPT ?= flow/synth.tcl
 TOP_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-TOP_PLACE := flow/platform.tcl flow/place.tcl flow/top/place.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS)
+TOP_PLACE := flow/platform.tcl flow/place.tcl flow/top/place.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS)
 
 # thread counts, fixed because placement and routing results depend on them.
 # detailed routing, most of the top's run time, takes more threads than the
@@ -25,9 +25,9 @@ TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREAD
   MACRO_LIBS_FF="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FF)"
 
 TOP_TILE_REPORT ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ss.txt
-TOP_CTS := flow/platform.tcl flow/top/cts.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
-TOP_GRT := flow/platform.tcl flow/global_route.tcl flow/top/route.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
-TOP_ECO := flow/platform.tcl flow/eco.tcl flow/top/eco.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_CTS := flow/platform.tcl flow/top/cts.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
+TOP_GRT := flow/platform.tcl flow/global_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_ECO := flow/platform.tcl flow/eco.tcl flow/top/eco.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-report top-times \
   top-cts top-grt top-route top-eco top-final top-gds
@@ -120,7 +120,8 @@ $(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/7_1_grt.sha
 	$(call run,$(TOP_ENV) CORNERS="SS FF" ROUTE_SETTINGS=flow/top/route.tcl \
 	  $(TOP_RUN) flow/global_route.tcl,$(TOP_BUILD)/logs/7_1_grt.log)
 
-$(TOP_BUILD)/7_2_route.sha: flow/platform.tcl flow/detail_route.tcl flow/top/route.tcl $(TOP_BUILD)/7_1_grt.odb FORCE
+$(TOP_BUILD)/7_2_route.sha: flow/platform.tcl flow/detail_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl \
+    $(TOP_BUILD)/7_1_grt.odb FORCE
 	$(call stamp,$^,TOP_ROUTE_THREADS)
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_2_route.sha
 	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_SETTINGS=flow/top/route.tcl \
@@ -138,11 +139,12 @@ $(TOP_BUILD)/7_3_fill.spef: $(TOP_BUILD)/7_4_extract.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/extract.tcl,$(TOP_BUILD)/logs/7_4_extract.log)
 
 # repair on the routed database
+# the round's detailed route takes the detailed route stage's threads
 $(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef FORCE
-	$(call stamp,$^,TOP_THREADS)
+	$(call stamp,$^,TOP_ROUTE_THREADS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
-	$(call run,$(TOP_ENV) CORNERS="SS FF" ECO_SETTINGS=flow/top/eco.tcl \
-	  $(TOP_RUN) flow/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
+	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CORNERS="SS FF" ECO_SETTINGS=flow/top/eco.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
 
 # final database, netlist, parasitics and GDS
 $(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE

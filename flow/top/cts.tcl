@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/top/layer_rc.tcl
 set static_ports {scan_en 0 test_mode 0}
 
 # repair after the tree
@@ -12,7 +13,9 @@ set repair_timing_args {-max_utilization 90}
 set hold_buffer_percent 60
 load_stage 5_2_place.odb
 free_static_ports
-set_wire_rc -clock -layer M5
+# clock wires take the kit's M5 values: at them the tiles' clock pins came
+# out at 351.8 ps here against 349.6 ps after routing (run top_route_b)
+set_wire_rc -clock -resistance 1.93005e-02 -capacitance 1.71593e-01
 estimate_parasitics -placement
 
 set db [ord::get_db]
@@ -60,13 +63,18 @@ proc centre_of {iterm} {
 # supply_reach um of both nets' straps that cross the rows
 set supply_reach 3.2
 
-proc row_straps {net_name} {
+proc row_boxes {} {
   global block
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
+  return $rows
+}
+
+proc row_straps {net_name rows} {
+  global block
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -88,12 +96,12 @@ proc row_straps {net_name} {
 }
 
 proc fed_x {x y width} {
-  global block supply_straps supply_reach
+  global row_list supply_straps supply_reach
   set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [um [$box yMin]] && $y <= [um [$box yMax]]} {
-      lappend rows [list [um [$box xMin]] [um [$box xMax]]]
+  foreach row $row_list {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$y >= $ry0 && $y <= $ry1} {
+      lappend rows [list $rx0 $rx1]
     }
   }
   set near {}
@@ -167,6 +175,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# free sites
+# a buffer asked for over an SRAM or its halo goes to the nearest point
+# beside it on the same line. left to legalization, column 2's tap went 48 um
+# from its tiles' clock pins and their pins took 88 ps of slew (run top_route_c)
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[um [$box xMin]] - 2.2}] [expr {[um [$box yMin]] - 2.2}] \
+      [expr {[um [$box xMax]] + 2.2}] [expr {[um [$box yMax]] + 2.2}]]
+  }
+}
+
+proc blocked {x y width height} {
+  global sram_boxes
+  foreach box $sram_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc free_site {x y width height} {
+  set box [blocked $x $y $width $height]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  # the four sides of the blocking SRAM, nearest first, skipping any that
+  # falls on another SRAM
+  lassign $box x0 y0 x1 y1
+  set candidates {}
+  foreach {cx cy} [list [expr {$x0 - $width}] $y $x1 $y $x [expr {$y0 - $height}] $x $y1] {
+    lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $cx $cy]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate -> cx cy
+    if {[blocked $cx $cy $width $height] eq ""} {
+      return [list $cx $cy]
+    }
+  }
+  return [list $x $y]
+}
+
+proc free_buffer {name master x y input_net} {
+  global db
+  set cell [$db findMaster $master]
+  lassign [free_site [expr {$x - [um [$cell getWidth]] / 2}] $y [um [$cell getWidth]] [um [$cell getHeight]]] x y
+  return [clock_buffer $name $master $x $y $input_net]
+}
+
 # trunk geometry
 # the column taps lie on the spine's centre line between the clock pins of
 # each column's two tiles
@@ -233,16 +293,26 @@ foreach iterm [$fft_net getITerms] {
 # apart, because at 60 um the buffers' own delay made the trunk 420 ps long
 set trunk_master BUFx12_ASAP7_75t_L
 set repeater_span 125.0
-set middle [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
-set left [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
-set right [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+# the branch points lie halfway between the taps where they can stand: a tap
+# over an SRAM moves beside it, and a branch laid out on the columns alone
+# left column 2's tiles 31 ps after column 0's
+set trunk_cell [$db findMaster $trunk_master]
+set tap_xs {}
+foreach x $columns {
+  set free [free_site [expr {$x - [um [$trunk_cell getWidth]] / 2}] $centre_y [um [$trunk_cell getWidth]] \
+    [um [$trunk_cell getHeight]]]
+  lappend tap_xs [expr {[lindex $free 0] + [um [$trunk_cell getWidth]] / 2}]
+}
+set left [expr {([lindex $tap_xs 0] + [lindex $tap_xs 1]) / 2}]
+set right [expr {([lindex $tap_xs 2] + [lindex $tap_xs 3]) / 2}]
+set middle [expr {($left + $right) / 2}]
 
 proc run_to {prefix from_x to_x net} {
   global trunk_master repeater_span centre_y
   set stages [expr {max(1, int(ceil(abs($to_x - $from_x) / $repeater_span)))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
-    set net [clock_buffer ${prefix}_$stage $trunk_master $x $centre_y $net]
+    set net [free_buffer ${prefix}_$stage $trunk_master $x $centre_y $net]
   }
   return $net
 }
@@ -256,26 +326,43 @@ set middle_net [run_to clock_trunk_west 1.0 $middle $root]
 set left_net [run_to clock_trunk_left $middle $left $middle_net]
 set right_net [run_to clock_trunk_right $middle $right $middle_net]
 set tap_nets {}
+set branch_nets {}
 foreach column {0 1 2 3} from [list $left $left $right $right] net [list $left_net $left_net $right_net $right_net] {
-  set tap [run_to clock_tap$column $from [lindex $columns $column] $net]
+  set tap [run_to clock_tap$column $from [lindex $tap_xs $column] $net]
   lappend tap_nets $tap
+  lappend branch_nets $net
 }
 
 # column branches
-# each tap drives three root buffers: one for its two tiles' clock pins, one
-# for the tree of the top's ungated flops nearest to it and one for that of
-# its clock gates. delay stages are added later ahead of the early branches,
-# because a gated branch is about 75 ps later than an ungated one behind the
-# same root and the tiles add their own insertion
+# each tap drives three root buffers: one beside each of its two tiles' clock
+# pins, in the spine's first or last row, and one for the tree of the top's
+# ungated flops nearest to it. the root of its clock gates' tree hangs one
+# stage earlier, on the tap's input, because behind the tap the gated flops
+# came out 15 ps after the tiles' mean on average and 56 ps at the latest, and
+# the tiles were delayed to them (trial of this stage on run top_route_c's
+# placement). delay stages are added later ahead of the early branches
+set rows_y {}
+foreach row [$block getRows] {
+  lappend rows_y [um [[$row getBBox] yMin]]
+}
+set first_row_y [tcl::mathfunc::min {*}$rows_y]
+set last_row_y [tcl::mathfunc::max {*}$rows_y]
 set register_roots {}
 foreach column {0 1 2 3} {
   set x [lindex $columns $column]
-  set tiles_net [clock_buffer clock_tiles$column BUFx12_ASAP7_75t_L $x $centre_y [lindex $tap_nets $column]]
-  foreach index [list $column [expr {$column + 4}]] {
-    [[dict get $tiles $index] findITerm core_clk] connect $tiles_net
+  foreach index [list $column [expr {$column + 4}]] row_y [list $first_row_y $last_row_y] {
+    set pin [[dict get $tiles $index] findITerm core_clk]
+    set tile_net [free_buffer clock_tiles$index BUFx12_ASAP7_75t_L [lindex [centre_of $pin] 0] $row_y \
+      [lindex $tap_nets $column]]
+    $pin connect $tile_net
   }
-  foreach {name sinks} [list column $column_sinks gates $gate_sinks] {
-    set root_net [clock_buffer clock_$name$column BUFx12_ASAP7_75t_L $x $centre_y [lindex $tap_nets $column]]
+  # the register roots sit beside the tap, which may have left the centre
+  # line's column position for a free site
+  set tap_inst [[[lindex $tap_nets $column] getFirstOutput] getInst]
+  lassign [$tap_inst getLocation] tap_x tap_y
+  foreach {name sinks input} [list column $column_sinks [lindex $tap_nets $column] \
+      gates $gate_sinks [lindex $branch_nets $column]] {
+    set root_net [free_buffer clock_$name$column BUFx12_ASAP7_75t_L [um $tap_x] [um $tap_y] $input]
     foreach iterm [dict get $sinks $column] {
       $iterm connect $root_net
     }
@@ -347,7 +434,8 @@ foreach inst [$block getInsts] {
   incr centred
 }
 puts "tree buffers moved to the centre of their loads: $centred"
-set supply_straps [dict create VDD [row_straps VDD] VSS [row_straps VSS]]
+set row_list [row_boxes]
+set supply_straps [dict create VDD [row_straps VDD $row_list] VSS [row_straps VSS $row_list]]
 detailed_placement
 feed_clock_buffers
 detailed_placement
@@ -496,22 +584,26 @@ proc mean {values} {
 
 # delay stages go in front of a root buffer, beside it
 proc add_stages {root count} {
-  global block db
+  global block
   set inst [$block findInst clock_$root]
-  set input [$inst findITerm A]
+  add_stages_at $inst [$inst findITerm A] clock_$root $count
+}
+
+proc add_stages_at {inst input prefix count} {
+  global block db
   for {set stage 0} {$stage < $count} {incr stage} {
     set net [$input getNet]
     set index 0
-    while {[$block findInst clock_${root}_delay$index] ne "NULL"} {
+    while {[$block findInst ${prefix}_delay$index] ne "NULL"} {
       incr index
     }
     lassign [$inst getLocation] x y
-    set delay [odb::dbInst_create $block [$db findMaster $::delay_master] clock_${root}_delay$index]
+    set delay [odb::dbInst_create $block [$db findMaster $::delay_master] ${prefix}_delay$index]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     $input disconnect
     [$delay findITerm A] connect $net
-    set output [odb::dbNet_create $block clock_${root}_delay${index}_net]
+    set output [odb::dbNet_create $block ${prefix}_delay${index}_net]
     $output setSigType CLOCK
     [$delay findITerm Y] connect $output
     $input connect $output
@@ -527,7 +619,8 @@ puts $report [format "tile insertion (mean, from its report) %.1f ps" $tile_inse
 proc branch_arrivals {column} {
   global tile_insertion
   set arrivals [register_arrivals]
-  set tiles [expr {[get_property [get_pins u_tile$column/core_clk] arrival_max_rise] + $tile_insertion}]
+  set pins [list [get_pins u_tile$column/core_clk] [get_pins u_tile[expr {$column + 4}]/core_clk]]
+  set tiles [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] + $tile_insertion}]
   set result [dict create tiles $tiles]
   foreach branch {column gates} {
     if {[dict exists $arrivals $branch$column]} {
@@ -538,9 +631,15 @@ proc branch_arrivals {column} {
 }
 
 proc balance {report branches_of targets_of} {
+  # every key's arrivals are read before any stage goes in, since a stage
+  # on a net that two columns share changes the other column's arrivals
+  set arrivals_before [dict create]
+  foreach key [dict keys $targets_of] {
+    dict set arrivals_before $key [{*}$branches_of $key]
+  }
   set first [dict create]
   foreach key [dict keys $targets_of] {
-    set branches [{*}$branches_of $key]
+    set branches [dict get $arrivals_before $key]
     set target [tcl::mathfunc::max {*}[dict values $branches]]
     dict for {branch now} $branches {
       if {$target - $now >= 13.0} {
@@ -548,7 +647,9 @@ proc balance {report branches_of targets_of} {
           puts $report [format "%s %s: %.1f ps early, with no branch to delay" $key $branch [expr {$target - $now}]]
           continue
         }
-        add_stages [dict get $targets_of $key $branch] 1
+        foreach root [dict get $targets_of $key $branch] {
+          add_stages $root 1
+        }
         dict set first $key $branch $now
       }
     }
@@ -562,7 +663,9 @@ proc balance {report branches_of targets_of} {
       if {$branch eq "target"} continue
       set step [expr {[dict get $branches $branch] - $before}]
       set count [expr {max(0, round(($target - $before) / $step) - 1)}]
-      add_stages [dict get $targets_of $key $branch] $count
+      foreach root [dict get $targets_of $key $branch] {
+        add_stages $root $count
+      }
       puts $report [format "%s %s: %d stages of %.1f ps toward %.1f ps" $key $branch [expr {$count + 1}] $step $target]
     }
   }
@@ -572,13 +675,86 @@ proc balance {report branches_of targets_of} {
 estimate_parasitics -placement
 set targets [dict create]
 foreach column {0 1 2 3} {
-  dict set targets $column [dict create tiles tiles$column column column$column gates gates$column]
+  dict set targets $column [dict create tiles [list tiles$column tiles[expr {$column + 4}]] column column$column \
+    gates gates$column]
   puts $report "column $column before: [branch_arrivals $column]"
 }
 balance $report branch_arrivals $targets
 foreach column {0 1 2 3} {
   puts $report "column $column after: [branch_arrivals $column]"
 }
+
+# clock gates
+# the builder meets each gate's clock pin at the same time, so a gate with a
+# small tree below it clocks its flops early: the earliest flops of the top
+# were a column's gated read slots, 59 ps before the tiles' mean (run
+# top_route_b). each gate whose flops' mean lies a stage or more ahead of
+# its column's tiles gets delay stages in front of its clock pin
+proc gate_of {iterm} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc gate_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set gate [gate_of $iterm]
+    if {$gate ne ""} {
+      dict lappend arrivals [$gate getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+set column_targets [dict create]
+foreach column {0 1 2 3} {
+  dict set column_targets gates$column [dict get [branch_arrivals $column] tiles]
+}
+set gate_stages 0
+dict for {name values} [gate_arrivals] {
+  set gate [$block findInst $name]
+  set root [root_of [$gate findITerm CLK]]
+  if {![dict exists $column_targets $root]} continue
+  set early [expr {[dict get $column_targets $root] - [mean $values]}]
+  set count [expr {int(round($early / 25.0))}]
+  if {$count > 0} {
+    add_stages_at $gate [$gate findITerm CLK] clock_gate_[string map {. _ \[ _ \] _ \\ {}} $name] $count
+    incr gate_stages $count
+    puts $report [format "gate %s (%s, %d flops): %.1f ps early, %d stages" $name $root [llength $values] $early $count]
+  }
+}
+puts $report "delay stages in front of clock gates: $gate_stages"
+estimate_parasitics -placement
+
+# spread of the top's core_clk flops, by root
+set all_values {}
+dict for {root values} [register_arrivals] {
+  if {[string match fft* $root]} continue
+  lappend all_values {*}$values
+  puts $report [format "%-8s %5d flops  min %6.1f  mean %6.1f  max %6.1f ps" $root [llength $values] \
+    [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+puts $report [format "top core_clk flops: min %.1f  max %.1f ps" [tcl::mathfunc::min {*}$all_values] \
+  [tcl::mathfunc::max {*}$all_values]]
 
 # fft_clk: its ungated flops to its gated ones, then the whole tree to the
 # core_clk registers' mean
@@ -629,6 +805,17 @@ foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
 }
 close $hold_file
 save_stage 6_cts_tree
+
+# repeaters on the spine's long nets
+# the broadcast buses extracted at about 0.275 fF/um on their 200 um parallel
+# runs, 1.45 times the estimate, so a BUFx2 that met 288 ps here on 219 um
+# took 407 ps at SS after routing (run top_route_b). a repeater at least
+# every 150 um holds such a run under 45 fF, where BUFx2 stays under 320 ps
+set repeater_spacing 150
+repair_design -max_wire_length $repeater_spacing -slew_margin 10 -cap_margin 10
+adopt_buffers
+detailed_placement
+estimate_parasitics -placement
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args

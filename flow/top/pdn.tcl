@@ -60,12 +60,56 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells chest_tile -halo {0 0 0 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 rails need M5 straps of both nets over every macro
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
-  -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# SRAMs
+# their M4 rails need M5 straps of both nets over every macro. rows end at
+# the 2 um halo of an SRAM's west and east sides, where the core grid's M5
+# straps stop, and a cell at such a row end drew its current up to 10 um
+# along a rail: the top's worst static drops were there, 20.0 mV against a
+# median of 2.9 mV in the spine (run top_route_b). a ring of both nets around
+# each SRAM puts an M5 pair over the first 0.8 um of every row that ends
+# beside it, joined to the rails. the ring's M4 sides stay inside the halo,
+# since over the rows they took the via stacks of the other net's straps and
+# doubled the drop there, and so does a side that faces another SRAM across
+# the two halos alone
+set sram_cells {fakeram_256x64 fakeregfile_128x64}
+set srams {}
+foreach inst [$block getInsts] {
+  if {[lsearch $sram_cells [[$inst getMaster] getName]] >= 0} {
+    lappend srams $inst
+  }
+}
+set groups [dict create]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set left 2.3
+  set right 2.3
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    set gap [um [expr {[$box xMin] - [$other_box xMax]}]]
+    if {$gap >= 0 && $gap < 8.0} {
+      set left 0.2
+    }
+    set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
+    if {$gap >= 0 && $gap < 8.0} {
+      set right 0.2
+    }
+  }
+  dict lappend groups [list $left 1.4 $right 1.4] [$inst getName]
+}
+set index 0
+dict for {offsets names} $groups {
+  define_pdn_grid -name sram$index -voltage_domains CORE -macro -instances $names -halo {2 2 2 2} \
+    -grid_over_boundary
+  add_pdn_stripe -grid sram$index -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+  add_pdn_ring -grid sram$index -layers {M4 M5} -widths {0.12 0.12} -spacings {0.24 0.24} \
+    -core_offsets $offsets
+  add_pdn_connect -grid sram$index -layers {M2 M5}
+  add_pdn_connect -grid sram$index -layers {M4 M5}
+  add_pdn_connect -grid sram$index -layers {M5 M6}
+  puts "sram grid $index: ring offsets $offsets (left bottom right top), [llength $names] macros"
+  incr index
+}
 
 pdngen
 

@@ -1,3 +1,5 @@
+source flow/top/layer_rc.tcl
+
 # global placement
 # The spine holds the top's cells at a low utilization. A moderate target
 # density keeps each unit beside the pins and macros that it serves instead

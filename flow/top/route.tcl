@@ -1,10 +1,13 @@
+source flow/top/layer_rc.tcl
+
 # repair after global route
-# the broadcast buses run 200 um and more side by side through the spine, and
-# their extracted capacitance per um came out about 1.45 times the estimate
-# that the repair saw (60.8 fF against some 40 fF on place6808's 219 um to
-# u_tile7): 45 pins met 288 ps here and took up to 407 ps at SS after routing
-# (run top_route_b). the repair therefore aims 30% under the limit
-set slew_margin 30
+# the broadcast buses to the far tiles, 200 um and more side by side through
+# the spine, extracted at about 1.45 times the estimate that the repair saw
+# (60.8 fF against 42.0 fF on net6807, 219 um of M4 to u_tile7), and 45 pins
+# that met 288 ps here took up to 407 ps at SS (run top_route_b). the fit of
+# layer capacitance leaves those nets' coupling out, so they take repeaters
+# at a planned spacing in the clock tree stage instead of a margin on every net
+set slew_margin 10
 set cap_margin 10
 set setup_margin 5
 # hold met with 5.0 ps to spare on global-route parasitics and missed by
