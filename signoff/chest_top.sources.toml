@@ -2,306 +2,306 @@
 # 10 x 5 bumps at 48.0 um, 16.0 um pads, VDD and VSS in a checkerboard
 [power.sources]
 VDD = [
-  ["M9", 32.088, 21.930],
-  ["M9", 32.088, 27.930],
-  ["M9", 32.088, 33.930],
-  ["M9", 24.088, 21.930],
-  ["M9", 24.088, 27.930],
-  ["M9", 24.088, 33.930],
-  ["M9", 32.088, 117.930],
-  ["M9", 32.088, 123.930],
-  ["M9", 32.088, 129.930],
-  ["M9", 24.088, 117.930],
-  ["M9", 24.088, 123.930],
-  ["M9", 24.088, 129.930],
-  ["M9", 32.088, 213.930],
-  ["M9", 32.088, 219.930],
-  ["M9", 32.088, 225.930],
-  ["M9", 24.088, 213.930],
-  ["M9", 24.088, 219.930],
-  ["M9", 24.088, 225.930],
-  ["M9", 80.088, 69.930],
-  ["M9", 80.088, 75.930],
-  ["M9", 80.088, 81.930],
-  ["M9", 72.088, 69.930],
-  ["M9", 72.088, 75.930],
-  ["M9", 72.088, 81.930],
-  ["M9", 80.088, 165.930],
-  ["M9", 80.088, 171.930],
-  ["M9", 80.088, 177.930],
-  ["M9", 72.088, 165.930],
-  ["M9", 72.088, 171.930],
-  ["M9", 72.088, 177.930],
-  ["M9", 128.088, 21.930],
-  ["M9", 128.088, 27.930],
-  ["M9", 128.088, 33.930],
-  ["M9", 120.088, 21.930],
-  ["M9", 120.088, 27.930],
-  ["M9", 120.088, 33.930],
-  ["M9", 128.088, 117.930],
-  ["M9", 128.088, 123.930],
-  ["M9", 128.088, 129.930],
-  ["M9", 120.088, 117.930],
-  ["M9", 120.088, 123.930],
-  ["M9", 120.088, 129.930],
-  ["M9", 128.088, 213.930],
-  ["M9", 128.088, 219.930],
-  ["M9", 128.088, 225.930],
-  ["M9", 120.088, 213.930],
-  ["M9", 120.088, 219.930],
-  ["M9", 120.088, 225.930],
-  ["M9", 176.088, 69.930],
-  ["M9", 176.088, 75.930],
-  ["M9", 176.088, 81.930],
-  ["M9", 168.088, 69.930],
-  ["M9", 168.088, 75.930],
-  ["M9", 168.088, 81.930],
-  ["M9", 176.088, 165.930],
-  ["M9", 176.088, 171.930],
-  ["M9", 176.088, 177.930],
-  ["M9", 168.088, 165.930],
-  ["M9", 168.088, 171.930],
-  ["M9", 168.088, 177.930],
-  ["M9", 224.088, 21.930],
-  ["M9", 224.088, 27.930],
-  ["M9", 224.088, 33.930],
-  ["M9", 216.088, 21.930],
-  ["M9", 216.088, 27.930],
-  ["M9", 216.088, 33.930],
-  ["M9", 224.088, 117.930],
-  ["M9", 224.088, 123.930],
-  ["M9", 224.088, 129.930],
-  ["M9", 216.088, 117.930],
-  ["M9", 216.088, 123.930],
-  ["M9", 216.088, 129.930],
-  ["M9", 224.088, 213.930],
-  ["M9", 224.088, 219.930],
-  ["M9", 224.088, 225.930],
-  ["M9", 216.088, 213.930],
-  ["M9", 216.088, 219.930],
-  ["M9", 216.088, 225.930],
-  ["M9", 272.088, 69.930],
-  ["M9", 272.088, 75.930],
-  ["M9", 272.088, 81.930],
-  ["M9", 264.088, 69.930],
-  ["M9", 264.088, 75.930],
-  ["M9", 264.088, 81.930],
-  ["M9", 272.088, 165.930],
-  ["M9", 272.088, 171.930],
-  ["M9", 272.088, 177.930],
-  ["M9", 264.088, 165.930],
-  ["M9", 264.088, 171.930],
-  ["M9", 264.088, 177.930],
-  ["M9", 320.088, 21.930],
-  ["M9", 320.088, 27.930],
-  ["M9", 320.088, 33.930],
-  ["M9", 312.088, 21.930],
-  ["M9", 312.088, 27.930],
-  ["M9", 312.088, 33.930],
-  ["M9", 320.088, 117.930],
-  ["M9", 320.088, 123.930],
-  ["M9", 320.088, 129.930],
-  ["M9", 312.088, 117.930],
-  ["M9", 312.088, 123.930],
-  ["M9", 312.088, 129.930],
-  ["M9", 320.088, 213.930],
-  ["M9", 320.088, 219.930],
-  ["M9", 320.088, 225.930],
-  ["M9", 312.088, 213.930],
-  ["M9", 312.088, 219.930],
-  ["M9", 312.088, 225.930],
-  ["M9", 368.088, 69.930],
-  ["M9", 368.088, 75.930],
-  ["M9", 368.088, 81.930],
-  ["M9", 360.088, 69.930],
-  ["M9", 360.088, 75.930],
-  ["M9", 360.088, 81.930],
-  ["M9", 368.088, 165.930],
-  ["M9", 368.088, 171.930],
-  ["M9", 368.088, 177.930],
-  ["M9", 360.088, 165.930],
-  ["M9", 360.088, 171.930],
-  ["M9", 360.088, 177.930],
-  ["M9", 416.088, 21.930],
-  ["M9", 416.088, 27.930],
-  ["M9", 416.088, 33.930],
-  ["M9", 408.088, 21.930],
-  ["M9", 408.088, 27.930],
-  ["M9", 408.088, 33.930],
-  ["M9", 416.088, 117.930],
-  ["M9", 416.088, 123.930],
-  ["M9", 416.088, 129.930],
-  ["M9", 408.088, 117.930],
-  ["M9", 408.088, 123.930],
-  ["M9", 408.088, 129.930],
-  ["M9", 416.088, 213.930],
-  ["M9", 416.088, 219.930],
-  ["M9", 416.088, 225.930],
-  ["M9", 408.088, 213.930],
-  ["M9", 408.088, 219.930],
-  ["M9", 408.088, 225.930],
-  ["M9", 464.088, 69.930],
-  ["M9", 464.088, 75.930],
-  ["M9", 464.088, 81.930],
-  ["M9", 456.088, 69.930],
-  ["M9", 456.088, 75.930],
-  ["M9", 456.088, 81.930],
-  ["M9", 464.088, 165.930],
-  ["M9", 464.088, 171.930],
-  ["M9", 464.088, 177.930],
-  ["M9", 456.088, 165.930],
-  ["M9", 456.088, 171.930],
-  ["M9", 456.088, 177.930],
+  ["M9", 25.008, 21.930],
+  ["M9", 25.008, 27.930],
+  ["M9", 25.008, 33.930],
+  ["M9", 17.008, 21.930],
+  ["M9", 17.008, 27.930],
+  ["M9", 17.008, 33.930],
+  ["M9", 25.008, 117.930],
+  ["M9", 25.008, 123.930],
+  ["M9", 25.008, 129.930],
+  ["M9", 17.008, 117.930],
+  ["M9", 17.008, 123.930],
+  ["M9", 17.008, 129.930],
+  ["M9", 25.008, 213.930],
+  ["M9", 25.008, 219.930],
+  ["M9", 25.008, 225.930],
+  ["M9", 17.008, 213.930],
+  ["M9", 17.008, 219.930],
+  ["M9", 17.008, 225.930],
+  ["M9", 73.008, 69.930],
+  ["M9", 73.008, 75.930],
+  ["M9", 73.008, 81.930],
+  ["M9", 65.008, 69.930],
+  ["M9", 65.008, 75.930],
+  ["M9", 65.008, 81.930],
+  ["M9", 73.008, 165.930],
+  ["M9", 73.008, 171.930],
+  ["M9", 73.008, 177.930],
+  ["M9", 65.008, 165.930],
+  ["M9", 65.008, 171.930],
+  ["M9", 65.008, 177.930],
+  ["M9", 121.008, 21.930],
+  ["M9", 121.008, 27.930],
+  ["M9", 121.008, 33.930],
+  ["M9", 113.008, 21.930],
+  ["M9", 113.008, 27.930],
+  ["M9", 113.008, 33.930],
+  ["M9", 121.008, 117.930],
+  ["M9", 121.008, 123.930],
+  ["M9", 121.008, 129.930],
+  ["M9", 113.008, 117.930],
+  ["M9", 113.008, 123.930],
+  ["M9", 113.008, 129.930],
+  ["M9", 121.008, 213.930],
+  ["M9", 121.008, 219.930],
+  ["M9", 121.008, 225.930],
+  ["M9", 113.008, 213.930],
+  ["M9", 113.008, 219.930],
+  ["M9", 113.008, 225.930],
+  ["M9", 169.008, 69.930],
+  ["M9", 169.008, 75.930],
+  ["M9", 169.008, 81.930],
+  ["M9", 161.008, 69.930],
+  ["M9", 161.008, 75.930],
+  ["M9", 161.008, 81.930],
+  ["M9", 169.008, 165.930],
+  ["M9", 169.008, 171.930],
+  ["M9", 169.008, 177.930],
+  ["M9", 161.008, 165.930],
+  ["M9", 161.008, 171.930],
+  ["M9", 161.008, 177.930],
+  ["M9", 217.008, 21.930],
+  ["M9", 217.008, 27.930],
+  ["M9", 217.008, 33.930],
+  ["M9", 209.008, 21.930],
+  ["M9", 209.008, 27.930],
+  ["M9", 209.008, 33.930],
+  ["M9", 217.008, 117.930],
+  ["M9", 217.008, 123.930],
+  ["M9", 217.008, 129.930],
+  ["M9", 209.008, 117.930],
+  ["M9", 209.008, 123.930],
+  ["M9", 209.008, 129.930],
+  ["M9", 217.008, 213.930],
+  ["M9", 217.008, 219.930],
+  ["M9", 217.008, 225.930],
+  ["M9", 209.008, 213.930],
+  ["M9", 209.008, 219.930],
+  ["M9", 209.008, 225.930],
+  ["M9", 265.008, 69.930],
+  ["M9", 265.008, 75.930],
+  ["M9", 265.008, 81.930],
+  ["M9", 257.008, 69.930],
+  ["M9", 257.008, 75.930],
+  ["M9", 257.008, 81.930],
+  ["M9", 265.008, 165.930],
+  ["M9", 265.008, 171.930],
+  ["M9", 265.008, 177.930],
+  ["M9", 257.008, 165.930],
+  ["M9", 257.008, 171.930],
+  ["M9", 257.008, 177.930],
+  ["M9", 313.008, 21.930],
+  ["M9", 313.008, 27.930],
+  ["M9", 313.008, 33.930],
+  ["M9", 305.008, 21.930],
+  ["M9", 305.008, 27.930],
+  ["M9", 305.008, 33.930],
+  ["M9", 313.008, 117.930],
+  ["M9", 313.008, 123.930],
+  ["M9", 313.008, 129.930],
+  ["M9", 305.008, 117.930],
+  ["M9", 305.008, 123.930],
+  ["M9", 305.008, 129.930],
+  ["M9", 313.008, 213.930],
+  ["M9", 313.008, 219.930],
+  ["M9", 313.008, 225.930],
+  ["M9", 305.008, 213.930],
+  ["M9", 305.008, 219.930],
+  ["M9", 305.008, 225.930],
+  ["M9", 361.008, 69.930],
+  ["M9", 361.008, 75.930],
+  ["M9", 361.008, 81.930],
+  ["M9", 353.008, 69.930],
+  ["M9", 353.008, 75.930],
+  ["M9", 353.008, 81.930],
+  ["M9", 361.008, 165.930],
+  ["M9", 361.008, 171.930],
+  ["M9", 361.008, 177.930],
+  ["M9", 353.008, 165.930],
+  ["M9", 353.008, 171.930],
+  ["M9", 353.008, 177.930],
+  ["M9", 409.008, 21.930],
+  ["M9", 409.008, 27.930],
+  ["M9", 409.008, 33.930],
+  ["M9", 401.008, 21.930],
+  ["M9", 401.008, 27.930],
+  ["M9", 401.008, 33.930],
+  ["M9", 409.008, 117.930],
+  ["M9", 409.008, 123.930],
+  ["M9", 409.008, 129.930],
+  ["M9", 401.008, 117.930],
+  ["M9", 401.008, 123.930],
+  ["M9", 401.008, 129.930],
+  ["M9", 409.008, 213.930],
+  ["M9", 409.008, 219.930],
+  ["M9", 409.008, 225.930],
+  ["M9", 401.008, 213.930],
+  ["M9", 401.008, 219.930],
+  ["M9", 401.008, 225.930],
+  ["M9", 457.008, 69.930],
+  ["M9", 457.008, 75.930],
+  ["M9", 457.008, 81.930],
+  ["M9", 449.008, 69.930],
+  ["M9", 449.008, 75.930],
+  ["M9", 449.008, 81.930],
+  ["M9", 457.008, 165.930],
+  ["M9", 457.008, 171.930],
+  ["M9", 457.008, 177.930],
+  ["M9", 449.008, 165.930],
+  ["M9", 449.008, 171.930],
+  ["M9", 449.008, 177.930],
 ]
 VSS = [
-  ["M9", 28.088, 69.930],
-  ["M9", 28.088, 75.930],
-  ["M9", 28.088, 81.930],
-  ["M9", 20.088, 69.930],
-  ["M9", 20.088, 75.930],
-  ["M9", 20.088, 81.930],
-  ["M9", 28.088, 165.930],
-  ["M9", 28.088, 171.930],
-  ["M9", 28.088, 177.930],
-  ["M9", 20.088, 165.930],
-  ["M9", 20.088, 171.930],
-  ["M9", 20.088, 177.930],
-  ["M9", 76.088, 21.930],
-  ["M9", 76.088, 27.930],
-  ["M9", 76.088, 33.930],
-  ["M9", 68.088, 21.930],
-  ["M9", 68.088, 27.930],
-  ["M9", 68.088, 33.930],
-  ["M9", 76.088, 117.930],
-  ["M9", 76.088, 123.930],
-  ["M9", 76.088, 129.930],
-  ["M9", 68.088, 117.930],
-  ["M9", 68.088, 123.930],
-  ["M9", 68.088, 129.930],
-  ["M9", 76.088, 213.930],
-  ["M9", 76.088, 219.930],
-  ["M9", 76.088, 225.930],
-  ["M9", 68.088, 213.930],
-  ["M9", 68.088, 219.930],
-  ["M9", 68.088, 225.930],
-  ["M9", 124.088, 69.930],
-  ["M9", 124.088, 75.930],
-  ["M9", 124.088, 81.930],
-  ["M9", 116.088, 69.930],
-  ["M9", 116.088, 75.930],
-  ["M9", 116.088, 81.930],
-  ["M9", 124.088, 165.930],
-  ["M9", 124.088, 171.930],
-  ["M9", 124.088, 177.930],
-  ["M9", 116.088, 165.930],
-  ["M9", 116.088, 171.930],
-  ["M9", 116.088, 177.930],
-  ["M9", 172.088, 21.930],
-  ["M9", 172.088, 27.930],
-  ["M9", 172.088, 33.930],
-  ["M9", 164.088, 21.930],
-  ["M9", 164.088, 27.930],
-  ["M9", 164.088, 33.930],
-  ["M9", 172.088, 117.930],
-  ["M9", 172.088, 123.930],
-  ["M9", 172.088, 129.930],
-  ["M9", 164.088, 117.930],
-  ["M9", 164.088, 123.930],
-  ["M9", 164.088, 129.930],
-  ["M9", 172.088, 213.930],
-  ["M9", 172.088, 219.930],
-  ["M9", 172.088, 225.930],
-  ["M9", 164.088, 213.930],
-  ["M9", 164.088, 219.930],
-  ["M9", 164.088, 225.930],
-  ["M9", 220.088, 69.930],
-  ["M9", 220.088, 75.930],
-  ["M9", 220.088, 81.930],
-  ["M9", 212.088, 69.930],
-  ["M9", 212.088, 75.930],
-  ["M9", 212.088, 81.930],
-  ["M9", 220.088, 165.930],
-  ["M9", 220.088, 171.930],
-  ["M9", 220.088, 177.930],
-  ["M9", 212.088, 165.930],
-  ["M9", 212.088, 171.930],
-  ["M9", 212.088, 177.930],
-  ["M9", 268.088, 21.930],
-  ["M9", 268.088, 27.930],
-  ["M9", 268.088, 33.930],
-  ["M9", 260.088, 21.930],
-  ["M9", 260.088, 27.930],
-  ["M9", 260.088, 33.930],
-  ["M9", 268.088, 117.930],
-  ["M9", 268.088, 123.930],
-  ["M9", 268.088, 129.930],
-  ["M9", 260.088, 117.930],
-  ["M9", 260.088, 123.930],
-  ["M9", 260.088, 129.930],
-  ["M9", 268.088, 213.930],
-  ["M9", 268.088, 219.930],
-  ["M9", 268.088, 225.930],
-  ["M9", 260.088, 213.930],
-  ["M9", 260.088, 219.930],
-  ["M9", 260.088, 225.930],
-  ["M9", 316.088, 69.930],
-  ["M9", 316.088, 75.930],
-  ["M9", 316.088, 81.930],
-  ["M9", 308.088, 69.930],
-  ["M9", 308.088, 75.930],
-  ["M9", 308.088, 81.930],
-  ["M9", 316.088, 165.930],
-  ["M9", 316.088, 171.930],
-  ["M9", 316.088, 177.930],
-  ["M9", 308.088, 165.930],
-  ["M9", 308.088, 171.930],
-  ["M9", 308.088, 177.930],
-  ["M9", 364.088, 21.930],
-  ["M9", 364.088, 27.930],
-  ["M9", 364.088, 33.930],
-  ["M9", 356.088, 21.930],
-  ["M9", 356.088, 27.930],
-  ["M9", 356.088, 33.930],
-  ["M9", 364.088, 117.930],
-  ["M9", 364.088, 123.930],
-  ["M9", 364.088, 129.930],
-  ["M9", 356.088, 117.930],
-  ["M9", 356.088, 123.930],
-  ["M9", 356.088, 129.930],
-  ["M9", 364.088, 213.930],
-  ["M9", 364.088, 219.930],
-  ["M9", 364.088, 225.930],
-  ["M9", 356.088, 213.930],
-  ["M9", 356.088, 219.930],
-  ["M9", 356.088, 225.930],
-  ["M9", 412.088, 69.930],
-  ["M9", 412.088, 75.930],
-  ["M9", 412.088, 81.930],
-  ["M9", 404.088, 69.930],
-  ["M9", 404.088, 75.930],
-  ["M9", 404.088, 81.930],
-  ["M9", 412.088, 165.930],
-  ["M9", 412.088, 171.930],
-  ["M9", 412.088, 177.930],
-  ["M9", 404.088, 165.930],
-  ["M9", 404.088, 171.930],
-  ["M9", 404.088, 177.930],
-  ["M9", 460.088, 21.930],
-  ["M9", 460.088, 27.930],
-  ["M9", 460.088, 33.930],
-  ["M9", 452.088, 21.930],
-  ["M9", 452.088, 27.930],
-  ["M9", 452.088, 33.930],
-  ["M9", 460.088, 117.930],
-  ["M9", 460.088, 123.930],
-  ["M9", 460.088, 129.930],
-  ["M9", 452.088, 117.930],
-  ["M9", 452.088, 123.930],
-  ["M9", 452.088, 129.930],
-  ["M9", 460.088, 213.930],
-  ["M9", 460.088, 219.930],
-  ["M9", 460.088, 225.930],
-  ["M9", 452.088, 213.930],
-  ["M9", 452.088, 219.930],
-  ["M9", 452.088, 225.930],
+  ["M9", 21.008, 69.930],
+  ["M9", 21.008, 75.930],
+  ["M9", 21.008, 81.930],
+  ["M9", 13.008, 69.930],
+  ["M9", 13.008, 75.930],
+  ["M9", 13.008, 81.930],
+  ["M9", 21.008, 165.930],
+  ["M9", 21.008, 171.930],
+  ["M9", 21.008, 177.930],
+  ["M9", 13.008, 165.930],
+  ["M9", 13.008, 171.930],
+  ["M9", 13.008, 177.930],
+  ["M9", 69.008, 21.930],
+  ["M9", 69.008, 27.930],
+  ["M9", 69.008, 33.930],
+  ["M9", 61.008, 21.930],
+  ["M9", 61.008, 27.930],
+  ["M9", 61.008, 33.930],
+  ["M9", 69.008, 117.930],
+  ["M9", 69.008, 123.930],
+  ["M9", 69.008, 129.930],
+  ["M9", 61.008, 117.930],
+  ["M9", 61.008, 123.930],
+  ["M9", 61.008, 129.930],
+  ["M9", 69.008, 213.930],
+  ["M9", 69.008, 219.930],
+  ["M9", 69.008, 225.930],
+  ["M9", 61.008, 213.930],
+  ["M9", 61.008, 219.930],
+  ["M9", 61.008, 225.930],
+  ["M9", 117.008, 69.930],
+  ["M9", 117.008, 75.930],
+  ["M9", 117.008, 81.930],
+  ["M9", 109.008, 69.930],
+  ["M9", 109.008, 75.930],
+  ["M9", 109.008, 81.930],
+  ["M9", 117.008, 165.930],
+  ["M9", 117.008, 171.930],
+  ["M9", 117.008, 177.930],
+  ["M9", 109.008, 165.930],
+  ["M9", 109.008, 171.930],
+  ["M9", 109.008, 177.930],
+  ["M9", 165.008, 21.930],
+  ["M9", 165.008, 27.930],
+  ["M9", 165.008, 33.930],
+  ["M9", 157.008, 21.930],
+  ["M9", 157.008, 27.930],
+  ["M9", 157.008, 33.930],
+  ["M9", 165.008, 117.930],
+  ["M9", 165.008, 123.930],
+  ["M9", 165.008, 129.930],
+  ["M9", 157.008, 117.930],
+  ["M9", 157.008, 123.930],
+  ["M9", 157.008, 129.930],
+  ["M9", 165.008, 213.930],
+  ["M9", 165.008, 219.930],
+  ["M9", 165.008, 225.930],
+  ["M9", 157.008, 213.930],
+  ["M9", 157.008, 219.930],
+  ["M9", 157.008, 225.930],
+  ["M9", 213.008, 69.930],
+  ["M9", 213.008, 75.930],
+  ["M9", 213.008, 81.930],
+  ["M9", 205.008, 69.930],
+  ["M9", 205.008, 75.930],
+  ["M9", 205.008, 81.930],
+  ["M9", 213.008, 165.930],
+  ["M9", 213.008, 171.930],
+  ["M9", 213.008, 177.930],
+  ["M9", 205.008, 165.930],
+  ["M9", 205.008, 171.930],
+  ["M9", 205.008, 177.930],
+  ["M9", 261.008, 21.930],
+  ["M9", 261.008, 27.930],
+  ["M9", 261.008, 33.930],
+  ["M9", 253.008, 21.930],
+  ["M9", 253.008, 27.930],
+  ["M9", 253.008, 33.930],
+  ["M9", 261.008, 117.930],
+  ["M9", 261.008, 123.930],
+  ["M9", 261.008, 129.930],
+  ["M9", 253.008, 117.930],
+  ["M9", 253.008, 123.930],
+  ["M9", 253.008, 129.930],
+  ["M9", 261.008, 213.930],
+  ["M9", 261.008, 219.930],
+  ["M9", 261.008, 225.930],
+  ["M9", 253.008, 213.930],
+  ["M9", 253.008, 219.930],
+  ["M9", 253.008, 225.930],
+  ["M9", 309.008, 69.930],
+  ["M9", 309.008, 75.930],
+  ["M9", 309.008, 81.930],
+  ["M9", 301.008, 69.930],
+  ["M9", 301.008, 75.930],
+  ["M9", 301.008, 81.930],
+  ["M9", 309.008, 165.930],
+  ["M9", 309.008, 171.930],
+  ["M9", 309.008, 177.930],
+  ["M9", 301.008, 165.930],
+  ["M9", 301.008, 171.930],
+  ["M9", 301.008, 177.930],
+  ["M9", 357.008, 21.930],
+  ["M9", 357.008, 27.930],
+  ["M9", 357.008, 33.930],
+  ["M9", 349.008, 21.930],
+  ["M9", 349.008, 27.930],
+  ["M9", 349.008, 33.930],
+  ["M9", 357.008, 117.930],
+  ["M9", 357.008, 123.930],
+  ["M9", 357.008, 129.930],
+  ["M9", 349.008, 117.930],
+  ["M9", 349.008, 123.930],
+  ["M9", 349.008, 129.930],
+  ["M9", 357.008, 213.930],
+  ["M9", 357.008, 219.930],
+  ["M9", 357.008, 225.930],
+  ["M9", 349.008, 213.930],
+  ["M9", 349.008, 219.930],
+  ["M9", 349.008, 225.930],
+  ["M9", 405.008, 69.930],
+  ["M9", 405.008, 75.930],
+  ["M9", 405.008, 81.930],
+  ["M9", 397.008, 69.930],
+  ["M9", 397.008, 75.930],
+  ["M9", 397.008, 81.930],
+  ["M9", 405.008, 165.930],
+  ["M9", 405.008, 171.930],
+  ["M9", 405.008, 177.930],
+  ["M9", 397.008, 165.930],
+  ["M9", 397.008, 171.930],
+  ["M9", 397.008, 177.930],
+  ["M9", 453.008, 21.930],
+  ["M9", 453.008, 27.930],
+  ["M9", 453.008, 33.930],
+  ["M9", 445.008, 21.930],
+  ["M9", 445.008, 27.930],
+  ["M9", 445.008, 33.930],
+  ["M9", 453.008, 117.930],
+  ["M9", 453.008, 123.930],
+  ["M9", 453.008, 129.930],
+  ["M9", 445.008, 117.930],
+  ["M9", 445.008, 123.930],
+  ["M9", 445.008, 129.930],
+  ["M9", 453.008, 213.930],
+  ["M9", 453.008, 219.930],
+  ["M9", 453.008, 225.930],
+  ["M9", 445.008, 213.930],
+  ["M9", 445.008, 219.930],
+  ["M9", 445.008, 225.930],
 ]

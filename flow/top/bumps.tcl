@@ -1,4 +1,3 @@
-set pad_size 16.0
 set pad_offsets {-6.0 0.0 6.0}
 set sources [dict create VDD {} VSS {}]
 set points [dict create VDD {} VSS {}]

@@ -122,9 +122,15 @@ note [format "spine height: %.3f um (%d rows), count asks %.2f um, floor %.1f um
   $spine_tracks [expr {100.0 * $spine_nets / $spine_tracks}]]
 
 # die
+# the column pitch is a whole number of the M7 supply straps' 5.4 um pitch,
+# so the straps land on every tile's M6 pins at the same points, which the
+# tile's own drop analysis is fed from. at a 9.9 um channel four of the
+# tiles took one landing fewer on each VSS pin than u_tile0, and the total
+# drop of those tiles could not be judged from the tile's analysis.
 # place_macro snaps each tile onto its own track grid, so the die is sized
 # again around the tiles as placed
-set channel 9.9
+set strap_pitch 5.4
+set channel [expr {$strap_pitch * floor(($tile_width + 10.0) / $strap_pitch) - $tile_width}]
 set die_height [expr {2 * $tile_height + $spine_height}]
 set spine_low $tile_height
 set spine_high [expr {$tile_height + $spine_height}]

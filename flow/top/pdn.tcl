@@ -15,7 +15,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump array
-# Bumps sit at a 48 um pitch centred on the outline. The M8 and M9 straps of
+# Bumps sit at a 48 um pitch centred on the outline, as many as fit with
+# their pads inside it. The M8 and M9 straps of
 # both nets repeat every 8 um, so every 16 um pad covers two straps of each
 # net. M9 is thin, so its straps are as wide as the 1 um spacing allows, and
 # M8 as wide as its 2 um limit.
@@ -24,8 +25,9 @@ set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set bump_pitch 48.0
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+set pad_size 16.0
+set bump_columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set upper_pitch 8.0

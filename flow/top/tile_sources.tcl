@@ -1,27 +1,42 @@
 # tile feed points
 # The tile's own drop analysis is fed where the top's M7 straps cross its M6
 # supply pins, so the M6 between landings is counted in the tile. The points
-# are those of u_tile0 in the tile's coordinates. The other columns sit at
-# other offsets to the 5.4 um strap pitch, with the same number of landings.
-set tile [$block findInst u_tile0]
-set tile_box [$tile getBBox]
-set tile_x [$tile_box xMin]
-set tile_y [$tile_box yMin]
-set handle [open $build/tile_power_sources.toml w]
-puts $handle "# written by flow/top/tile_sources.tcl with the top's 3_pdn.odb"
-puts $handle "# landings of the top's M7 straps on u_tile0's M6 supply pins, in the tile's coordinates"
-puts $handle "\[power.sources\]"
-foreach net_name {VDD VSS} {
-  set straps {}
+# are those of u_tile0 in the tile's coordinates. The column pitch is a whole
+# number of strap pitches, so every tile takes the same landings, and a tile
+# whose straps fall elsewhere stops the stage.
+proc strap_offsets {tile net_name} {
+  global block
+  set tile_box [$tile getBBox]
+  set offsets {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
       if {[$box xMax] <= [$tile_box xMin] || [$box xMin] >= [$tile_box xMax]} continue
       if {[$box yMax] <= [$tile_box yMin] || [$box yMin] >= [$tile_box yMax]} continue
-      lappend straps [expr {([$box xMin] + [$box xMax]) / 2 - $tile_x}]
+      lappend offsets [expr {([$box xMin] + [$box xMax]) / 2 - [$tile_box xMin]}]
     }
   }
-  set straps [lsort -integer -unique $straps]
+  return [lsort -integer -unique $offsets]
+}
+
+set tile [$block findInst u_tile0]
+foreach net_name {VDD VSS} {
+  set reference [strap_offsets $tile $net_name]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getName] ne "chest_tile"} continue
+    set offsets [strap_offsets $other $net_name]
+    if {$offsets ne $reference} {
+      error "the $net_name straps cross [$other getName] at other points than u_tile0"
+    }
+  }
+}
+
+set handle [open $build/tile_power_sources.toml w]
+puts $handle "# written by flow/top/tile_sources.tcl with the top's 3_pdn.odb"
+puts $handle "# landings of the top's M7 straps on u_tile0's M6 supply pins, in the tile's coordinates"
+puts $handle "\[power.sources\]"
+foreach net_name {VDD VSS} {
+  set straps [strap_offsets $tile $net_name]
   set entries {}
   foreach mterm [[$tile getMaster] getMTerms] {
     if {[$mterm getName] ne $net_name} continue
