@@ -33,3 +33,7 @@ GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
+
+# the stream's header and every cell carry the time of writing, so the dates
+# are cleared to make identical databases give identical files
+python3 flow/gds_dates.py "$build/final.gds"
