@@ -4,16 +4,22 @@ include flow/top.mk
 
 .DEFAULT_GOAL := tile-place
 
-# floorplan and scan targets of the placed levels
+# floorplan and scan targets
+# each level is checked on the database of its CHECK_STAGE, as unplaced before
+# global placement (which only the top may be) and as not yet legalized after it
+TILE_CHECK_STAGE ?= 5_2_place
+TOP_CHECK_STAGE ?= 5_2_place
+placement_of = $(if $(filter 5_1_%,$(1)),global,$(if $(filter 5_% 6_% 7_% 8_% final,$(1)),legal,none))
+
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
 check-floorplan: check-floorplan-tile check-floorplan-top
 
-check-floorplan-tile: $(TILE_BUILD)/5_2_place.odb
-	LEVEL=tile DB=$(TILE_BUILD)/5_2_place.odb MAX_LAYER=$(TILE_LAYER) \
+check-floorplan-tile: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
+	LEVEL=tile PLACEMENT=$(call placement_of,$(TILE_CHECK_STAGE)) DB=$< MAX_LAYER=$(TILE_LAYER) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-check-floorplan-top: $(TOP_BUILD)/5_2_place.odb
-	LEVEL=top DB=$(TOP_BUILD)/5_2_place.odb MAX_LAYER=M7 \
+check-floorplan-top: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
+	LEVEL=top PLACEMENT=$(call placement_of,$(TOP_CHECK_STAGE)) DB=$< MAX_LAYER=M7 \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # power feed points for sign-off

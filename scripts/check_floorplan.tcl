@@ -1,4 +1,12 @@
 set level $::env(LEVEL)
+set placement $::env(PLACEMENT)
+if {$placement ni {none global legal}} {
+  error "PLACEMENT must be none, global or legal, not '$placement'"
+}
+if {$placement eq "none" && $level ne "top"} {
+  error "only the top is checked before placement"
+}
+set placed [expr {$placement ne "none"}]
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +25,10 @@ proc verdict {name passed detail} {
     puts [format "FAIL  %-26s %s" $name $detail]
     incr failures
   }
+}
+
+proc skipped {name reason} {
+  puts [format "SKIP  %-26s %s" $name $reason]
 }
 
 proc setting {file pattern} {
@@ -89,13 +101,25 @@ if {$level eq "tile"} {
 }
 
 # placement
+# before placement only the macros and taps are placed, and the standard cells
+# wait for global placement
 set unplaced 0
+set waiting 0
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
+  if {[$inst isPlaced]} continue
+  set master [$inst getMaster]
+  if {!$placed && ![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
+    incr waiting
+  } else {
     incr unplaced
   }
 }
-verdict placed [expr {$unplaced == 0}] "$unplaced instances not placed"
+if {$placed} {
+  verdict placed [expr {$unplaced == 0}] "$unplaced instances not placed"
+} else {
+  verdict placed [expr {$unplaced == 0}] "$unplaced macros or taps not placed"
+  skipped cells_placed "$waiting standard cells are not placed before global placement"
+}
 
 # pins
 if {$level eq "tile"} {
@@ -224,6 +248,9 @@ if {$level eq "tile"} {
   }
   verdict lane_fences [expr {$lanes > 0}] "$lanes exclusive lane fences"
 }
+# a global placement is not yet legalized, so its cells may overhang a fence
+# by up to 2 um, the most that the tile's detailed placement moves a cell
+set margin [expr {$placement eq "global" ? round(2.0 * $dbu) : 0}]
 set outside 0
 set intruders 0
 foreach region $regions {
@@ -232,11 +259,12 @@ foreach region $regions {
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       set members([$inst getName]) 1
+      if {![$inst isPlaced]} continue
       set box [$inst getBBox]
       set inside 0
       foreach boundary $boxes {
-        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
-            [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        if {[$box xMin] >= [$boundary xMin] - $margin && [$box xMax] <= [$boundary xMax] + $margin &&
+            [$box yMin] >= [$boundary yMin] - $margin && [$box yMax] <= [$boundary yMax] + $margin} {
           set inside 1
         }
       }
@@ -247,19 +275,23 @@ foreach region $regions {
   }
   if {[$region getRegionType] ne "EXCLUSIVE"} continue
   foreach inst [$block getInsts] {
-    if {[info exists members([$inst getName])]} continue
+    if {[info exists members([$inst getName])] || ![$inst isPlaced]} continue
     if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} continue
     set box [$inst getBBox]
     foreach boundary $boxes {
-      if {[$box xMin] < [$boundary xMax] && [$box xMax] > [$boundary xMin] &&
-          [$box yMin] < [$boundary yMax] && [$box yMax] > [$boundary yMin]} {
+      if {[$box xMin] < [$boundary xMax] - $margin && [$box xMax] > [$boundary xMin] + $margin &&
+          [$box yMin] < [$boundary yMax] - $margin && [$box yMax] > [$boundary yMin] + $margin} {
         incr intruders
       }
     }
   }
 }
+set fence_note [expr {$margin ? [format ", %.1f um allowed before legalization" [microns $margin]] : ""}]
 verdict fences [expr {$outside == 0 && $intruders == 0}] \
-  "[llength $regions] regions, $outside members outside, $intruders other cells inside exclusive ones"
+  "[llength $regions] regions, $outside members outside, $intruders other cells inside exclusive ones$fence_note"
+if {!$placed} {
+  skipped fence_members "members of a region are placed in it by global placement"
+}
 
 # scan flops
 set plain {}
@@ -280,6 +312,9 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {![llength $plain] && $scan > 0 && $unconnected == 0}] \
   "$scan scan flops, [llength $plain] plain flops, $unconnected open SE or SI pins"
+if {!$placed} {
+  skipped scan_chains "the top's own chains are stitched in global placement, so each SI is still its flop's D"
+}
 
 # macros
 set macros {}
@@ -374,7 +409,7 @@ if {$level eq "top"} {
       set gap [microns [expr {[$east xMin] - [$west xMax]}]]
       set widest [expr {max($widest, $gap)}]
       foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         set box [$inst getBBox]
         if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin] &&
             [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax]} {
@@ -385,6 +420,9 @@ if {$level eq "top"} {
   }
   verdict channels [expr {$widest <= 10.0 && $channel_cells == 0}] \
     [format "widest channel %.3f um of at most 10, %d cells in channels" $widest $channel_cells]
+  if {!$placed} {
+    skipped channel_cells "only the taps are placed, so the standard cells are not counted in the channels"
+  }
 
   # spine between the rows
   set spine_low 0
