@@ -93,14 +93,25 @@ OpenROAD; Verilator 5; and the ASAP7 platform of OpenROAD-flow-scripts under
 use and stops when one of the tools is missing.
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks on both levels, takes the tile through placement, its clock
-tree and its views, and the top through placement, runs `signoff run --early` on both
-levels, holds both to their floorplan and scan targets with
-`scripts/check_floorplan.tcl`, and checks that the power feed points under `signoff/`
-match the top's grid stage. It
-ends with a line `N passed, N failed`. `signoff run --early` is where an unconstrained
-endpoint or a constraint that matches nothing fails CI, and the floorplan check is where
-an illegal macro or an open supply pin fails it.
+coverage and mutant checks on both levels beside the flow. The tile is taken through
+global placement, and its views are written from that stage, the first in which its
+scan chains are stitched and its port buffers are in. On those views the top is taken
+through synthesis, floorplan, power grid and scan flop swap, and is not placed.
+`signoff run --early` judges the tile's global placement and the top's database from
+the scan stage (`4_scan.odb`) rather than its netlist, because that database holds the
+taps and the scan flops, so the rows are checked for taps and the scan pins are timed in
+both modes. The distance of the top's cells from their taps is not judged, since they
+are not placed. `scripts/check_floorplan.tcl` holds the tile's global placement and the
+unplaced top to their floorplan and scan targets, and prints SKIP, with the reason, for
+each check that needs the top's cells placed. The top's spine utilization, legal
+placement and stitched chains are therefore judged only by `make signoff`
+(`check-utilization`, the sign-off command's placement check and `scan-shift`). CI also
+checks that the power feed points under `signoff/` match the top's grid stage. Steps
+that do not depend on each other run in parallel, and the whole of CI took 15 minutes
+on commit 572cb72 (clean clone, empty HOME). It ends with a line
+`N passed, N failed`. `signoff run --early` is where an unconstrained endpoint or a
+constraint that matches nothing fails CI, and the floorplan check is where an illegal
+macro or an open supply pin fails it.
 
 | target | result |
 | --- | --- |
