@@ -33,6 +33,7 @@ step signoff_tile signoff run signoff/chest_tile.toml -j 8 --record
 step signoff_top signoff run signoff/chest_top.toml -j 8 --record
 
 # the project's own checks
+step floorplan make check-floorplan
 step slvt make check-slvt
 step utilization make check-utilization
 step flat_timing make -k flat-timing
