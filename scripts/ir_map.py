@@ -254,7 +254,7 @@ def label(millivolts, worst_mv):
     return f"{millivolts:.3f}"
 
 
-def draw_map(xs, ys, drops, worst, width, title, captions):
+def draw_map(xs, ys, drops, worst, width, title, captions, full_scale):
     worst_drop, _, worst_x, worst_y = worst
     map_width = width - 2 * MARGIN
     x_low, x_high = min(xs), max(xs)
@@ -296,7 +296,6 @@ def draw_map(xs, ys, drops, worst, width, title, captions):
         draw_text(canvas, MARGIN, MARGIN + number * LINE_HEIGHT, line)
 
     # map
-    full_scale = worst_drop or 1.0
     for number, line in enumerate(grid):
         target = canvas[map_top + number]
         for column, drop in enumerate(line):
@@ -318,7 +317,7 @@ def draw_map(xs, ys, drops, worst, width, title, captions):
         step = round(column / (map_width - 1) * (RAMP - 1))
         for row in range(bar_top, bar_top + bar_height):
             canvas[row][MARGIN + column] = step
-    worst_mv = worst_drop * 1e3
+    worst_mv = full_scale * 1e3
     marks = [(0.0, "0"), (0.25, ""), (0.5, label(worst_mv / 2, worst_mv)), (0.75, ""),
              (1.0, label(worst_mv, worst_mv) + " mV")]
     for fraction, text in marks:
@@ -346,6 +345,9 @@ def main():
                         help=f"nominal voltage of a supply net (default {TYPICAL_SUPPLY:.2f} V, the typical "
                              "corner's supply at which the sign-off command analyses IR drop); "
                              "a ground net is taken at 0 V")
+    parser.add_argument("--scale", type=float, metavar="MV",
+                        help="top of the colour scale in mV (default: the worst drop), so that maps "
+                             "before and after a change share one scale")
     parser.add_argument("--title", default="", metavar="RUN", help="run name for the title line")
     parser.add_argument("--level", metavar="NAME",
                         help="level for the title line (default: the folder that holds ir/)")
@@ -386,7 +388,12 @@ def main():
         f"worst {worst_mv:.2f} mV at {instance} " + together(f"(x {worst_x:.2f}, y {worst_y:.2f} um)"),
         f"{reference}, {nodes}, {extent}",
     ]
-    canvas = draw_map(xs, ys, drops, worst, args.width, title, captions)
+    full_scale = worst_drop or 1.0
+    if args.scale is not None:
+        if args.scale * 1e-3 < worst_drop:
+            sys.exit(f"ir_map.py: --scale {args.scale} mV is below the worst drop, {worst_mv:.2f} mV")
+        full_scale = args.scale * 1e-3
+    canvas = draw_map(xs, ys, drops, worst, args.width, title, captions, full_scale)
     try:
         write_png(args.out, args.width, canvas)
     except OSError as error:
