@@ -181,8 +181,9 @@ them is recorded.
      - run
    * - the tile synthesizes to 42,380 cells instead of about 28,000, so its die is
        113.616 x 91.260 um instead of about 92 x 73 um
-     - the top's die is 484.176 x 247.860 um
-     - ``tile_place_b``, ``top_place_a``
+     - the top's die was 484.176 x 247.860 um, and is 470.016 x 247.860 um since the
+       columns were set 118.8 um apart
+     - ``tile_place_b``, ``top_place_a``, ``top_route_d``
    * - the farthest coefficient pins are 218 um from the coefficient banks instead of
        about 170 um
      - the coefficient path to ``u_tile3`` takes 336 ps of its cycle when placed

@@ -508,9 +508,12 @@ Top
 ~~~
 
 Two rows of four tiles flank a spine along the die's width. Tile t (t = 0 to 3) is in
-the lower row at column t in R0, and tile t + 4 above it in MX. The channels between
-the columns are 9.888 to 9.936 um wide and hold no rows (floorplan report of run
-``top_route_b``). The spine height is set by the horizontal nets that cross it at its
+the lower row at column t in R0, and tile t + 4 above it in MX. The columns are 118.8
+um apart, 22 pitches of the M7 supply straps, so the straps land on every tile's M6
+pins at the same points, the points that feed the tile's own drop analysis. The
+channels between the columns are 5.184 um wide and hold no rows (floorplan report of
+run ``top_route_d``). At the 9.9 um channel of earlier runs four tiles took one landing
+fewer on each VSS pin than ``u_tile0``. The spine height is set by the horizontal nets that cross it at its
 worst cross-section, column 1 over the estimate SRAMs:
 
 .. list-table::
@@ -549,8 +552,8 @@ The reference and coefficient SRAMs sit in the centre of the spine, with their p
 edges toward the sequencer and the broadcast logic. Each column holds the estimate
 SRAMs of its two tiles and a merge stage. The FFT pins are on the west edge within the
 spine, alternating M4 and M6, with ``core_clk`` on the spine's centre line, and the
-detector pins are on the east edge. The die is 484.176 x 247.860 um, or 120,008 um2
-against the specification's 120,600 um2 (run ``make_signoff_a``). Because the tiles are
+detector pins are on the east edge. The die is 470.016 x 247.860 um, or 116,498 um2
+against the specification's 120,600 um2 (run ``top_route_d``). Because the tiles are
 wider than first planned, the farthest tile's coefficient pins are 218 um from the
 coefficient banks instead of about 170 um, and the coefficient path to ``u_tile3``
 takes 336 ps of its cycle when placed (run ``top_place_a``).
