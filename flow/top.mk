@@ -2,6 +2,7 @@ TOP_BUILD ?= build/chest_top
 TOP_VIEWS ?= build/chest_tile/views
 TOP_TILE_LEF ?= $(TOP_VIEWS)/chest_tile.lef
 TOP_TILE_LIB_SS ?= $(TOP_VIEWS)/chest_tile_ss.lib
+TOP_TILE_LIB_TT ?= $(TOP_VIEWS)/chest_tile_tt.lib
 TOP_TILE_LIB_FF ?= $(TOP_VIEWS)/chest_tile_ff.lib
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := constraints/chest_top.func.sdc
@@ -22,6 +23,7 @@ TOP_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREADS=$(TOP_THREADS) \
   MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)" \
   MACRO_LIBS_SS="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_SS)" \
+  MACRO_LIBS_TT="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_TT)" \
   MACRO_LIBS_FF="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FF)"
 
 TOP_TILE_REPORT ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ss.txt
@@ -158,6 +160,25 @@ $(TOP_BUILD)/reports/final_ff.txt: flow/report.tcl $(TOP_BUILD)/final.odb
 $(TOP_BUILD)/final.gds: flow/gds.sh $(TOP_BUILD)/final.odb $(TOP_VIEWS)/chest_tile.gds
 	$(call run,MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)" flow/gds.sh $(TOP_BUILD) chest_top \
 	  $(TOP_VIEWS)/chest_tile.gds,$(TOP_BUILD)/logs/gds.log)
+
+# views for the chip
+# written like the tile's, one corner a session, from the final database and
+# its parasitics. the SRAMs have a typical Liberty only, which every corner reads
+.PHONY: top-views
+top-views: $(TOP_BUILD)/views/chest_top.lef $(TOP_BUILD)/views/chest_top_ss.lib \
+  $(TOP_BUILD)/views/chest_top_tt.lib $(TOP_BUILD)/views/chest_top_ff.lib
+
+$(TOP_BUILD)/views.sha: flow/platform.tcl flow/views.tcl $(TOP_SDC) $(TOP_BUILD)/final.odb $(TOP_SRAM_LEFS) \
+    $(TOP_SRAM_LIBS) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) FORCE
+	$(call stamp,$^ $(TOP_BUILD)/final.spef,TOP_THREADS)
+$(TOP_BUILD)/views/chest_top.lef: $(TOP_BUILD)/views.sha
+	$(call run,$(TOP_ENV) VIEW=lef VIEW_SOURCE=final $(TOP_RUN) flow/views.tcl,$(TOP_BUILD)/logs/views_lef.log)
+$(TOP_BUILD)/views/chest_top_ss.lib: $(TOP_BUILD)/views.sha
+	$(call run,$(TOP_ENV) VIEW=lib CORNERS=SS VIEW_SOURCE=final $(TOP_RUN) flow/views.tcl,$(TOP_BUILD)/logs/views_ss.log)
+$(TOP_BUILD)/views/chest_top_tt.lib: $(TOP_BUILD)/views.sha
+	$(call run,$(TOP_ENV) VIEW=lib CORNERS=TT VIEW_SOURCE=final $(TOP_RUN) flow/views.tcl,$(TOP_BUILD)/logs/views_tt.log)
+$(TOP_BUILD)/views/chest_top_ff.lib: $(TOP_BUILD)/views.sha
+	$(call run,$(TOP_ENV) VIEW=lib CORNERS=FF VIEW_SOURCE=final $(TOP_RUN) flow/views.tcl,$(TOP_BUILD)/logs/views_ff.log)
 
 top-times:
 	@grep -H "^elapsed" $(TOP_BUILD)/logs/*.log
