@@ -86,12 +86,42 @@ $(CLOCK_TREE_RUNS): check-clock-tree-%:
 	$(call run,$(FLAT_ENV) CORNER=$* REPORT=$(FLAT_BUILD)/clock_tree_$*.txt $(STA_RUN) scripts/check_clock_tree.tcl,$(FLAT_BUILD)/logs/clock_tree_$*.log)
 	@grep -E "^(PASS|FAIL) |^ +(core|fft)_clk " $(FLAT_BUILD)/clock_tree_$*.txt
 
-# hand-off views and full sign-off
+# hand-off
+# each level's files from its final database are gathered under
+# build/handoff/LEVEL with their checksums
+HANDOFF_BUILD ?= build/handoff
+handoff_files = $(addprefix $(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .func.sdc .shift.sdc)
+
+define gather
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(2)/final.gds $(@D)/$(1).gds
+	cp $(addprefix $(2)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(@D)
+	cp $(2)/final.v $(@D)/$(1).v
+	cp $(2)/final.spef $(@D)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(@D)
+	cd $(@D) && sha256sum $(call handoff_files,$(1)) > SHA256SUMS
+endef
+
+.PHONY: handoff
+handoff: tile-handoff top-final top-gds $(HANDOFF_BUILD)/$(TILE)/SHA256SUMS \
+  $(HANDOFF_BUILD)/chest_top/SHA256SUMS
+
+# the tile's views must come from its final database too, and not from an
+# earlier stage that TILE_VIEW_SOURCE may name
+$(HANDOFF_BUILD)/$(TILE)/SHA256SUMS: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds \
+  $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/$(TILE),.func.sdc .shift.sdc)
+	@test "$(TILE_VIEW_SOURCE)" = final || { echo "tile views from $(TILE_VIEW_SOURCE), not final"; exit 1; }
+	$(call gather,$(TILE),$(TILE_BUILD))
+
+$(HANDOFF_BUILD)/chest_top/SHA256SUMS: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds \
+  $(addprefix $(TOP_BUILD)/views/chest_top,.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/chest_top,.func.sdc .shift.sdc)
+	$(call gather,chest_top,$(TOP_BUILD))
+
+# full sign-off
 # make signoff builds both levels to GDS, runs the sign-off command on the
 # tile and then the top, and then the project's own checks
-.PHONY: handoff signoff
-handoff: tile-handoff top-final top-gds
-
+.PHONY: signoff
 signoff:
 	scripts/signoff.sh
 
