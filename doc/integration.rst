@@ -339,12 +339,71 @@ The top has not been routed on the views of the signed-off tile, nor with the cl
 buffers placed beside both supplies, which are meant for its slew and IR misses (run
 ``top_route_c`` was stopped in its detailed route).
 
-Views
------
+Hand-off views
+--------------
 
-``make tile-handoff`` writes the tile's abstract LEF, its Liberty at SS, TT and FF, its
-netlist and its GDS under ``build/chest_tile/views``, each Liberty from the clocked tile
-in a session of its own. ``make handoff`` adds the top's final database, netlist (with
-and without supply pins), DEF, SPEF, SDC and GDS under ``build/chest_top``. No LEF or
-Liberty of the top is written. The top's files in the build are those of run
-``top_route_b``.
+``make handoff`` builds both levels to their final databases and gathers each level's
+files under ``build/handoff/<level>/``, where ``<level>`` is ``chest_tile`` or
+``chest_top``. The files are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``<level>.gds``
+     - layout, with the kit's cells and, in the top, the tile's layout. The SRAM cells
+       are empty, since the kit has only an abstract of them.
+   * - ``<level>.lef``
+     - abstract with the signal and supply pins and every used layer blocked elsewhere
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - timing model at each corner
+   * - ``<level>.v``
+     - final netlist, without supply pins
+   * - ``<level>.spef``
+     - parasitics extracted from the final database
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - the constraint files of the two modes
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+Each Liberty file is a timing model of the routed and extracted block, written from
+its final database and SPEF with propagated clocks, one corner to a session, so that
+the fast view is never given the slow corner's delays. It holds setup and hold at
+the clocked inputs, clock to output at every output and the insertion range of each
+clock, all from the func mode's constraints. The port driver of those constraints is left
+out, so the driver of the block that uses the view is counted once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - corner
+     - supply
+     - temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+The top's views read the tiles through the tile's own views and the SRAMs through
+their Liberty, which is typical-only and carries a 10% derate at every corner. Where
+an SRAM is involved, such as the clock loads of its clock pins and the insertion that
+they set, the top's views rest on estimates. The tile holds no SRAM.
+
+The mode files read the sign-off command's SDC procedures, which set each port delay
+from the mean clock arrival at the port registers, so they must be read where that
+command is installed. The flow's ``final.sdc`` in each level's build folder holds the
+func mode with those arrivals resolved.
+
+The view writers and the GDS stream give the same files from the same databases, the
+GDS with its dates cleared. Written twice from the top of run ``top_route_b`` and the
+tile of run ``tile_eco_c``, the files of both levels had the same checksums. That top
+was built on the tile of run ``tile_route_a``, so those files served as a test of
+the writers and not as a hand-off.
