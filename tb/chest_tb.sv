@@ -1,3 +1,45 @@
+package chest_probe_pkg;
+  bit window_open;
+  longint accesses [string];
+  longint writes [string];
+endpackage
+
+// bound into every SRAM macro, whose pins are the wrapper's ports, so that it also
+// finds them in a netlist, where the wrappers are flattened away
+module chest_sram_probe (
+  input logic clock,
+  input logic enable,
+  input logic write
+);
+  string name;
+
+  function automatic string memory_name(string path);
+    string kinds [3] = '{"ref_mem", "coef_mem", "est_mem"};
+    foreach (kinds[kind]) begin
+      int size = kinds[kind].len();
+      for (int at = 0; at + size < path.len(); at++) begin
+        if (path.substr(at, at + size - 1) == kinds[kind]) return path.substr(at, at + size);
+      end
+    end
+    return path;
+  endfunction
+
+  initial begin
+    name = memory_name($sformatf("%m"));
+    chest_probe_pkg::accesses[name] = 0;
+    chest_probe_pkg::writes[name] = 0;
+  end
+
+  // the bench moves the window only at rising edges
+  always @(negedge clock) begin
+    if (chest_probe_pkg::window_open && enable) chest_probe_pkg::accesses[name]++;
+    if (chest_probe_pkg::window_open && write) chest_probe_pkg::writes[name]++;
+  end
+endmodule
+
+bind fakeram_256x64 chest_sram_probe u_probe (.clock(clk), .enable(ce_in), .write(ce_in & we_in));
+bind fakeregfile_128x64 chest_sram_probe u_probe (.clock(wclk), .enable(wen_in | ren_in), .write(wen_in));
+
 module chest_tb;
   import chest_model_pkg::*;
 
@@ -143,6 +185,9 @@ module chest_tb;
   longint input_stall_run [STREAMS];
   longint input_stall_longest [STREAMS];
   longint trace_from;
+  int window_first_seq;
+  int window_last_seq;
+  longint window_cycles;
 
   // the verdict is printed once, and nothing follows it
   function automatic void verdict();
@@ -321,8 +366,13 @@ module chest_tb;
     end
     previous_valid = det_tvalid;
     previous_transfer = transfer;
+    chest_probe_pkg::window_open = first_cycle.exists(window_first_seq) && !trailer_cycle.exists(window_last_seq);
     if (core_cycle < ready_low_until) det_tready <= 1'b0;
     else det_tready <= ($urandom_range(99) < ready_percent);
+  end
+
+  always @(negedge core_clk) begin
+    if (chest_probe_pkg::window_open) window_cycles++;
   end
 
   // port rules around resets
@@ -730,6 +780,28 @@ module chest_tb;
     if (limit > 0 && cycles > limit) fail($sformatf("%s %0d above %0d", name, cycles, limit));
   endfunction
 
+  // share of the window's cycles in which each SRAM is enabled
+  function automatic void report_access();
+    string names [12] = '{"ref_mem0", "ref_mem1", "coef_mem0", "coef_mem1", "est_mem0", "est_mem1", "est_mem2",
+                          "est_mem3", "est_mem4", "est_mem5", "est_mem6", "est_mem7"};
+    if (window_cycles == 0) begin
+      fail("no cycles in the power window");
+      return;
+    end
+    foreach (names[index]) begin
+      longint accesses;
+      longint writes;
+      if (!chest_probe_pkg::accesses.exists(names[index])) begin
+        fail({"no probe on ", names[index]});
+        continue;
+      end
+      accesses = chest_probe_pkg::accesses[names[index]];
+      writes = chest_probe_pkg::writes[names[index]];
+      $display("%s: %0d accesses, %0d of them writes, in %0d cycles", names[index], accesses, writes, window_cycles);
+      $display("FIGURE virus_access_%s_pct %.1f", names[index], 100.0 * accesses / window_cycles);
+    end
+  endfunction
+
   // run 1 with review case R1: 273 PRBs and eight layers, then 64 PRBs and four layers, then 5 PRBs,
   // then 273 PRBs of Zadoff-Chu
   task automatic test_full();
@@ -795,12 +867,15 @@ module chest_tb;
     queue_commit();
     push_samples(second, second.subcarriers, PASSES * second.subcarriers);
     drain_backlog();
+    window_first_seq = first.trailer_number;
+    window_last_seq = second.trailer_number;
     wait_done(60000, "virus");
     report_cycles("virus_cycles", first.trailer_number, second.trailer_number, 40000);
 
     // the window for power: first sample beat to last trailer
     $display("FIGURE virus_start_ns %0d", longint'(first_cycle[first.trailer_number] * core_period));
     $display("FIGURE virus_end_ns %0d", longint'(trailer_cycle[second.trailer_number] * core_period));
+    report_access();
     finish_test();
   endtask
 
@@ -1327,6 +1402,9 @@ module chest_tb;
     core_edges_in_reset = 0;
     fft_edges_after_release = 0;
     ready_after_release = '0;
+    window_first_seq = -1;
+    window_last_seq = -1;
+    window_cycles = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
       source_rate[stream] = 100;
       source_resume[stream] = 0;
