@@ -98,3 +98,53 @@ scan-shift:
 .PHONY: reset-x
 reset-x:
 	scripts/reset_x.sh
+
+# power virus activity at RTL, over its power window only
+# the first run prints the window and each SRAM's access rate. the simulator
+# cannot pause a dump, so each format comes from a second run with the same seed
+# that starts its dump at the window's start and ends the run at its end
+VERILATOR ?= verilator
+VIRUS_BUILD ?= build/virus
+VIRUS_SEED ?= 1
+VIRUS_SOURCES = tests/reset_x/ICGx1_ASAP7_75t_R.sv models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
+  $(sort $(wildcard rtl/*.sv)) tb/chest_model_pkg.sv tb/chest_tb.sv tb/chest_activity.sv
+VIRUS_RUN = +verilator+seed+$(VIRUS_SEED) +seed=$(VIRUS_SEED) +test=virus +period_ns=1
+TRACE_vcd = --trace
+TRACE_saif = --trace-saif
+
+# -O0 because Verilator 5.046 stops in V3Localize with an internal error when it
+# traces the design under this bench with its optimizations on
+$(VIRUS_BUILD)/vcd/bench $(VIRUS_BUILD)/saif/bench: $(VIRUS_BUILD)/%/bench: $(VIRUS_SOURCES) tb/chest_activity.vlt
+	$(call run,$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O0 \
+	  $(TRACE_$*) --top-module chest_tb --x-initial unique --x-assign unique --build-jobs $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(VIRUS_BUILD)/$*/obj -o ../bench \
+	  tb/chest_activity.vlt $(VIRUS_SOURCES),$(VIRUS_BUILD)/logs/build_$*.log)
+
+# Verilator counts a SAIF file's duration and T0 from time 0, so the time before
+# the window is taken out of both. A net that is high at the window's start
+# still carries one toggle too many, since the count starts from a low state.
+.PHONY: virus-activity
+virus-activity: $(VIRUS_BUILD)/vcd/bench $(VIRUS_BUILD)/saif/bench
+	$(VIRUS_BUILD)/vcd/bench $(VIRUS_RUN) +access > $(VIRUS_BUILD)/virus.log 2>&1 || true
+	@grep -q "^BENCH PASS" $(VIRUS_BUILD)/virus.log || { tail -n 20 $(VIRUS_BUILD)/virus.log; echo "FAIL virus-activity: the virus run did not pass"; exit 1; }
+	@from=$$(awk '$$2 == "virus_start_ns" { print $$3 }' $(VIRUS_BUILD)/virus.log); \
+	to=$$(awk '$$2 == "virus_end_ns" { print $$3 }' $(VIRUS_BUILD)/virus.log); \
+	if [ -z "$$from" ] || [ -z "$$to" ]; then echo "FAIL virus-activity: no window in $(VIRUS_BUILD)/virus.log"; exit 1; fi; \
+	for format in vcd saif; do \
+	  $(VIRUS_BUILD)/$$format/bench $(VIRUS_RUN) +activity_from_ns=$$from +activity_to_ns=$$to \
+	    +activity_file=$(VIRUS_BUILD)/window.$$format > $(VIRUS_BUILD)/$$format.log 2>&1; \
+	  grep -q "^activity from $$from ns to $$to ns" $(VIRUS_BUILD)/$$format.log \
+	    || { tail -n 20 $(VIRUS_BUILD)/$$format.log; echo "FAIL virus-activity: no $$format dump"; exit 1; }; \
+	  if [ "$$(grep '^occasion 0 trailer' $(VIRUS_BUILD)/$$format.log)" != "$$(grep '^occasion 0 trailer' $(VIRUS_BUILD)/virus.log)" ]; then \
+	    echo "FAIL virus-activity: the $$format run differs from the virus run"; exit 1; fi; \
+	done; \
+	mv $(VIRUS_BUILD)/window.vcd $(VIRUS_BUILD)/virus.vcd; \
+	grep -q "^(TIMESCALE 1ps)" $(VIRUS_BUILD)/window.saif || { echo "FAIL virus-activity: SAIF time unit is not 1 ps"; exit 1; }; \
+	awk -v offset=$$(( from * 1000 )) ' \
+	  /^\(DURATION [0-9]+\)/ { $$0 = "(DURATION " ($$2 + 0 - offset) ")" } \
+	  match($$0, /\(T0 [0-9]+\)/) { $$0 = substr($$0, 1, RSTART - 1) "(T0 " (substr($$0, RSTART + 4, RLENGTH - 5) - offset) ")" substr($$0, RSTART + RLENGTH) } \
+	  { print }' $(VIRUS_BUILD)/window.saif > $(VIRUS_BUILD)/virus.saif; \
+	rm $(VIRUS_BUILD)/window.saif; \
+	echo "window $$from ns to $$to ns"
+	@grep "^FIGURE virus_access_" $(VIRUS_BUILD)/virus.log
+	@ls -l $(VIRUS_BUILD)/virus.vcd $(VIRUS_BUILD)/virus.saif

@@ -4,42 +4,6 @@ package chest_probe_pkg;
   longint writes [string];
 endpackage
 
-// bound into every SRAM macro, whose pins are the wrapper's ports, so that it also
-// finds them in a netlist, where the wrappers are flattened away
-module chest_sram_probe (
-  input logic clock,
-  input logic enable,
-  input logic write
-);
-  string name;
-
-  function automatic string memory_name(string path);
-    string kinds [3] = '{"ref_mem", "coef_mem", "est_mem"};
-    foreach (kinds[kind]) begin
-      int size = kinds[kind].len();
-      for (int at = 0; at + size < path.len(); at++) begin
-        if (path.substr(at, at + size - 1) == kinds[kind]) return path.substr(at, at + size);
-      end
-    end
-    return path;
-  endfunction
-
-  initial begin
-    name = memory_name($sformatf("%m"));
-    chest_probe_pkg::accesses[name] = 0;
-    chest_probe_pkg::writes[name] = 0;
-  end
-
-  // the bench moves the window only at rising edges
-  always @(negedge clock) begin
-    if (chest_probe_pkg::window_open && enable) chest_probe_pkg::accesses[name]++;
-    if (chest_probe_pkg::window_open && write) chest_probe_pkg::writes[name]++;
-  end
-endmodule
-
-bind fakeram_256x64 chest_sram_probe u_probe (.clock(clk), .enable(ce_in), .write(ce_in & we_in));
-bind fakeregfile_128x64 chest_sram_probe u_probe (.clock(wclk), .enable(wen_in | ren_in), .write(wen_in));
-
 module chest_tb;
   import chest_model_pkg::*;
 
@@ -780,7 +744,8 @@ module chest_tb;
     if (limit > 0 && cycles > limit) fail($sformatf("%s %0d above %0d", name, cycles, limit));
   endfunction
 
-  // share of the window's cycles in which each SRAM is enabled
+  // share of the window's cycles in which each SRAM is enabled, counted by the probes that the
+  // activity build binds into the macros
   function automatic void report_access();
     string names [12] = '{"ref_mem0", "ref_mem1", "coef_mem0", "coef_mem1", "est_mem0", "est_mem1", "est_mem2",
                           "est_mem3", "est_mem4", "est_mem5", "est_mem6", "est_mem7"};
@@ -875,7 +840,7 @@ module chest_tb;
     // the window for power: first sample beat to last trailer
     $display("FIGURE virus_start_ns %0d", longint'(first_cycle[first.trailer_number] * core_period));
     $display("FIGURE virus_end_ns %0d", longint'(trailer_cycle[second.trailer_number] * core_period));
-    report_access();
+    if ($test$plusargs("access")) report_access();
     finish_test();
   endtask
 
