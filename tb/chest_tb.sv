@@ -808,11 +808,53 @@ module chest_tb;
     finish_test();
   endtask
 
+  // every row again and again, each COEF_LOW followed by all rows that share its low half, so that
+  // nearly every beat writes the bank
+  function automatic void queue_rewrites(chest_set settings, int count);
+    logic [29:0] lows [2] = '{settings.coef[0][29:0], settings.coef[1][29:0]};
+    while (count > 0) begin
+      foreach (lows[half]) begin
+        if (count == 0) break;
+        queue_word(OP_COEF_LOW, 8'h00, {2'b00, lows[half]});
+        count--;
+        for (int row = 0; row < ROWS && count > 0; row++) begin
+          if (settings.coef[row][29:0] == lows[half]) begin
+            queue_word(OP_COEF_HIGH, 8'(row), {2'b00, settings.coef[row][59:30]});
+            count--;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // The first 24 sample beats of a pass go without configuration, because the window fill takes
+  // them as fast as the streams deliver. After that every sample beat but each fiftieth is followed
+  // by one, and with none left out stream 0 falls behind the lanes.
+  function automatic bit config_slot(chest_occasion occasion, int beat);
+    return beat % occasion.subcarriers >= 24 && beat % 50 != 49;
+  endfunction
+
+  function automatic int config_slots(chest_occasion occasion, int first, int stop);
+    int slots = 0;
+    for (int beat = first; beat < stop; beat++) slots += config_slot(occasion, beat);
+    return slots;
+  endfunction
+
+  function automatic void push_mixed(chest_occasion occasion, int first, int stop);
+    for (int beat = first; beat < stop; beat++) begin
+      push_samples(occasion, beat, beat + 1);
+      if (config_slot(occasion, beat) && config_backlog.size() > 0) push_word(config_backlog.pop_front());
+    end
+  endfunction
+
   // the power virus: two 64-PRB eight-layer occasions, the shadow set written throughout
   task automatic test_virus();
     chest_set sets [3];
     chest_occasion first = new_occasion(64, 2048);
     chest_occasion second = new_occasion(64, 2048);
+    int beats = PASSES * first.subcarriers;
+    int registers = 0;
+    for (int address = 0; address < 64; address++) registers += register_listed(8'(address));
     for (int index = 0; index < 3; index++) begin
       sets[index] = random_settings(64, 8, 0, 0, 16);
       foreach (sets[index].coef[row]) sets[index].coef[row] = virus_row(row + index);
@@ -821,16 +863,21 @@ module chest_tb;
     queue_settings(sets[0], 1, 1);
     queue_commit();
     drain_backlog();
-    config_spacing = 9;
-    push_samples(first, 0, 8);
-    queue_settings(sets[1], 1, 1);
+
+    // set 1 is committed 160 sample beats before the end, so that its reference is ready when the
+    // second occasion starts and no write comes while it is pending
+    queue_settings(sets[1], 0, 0);
+    queue_rewrites(sets[1], config_slots(first, 0, beats - 160) - registers - 1);
     queue_commit();
-    push_samples(first, 8, PASSES * first.subcarriers);
+    push_mixed(first, 0, beats);
     drain_backlog();
-    push_samples(second, 0, second.subcarriers);
-    queue_settings(sets[2], 1, 1);
-    queue_commit();
-    push_samples(second, second.subcarriers, PASSES * second.subcarriers);
+
+    // set 0 stays in use until the first occasion's last task, and a write to it before then holds
+    // stream 0, so set 2 starts 64 sample beats into the second occasion
+    push_samples(second, 0, 64);
+    queue_settings(sets[2], 0, 0);
+    queue_rewrites(sets[2], config_slots(second, 64, beats) - registers);
+    push_mixed(second, 64, beats);
     drain_backlog();
     window_first_seq = first.trailer_number;
     window_last_seq = second.trailer_number;
