@@ -36,10 +36,11 @@ Runs
        trailer, at most 80,000
    * - ``test=virus``
      - the power virus: two back-to-back 64-PRB eight-layer Gold occasions, full-scale
-       random samples, alternating-sign full-scale coefficients, the shadow set written
-       throughout
+       random samples, alternating-sign full-scale coefficients, and the rows of the
+       shadow set rewritten after nearly every sample beat, with no beat dropped or held
      - ``virus_cycles``, at most 40,000; ``virus_start_ns`` and ``virus_end_ns`` give
-       the power window
+       the power window; with ``+access`` and the probes of ``make virus-activity``,
+       each SRAM's access rate
    * - ``test=small``
      - lone allocations of 1, 2, 4, 5 and 6 PRBs (B = 3, 6, 12, 15, 18)
      -
@@ -243,7 +244,8 @@ Not checked
   changes the held coefficients (the bench always sends ``COEF_LOW`` again).
 * Abort latency is checked with a margin of 24 cycles, not exactly.
 * Only four layers among the counts below six is measured for rate.
-* The virus writes the shadow bank about one beat in nine, so not every SRAM is
-  accessed in every cycle.
+* The virus does not access every SRAM in every cycle. The coefficient banks reach
+  about 48% and the estimate memories 49 to 57%, for the reasons given in
+  :doc:`integration` (Power virus).
 * ``scan_en`` and ``test_mode`` are held at 0 in the testbench. Scan shift is
   simulated on the netlists (below).
