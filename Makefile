@@ -142,8 +142,10 @@ virus-activity: $(VIRUS_BUILD)/vcd/bench $(VIRUS_BUILD)/saif/bench
 	grep -q "^(TIMESCALE 1ps)" $(VIRUS_BUILD)/window.saif || { echo "FAIL virus-activity: SAIF time unit is not 1 ps"; exit 1; }; \
 	awk -v offset=$$(( from * 1000 )) ' \
 	  /^\(DURATION [0-9]+\)/ { $$0 = "(DURATION " ($$2 + 0 - offset) ")" } \
-	  match($$0, /\(T0 [0-9]+\)/) { $$0 = substr($$0, 1, RSTART - 1) "(T0 " (substr($$0, RSTART + 4, RLENGTH - 5) - offset) ")" substr($$0, RSTART + RLENGTH) } \
-	  { print }' $(VIRUS_BUILD)/window.saif > $(VIRUS_BUILD)/virus.saif; \
+	  match($$0, /\(T0 [0-9]+\)/) { low = substr($$0, RSTART + 4, RLENGTH - 5) - offset; if (low < 0) exit 1; \
+	    $$0 = substr($$0, 1, RSTART - 1) "(T0 " low ")" substr($$0, RSTART + RLENGTH) } \
+	  { print }' $(VIRUS_BUILD)/window.saif > $(VIRUS_BUILD)/virus.saif \
+	  || { echo "FAIL virus-activity: a net's T0 is shorter than the time before the window"; exit 1; }; \
 	rm $(VIRUS_BUILD)/window.saif; \
 	echo "window $$from ns to $$to ns"
 	@grep "^FIGURE virus_access_" $(VIRUS_BUILD)/virus.log

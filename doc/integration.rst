@@ -95,7 +95,7 @@ with seed 1. Seeds 2 and 3 give rates within 0.3 points of them.
      - 12,288 reads, 5,588 writes
    * - ``u_coef_mem1``
      - 47.8%
-     - 12,288 reads, 5,705 writes
+     - 12,288 reads, 5,706 writes
    * - ``u_est_mem0``, ``u_est_mem2`` to ``u_est_mem5``, ``u_est_mem7``
      - 57.1%
      - 12,288 reads, 12,288 writes, 3,056 cycles with both
