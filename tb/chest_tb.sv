@@ -1,3 +1,9 @@
+package chest_probe_pkg;
+  bit window_open;
+  longint accesses [string];
+  longint writes [string];
+endpackage
+
 module chest_tb;
   import chest_model_pkg::*;
 
@@ -143,6 +149,9 @@ module chest_tb;
   longint input_stall_run [STREAMS];
   longint input_stall_longest [STREAMS];
   longint trace_from;
+  int window_first_seq;
+  int window_last_seq;
+  longint window_cycles;
 
   // the verdict is printed once, and nothing follows it
   function automatic void verdict();
@@ -321,8 +330,13 @@ module chest_tb;
     end
     previous_valid = det_tvalid;
     previous_transfer = transfer;
+    chest_probe_pkg::window_open = first_cycle.exists(window_first_seq) && !trailer_cycle.exists(window_last_seq);
     if (core_cycle < ready_low_until) det_tready <= 1'b0;
     else det_tready <= ($urandom_range(99) < ready_percent);
+  end
+
+  always @(negedge core_clk) begin
+    if (chest_probe_pkg::window_open) window_cycles++;
   end
 
   // port rules around resets
@@ -730,6 +744,29 @@ module chest_tb;
     if (limit > 0 && cycles > limit) fail($sformatf("%s %0d above %0d", name, cycles, limit));
   endfunction
 
+  // share of the window's cycles in which each SRAM is enabled, counted by the probes that the
+  // activity build binds into the macros
+  function automatic void report_access();
+    string names [12] = '{"ref_mem0", "ref_mem1", "coef_mem0", "coef_mem1", "est_mem0", "est_mem1", "est_mem2",
+                          "est_mem3", "est_mem4", "est_mem5", "est_mem6", "est_mem7"};
+    if (window_cycles == 0) begin
+      fail("no cycles in the power window");
+      return;
+    end
+    foreach (names[index]) begin
+      longint accesses;
+      longint writes;
+      if (!chest_probe_pkg::accesses.exists(names[index])) begin
+        fail({"no probe on ", names[index]});
+        continue;
+      end
+      accesses = chest_probe_pkg::accesses[names[index]];
+      writes = chest_probe_pkg::writes[names[index]];
+      $display("%s: %0d accesses, %0d of them writes, in %0d cycles", names[index], accesses, writes, window_cycles);
+      $display("FIGURE virus_access_%s_pct %.1f", names[index], 100.0 * accesses / window_cycles);
+    end
+  endfunction
+
   // run 1 with review case R1: 273 PRBs and eight layers, then 64 PRBs and four layers, then 5 PRBs,
   // then 273 PRBs of Zadoff-Chu
   task automatic test_full();
@@ -771,11 +808,53 @@ module chest_tb;
     finish_test();
   endtask
 
+  // every row again and again, each COEF_LOW followed by all rows that share its low half, so that
+  // nearly every beat writes the bank
+  function automatic void queue_rewrites(chest_set settings, int count);
+    logic [29:0] lows [2] = '{settings.coef[0][29:0], settings.coef[1][29:0]};
+    while (count > 0) begin
+      foreach (lows[half]) begin
+        if (count == 0) break;
+        queue_word(OP_COEF_LOW, 8'h00, {2'b00, lows[half]});
+        count--;
+        for (int row = 0; row < ROWS && count > 0; row++) begin
+          if (settings.coef[row][29:0] == lows[half]) begin
+            queue_word(OP_COEF_HIGH, 8'(row), {2'b00, settings.coef[row][59:30]});
+            count--;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // The first 24 sample beats of a pass go without configuration, because the window fill takes
+  // them as fast as the streams deliver. After that every sample beat but each fiftieth is followed
+  // by one, and with none left out stream 0 falls behind the lanes.
+  function automatic bit config_slot(chest_occasion occasion, int beat);
+    return beat % occasion.subcarriers >= 24 && beat % 50 != 49;
+  endfunction
+
+  function automatic int config_slots(chest_occasion occasion, int first, int stop);
+    int slots = 0;
+    for (int beat = first; beat < stop; beat++) slots += config_slot(occasion, beat);
+    return slots;
+  endfunction
+
+  function automatic void push_mixed(chest_occasion occasion, int first, int stop);
+    for (int beat = first; beat < stop; beat++) begin
+      push_samples(occasion, beat, beat + 1);
+      if (config_slot(occasion, beat) && config_backlog.size() > 0) push_word(config_backlog.pop_front());
+    end
+  endfunction
+
   // the power virus: two 64-PRB eight-layer occasions, the shadow set written throughout
   task automatic test_virus();
     chest_set sets [3];
     chest_occasion first = new_occasion(64, 2048);
     chest_occasion second = new_occasion(64, 2048);
+    int beats = PASSES * first.subcarriers;
+    int registers = 0;
+    for (int address = 0; address < 64; address++) registers += register_listed(8'(address));
     for (int index = 0; index < 3; index++) begin
       sets[index] = random_settings(64, 8, 0, 0, 16);
       foreach (sets[index].coef[row]) sets[index].coef[row] = virus_row(row + index);
@@ -784,23 +863,31 @@ module chest_tb;
     queue_settings(sets[0], 1, 1);
     queue_commit();
     drain_backlog();
-    config_spacing = 9;
-    push_samples(first, 0, 8);
-    queue_settings(sets[1], 1, 1);
+
+    // set 1 is committed 160 sample beats before the end, so that its reference is ready when the
+    // second occasion starts and no write comes while it is pending
+    queue_settings(sets[1], 0, 0);
+    queue_rewrites(sets[1], config_slots(first, 0, beats - 160) - registers - 1);
     queue_commit();
-    push_samples(first, 8, PASSES * first.subcarriers);
+    push_mixed(first, 0, beats);
     drain_backlog();
-    push_samples(second, 0, second.subcarriers);
-    queue_settings(sets[2], 1, 1);
-    queue_commit();
-    push_samples(second, second.subcarriers, PASSES * second.subcarriers);
+
+    // set 0 stays in use until the first occasion's last task, and a write to it before then holds
+    // stream 0, so set 2 starts 64 sample beats into the second occasion
+    push_samples(second, 0, 64);
+    queue_settings(sets[2], 0, 0);
+    queue_rewrites(sets[2], config_slots(second, 64, beats) - registers);
+    push_mixed(second, 64, beats);
     drain_backlog();
+    window_first_seq = first.trailer_number;
+    window_last_seq = second.trailer_number;
     wait_done(60000, "virus");
     report_cycles("virus_cycles", first.trailer_number, second.trailer_number, 40000);
 
     // the window for power: first sample beat to last trailer
     $display("FIGURE virus_start_ns %0d", longint'(first_cycle[first.trailer_number] * core_period));
     $display("FIGURE virus_end_ns %0d", longint'(trailer_cycle[second.trailer_number] * core_period));
+    if ($test$plusargs("access")) report_access();
     finish_test();
   endtask
 
@@ -1327,6 +1414,9 @@ module chest_tb;
     core_edges_in_reset = 0;
     fft_edges_after_release = 0;
     ready_after_release = '0;
+    window_first_seq = -1;
+    window_last_seq = -1;
+    window_cycles = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
       source_rate[stream] = 100;
       source_resume[stream] = 0;
