@@ -1,10 +1,13 @@
 source flow/top/layer_rc.tcl
 
-# a repair round runs below these extracted slacks. only the changed cells'
-# nets and their neighbours' are rerouted: rerouting every net, as the tile's
-# round does, would cost the top's detailed route of about 100 minutes, and an
-# incremental round on run top_route_b's database passed pin access
-set repair_round 1
+# a repair round runs below these extracted slacks. it is off on the top: an
+# incremental round (80 hold and 6 slew buffers, 2,080 nets rerouted) walked
+# the whole die in each detailed route pass at the pace of a full route, and
+# after 70 minutes, at 928 markers, stopped on a pin without an access point
+# (cinit[11]/SI, DRT-1231), so its retry began the route again (run
+# top_route_d). rerouting every net, as the tile's round does, costs the top's
+# detailed route of about 100 minutes
+set repair_round 0
 set reroute_all 0
 set setup_target 0
 set hold_target 0

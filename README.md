@@ -33,7 +33,8 @@ review or a failing test, written in its commit.
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | occasion, 273 PRBs, 8 layers | at most 80,000 cycles | 79,237 cycles | bench `test=full`, commit d89f6d0 |
-| power virus length | under 40,000 cycles | 37,703 cycles | bench `test=virus`, commit d89f6d0 |
+| power virus length | under 40,000 cycles | 37,660 cycles | bench `test=virus`, commit 278bd9c |
+| SRAMs active in the virus | every SRAM each cycle | reference 100%, coefficient banks 47.5% and 47.8%, estimate memories 49.0% to 57.1% of cycles, limited by the interface (listed in `signoff/pending`) | `make virus-activity`, commit 278bd9c |
 | bench runs | all pass | pass on both levels | sign-off bench check, commit 6af8201 (CI) |
 | coverage, lines and branches | 90% | passed | sign-off coverage check, commit 6af8201 (CI) |
 | mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants check, commit d89f6d0 |
@@ -59,7 +60,7 @@ review or a failing test, written in its commit.
 | utilization after routing | tile core 70%, spine rows 50% | tile 59.2%, spine 24.7% (final) | `scripts/check_utilization.tcl`, runs `tile_signoff_a`, `top_route_b` |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
-| channels between tiles | at most 10 um | 9.936 um, no cells | run `top_place_a` |
+| channels between tiles | at most 10 um | 5.184 um, no cells (columns 118.8 um apart, 22 supply strap pitches) | run `top_route_d` |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b` (clock tree stage) |
 | clock insertion and skew, from the top port | 595 ps, 100 ps | 604.2 ps and 116.3 ps at SS, skew 83.2 ps at FF, flat over every core_clk register after routing | `make check-clock-tree`, run `top_route_b` |
@@ -121,8 +122,9 @@ macro or an open supply pin fails it.
 | `make tile-handoff` | the tile's LEF, Liberty at SS, TT and FF, netlist and GDS for the top |
 | `make top-place top-report` | `build/chest_top/5_2_place.odb`, its report and layout picture |
 | `make top-cts`, `top-final`, `top-gds` | the top's clock tree, routed and final database, GDS |
-| `make handoff` | the hand-off views of both levels |
+| `make handoff` | the hand-off views of both levels, gathered with their checksums under `build/handoff/` |
 | `make check-floorplan` | floorplan and scan targets of both levels |
+| `make virus-activity` | the power virus's activity (VCD and SAIF) over its power window, for the integrator's power tools |
 | `make scan-shift`, `make reset-x` | scan shift and four-state reset simulations |
 | `make check-slvt check-utilization flat-timing check-clock-tree check-ir-total` | the targets that the sign-off command does not measure |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the checks above |
