@@ -229,3 +229,23 @@ clocks. Overflow is the global-route estimate after placement.
      - not recorded
      - 1,810 router markers at 30% of pass 1
      - 37 resized, 8 slew and 71 hold buffers
+   * - :doc:`top_route_d`
+     - bd83e46
+     - top
+     - GDS and sign-off; ECO round stopped in its detailed route and turned off
+     - +8.8 (extracted)
+     - 0
+     - -16.6 at FF (extracted)
+     - 0
+     - 0 router markers
+     - 5,718 um2 of cells at global route, 583 repeaters, 2,168 + 4,005 hold buffers
+   * - :doc:`tile_signoff_c`
+     - bd83e46
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +3.5
+     - 0
+     - +6.2 at FF
+     - not run
+     - pass
+     - 5,860 um2 of cells

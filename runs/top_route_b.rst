@@ -131,10 +131,10 @@ own run), 431,290 um of wire, setup +13.4 ps, hold -6.7 ps, 37,560 timed endpoin
   ``place6808/Y`` (into ``u_tile7/re_data[29]``).
 - clocks: 16 of 8,034 clock pins over 60 ps at TT, worst ``ref_data[18]/CLK`` 74.9 ps.
 - ir: VDD 2.85% (20 mV at ``clock_sram13``, beside an SRAM in the spine) against 2%;
-  VSS passes (12.8 mV). Maps: top_ir_vdd.png, top_ir_vss.png.
+  VSS passes (12.8 mV). Maps: top_route_b_ir_vdd.png, top_route_b_ir_vss.png.
 - levels: the tile's last run (tile_signoff_b) says FAIL. record: no chest_top row.
 
-.. image:: top_ir_vdd.png
+.. image:: top_route_b_ir_vdd.png
 
 The project's own checks on the same build
 ------------------------------------------

@@ -9,21 +9,19 @@ per antenna, bin and layer on a 256-bit AXI4-Stream output to the detector. It i
 as two levels: `chest_tile`, a hardened partition placed eight times, and `chest_top`,
 which holds the tiles, twelve SRAMs and the shared logic.
 
-![chest_tile after routing and its ECO round](runs/tile_eco_c.png)
+![chest_top after routing](runs/top_route_d.png)
 
-![chest_top after routing](runs/top_route_b.png)
-
-**Status: the tile is signed off; the top is not.** The tile passes every check of
-the sign-off command (SIGNOFF PASS, run `tile_eco_c`) since its ECO round reroutes
-every net after the repair. `make signoff` has run as one command (run
-`make_signoff_a`, on the tile before that round): both levels to GDS, the sign-off
-command on each with `--record`, then the project's own checks. There the top fails
-on hold by 6.7 ps at FF on 3 scan paths, 45 slew pins on the broadcast buses, 16 clock
-pins over the clock slew limit at TT and 2.85% of static IR drop on VDD against 2%.
-The top has not yet been routed on the signed-off tile, nor with the clock tree
-changes meant for its slew and IR misses (run `top_route_c` stopped in its detailed
-route). The misses stand in `signoff/pending` with their figures, and the runs in
-`runs/` say what each showed.
+**Status: not signed off.** The tile gives SIGNOFF PASS (run `tile_signoff_c`). The top
+was rebuilt on it with supply rings at the SRAMs' row ends, layer capacitance fitted to
+its extraction, repeaters on the long spine nets and a clock tree laid out on free
+sites (run `top_route_d`). Its static drop now passes, 1.33% on VDD and 1.28% on VSS,
+and the total drop over every node of the die at 1.25 times the virus power is at most
+14.62 mV against 21 mV. It misses hold at FF by 16.6 ps at the coefficient banks'
+inputs, slew on one net (4 pins, 354.3 ps at SS) and clock pin slew at TT (9 pins,
+61.7 ps), because the top's ECO round is off: its incremental route restarted on a pin
+without an access point after 70 minutes. The misses stand in `signoff/pending` with
+their figures. `make signoff` has not yet run from a clean checkout on this flow, and
+flat timing and the flat clock check have not run on this top.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -44,16 +42,16 @@ review or a failing test, written in its commit.
 | tile global-route overflow | none | 0 (95 before the crossbar joined the window's region) | runs `tile_place_d`, `tile_route_a` |
 | tile routing, DRC, LVS | clean | pass | sign-off, run `tile_eco_c` |
 | tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `tile_eco_c` |
-| tile power under the virus | | 18.74 mW at TT | sign-off, run `tile_eco_c` |
+| tile power under the virus | | 19.79 mW at TT | sign-off, run `tile_signoff_c` |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319%, VSS 0.368% (2.58 mV) | sign-off, run `tile_eco_c` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded in `runs/signoff.csv` | run `tile_eco_c`, commit 6a53a07 |
-| top setup at SS, routed and extracted | met | met | sign-off, run `top_route_b` |
-| top hold at FF | met | -6.7 ps on 3 scan shift endpoints | sign-off, run `top_route_b` |
-| top slew | 320 ps | 45 pins up to 407.4 ps at SS (broadcast buses into the far tiles) | sign-off, run `top_route_b` |
-| top clock pin slew at TT | 60 ps | 16 of 8,034 pins, up to 74.9 ps | sign-off, run `top_route_b` |
-| top global-route overflow, router markers | none | 0, 0 (431,289 um of wire) | run `top_route_b` |
-| top routing, LVS, equivalence, RTL, structure, crossings, gate-level bench | pass | pass | sign-off, run `top_route_b` |
-| top static IR drop | 2% per rail | VDD 2.85% (20 mV), VSS 1.8% | sign-off, run `top_route_b` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded in `runs/signoff.csv` | run `tile_signoff_c`, commit bd83e46 |
+| top setup at SS, routed and extracted | met | +8.8 ps | sign-off, run `top_route_d` |
+| top hold at FF | met | -16.6 ps on 55 endpoints at the coefficient banks' inputs (ECO round off) | sign-off, run `top_route_d` |
+| top slew | 320 ps | 4 pins up to 354.3 ps at SS on one net; the broadcast buses pass (45 pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_d` |
+| top clock pin slew at TT | 60 ps | 9 of 8,034 pins, up to 61.7 ps (16 up to 74.9 ps in run `top_route_b`) | sign-off, run `top_route_d` |
+| top global-route overflow, router markers | none | 0, 0 (481,600 um at global route) | run `top_route_d` |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `top_route_d` |
+| top static IR drop | 2% per rail | VDD 1.33% (9.30 mV), VSS 1.28% (2.85% and 1.89% in run `top_route_b`) | sign-off, run `top_route_d` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
 | SLVT share | at most 35% per level | tile 1.52%, top 0.10% (final) | `scripts/check_slvt.tcl`, runs `tile_signoff_a`, `top_route_b` |
@@ -68,13 +66,12 @@ review or a failing test, written in its commit.
 | flat timing across the levels | met in both modes at SS and FF | setup -15.6 ps at SS (the tile's miss, 8 times); hold -6.7 ps at FF in func, -0.0 ps in shift; the rest met | `make flat-timing`, run `top_route_b` |
 | top hold buffers | | 373 after the tree, 500 after global route (6,884 and 1,192 in run `top_route_a`) | run `top_route_b` |
 | fft_clk balance | within 30 ps of core_clk, 50 ps skew | +11.3 ps at SS after the tree | run `top_route_b` |
-| static IR drop, tile and top together | 21 mV per rail at 1.25 x virus power | worst 13.05 mV (u_tile3, VSS); every tile rail passes | `make check-ir-total`, run `top_route_b` |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.62 mV (VDD, u_tile0), 14.17 mV (VSS); spine 11.63 mV | `make check-ir-total`, run `top_route_d` |
 | four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, commit 3a12458 |
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_b` |
-| top DRC | pass | pass (the deck on 245 of 1,225 windows) | sign-off, run `top_route_b` |
-| top power under the virus | | 245.92 mW (each tile at its own run's 18.71 mW) | sign-off, run `top_route_b` |
+| top power under the virus | | 256 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_d` |
 | `make signoff` as one command | runs to the end | 8 passed, 1 open (the tile's sign-off), 3 failed (the top's sign-off, flat timing, clock tree), 2 h 30 min | run `make_signoff_a` |
-| CI (`make ci`) | passes | 11 passed, 0 failed, about 42 minutes | commit ee895dd, clean clone, empty HOME |
+| CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c) | clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
@@ -153,38 +150,21 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 
 ## Open items
 
-- Both levels' sign-off misses are listed in `signoff/pending` item by item.
-- The ECO stage's repair round reroutes every signal net on the tile (run
-  `tile_eco_c`), since an incremental round stopped with DRT-1231 on pins that it had
-  not moved (runs `tile_eco_a`, `tile_eco_b`). It costs a whole detailed route, so the
-  top, whose detailed route takes about 100 minutes, keeps its round off, and the
-  top's hold and slew misses are not repaired on the routed database. An incremental
-  trial on the top met no DRT-1231, but its first pass walked the whole die at about
-  the pace of a full route (run `top_eco_a`, stopped).
-- The top's slew misses are on the broadcast buses: one register per bus in the spine
-  drives all eight tiles (the plan's per-column sample register is not built).
-- The top's clock tree is over the insertion target (604.2 ps against 595 ps) and the
-  skew target (116.3 ps against 100 ps) at SS, flat over every core_clk register after
-  routing; the spread is set by the clock gates' subtrees in the top, which the tree
-  builder does not balance against each other (run `top_route_b`).
-- The top's VDD drop (2.85%) peaks at clock buffers that legalization put at row ends
-  beside the SRAMs, up to 10 um from their nearest VDD strap, where the spine's median
-  drop is 2.9 mV (run `top_route_b`). Since commit 6a53a07 the clock tree stage places
-  every clock buffer within 3.2 um of both supplies' straps and each register leaf at
-  the centre of its registers; a top routed with this has not yet been made (run
-  `top_route_c` was stopped in its detailed route), so the drop and the clock pin slew
-  at TT are not yet measured again.
-- The top's hold repair after global route stops short of its 15 ps margin (7 buffers,
-  3.7 ps, RSZ-0064, run `top_route_c`), although each of the 137 endpoints under the
-  margin has 30 ps or more of setup slack; the cause is not yet found.
-- The top has not been routed on the tile's views of run `tile_eco_c`; every top figure
-  in the table comes from the top of run `top_route_b`, built on the tile of run
-  `tile_route_a`.
+- The sign-off misses of both levels are listed in `signoff/pending` item by item.
+- The top's ECO round is off: an incremental round walked the whole die in every
+  detailed route pass and restarted on a pin without an access point after 70 minutes
+  (run `top_route_d`); rerouting every net, as the tile's round does, costs about 100
+  minutes. The top's hold, slew and clock slew misses wait for it.
+- The flat clock insertion and skew, and flat timing across the levels, have not run on
+  the top of run `top_route_d`; their last figures (604.2 ps, 116.3 ps, run
+  `top_route_b`) are in `signoff/pending`. At the clock tree stage's estimate the top's
+  own flops span 514.0 to 605.7 ps, the late end in one gated tree.
+- `make signoff` has not run from a clean checkout on the present flow.
+- The virus reaches every SRAM each cycle only for the reference memories; the
+  interface limits the others (`signoff/pending`).
 - The despread's product and cover-sum stages close with a few ps; they want another
   pipeline stage.
 - The four-state reset simulation covers both resets together without traffic.
 - Mutants that survive are listed in the verification chapter with their reasons.
-- The broadcast buses leave one register stage beside the SRAMs for all tiles; the
-  plan's second sample register in each column is not built.
 - The scheduler's task queue and the estimate packing's word queue are two small
   pointer FIFOs that one module could serve.
