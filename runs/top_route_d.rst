@@ -228,7 +228,17 @@ take two M5 tracks at each row end beside an SRAM and no track in the tiles; the
 router reached 0 markers as in run top_route_b. The clock tree stage's insertion
 estimate did not grow from the rings.
 
-Not run on this build: ``make flat-timing``. ``make check-clock-tree`` was started on
-these sign-off folders and had not finished when this record was written, so the flat
-clock insertion and skew of this tree are not measured here.
+``make check-clock-tree`` on these sign-off folders, flat over every register::
+
+      core_clk SS   49347 registers  min  508.7  mean  532.9  max  597.8 ps
+   FAIL  core_clk insertion 597.8 ps, limit 595 ps
+   PASS  core_clk skew 89.0 ps, limit 100 ps
+   PASS  fft_clk skew 26.6 ps, limit 50 ps
+   PASS  fft_clk mean +14.8 ps from the core_clk mean, limit 30 ps
+      core_clk FF   49347 registers  min  321.3  mean  339.5  max  379.8 ps
+   PASS  core_clk skew 58.4 ps, limit 100 ps
+
+Against run top_route_b, insertion 604.2 -> 597.8 ps and skew 116.3 -> 89.0 ps at SS; the
+latest registers are the sequencer's (u_ref_seq.g_symbol[0].pack[50], 597.8 ps). Not run on
+this build: ``make flat-timing``.
 Setup and hold above are the sign-off command's, at SS and FF in both modes.

@@ -15,13 +15,13 @@ which holds the tiles, twelve SRAMs and the shared logic.
 was rebuilt on it with supply rings at the SRAMs' row ends, layer capacitance fitted to
 its extraction, repeaters on the long spine nets and a clock tree laid out on free
 sites (run `top_route_d`). Its static drop now passes, 1.33% on VDD and 1.28% on VSS,
-and the total drop over every node of the die at 1.25 times the virus power is at most
+and the flat clock skew 89.0 ps, and the total drop over every node of the die at 1.25 times the virus power is at most
 14.62 mV against 21 mV. It misses hold at FF by 16.6 ps at the coefficient banks'
 inputs, slew on one net (4 pins, 354.3 ps at SS) and clock pin slew at TT (9 pins,
 61.7 ps), because the top's ECO round is off: its incremental route restarted on a pin
 without an access point after 70 minutes. The misses stand in `signoff/pending` with
-their figures. `make signoff` has not yet run from a clean checkout on this flow, and
-flat timing and the flat clock check have not run on this top.
+their figures. `make signoff` has not yet run from a clean checkout on this flow, and flat
+timing has not run on this top; the flat clock insertion is 597.8 ps against 595 ps.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -61,8 +61,8 @@ review or a failing test, written in its commit.
 | channels between tiles | at most 10 um | 5.184 um, no cells (columns 118.8 um apart, 22 supply strap pitches) | run `top_route_d` |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b` (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | 604.2 ps and 116.3 ps at SS, skew 83.2 ps at FF, flat over every core_clk register after routing | `make check-clock-tree`, run `top_route_b` |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +19.0 ps and 28.6 ps at SS, -15.8 ps and 19.0 ps at FF | `make check-clock-tree`, run `top_route_b` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | 597.8 ps and 89.0 ps at SS, skew 58.4 ps at FF, flat over every core_clk register after routing (604.2 and 116.3 ps in run `top_route_b`) | `make check-clock-tree`, run `top_route_d` |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +14.8 ps and 26.6 ps at SS, -18.4 ps and 21.1 ps at FF | `make check-clock-tree`, run `top_route_d` |
 | flat timing across the levels | met in both modes at SS and FF | setup -15.6 ps at SS (the tile's miss, 8 times); hold -6.7 ps at FF in func, -0.0 ps in shift; the rest met | `make flat-timing`, run `top_route_b` |
 | top hold buffers | | 373 after the tree, 500 after global route (6,884 and 1,192 in run `top_route_a`) | run `top_route_b` |
 | fft_clk balance | within 30 ps of core_clk, 50 ps skew | +11.3 ps at SS after the tree | run `top_route_b` |
@@ -155,10 +155,9 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
   detailed route pass and restarted on a pin without an access point after 70 minutes
   (run `top_route_d`); rerouting every net, as the tile's round does, costs about 100
   minutes. The top's hold, slew and clock slew misses wait for it.
-- The flat clock insertion and skew, and flat timing across the levels, have not run on
-  the top of run `top_route_d`; their last figures (604.2 ps, 116.3 ps, run
-  `top_route_b`) are in `signoff/pending`. At the clock tree stage's estimate the top's
-  own flops span 514.0 to 605.7 ps, the late end in one gated tree.
+- The flat clock insertion is 597.8 ps against 595 ps (skew 89.0 ps passes, run
+  `top_route_d`); the latest flops are the sequencer's. Flat timing across the levels
+  has not run on that top.
 - `make signoff` has not run from a clean checkout on the present flow.
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
