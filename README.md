@@ -15,8 +15,8 @@ which holds the tiles, twelve SRAMs and the shared logic.
 was rebuilt on it with supply rings at the SRAMs' row ends, layer capacitance fitted to
 its extraction, repeaters on the long spine nets and a clock tree laid out on free
 sites (run `top_route_d`). Its static drop now passes, 1.33% on VDD and 1.28% on VSS,
-and the flat clock skew 89.0 ps, and the total drop over every node of the die at 1.25 times the virus power is at most
-14.62 mV against 21 mV. It misses hold at FF by 16.6 ps at the coefficient banks'
+the total drop over every node of the die at 1.25 times the virus power is at most
+14.62 mV against 21 mV, and the flat clock skew is 89.0 ps. It misses hold at FF by 16.6 ps at the coefficient banks'
 inputs, slew on one net (4 pins, 354.3 ps at SS) and clock pin slew at TT (9 pins,
 61.7 ps), because the top's ECO round is off: its incremental route restarted on a pin
 without an access point after 70 minutes. The misses stand in `signoff/pending` with
