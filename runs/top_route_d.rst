@@ -225,8 +225,7 @@ IR maps on one scale (0 to 21 mV), before (run top_route_b) and after:
 
 The worst nodes are now the estimate SRAMs' own supply pins, not row ends. The rings
 take two M5 tracks at each row end beside an SRAM and no track in the tiles; the
-router reached 0 markers as in run top_route_b. The clock tree stage's insertion
-estimate did not grow from the rings.
+router reached 0 markers as in run top_route_b.
 
 ``make check-clock-tree`` on these sign-off folders, flat over every register::
 
