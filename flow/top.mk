@@ -29,7 +29,7 @@ TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREAD
 TOP_TILE_REPORT ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ss.txt
 TOP_CTS := flow/platform.tcl flow/top/cts.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
 TOP_GRT := flow/platform.tcl flow/global_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
-TOP_ECO := flow/platform.tcl flow/eco.tcl flow/top/eco.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_ECO := flow/platform.tcl flow/top/eco.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-gpl top-place top-report top-times \
   top-cts top-grt top-route top-eco top-final top-gds
@@ -140,13 +140,12 @@ $(TOP_BUILD)/7_4_extract.sha: flow/platform.tcl flow/extract.tcl $(TOP_BUILD)/7_
 $(TOP_BUILD)/7_3_fill.spef: $(TOP_BUILD)/7_4_extract.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/extract.tcl,$(TOP_BUILD)/logs/7_4_extract.log)
 
-# repair on the routed database
-# the round's detailed route takes the detailed route stage's threads
+# repair on the routed database, by threshold swaps that leave every wire as
+# it is
 $(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef FORCE
-	$(call stamp,$^,TOP_ROUTE_THREADS)
+	$(call stamp,$^,TOP_THREADS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
-	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CORNERS="SS FF" ECO_SETTINGS=flow/top/eco.tcl \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
+	$(call run,$(TOP_ENV) CORNERS="SS FF" $(TOP_RUN) flow/top/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
 
 # final database, netlist, parasitics and GDS
 $(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE

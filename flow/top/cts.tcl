@@ -399,6 +399,56 @@ clock_tree_synthesis -clk_nets $clock_nets -root_buf BUFx12_ASAP7_75t_L -buf_lis
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -dont_use_dummy_load -repair_clock_nets
 
+# a leaf whose loads span more than 40 um (width and height) is cut in two at
+# the widest gap between them along its longer side, and the far part takes
+# a buffer of its own on the leaf's input net. the builder's leaves reach
+# 71 um whatever its cluster diameter, and one leaf of the sequencer's gated
+# tree drove two groups of flops 50 um apart, whose clock pins took 61.7 ps of
+# slew at TT against 60 (run top_route_d)
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads {}
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lappend loads [list {*}[centre_of $iterm] $iterm]
+  }
+  if {!$leaf || [llength $loads] < 4} continue
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 40.0} continue
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $loads]
+  set count [llength $sorted]
+  set cut 0
+  set widest -1.0
+  for {set index [expr {$count / 4}]} {$index < $count - $count / 4} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set far [lrange $sorted $cut end]
+  lassign [lindex $far 0] x y
+  set output [clock_buffer clkbuf_split_$split [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]]
+  foreach load $far {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "%s split: %d of %d loads to clkbuf_split_%d, %.1f um wide, gap %.1f um" \
+    [$inst getName] [llength $far] $count $split [expr {$width + $height}] $widest]
+  incr split
+}
+
 # a tree buffer that drives only registers, gates or macros goes to the
 # centre of its loads. the builder puts it at its branch point, and where that
 # falls on an SRAM legalization takes it to the row's end: clkbuf_4_2__f of

@@ -1,25 +1,213 @@
+source flow/platform.tcl
 source flow/top/layer_rc.tcl
 
-# a repair round runs below these extracted slacks. it is off on the top: an
-# incremental round (80 hold and 6 slew buffers, 2,080 nets rerouted) walked
-# the whole die in each detailed route pass at the pace of a full route, and
-# after 70 minutes, at 928 markers, stopped on a pin without an access point
-# (cinit[11]/SI, DRT-1231), so its retry began the route again (run
-# top_route_d). rerouting every net, as the tile's round does, costs the top's
-# detailed route of about 100 minutes
-set repair_round 0
-set reroute_all 0
-set setup_target 0
-set hold_target 0
-
-# repair
-set slew_margin 10
-set cap_margin 10
-set setup_margin 3
-set hold_margin 5
-set repair_timing_args {-max_utilization 90}
-# nets of cells within this many um of a changed cell are rerouted too
-set neighbour_reach 1.0
+# the top's last violations are repaired by threshold swaps alone. the other
+# thresholds of a cell have its outline and pins, so every wire stays as
+# routed and nothing is routed again: an ECO round with new buffers rerouted
+# 2,080 nets at the pace of the full detailed route and restarted on a pin
+# without an access point after 70 minutes (run top_route_d)
+set hold_target 1.0
+set setup_target 1.0
+set setup_keep 5.0
+set hold_keep 5.0
+set slvt_share_limit 0.30
+set max_passes 6
 
 # static ports and their value in the constraints' mode
 set static_ports {scan_en 0 test_mode 0}
+
+set ::clock_tree_built 1
+load_stage 7_3_fill.odb
+set_propagated_clock [all_clocks]
+
+# parasitics
+# each corner reads the SPEF itself: one read for several corners left the
+# fast corner's hold several ps off
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/7_3_fill.spef
+}
+hold_static_ports
+report_stage 8_eco_before 5
+free_static_ports
+
+# threshold steps
+# SL is the fastest and R the slowest. flops, clock gates and the clock tree
+# keep their cells
+proc swap_candidate {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(SDF|DFF|ICG)} $master] || [string match clk* [get_full_name $cell]]
+      || [string match clock_* [get_full_name $cell]]} {
+    return ""
+  }
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} $master]} {
+    return ""
+  }
+  return $cell
+}
+
+proc vt_step {cell direction} {
+  set master [get_property $cell ref_name]
+  regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+proc slvt_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# a swap stays only where the cell's output keeps the other check's margin
+# and the kit libraries' slew limit of 320 ps
+set slew_limit 320.0
+
+proc try_swap {cell target keep_property keep} {
+  set before [get_property $cell ref_name]
+  replace_cell $cell $target
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  set slew 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  if {[get_property $pin $keep_property] < $keep || $slew > $::slew_limit} {
+    replace_cell $cell $before
+    return 0
+  }
+  if {[string match *_SL $target]} {
+    incr ::slvt_cells
+  } elseif {[string match *_SL $before]} {
+    incr ::slvt_cells -1
+  }
+  return 1
+}
+
+# a path's endpoint and its cells that may be swapped, from the endpoint
+# back. they are read at once, since a swap invalidates the path
+proc path_work {paths} {
+  set work {}
+  foreach path $paths {
+    set cells {}
+    foreach point [lreverse [lrange [get_property $path points] 1 end]] {
+      set cell [swap_candidate [get_property $point pin]]
+      if {$cell ne ""} {
+        lappend cells $cell
+      }
+    }
+    lappend work [list [get_property $path endpoint] $cells]
+  }
+  return $work
+}
+
+# the SLVT share counts logic cells, not fillers, taps or macros
+set cells_total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+    incr cells_total
+  }
+}
+set slvt_cells [slvt_count]
+set swaps [dict create hold 0 setup 0 slew 0]
+
+# hold
+# each endpoint under the target takes slower cells along its worst path,
+# from the endpoint back, while the setup margin at each cell holds
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set work [path_work [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_target]]
+  if {[llength $work] == 0} break
+  set changed 0
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach cell $cells {
+      if {[get_property $endpoint slack_min] >= $hold_target} break
+      set target [vt_step $cell slower]
+      if {$target eq ""} continue
+      if {[try_swap $cell $target slack_max $setup_keep]} {
+        dict incr swaps hold
+        incr changed
+      }
+    }
+  }
+  puts "eco: hold pass $pass, [llength $work] endpoints under $hold_target ps, $changed cells slower"
+  if {$changed == 0} break
+}
+
+# setup
+# the reverse, with the hold margin kept and SLVT held under its share
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set work [path_work [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_target]]
+  if {[llength $work] == 0} break
+  set changed 0
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach cell $cells {
+      if {[get_property $endpoint slack_max] >= $setup_target} break
+      set target [vt_step $cell faster]
+      if {$target eq ""} continue
+      if {[string match *_SL $target] && $slvt_cells + 1 > $slvt_share_limit * $cells_total} continue
+      if {[try_swap $cell $target slack_min $hold_keep]} {
+        dict incr swaps setup
+        incr changed
+      }
+    }
+  }
+  puts "eco: setup pass $pass, [llength $work] endpoints under $setup_target ps, $changed cells faster"
+  if {$changed == 0} break
+}
+
+# slew
+# the driver of each net with a slew violation takes a faster threshold,
+# which drives harder
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $report \n] {
+  if {[llength $line] >= 4 && [lindex $line end] eq "(VIOLATED)"} {
+    set pins [get_pins -quiet [lindex $line 0]]
+    if {[llength $pins] == 0} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+      set cell [swap_candidate $driver]
+      if {$cell ne "" && [lsearch -exact $drivers $cell] < 0} {
+        lappend drivers $cell
+      }
+    }
+  }
+}
+foreach cell $drivers {
+  while {[set target [vt_step $cell faster]] ne ""} {
+    if {[string match *_SL $target] && $slvt_cells + 1 > $slvt_share_limit * $cells_total} break
+    set before [get_property $cell ref_name]
+    replace_cell $cell $target
+    if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min] < $hold_keep} {
+      replace_cell $cell $before
+      break
+    }
+    if {[string match *_SL $target]} {
+      incr slvt_cells
+    }
+    dict incr swaps slew
+  }
+}
+puts "eco: threshold swaps: [dict get $swaps hold] for hold, [dict get $swaps setup] for setup,\
+  [dict get $swaps slew] for slew; SLVT $slvt_cells of $cells_total cells"
+
+save_stage 8_eco
+hold_static_ports
+report_stage 8_eco 10

@@ -16,6 +16,23 @@ set setup_margin 5
 set hold_margin 15
 set repair_timing_args {-max_utilization 90}
 
+# hold at the SRAMs' inputs came out up to 35.5 ps worse on the extracted
+# wires than on the global-route estimate, against 8.3 ps for 99% of the other
+# endpoints (run top_route_d): each SRAM's clock buffer sits at the far end of
+# its branch, and the estimate gives the pins' own wires more delay than they
+# have. the repair sees 25 ps more hold uncertainty at the SRAMs' clock pins.
+# a pin's own uncertainty replaces the clock's, so setup is given again
+set sram_extra_hold 25
+rename load_stage load_stage_of_flow
+proc load_stage {odb} {
+  load_stage_of_flow $odb
+  set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] \
+    -filter "direction == input && lib_pin_name =~ *clk"]
+  set_clock_uncertainty -setup 30 $sram_clock_pins
+  set_clock_uncertainty -hold [expr {8 + $::sram_extra_hold}] $sram_clock_pins
+  puts "hold uncertainty of [llength $sram_clock_pins] SRAM clock pins raised by $::sram_extra_hold ps"
+}
+
 # detailed route
 set droute_iterations 64
 
