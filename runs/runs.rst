@@ -249,3 +249,13 @@ clocks. Overflow is the global-route estimate after placement.
      - not run
      - pass
      - 5,860 um2 of cells
+   * - :doc:`top_route_e`
+     - e1e3f9c
+     - top
+     - GDS and sign-off, SIGNOFF FAIL on one net's slew (OPEN with the FF rows listed)
+     - +2.8 (extracted)
+     - 0
+     - +0.8 at FF (extracted)
+     - 0
+     - 0 router markers, DRC pass
+     - 5,709 um2 of cells, 583 repeaters, 2,076 + 5,358 hold buffers
