@@ -103,9 +103,8 @@ make targets, and runs by their records in ``runs/``.
        and OCV on the unshared clock paths.
      - moderate
      - 550 ps on the top's side, 380 ps on the tile's side, 70 ps reserved.
-     - ``make flat-timing`` in both modes at SS and FF (run ``top_route_b``). It fails:
-       setup -15.6 ps at SS, the miss of the tile before its ECO round, and hold
-       -6.7 ps at FF. It has not run on the signed-off tile.
+     - ``make flat-timing`` in both modes at SS and FF (run ``top_route_e``, on the
+       signed-off tile). It passes: setup +2.8 ps at SS, hold +0.8 ps at FF.
    * - R11
      - The tile's IR analysis fed along its whole M6 pins, and the top's seeing no
        resistance inside the tile, count the M6 segments between M7 landings in

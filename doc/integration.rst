@@ -4,7 +4,8 @@ Integration notes
 Senica-CHEST sits between the FFT block, which drives its eight input streams, and the
 detector, which takes its output stream into channel memory. These notes give what the
 chip around it must provide and what it can rely on. Every measured figure names the
-run that gave it, and runs of the top so far are built on the tile before its ECO round.
+run that gave it. Runs ``top_route_d`` and ``top_route_e`` are built on the signed-off
+tile, earlier runs of the top on the tile before its ECO round.
 
 Neighbours
 ----------
@@ -206,17 +207,150 @@ writes the bump feed points (``make sources`` copies them under ``signoff/``), a
 IR analysis holds every bump at the ideal supply, so any drop ahead of the bumps is
 outside the block's budget.
 
-Under the power virus at TT the top draws 245.92 mW, with each of the eight tiles
-counted at 18.71 mW (run ``top_route_b``, tiles of run ``tile_route_a``). The
-signed-off tile draws 18.735 mW (run ``tile_eco_c``).
+Under the power virus at TT the top draws 255.92 mW, with each of the eight tiles
+counted at the 19.79 mW of the signed-off tile (runs ``top_route_e`` and
+``tile_signoff_c``).
 
 The static drop is at most 21 mV per rail at 1.25 times the virus's average power,
 which is 2.4% of 0.70 V at the virus's own power. The plan shares this out as 0.4%
-inside the tile and 2.0% from the bumps to the tile pins and the top's cells. The tile
-takes 0.368% on VSS (run ``tile_eco_c``). The top takes 2.85% (20 mV) on VDD at an SRAM
-clock buffer in the spine and 1.8% on VSS (run ``top_route_b``), so its VDD share is
-not met. The tiles' rails, both levels together at 1.25 times, reach at most 13.05 mV
-(``make check-ir-total``, run ``top_route_b``).
+inside the tile and 2.0% from the bumps to the tile pins and the top's cells.
+
+Hot spots
+~~~~~~~~~
+
+The tables give the worst static drop of each part of a level under the virus and at
+1.25 times its power, from the sign-off command's node voltages
+(``scripts/ir_hot_spots.py``). Cells that draw no current (fillers and taps) are left
+out.
+
+In the tile the MAC lanes are the hot spot, as the specification expects, with the
+estimate packing and the port registers close behind. The crossbar, the most congested
+area, is not among the worst. The tile's grid was not changed for it, since its worst
+drop, 2.58 mV on VSS, is within the tile's share of 2.8 mV (run ``tile_signoff_c``,
+with setup +3.5 ps at SS and hold +6.2 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hot spot
+     - VDD, tile_signoff_c (mV, x1 / x1.25)
+     - VSS, tile_signoff_c (mV, x1 / x1.25)
+     - worst node, last run
+   * - lane[3].u_lane
+     - 2.20 / 2.76
+     - 2.58 / 3.23
+     - ``lane\[3\].u_lane/place4925`` (VSS)
+   * - lane[1].u_lane
+     - 2.21 / 2.76
+     - 2.35 / 2.94
+     - ``lane\[1\].u_lane/place5051`` (VSS)
+   * - lane[2].u_lane
+     - 2.23 / 2.79
+     - 2.26 / 2.83
+     - ``lane\[2\].u_lane/place4988`` (VSS)
+   * - clock tree
+     - 2.16 / 2.70
+     - 2.23 / 2.79
+     - ``clkbuf_leaf_92_core_clk_regs`` (VSS)
+   * - u_est_pack
+     - 2.13 / 2.67
+     - 2.22 / 2.78
+     - ``u_est_pack/place4077`` (VSS)
+   * - port registers and buffers
+     - 2.05 / 2.56
+     - 2.22 / 2.78
+     - ``_231_`` (VSS)
+   * - u_despread
+     - 1.76 / 2.20
+     - 1.97 / 2.46
+     - ``u_despread/place3964`` (VSS)
+   * - lane[0].u_lane
+     - 1.80 / 2.25
+     - 1.87 / 2.34
+     - ``lane\[0\].u_lane/_9059_`` (VSS)
+   * - u_xbar
+     - 1.51 / 1.89
+     - 1.80 / 2.25
+     - ``u_xbar/place4048`` (VSS)
+   * - u_window
+     - 1.23 / 1.54
+     - 1.37 / 1.71
+     - ``u_window/_4450_`` (VSS)
+
+In the top the hot spot was the spine's cells beside the SRAMs. Rows end at an SRAM's
+halo, where the core grid's M5 straps stop, and a cell there drew its current along
+up to 10 um of rail. The fix is a ring of both nets around each SRAM, which puts an M5
+pair over the first 0.8 um of every such row (run ``top_route_d``). It takes two M5
+tracks at each such row end and none in the tiles, and the router reached 0 markers
+as before. The same run also changed the clock tree, so the fix's own effect on the
+clock insertion was not measured apart. Setup and hold after the fix are those of
+the run's sign-off in the table below, and of run ``top_route_e``, which kept the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hot spot
+     - VDD, top_route_b (mV, x1 / x1.25)
+     - VSS, top_route_b (mV, x1 / x1.25)
+     - VDD, top_route_d (mV, x1 / x1.25)
+     - VSS, top_route_d (mV, x1 / x1.25)
+     - VDD, top_route_e (mV, x1 / x1.25)
+     - VSS, top_route_e (mV, x1 / x1.25)
+     - worst node, last run
+   * - SRAM supply pins
+     - 9.54 / 11.93
+     - 8.63 / 10.79
+     - 9.30 / 11.62
+     - 8.94 / 11.17
+     - 9.31 / 11.64
+     - 8.94 / 11.17
+     - ``u_est_mem7.u_macro`` (VDD)
+   * - spine cells within 10 um of an SRAM
+     - 19.96 / 24.95
+     - 13.20 / 16.50
+     - 8.60 / 10.75
+     - 6.28 / 7.85
+     - 8.16 / 10.20
+     - 6.29 / 7.86
+     - ``clkbuf_leaf_14_clock_gated71`` (VDD)
+   * - tile supply pins
+     - 7.77 / 9.72
+     - 7.87 / 9.83
+     - 7.65 / 9.56
+     - 7.10 / 8.88
+     - 7.65 / 9.57
+     - 7.11 / 8.88
+     - ``u_tile1`` (VDD)
+   * - spine cells farther from the SRAMs
+     - 9.74 / 12.18
+     - 7.13 / 8.92
+     - 6.84 / 8.55
+     - 6.79 / 8.48
+     - 6.84 / 8.55
+     - 6.80 / 8.50
+     - ``clkbuf_leaf_4_clock_gated69`` (VDD)
+
+Setup and hold after the fix, as the sign-off command measures them at SS and FF in
+both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at FF
+   * - ``top_route_d`` (the fix)
+     - +8.8 ps
+     - -16.6 ps at the coefficient banks' inputs, from the global-route estimate that
+       timed M2 to M6 without resistance
+   * - ``top_route_e`` (the same grid)
+     - +2.8 ps
+     - +0.8 ps
+
+The total drop of each tile's rails, the top's drop at the tile's feed points plus the
+tile's own drop, is judged over every node of the die by ``make check-ir-total`` at 1.25
+times the virus power: at most 14.63 mV on VDD (``u_tile0``) and 14.17 mV on VSS
+(``u_tile6``), and 11.64 mV on the spine's own VDD, against 21 mV (run ``top_route_e``).
 
 Power virus
 -----------
@@ -393,8 +527,8 @@ The tile holds no SRAM, so its own timing, power and drop do not rest on these m
 Open items
 ----------
 
-The tile is signed off (SIGNOFF PASS, run ``tile_eco_c``). The top is not, and these
-items stand open:
+The tile is signed off (SIGNOFF PASS, run ``tile_signoff_c``). The top is not: every
+sign-off check passes but the slew limit on one net (run ``top_route_e``).
 
 .. list-table::
    :header-rows: 1
@@ -403,39 +537,16 @@ items stand open:
    * - item
      - figure
      - run
-   * - hold at FF, func and shift
-     - -6.7 ps on 3 of 18,406 endpoints, ``coef_write_data[38]`` to
-       ``segment_first[408]/SI``, a scan shift path
-     - ``top_route_b``
-   * - slew at SS, func and shift
-     - 45 pins over 320 ps, worst 407.4 ps, on placement buffers that drive the
-       broadcast buses into the far tiles
-     - ``top_route_b``
-   * - clock pin slew at TT, func and shift
-     - 16 of 8,034 clock pins over 60 ps, worst 74.9 ps at ``ref_data[18]``
-     - ``top_route_b``
-   * - static IR drop, VDD
-     - 2.85% (20 mV) against 2.0%, at an SRAM clock buffer in the spine
-     - ``top_route_b``
-   * - levels
-     - the top has not been run against the signed-off tile
-     - ``make_signoff_a``
-   * - core_clk insertion
-     - 604.2 ps against 595 ps, flat after routing
-     - ``top_route_b``
-   * - core_clk skew
-     - 116.3 ps against 100 ps, flat after routing
-     - ``top_route_b``
-   * - flat setup at SS
-     - -15.6 ps, the miss of the tile before its ECO round in each tile
-     - ``top_route_b``, ``make_signoff_a``
-   * - flat hold at FF
-     - -6.7 ps in func mode, -0.0 ps in shift mode
-     - ``top_route_b``
+   * - slew, func and shift, SS, TT and FF
+     - 4 pins over 320 ps, worst 364.8 ps at SS, 342.0 ps at TT and 330.1 ps at FF, on
+       one net: a placement buffer (``place5852``) driving 121 um of M2 to four AO22
+       inputs. A repeater on it needs a reroute, which the top's ECO stage does not do
+     - ``top_route_e``
+   * - setup margin at SS, hold margin at FF
+     - +2.8 ps and +0.8 ps, met
+     - ``top_route_e``
 
-The top has not been routed on the views of the signed-off tile, nor with the clock
-buffers placed beside both supplies, which are meant for its slew and IR misses (run
-``top_route_c`` was stopped in its detailed route).
+``make signoff`` has not run from a clean checkout on this flow.
 
 Hand-off views
 --------------
@@ -505,3 +616,47 @@ GDS with its dates cleared. Written twice from the top of run ``top_route_b`` an
 tile of run ``tile_eco_c``, the files of both levels had the same checksums. That top
 was built on the tile of run ``tile_route_a``, so those files served as a test of
 the writers and not as a hand-off.
+
+The tile's views were checked against flat timing on run ``top_route_e``: each tile's
+boundary paths, into the tile through its input pins and out of it through its output
+pins (clock and scan enable left out), were timed once in the top with the tile's
+Liberty views and once flat with the tile's netlist and parasitics, in func mode at SS
+and FF, in sessions run for this comparison whose scripts are not part of the
+repository. The views agree on hold to within 13.0 ps either way and on setup out of the
+tile at FF to within 5.3 ps, but give setup into the tile 24.2 to 68.2 ps more slack at
+SS than flat timing does, and out of the tile up to 29.6 ps more. The cause of that
+gap was not traced. Every boundary path keeps at least 25.1 ps of setup and 25.6 ps of
+hold flat, so no boundary path is near its limit, but a top built on these views should
+leave that margin on the tile's inputs or be judged flat (``make flat-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, corner, direction
+     - worst slack with the views
+     - worst slack flat
+     - flat minus views, over the eight tiles
+   * - setup SS, into the tiles
+     - 87.1 ps
+     - 50.5 ps
+     - -68.2 to -24.2 ps
+   * - setup SS, out of the tiles
+     - 27.6 ps
+     - 25.1 ps
+     - -29.6 to -2.2 ps
+   * - hold FF, into the tiles
+     - 22.2 ps
+     - 25.6 ps
+     - -6.2 to +8.7 ps
+   * - hold FF, out of the tiles
+     - 35.0 ps
+     - 28.5 ps
+     - -7.2 to -5.5 ps
+   * - hold SS, into the tiles
+     - 42.5 ps
+     - 36.6 ps
+     - -11.9 to +10.4 ps
+   * - hold SS, out of the tiles
+     - 119.0 ps
+     - 109.4 ps
+     - -13.0 to -9.7 ps

@@ -416,7 +416,7 @@ The 595 ps of insertion and the 100 ps of skew are shared out between the levels
    * - every core_clk register, flat
      - 595 ps
      - 100 ps
-     - 487.9 to 604.2 ps, skew 116.3 ps (``make check-clock-tree``, run ``top_route_b``)
+     - 504.7 to 588.3 ps, skew 83.6 ps (``make check-clock-tree``, run ``top_route_e``)
 
 The tile's share holds its deepest branch, the window's gated clock, which has six
 stages (five BUFx12 and the gate) of 30 to 45 ps each (run ``tile_cts_a``). The top's
@@ -425,12 +425,11 @@ Each 120 um stage took 71 to 79 ps with the platform's wire estimate, and the ti
 were reached at 361 ps (run ``top_cts_a``). The 45 ps that remain let the top's
 registers of a column be delayed to the tiles' mean insertion behind the same tap.
 
-After routing, the tiles' registers arrive between 522.8 and 577.0 ps and the top's
-own between 487.9 and 604.2 ps (run ``top_route_b``), so the insertion miss of 9.2 ps
-and the skew miss of 16.3 ps both lie among the top's own registers, whose spread the
-gated branches set (run ``top_cts_b``). At FF the skew is 83.2 ps. The fft_clk mean is
-19.0 ps after the core_clk mean at SS and 15.8 ps before it at FF, with 28.6 ps and
-19.0 ps of skew (run ``top_route_b``).
+After routing, flat at SS, the tiles' registers arrive between 507.7 and 560.6 ps
+and the top's own between 504.7 and 588.3 ps, so both the latest register and the
+spread lie among the top's own registers, whose gated branches set them (run
+``top_route_e``). At FF the skew is 59.6 ps. The fft_clk mean is 14.9 ps after the
+core_clk mean at SS and 18.5 ps before it at FF, with 38.2 ps and 28.5 ps of skew.
 
 Clock trees
 ~~~~~~~~~~~
@@ -457,11 +456,13 @@ read from the tile's clock tree report. The fft_clk tree is built in the same wa
 its own port, its ungated flops are balanced to its gated ones, and the whole tree is
 then delayed to the mean arrival at the core_clk registers.
 
-Every clock buffer, clock gate and delay stage of the top is finally moved along its
-row to a site within 3.2 um of both supplies' straps, since the worst static drops of
-run ``top_route_b`` were clock buffers that legalization had left at row ends beside
-the SRAMs. A top routed with this step has not yet been made (run ``top_route_c`` was
-stopped in its detailed route).
+The tree builder's leaves can span up to 71 um whatever its cluster diameter, so a
+leaf whose loads span more than 40 um (width and height) is cut in two at the widest
+gap along its longer side, and the far part gets a buffer of its own on the leaf's
+input net. Each leaf buffer then moves to the centre of its loads. Every clock buffer,
+clock gate and delay stage of the top is finally moved along its row to a site within
+3.2 um of both supplies' straps, since the worst static drops of run ``top_route_b``
+were clock buffers that legalization had left at row ends beside the SRAMs.
 
 Floorplan
 ---------
@@ -591,14 +592,14 @@ shared out as follows:
      - VDD 0.319% (2.23 mV), VSS 0.368% (2.58 mV), in the lanes (run ``tile_eco_c``)
    * - bumps to the tile pins and the top's cells
      - 2.0% (14 mV)
-     - VDD 2.85% (20 mV) at an SRAM clock buffer in the spine, VSS 1.8% (12.8 mV)
-       (run ``top_route_b``)
+     - VDD 1.33% (9.31 mV) at ``u_est_mem7``'s supply pins, VSS 1.28% (8.94 mV) at
+       ``u_est_mem2``'s (run ``top_route_e``); 2.85% (20 mV) at an SRAM clock buffer
+       before the SRAM rings (run ``top_route_b``)
    * - each tile's rails, both together, at 1.25 times
      - 21 mV
-     - worst 13.05 mV, ``u_tile3`` VSS (``make check-ir-total``, run ``top_route_b``)
+     - worst 14.63 mV, ``u_tile0`` VDD (``make check-ir-total``, run ``top_route_e``)
 
-The total over the tiles stays within the limit, but the spine's worst VDD drop would
-be 25 mV at 1.25 times, over it. The top's power in that run, 245.92 mW, counts each
-tile at the 18.71 mW of the tile before its ECO round, and the SRAMs only by their
-typical-only models and the specification's estimates, so the top's power and drop are
-estimates.
+Both levels stay within their shares, and every node of the die within the limit. The
+top's power in that run, 255.92 mW, counts each tile at the 19.79 mW of its own
+sign-off run, and the SRAMs only by their typical-only models and the specification's
+estimates, so the top's power and drop are estimates.

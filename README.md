@@ -9,19 +9,20 @@ per antenna, bin and layer on a 256-bit AXI4-Stream output to the detector. It i
 as two levels: `chest_tile`, a hardened partition placed eight times, and `chest_top`,
 which holds the tiles, twelve SRAMs and the shared logic.
 
-![chest_top after routing](runs/top_route_d.png)
+![chest_top after routing](runs/top_route_e.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (run `tile_signoff_c`). The top
-was rebuilt on it with supply rings at the SRAMs' row ends, layer capacitance fitted to
-its extraction, repeaters on the long spine nets and a clock tree laid out on free
-sites (run `top_route_d`). Its static drop now passes, 1.33% on VDD and 1.28% on VSS,
-the total drop over every node of the die at 1.25 times the virus power is at most
-14.62 mV against 21 mV, and the flat clock skew is 89.0 ps. It misses hold at FF by 16.6 ps at the coefficient banks'
-inputs, slew on one net (4 pins, 354.3 ps at SS) and clock pin slew at TT (9 pins,
-61.7 ps), because the top's ECO round is off: its incremental route restarted on a pin
-without an access point after 70 minutes. The misses stand in `signoff/pending` with
-their figures. `make signoff` has not yet run from a clean checkout on this flow, and flat
-timing has not run on this top; the flat clock insertion is 597.8 ps against 595 ps.
+**Status: not signed off.** The tile gives SIGNOFF PASS (run `tile_signoff_c`). The top,
+rebuilt on it with the wire resistance of its global-route estimate restored, a hold
+margin at the SRAM inputs, wide clock leaves split and a threshold-swap ECO stage (run
+`top_route_e`, commit e1e3f9c), passes every sign-off check but one: setup (+2.8 ps at
+SS), hold (+0.8 ps at FF), clocks, power, IR (1.33% VDD, 1.28% VSS), DRC and LVS pass,
+and 4 pins of one 121 um M2 net miss the slew limit (364.8 ps at SS against 320 ps). The
+project's checks pass on this build: flat timing in both modes at SS and FF, the flat
+clock tree (588.3 ps insertion, 83.6 ps skew at SS), the total drop over every node at
+1.25 times the virus power, SLVT, utilization, scan shift and the four-state reset
+simulation. The remaining misses stand in `signoff/pending`. `make signoff` has not run
+from a clean checkout on this flow: the two levels' stages take about eight hours in a
+row, longer than a working session here.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -45,31 +46,31 @@ review or a failing test, written in its commit.
 | tile power under the virus | | 19.79 mW at TT | sign-off, run `tile_signoff_c` |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319%, VSS 0.368% (2.58 mV) | sign-off, run `tile_eco_c` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded in `runs/signoff.csv` | run `tile_signoff_c`, commit bd83e46 |
-| top setup at SS, routed and extracted | met | +8.8 ps | sign-off, run `top_route_d` |
-| top hold at FF | met | -16.6 ps on 55 endpoints at the coefficient banks' inputs (ECO round off) | sign-off, run `top_route_d` |
-| top slew | 320 ps | 4 pins up to 354.3 ps at SS on one net; the broadcast buses pass (45 pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_d` |
-| top clock pin slew at TT | 60 ps | 9 of 8,034 pins, up to 61.7 ps (16 up to 74.9 ps in run `top_route_b`) | sign-off, run `top_route_d` |
-| top global-route overflow, router markers | none | 0, 0 (481,600 um at global route) | run `top_route_d` |
-| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `top_route_d` |
-| top static IR drop | 2% per rail | VDD 1.33% (9.30 mV), VSS 1.28% (2.85% and 1.89% in run `top_route_b`) | sign-off, run `top_route_d` |
+| top setup at SS, routed and extracted | met | +2.8 ps (+8.8 ps in run `top_route_d`) | sign-off, run `top_route_e`, commit e1e3f9c |
+| top hold at FF | met | +0.8 ps (-16.6 ps at the coefficient banks' inputs in run `top_route_d`) | sign-off, run `top_route_e` |
+| top slew | 320 ps | 4 pins on one 121 um M2 net, 364.8 ps at SS, 342.0 ps at TT, 330.1 ps at FF (listed in `signoff/pending`); the broadcast buses pass (45 pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_e` |
+| top clock pin slew at TT | 60 ps | met (9 pins up to 61.7 ps in run `top_route_d`) | sign-off, run `top_route_e` |
+| top global-route overflow, router markers | none | 0, 0 (481,438 um at global route) | run `top_route_e` |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass | sign-off, run `top_route_e` |
+| top static IR drop | 2% per rail | VDD 1.33% (9.31 mV), VSS 1.28% (8.94 mV); 2.85% and 1.89% in run `top_route_b` | sign-off, run `top_route_e` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
-| SLVT share | at most 35% per level | tile 1.52%, top 0.10% (final) | `scripts/check_slvt.tcl`, runs `tile_signoff_a`, `top_route_b` |
-| utilization after routing | tile core 70%, spine rows 50% | tile 59.2%, spine 24.7% (final) | `scripts/check_utilization.tcl`, runs `tile_signoff_a`, `top_route_b` |
+| SLVT share | at most 35% per level | tile 1.51%, top 0.06% (final) | `make check-slvt`, runs `tile_eco_c`, `top_route_e` |
+| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 27.7% (final) | `make check-utilization`, runs `tile_eco_c`, `top_route_e` |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
 | channels between tiles | at most 10 um | 5.184 um, no cells (columns 118.8 um apart, 22 supply strap pitches) | run `top_route_d` |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b` (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | 597.8 ps and 89.0 ps at SS, skew 58.4 ps at FF, flat over every core_clk register after routing (604.2 and 116.3 ps in run `top_route_b`) | `make check-clock-tree`, run `top_route_d` |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +14.8 ps and 26.6 ps at SS, -18.4 ps and 21.1 ps at FF | `make check-clock-tree`, run `top_route_d` |
-| flat timing across the levels | met in both modes at SS and FF | setup -15.6 ps at SS (the tile's miss, 8 times); hold -6.7 ps at FF in func, -0.0 ps in shift; the rest met | `make flat-timing`, run `top_route_b` |
-| top hold buffers | | 373 after the tree, 500 after global route (6,884 and 1,192 in run `top_route_a`) | run `top_route_b` |
-| fft_clk balance | within 30 ps of core_clk, 50 ps skew | +11.3 ps at SS after the tree | run `top_route_b` |
-| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.62 mV (VDD, u_tile0), 14.17 mV (VSS); spine 11.63 mV | `make check-ir-total`, run `top_route_d` |
-| four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, commit 3a12458 |
-| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_b` |
-| top power under the virus | | 256 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_d` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | 588.3 ps and 83.6 ps at SS, skew 59.6 ps at FF, flat over every core_clk register after routing (597.8 and 89.0 ps in run `top_route_d`) | `make check-clock-tree`, run `top_route_e` |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +14.9 ps and 38.2 ps at SS, -18.5 ps and 28.5 ps at FF | `make check-clock-tree`, run `top_route_e` |
+| flat timing across the levels | met in both modes at SS and FF | met: func setup +2.8 ps at SS, hold +0.8 ps at FF; shift hold +5.9 ps at FF | `make flat-timing`, run `top_route_e` |
+| top hold buffers | | 2,076 after the tree, 5,358 after global route | run `top_route_e` |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV | `make check-ir-total`, run `top_route_e` |
+| four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, run `top_route_e` |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_e` |
+| top power under the virus | | 255.92 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_e` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failed on one net's slew at FF, which had no pending row; with the row listed, electrical is OPEN | sign-off, run `top_route_e` |
 | `make signoff` as one command | runs to the end | 8 passed, 1 open (the tile's sign-off), 3 failed (the top's sign-off, flat timing, clock tree), 2 h 30 min | run `make_signoff_a` |
 | CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c) | clean clone, empty HOME |
 
@@ -145,19 +146,16 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, plan, integration notes, review, verification |
 | `runs/` | run table and run records |
-| `scripts/` | CI and sign-off drivers, the project's own checks, IR map and layout picture, Zadoff-Chu table generator |
+| `scripts/` | CI and sign-off drivers, the project's own checks, IR map, IR hot-spot table and layout picture, Zadoff-Chu table generator |
 | `tests/cases/` | inputs of the project's own checks, such as the floorplan check's fault |
 
 ## Open items
 
-- The sign-off misses of both levels are listed in `signoff/pending` item by item.
-- The top's ECO round is off: an incremental round walked the whole die in every
-  detailed route pass and restarted on a pin without an access point after 70 minutes
-  (run `top_route_d`); rerouting every net, as the tile's round does, costs about 100
-  minutes. The top's hold, slew and clock slew misses wait for it.
-- The flat clock insertion is 597.8 ps against 595 ps (skew 89.0 ps passes, run
-  `top_route_d`); the latest flops are the sequencer's. Flat timing across the levels
-  has not run on that top.
+- The misses are listed in `signoff/pending` item by item. The top's is one net: a
+  placement buffer drives 121 um of M2, which the clock tree stage's repeater spacing
+  (150 um, set for the upper layers) leaves whole. Its repeater needs a reroute, and the
+  top's ECO stage swaps thresholds only, so that no wire is routed again.
+- The top's setup margin at SS is 2.8 ps and its hold margin at FF 0.8 ps.
 - `make signoff` has not run from a clean checkout on the present flow.
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
