@@ -21,8 +21,7 @@ load_stage 7_3_fill.odb
 set_propagated_clock [all_clocks]
 
 # parasitics
-# each corner reads the SPEF itself: one read for several corners left the
-# fast corner's hold several ps off
+# each corner reads the SPEF on its own
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build/7_3_fill.spef
 }
