@@ -220,7 +220,7 @@ Hot spots
 
 The tables give the worst static drop of each part of a level under the virus and at
 1.25 times its power, from the sign-off command's node voltages
-(``scripts/ir_hot_spots.py``). Cells that draw no current (fillers and taps) are left
+(``scripts/ir_hot_spots.py`` on the runs' sign-off folders). Cells that draw no current (fillers and taps) are left
 out.
 
 In the tile the MAC lanes are the hot spot, as the specification expects, with the
@@ -239,27 +239,27 @@ with setup +3.5 ps at SS and hold +6.2 ps at FF):
    * - lane[3].u_lane
      - 2.20 / 2.76
      - 2.58 / 3.23
-     - ``lane\[3\].u_lane/place4925`` (VSS)
+     - ``lane[3].u_lane/place4925`` (VSS)
    * - lane[1].u_lane
      - 2.21 / 2.76
      - 2.35 / 2.94
-     - ``lane\[1\].u_lane/place5051`` (VSS)
+     - ``lane[1].u_lane/place5051`` (VSS)
    * - lane[2].u_lane
      - 2.23 / 2.79
      - 2.26 / 2.83
-     - ``lane\[2\].u_lane/place4988`` (VSS)
+     - ``lane[2].u_lane/place4988`` (VSS)
    * - clock tree
      - 2.16 / 2.70
      - 2.23 / 2.79
      - ``clkbuf_leaf_92_core_clk_regs`` (VSS)
-   * - u_est_pack
-     - 2.13 / 2.67
-     - 2.22 / 2.78
-     - ``u_est_pack/place4077`` (VSS)
    * - port registers and buffers
      - 2.05 / 2.56
      - 2.22 / 2.78
      - ``_231_`` (VSS)
+   * - u_est_pack
+     - 2.13 / 2.67
+     - 2.22 / 2.78
+     - ``u_est_pack/place4077`` (VSS)
    * - u_despread
      - 1.76 / 2.20
      - 1.97 / 2.46
@@ -267,7 +267,7 @@ with setup +3.5 ps at SS and hold +6.2 ps at FF):
    * - lane[0].u_lane
      - 1.80 / 2.25
      - 1.87 / 2.34
-     - ``lane\[0\].u_lane/_9059_`` (VSS)
+     - ``lane[0].u_lane/_9059_`` (VSS)
    * - u_xbar
      - 1.51 / 1.89
      - 1.80 / 2.25

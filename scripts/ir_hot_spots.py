@@ -1,40 +1,23 @@
 #!/usr/bin/env python3
 """Hot spots of the static IR drop of one level, from the sign-off command's node voltages.
 
-usage: ir_hot_spots.py IR_DIR [IR_DIR ...] --level tile|top [--names RUN ...] [--share 0.5]
+usage: ir_hot_spots.py LEVEL_DIR [LEVEL_DIR ...] --level tile|top [--names RUN ...] [--share 0.5]
 
-Each IR_DIR is the ir/ folder of a sign-off run, holding VDD.voltage.csv and
-VSS.voltage.csv. The tile's nodes are grouped by the unit that holds their cell
-(the first part of the instance name); the top's into the SRAMs' and the tiles' supply pins,
-the spine's cells within 10 um of an SRAM's outline, and the other spine cells. For each
-group the worst drop on each rail is printed at the virus's power and at 1.25
+Each LEVEL_DIR is the folder of a level's sign-off run, whose ir/ folder holds
+VDD.voltage.csv and VSS.voltage.csv; they are read as the total drop check reads
+them. The tile's nodes are grouped by the unit that holds their cell (the first
+part of the instance name); the top's into the SRAMs' and the tiles' supply pins,
+the spine's cells within 10 um of an SRAM's outline, and the other spine cells. For
+each group the worst drop on each rail is printed at the virus's power and at 1.25
 times it, for every run given, as an RST list-table.
 """
 import argparse
-import csv
 import sys
 from pathlib import Path
 
-# the sign-off command solves the grid at the kit's typical corner, 0.70 V
-SUPPLY = 0.70
-SCALE = 1.25
+from check_ir_total import FACTOR, Unreadable, read_pins
+
 NEAR_SRAM = 10.0
-
-
-def read_nodes(path):
-    nodes = []
-    with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        header = next(reader)
-        if header[:6] != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
-            sys.exit(f"ir_hot_spots: unexpected header in {path}: {header}")
-        for row in reader:
-            if len(row) != 6:
-                sys.exit(f"ir_hot_spots: unparsed line in {path}: {row}")
-            nodes.append((row[0], float(row[3]), float(row[4]), float(row[5])))
-    if not nodes:
-        sys.exit(f"ir_hot_spots: no nodes in {path}")
-    return nodes
 
 
 # SRAM outlines (width, height in um) from the plan's memory table. the voltage
@@ -72,7 +55,7 @@ def top_group(instance, x, y, boxes):
 
 
 def tile_group(instance):
-    name = instance.replace("\\", "")
+    name = instance
     if name.startswith("clkbuf") or name.startswith("clock"):
         return "clock tree"
     if "/" in name:
@@ -80,15 +63,17 @@ def tile_group(instance):
     return "port registers and buffers"
 
 
-def worst_drops(ir_dir, net, level):
-    nodes = read_nodes(Path(ir_dir) / f"{net}.voltage.csv")
+def worst_drops(level_dir, net, level):
+    try:
+        _, pins = read_pins(Path(level_dir), net)
+    except Unreadable as error:
+        sys.exit(f"ir_hot_spots: {error}")
+    nodes = [(instance, x / 1000, y / 1000, drop) for drop, instance, x, y in pins]
     boxes = sram_boxes(nodes) if level == "top" else {}
-    ground = net.startswith("VSS")
     worst = {}
-    for instance, x, y, voltage in nodes:
+    for instance, x, y, drop in nodes:
         if instance.startswith(IDLE):
             continue
-        drop = voltage if ground else SUPPLY - voltage
         group = top_group(instance, x, y, boxes) if level == "top" else tile_group(instance)
         if group not in worst or drop > worst[group][0]:
             worst[group] = (drop, instance)
@@ -97,7 +82,7 @@ def worst_drops(ir_dir, net, level):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("ir_dirs", nargs="+")
+    parser.add_argument("level_dirs", nargs="+")
     parser.add_argument("--level", choices=["tile", "top"], required=True)
     parser.add_argument("--names", nargs="+", help="a name for each run, in the table's header")
     parser.add_argument("--share", type=float, default=0.5,
@@ -105,34 +90,34 @@ def main():
     args = parser.parse_args()
 
     runs = []
-    for ir_dir in args.ir_dirs:
-        runs.append({net: worst_drops(ir_dir, net, args.level) for net in ("VDD", "VSS")})
+    for level_dir in args.level_dirs:
+        runs.append({net: worst_drops(level_dir, net, args.level) for net in ("VDD", "VSS")})
 
     last = runs[-1]
     peak = max(drop for net in last.values() for drop, _ in net.values())
     groups = sorted(
         {group for net in last.values() for group, (drop, _) in net.items() if drop >= args.share * peak},
-        key=lambda group: -max(last[net].get(group, (0.0, ""))[0] for net in last),
+        key=lambda group: (-max(last[net].get(group, (0.0, ""))[0] for net in last), group),
     )
 
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
     print("   * - hot spot")
-    names = args.names or args.ir_dirs
-    if len(names) != len(args.ir_dirs):
+    names = args.names or args.level_dirs
+    if len(names) != len(args.level_dirs):
         sys.exit("ir_hot_spots: give one name for each run")
     for name in names:
         for net in ("VDD", "VSS"):
-            print(f"     - {net}, {name} (mV, x1 / x{SCALE})")
+            print(f"     - {net}, {name} (mV, x1 / x{FACTOR})")
     print("     - worst node, last run")
     for group in groups:
         print(f"   * - {group}")
         for run in runs:
             for net in ("VDD", "VSS"):
                 if group in run[net]:
-                    drop = run[net][group][0] * 1000
-                    print(f"     - {drop:.2f} / {drop * SCALE:.2f}")
+                    drop = run[net][group][0]
+                    print(f"     - {drop:.2f} / {drop * FACTOR:.2f}")
                 else:
                     print("     - no node")
         worst_net = max(("VDD", "VSS"), key=lambda net: last[net].get(group, (0.0, ""))[0])
