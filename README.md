@@ -15,7 +15,8 @@ which holds the tiles, twelve SRAMs and the shared logic.
 rebuilt on it with the wire resistance of its global-route estimate restored, a hold
 margin at the SRAM inputs, wide clock leaves split and a threshold-swap ECO stage (run
 `top_route_e`, commit e1e3f9c), passes every sign-off check but one: setup (+2.8 ps at
-SS), hold (+0.8 ps at FF), clocks, power, IR (1.33% VDD, 1.28% VSS), DRC and LVS pass,
+SS), hold (+0.8 ps at FF), clocks, power, IR (1.33% VDD, 1.28% VSS), LVS and DRC (on the deck's 240 of 1,200
+windows) pass,
 and 4 pins of one 121 um M2 net miss the slew limit (364.8 ps at SS against 320 ps). The
 project's checks pass on this build: flat timing in both modes at SS and FF, the flat
 clock tree (588.3 ps insertion, 83.6 ps skew at SS), the total drop over every node at
@@ -51,7 +52,7 @@ review or a failing test, written in its commit.
 | top slew | 320 ps | 4 pins on one 121 um M2 net, 364.8 ps at SS, 342.0 ps at TT, 330.1 ps at FF (listed in `signoff/pending`); the broadcast buses pass (45 pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_e` |
 | top clock pin slew at TT | 60 ps | met (9 pins up to 61.7 ps in run `top_route_d`) | sign-off, run `top_route_e` |
 | top global-route overflow, router markers | none | 0, 0 (481,438 um at global route) | run `top_route_e` |
-| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass | sign-off, run `top_route_e` |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `top_route_e` |
 | top static IR drop | 2% per rail | VDD 1.33% (9.31 mV), VSS 1.28% (8.94 mV); 2.85% and 1.89% in run `top_route_b` | sign-off, run `top_route_e` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
@@ -67,7 +68,7 @@ review or a failing test, written in its commit.
 | flat timing across the levels | met in both modes at SS and FF | met: func setup +2.8 ps at SS, hold +0.8 ps at FF; shift hold +5.9 ps at FF | `make flat-timing`, run `top_route_e` |
 | top hold buffers | | 2,076 after the tree, 5,358 after global route | run `top_route_e` |
 | static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV | `make check-ir-total`, run `top_route_e` |
-| four-state reset simulation | no control output unknown after reset | passes | `make reset-x`, run `top_route_e` |
+| four-state reset simulation | no control output unknown after reset | passes (RTL) | `make reset-x`, commit 859f0cb |
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_e` |
 | top power under the virus | | 255.92 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_e` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failed on one net's slew at FF, which had no pending row; with the row listed, electrical is OPEN | sign-off, run `top_route_e` |
