@@ -624,8 +624,20 @@ Liberty views and once flat with the tile's netlist and parasitics, in func mode
 and FF, in sessions run for this comparison whose scripts are not part of the
 repository. The views agree on hold to within 13.0 ps either way and on setup out of the
 tile at FF to within 5.3 ps, but give setup into the tile 24.2 to 68.2 ps more slack at
-SS than flat timing does, and out of the tile up to 29.6 ps more. The cause of that
-gap was not traced. Every boundary path keeps at least 25.1 ps of setup and 25.6 ps of
+SS than flat timing does, and out of the tile up to 29.6 ps more.
+
+Two causes of the gap into the tiles were found by timing both sides again at SS with
+the derates removed and by reading the worst path into ``u_tile2`` on each side. The
+flat run applies the 5% derate to the tile's own cells, while a setup value of the view
+is a timing check and is not derated. This accounts for 10.5 to 15.2 ps of the gap,
+depending on the tile. The rest, 10.5 to 53.0 ps, comes from the input transition.
+The views are written without a port driver, so each setup and hold value is one
+number taken at an ideal edge, while the top drives some tile pins slowly. On the worst
+path the scan input net reaches ``u_tile2/scan_in[3]`` with a 280.8 ps transition,
+and the first buffer inside the tile takes 71.3 ps on that edge, so the pin's setup
+value is -14.1 ps flat against -62.1 ps in the view. The same slow edges make hold into
+the tiles up to 25.7 ps better flat than with the views once the derates are removed.
+The gap out of the tiles was not traced. Every boundary path keeps at least 25.1 ps of setup and 25.6 ps of
 hold flat, so no boundary path is near its limit, but a top built on these views should
 leave that margin on the tile's inputs or be judged flat (``make flat-timing``).
 
