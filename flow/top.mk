@@ -140,12 +140,13 @@ $(TOP_BUILD)/7_4_extract.sha: flow/platform.tcl flow/extract.tcl $(TOP_BUILD)/7_
 $(TOP_BUILD)/7_3_fill.spef: $(TOP_BUILD)/7_4_extract.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/extract.tcl,$(TOP_BUILD)/logs/7_4_extract.log)
 
-# repair on the routed database, by threshold swaps that leave every wire as
-# it is
+# repair on the routed database by threshold swaps, and repeaters routed on
+# their own, with the detailed route's thread count
 $(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef FORCE
-	$(call stamp,$^,TOP_THREADS)
+	$(call stamp,$^,TOP_ROUTE_THREADS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
-	$(call run,$(TOP_ENV) CORNERS="SS FF" $(TOP_RUN) flow/top/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
+	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CORNERS="SS FF" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
 
 # final database, netlist, parasitics and GDS
 $(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE
