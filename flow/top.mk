@@ -17,7 +17,7 @@ TOP_PLACE := flow/platform.tcl flow/place.tcl flow/top/place.tcl flow/top/layer_
 # detailed routing, most of the top's run time, takes more threads than the
 # other stages, which share the machine with the tile's runs
 TOP_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_THREADS ?= 14
 TOP_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREADS=$(TOP_THREADS) \
@@ -122,12 +122,13 @@ $(TOP_BUILD)/7_1_grt.odb: $(TOP_BUILD)/7_1_grt.sha
 	$(call run,$(TOP_ENV) CORNERS="SS FF" ROUTE_SETTINGS=flow/top/route.tcl \
 	  $(TOP_RUN) flow/global_route.tcl,$(TOP_BUILD)/logs/7_1_grt.log)
 
-$(TOP_BUILD)/7_2_route.sha: flow/platform.tcl flow/detail_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl \
-    $(TOP_BUILD)/7_1_grt.odb FORCE
+# repeaters on long M2 runs, then the detailed route
+$(TOP_BUILD)/7_2_route.sha: flow/platform.tcl flow/top/detail_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl \
+    $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_BUILD)/7_1_grt.odb FORCE
 	$(call stamp,$^,TOP_ROUTE_THREADS)
 $(TOP_BUILD)/7_2_route.odb: $(TOP_BUILD)/7_2_route.sha
-	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_SETTINGS=flow/top/route.tcl \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/detail_route.tcl,$(TOP_BUILD)/logs/7_2_route.log)
+	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CORNERS=SS ROUTE_SETTINGS=flow/top/route.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/detail_route.tcl,$(TOP_BUILD)/logs/7_2_route.log)
 
 $(TOP_BUILD)/7_3_fill.sha: flow/platform.tcl flow/fill.tcl $(TOP_BUILD)/7_2_route.odb FORCE
 	$(call stamp,$^,TOP_THREADS)
@@ -140,13 +141,12 @@ $(TOP_BUILD)/7_4_extract.sha: flow/platform.tcl flow/extract.tcl $(TOP_BUILD)/7_
 $(TOP_BUILD)/7_3_fill.spef: $(TOP_BUILD)/7_4_extract.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/extract.tcl,$(TOP_BUILD)/logs/7_4_extract.log)
 
-# repair on the routed database by threshold swaps, and repeaters routed on
-# their own, with the detailed route's thread count
+# repair on the routed database, by threshold swaps that leave every wire as
+# it is
 $(TOP_BUILD)/8_eco.sha: $(TOP_ECO) $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef FORCE
-	$(call stamp,$^,TOP_ROUTE_THREADS)
+	$(call stamp,$^,TOP_THREADS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
-	$(call run,$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) CORNERS="SS FF" \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS) flow/top/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
+	$(call run,$(TOP_ENV) CORNERS="SS FF" $(TOP_RUN) flow/top/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
 
 # final database, netlist, parasitics and GDS
 $(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE

@@ -131,7 +131,7 @@ macro or an open supply pin fails it.
 
 Each stage saves a database under `build/LEVEL/` and is redone when the content of
 its inputs changes. Placement and routing depend on the thread count, so each level's
-is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, and `TOP_ROUTE_THREADS` 12 for the top's detailed route). `build/` is not part of the repository.
+is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, and `TOP_ROUTE_THREADS` 14 for the top's detailed route). `build/` is not part of the repository.
 The SRAM models' Liberty is typical-only, so every figure that rests on the SRAMs
 (their timing with a 10% derate, their power of 3.0 and 2.0 mW) is an estimate.
 
