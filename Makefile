@@ -86,6 +86,18 @@ $(CLOCK_TREE_RUNS): check-clock-tree-%:
 	$(call run,$(FLAT_ENV) CORNER=$* REPORT=$(FLAT_BUILD)/clock_tree_$*.txt $(STA_RUN) scripts/check_clock_tree.tcl,$(FLAT_BUILD)/logs/clock_tree_$*.log)
 	@grep -E "^(PASS|FAIL) |^ +(core|fft)_clk " $(FLAT_BUILD)/clock_tree_$*.txt
 
+# the tile's views against its flat timing, over the paths through each
+# tile's pins in func mode
+VIEWS_VS_FLAT_RUNS := $(addprefix views-vs-flat-,ss ff)
+.PHONY: views-vs-flat $(VIEWS_VS_FLAT_RUNS)
+views-vs-flat: $(VIEWS_VS_FLAT_RUNS)
+
+$(VIEWS_VS_FLAT_RUNS): views-vs-flat-%:
+	$(call run,$(FLAT_ENV) CORNER=$* REPORT=$(FLAT_BUILD)/boundary_flat_$*.txt $(STA_RUN) scripts/boundary_slack.tcl,$(FLAT_BUILD)/logs/boundary_flat_$*.log)
+	$(call run,$(FLAT_ENV) CORNER=$* TILE_VIEW=$(TOP_VIEWS)/chest_tile_$*.lib REPORT=$(FLAT_BUILD)/boundary_views_$*.txt \
+	  $(STA_RUN) scripts/boundary_slack.tcl,$(FLAT_BUILD)/logs/boundary_views_$*.log)
+	@python3 scripts/compare_boundary.py $(FLAT_BUILD)/boundary_flat_$*.txt $(FLAT_BUILD)/boundary_views_$*.txt
+
 # hand-off
 # each level's files from its final database are gathered under
 # build/handoff/LEVEL with their checksums

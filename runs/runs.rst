@@ -259,3 +259,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 router markers, DRC pass
      - 5,709 um2 of cells, 583 repeaters, 2,076 + 5,358 hold buffers
+   * - :doc:`top_eco_b`
+     - 986720a
+     - top
+     - ECO stage with one repeater and an incremental route, stopped by the router on DRT-1231
+     - +2.8 (extracted, before the repeater)
+     - 0
+     - +0.8 at FF (extracted, before the repeater)
+     - not run
+     - 928 router markers after pass 2
+     - 1 repeater, not kept

@@ -57,9 +57,15 @@ read_liberty [input $platform/lib/NLDM/fakeregfile_128x64.lib]
 
 # netlists
 # the tile's netlist follows the top's, so that each copy links to the
-# tile's own cells. no Liberty view of the tile is read
+# tile's own cells. where TILE_VIEW names the tile's Liberty view, that view
+# stands in for the tile's netlist and parasitics instead
+set tile_view [expr {[info exists ::env(TILE_VIEW)] ? $::env(TILE_VIEW) : ""}]
 read_verilog [input $top_out/layout/final.v]
-read_verilog [input $tile_out/layout/final.v]
+if {$tile_view eq ""} {
+  read_verilog [input $tile_out/layout/final.v]
+} else {
+  read_liberty [input $tile_view]
+}
 link_design chest_top
 
 set tiles [get_cells -filter "ref_name == chest_tile" *]
@@ -69,8 +75,11 @@ if {[llength $tiles] == 0} {
 set tile_names {}
 foreach tile $tiles {
   set name [get_full_name $tile]
-  if {![get_property $tile is_hierarchical]} {
+  if {$tile_view eq "" && ![get_property $tile is_hierarchical]} {
     stop "$name is linked as a leaf cell, not to the tile's netlist"
+  }
+  if {$tile_view ne "" && [get_property $tile is_hierarchical]} {
+    stop "$name is linked to a netlist, not to the tile's view"
   }
   lappend tile_names $name
 }
@@ -78,8 +87,10 @@ puts "tiles [llength $tile_names]: [join $tile_names]"
 
 # parasitics
 read_spef [input $top_out/parasitics/$corner.spef]
-foreach name $tile_names {
-  read_spef -path $name [input $tile_out/parasitics/$corner.spef]
+if {$tile_view eq ""} {
+  foreach name $tile_names {
+    read_spef -path $name [input $tile_out/parasitics/$corner.spef]
+  }
 }
 
 # annotation
@@ -127,5 +138,9 @@ dict for {level names} $missing {
   }
 }
 if {$failures == 0} {
-  verdict 1 "parasitics on every loaded pin, top and [llength $tile_names] tiles"
+  if {$tile_view eq ""} {
+    verdict 1 "parasitics on every loaded pin, top and [llength $tile_names] tiles"
+  } else {
+    verdict 1 "parasitics on every loaded pin of the top, [llength $tile_names] tiles as views"
+  }
 }
