@@ -103,8 +103,8 @@ make targets, and runs by their records in ``runs/``.
        and OCV on the unshared clock paths.
      - moderate
      - 550 ps on the top's side, 380 ps on the tile's side, 70 ps reserved.
-     - ``make flat-timing`` in both modes at SS and FF (run ``top_route_e``, on the
-       signed-off tile). It passes: setup +2.8 ps at SS, hold +0.8 ps at FF.
+     - ``make flat-timing`` in both modes at SS and FF (run ``top_route_f``, on the
+       signed-off tile). It passes: setup +3.5 ps at SS, hold +0.4 ps at FF.
    * - R11
      - The tile's IR analysis fed along its whole M6 pins, and the top's seeing no
        resistance inside the tile, count the M6 segments between M7 landings in

@@ -4,7 +4,7 @@ Integration notes
 Senica-CHEST sits between the FFT block, which drives its eight input streams, and the
 detector, which takes its output stream into channel memory. These notes give what the
 chip around it must provide and what it can rely on. Every measured figure names the
-run that gave it. Runs ``top_route_d`` and ``top_route_e`` are built on the signed-off
+run that gave it. Runs ``top_route_d`` to ``top_route_f`` are built on the signed-off
 tile, earlier runs of the top on the tile before its ECO round.
 
 Neighbours
@@ -346,11 +346,15 @@ both modes:
    * - ``top_route_e`` (the same grid)
      - +2.8 ps
      - +0.8 ps
+   * - ``top_route_f`` (the same grid, repeaters on long M2 runs)
+     - +16.0 ps
+     - +0.4 ps
 
 The total drop of each tile's rails, the top's drop at the tile's feed points plus the
 tile's own drop, is judged over every node of the die by ``make check-ir-total`` at 1.25
 times the virus power: at most 14.63 mV on VDD (``u_tile0``) and 14.17 mV on VSS
-(``u_tile6``), and 11.64 mV on the spine's own VDD, against 21 mV (run ``top_route_e``).
+(``u_tile6``), and 11.64 mV on the spine's own VDD, against 21 mV (runs ``top_route_e``
+and ``top_route_f``).
 
 Power virus
 -----------
@@ -527,8 +531,10 @@ The tile holds no SRAM, so its own timing, power and drop do not rest on these m
 Open items
 ----------
 
-The tile is signed off (SIGNOFF PASS, run ``tile_signoff_c``). The top is not: every
-sign-off check passes but the slew limit on one net (run ``top_route_e``).
+Both levels give SIGNOFF PASS on a build made stage by stage: the tile in run
+``tile_signoff_c`` and the top in run ``top_route_f``. The design is not signed off,
+since the specification asks for one ``make signoff`` from a clean checkout, and that
+has not run.
 
 .. list-table::
    :header-rows: 1
@@ -537,16 +543,16 @@ sign-off check passes but the slew limit on one net (run ``top_route_e``).
    * - item
      - figure
      - run
-   * - slew, func and shift, SS, TT and FF
-     - 4 pins over 320 ps, worst 364.8 ps at SS, 342.0 ps at TT and 330.1 ps at FF, on
-       one net: a placement buffer (``place5852``) driving 121 um of M2 to four AO22
-       inputs. A repeater on it needs a reroute, which the top's ECO stage does not do
-     - ``top_route_e``
-   * - setup margin at SS, hold margin at FF
-     - +2.8 ps and +0.8 ps, met
-     - ``top_route_e``
-
-``make signoff`` has not run from a clean checkout on this flow.
+   * - hold margin at FF
+     - +0.4 ps in flat timing, +0.36 ps in the top's sign-off
+     - ``top_route_f``
+   * - setup margin at SS
+     - +3.5 ps flat, on a path inside a tile; +16.0 ps in the top's sign-off
+     - ``top_route_f``
+   * - SRAM activity in the virus
+     - the coefficient banks and estimate memories are not active every cycle
+       (``signoff/pending``)
+     - ``make virus-activity``
 
 Hand-off views
 --------------
@@ -617,17 +623,18 @@ tile of run ``tile_eco_c``, the files of both levels had the same checksums. Tha
 was built on the tile of run ``tile_route_a``, so those files served as a test of
 the writers and not as a hand-off.
 
-The tile's views were checked against flat timing on run ``top_route_e``: each tile's
-boundary paths, into the tile through its input pins and out of it through its output
-pins (clock and scan enable left out), were timed once in the top with the tile's
-Liberty views and once flat with the tile's netlist and parasitics, in func mode at SS
-and FF, in sessions run for this comparison whose scripts are not part of the
-repository. The views agree on hold to within 13.0 ps either way and on setup out of the
-tile at FF to within 5.3 ps, but give setup into the tile 24.2 to 68.2 ps more slack at
-SS than flat timing does, and out of the tile up to 29.6 ps more.
+``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off
+folders of both levels it times each tile's boundary paths, into the tile through its
+input pins and out of it through its output pins (clock and scan enable left out), once
+with the tile's Liberty view and once flat with the tile's netlist and parasitics, in
+func mode at SS and FF. On run ``top_route_f`` the views agree on hold to within 13.0 ps
+either way and on setup out of the tile at FF to within 5.0 ps, but give setup into the
+tile 23.9 to 59.1 ps more slack at SS than flat timing does (15.0 to 35.6 ps at FF), and
+out of the tile up to 29.1 ps more at SS.
 
-Two causes of the gap into the tiles were found by timing both sides again at SS with
-the derates removed and by reading the worst path into ``u_tile2`` on each side. The
+Two causes of the gap into the tiles were found on run ``top_route_e``, in sessions whose
+scripts are not part of the repository, by timing both sides again at SS with the
+derates removed and by reading the worst path into ``u_tile2`` on each side. The
 flat run applies the 5% derate to the tile's own cells, while a setup value of the view
 is a timing check and is not derated. This accounts for 10.5 to 15.2 ps of the gap,
 depending on the tile. The rest, 10.5 to 53.0 ps, comes from the input transition.
@@ -637,7 +644,7 @@ path the scan input net reaches ``u_tile2/scan_in[3]`` with a 280.8 ps transitio
 and the first buffer inside the tile takes 71.3 ps on that edge, so the pin's setup
 value is -14.1 ps flat against -62.1 ps in the view. The same slow edges make hold into
 the tiles up to 25.7 ps better flat than with the views once the derates are removed.
-The gap out of the tiles was not traced. Every boundary path keeps at least 25.1 ps of setup and 25.6 ps of
+The gap out of the tiles was not traced. On run ``top_route_f`` every boundary path keeps at least 23.4 ps of setup and 24.9 ps of
 hold flat, so no boundary path is near its limit, but a top built on these views should
 leave that margin on the tile's inputs or be judged flat (``make flat-timing``).
 
@@ -649,26 +656,34 @@ leave that margin on the tile's inputs or be judged flat (``make flat-timing``).
      - worst slack flat
      - flat minus views, over the eight tiles
    * - setup SS, into the tiles
-     - 87.1 ps
-     - 50.5 ps
-     - -68.2 to -24.2 ps
+     - 78.4 ps
+     - 50.6 ps
+     - -59.1 to -23.9 ps
    * - setup SS, out of the tiles
-     - 27.6 ps
-     - 25.1 ps
-     - -29.6 to -2.2 ps
-   * - hold FF, into the tiles
-     - 22.2 ps
-     - 25.6 ps
-     - -6.2 to +8.7 ps
-   * - hold FF, out of the tiles
-     - 35.0 ps
-     - 28.5 ps
-     - -7.2 to -5.5 ps
+     - 34.6 ps
+     - 23.4 ps
+     - -29.1 to -5.0 ps
+   * - setup FF, into the tiles
+     - 226.9 ps
+     - 205.7 ps
+     - -35.6 to -15.0 ps
+   * - setup FF, out of the tiles
+     - 201.9 ps
+     - 197.9 ps
+     - -5.0 to -2.0 ps
    * - hold SS, into the tiles
-     - 42.5 ps
-     - 36.6 ps
-     - -11.9 to +10.4 ps
+     - 47.8 ps
+     - 36.1 ps
+     - -12.0 to +4.7 ps
    * - hold SS, out of the tiles
-     - 119.0 ps
-     - 109.4 ps
-     - -13.0 to -9.7 ps
+     - 117.8 ps
+     - 107.4 ps
+     - -13.0 to -10.4 ps
+   * - hold FF, into the tiles
+     - 24.7 ps
+     - 24.9 ps
+     - -6.2 to +5.5 ps
+   * - hold FF, out of the tiles
+     - 35.2 ps
+     - 28.7 ps
+     - -7.1 to -5.6 ps

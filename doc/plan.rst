@@ -416,7 +416,7 @@ The 595 ps of insertion and the 100 ps of skew are shared out between the levels
    * - every core_clk register, flat
      - 595 ps
      - 100 ps
-     - 504.7 to 588.3 ps, skew 83.6 ps (``make check-clock-tree``, run ``top_route_e``)
+     - 503.2 to 587.0 ps, skew 83.8 ps (``make check-clock-tree``, run ``top_route_f``)
 
 The tile's share holds its deepest branch, the window's gated clock, which has six
 stages (five BUFx12 and the gate) of 30 to 45 ps each (run ``tile_cts_a``). The top's
@@ -425,11 +425,11 @@ Each 120 um stage took 71 to 79 ps with the platform's wire estimate, and the ti
 were reached at 361 ps (run ``top_cts_a``). The 45 ps that remain let the top's
 registers of a column be delayed to the tiles' mean insertion behind the same tap.
 
-After routing, flat at SS, the tiles' registers arrive between 507.7 and 560.6 ps
-and the top's own between 504.7 and 588.3 ps, so both the latest register and the
+After routing, flat at SS, the tiles' registers arrive between 506.3 and 561.0 ps
+and the top's own between 503.2 and 587.0 ps, so both the latest register and the
 spread lie among the top's own registers, whose gated branches set them (run
-``top_route_e``). At FF the skew is 59.6 ps. The fft_clk mean is 14.9 ps after the
-core_clk mean at SS and 18.5 ps before it at FF, with 38.2 ps and 28.5 ps of skew.
+``top_route_f``). At FF the skew is 59.8 ps. The fft_clk mean is 15.2 ps after the
+core_clk mean at SS and 18.0 ps before it at FF, with 37.9 ps and 28.1 ps of skew.
 
 Clock trees
 ~~~~~~~~~~~

@@ -269,3 +269,13 @@ clocks. Overflow is the global-route estimate after placement.
      - not run
      - 928 router markers after pass 2
      - 1 repeater, not kept
+   * - :doc:`top_route_f`
+     - a6c0b04
+     - top
+     - GDS and sign-off, SIGNOFF PASS
+     - +16.0 (extracted)
+     - 0
+     - +0.4 at FF (extracted)
+     - 0
+     - 0 router markers, DRC pass
+     - 5,712 um2 of cells, 27 repeaters on long M2 runs before the detailed route

@@ -9,21 +9,18 @@ per antenna, bin and layer on a 256-bit AXI4-Stream output to the detector. It i
 as two levels: `chest_tile`, a hardened partition placed eight times, and `chest_top`,
 which holds the tiles, twelve SRAMs and the shared logic.
 
-![chest_top after routing](runs/top_route_e.png)
+![chest_top after routing](runs/top_route_f.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS (run `tile_signoff_c`). The top,
-rebuilt on it with the wire resistance of its global-route estimate restored, a hold
-margin at the SRAM inputs, wide clock leaves split and a threshold-swap ECO stage (run
-`top_route_e`, commit e1e3f9c), passes every sign-off check but one: setup (+2.8 ps at
-SS), hold (+0.8 ps at FF), clocks, power, IR (1.33% VDD, 1.28% VSS), LVS and DRC (on the deck's 240 of 1,200
-windows) pass,
-and 4 pins of one 121 um M2 net miss the slew limit (364.8 ps at SS against 320 ps). The
-project's checks pass on this build: flat timing in both modes at SS and FF, the flat
-clock tree (588.3 ps insertion, 83.6 ps skew at SS), the total drop over every node at
-1.25 times the virus power, SLVT, utilization, scan shift and the four-state reset
-simulation. The remaining misses stand in `signoff/pending`. `make signoff` has not run
-from a clean checkout on this flow: the two levels' stages take about eight hours in a
-row, longer than a working session here.
+**Status: not signed off.** Both levels give SIGNOFF PASS on a build made stage by
+stage: the tile in run `tile_signoff_c`, the top in run `top_route_f` (commit a6c0b04),
+which gives long M2 runs a repeater before the detailed route. The project's checks
+pass on that build: flat timing in both modes at SS and FF, the flat clock tree (587.0 ps
+insertion, 83.8 ps skew at SS), the total drop over every node at 1.25 times the virus
+power, SLVT, utilization, floorplan, scan shift and the four-state reset simulation. The
+specification signs the design off only on one `make signoff` from a clean checkout,
+which has not run: the two levels' stages take about eight hours in a row, longer than a
+working session here. The margins are thin: setup +16.0 ps at SS, hold +0.4 ps at FF.
+`signoff/pending` lists what the virus does not reach.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -47,31 +44,31 @@ review or a failing test, written in its commit.
 | tile power under the virus | | 19.79 mW at TT | sign-off, run `tile_signoff_c` |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319%, VSS 0.368% (2.58 mV) | sign-off, run `tile_eco_c` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded in `runs/signoff.csv` | run `tile_signoff_c`, commit bd83e46 |
-| top setup at SS, routed and extracted | met | +2.8 ps (+8.8 ps in run `top_route_d`) | sign-off, run `top_route_e`, commit e1e3f9c |
-| top hold at FF | met | +0.8 ps (-16.6 ps at the coefficient banks' inputs in run `top_route_d`) | sign-off, run `top_route_e` |
-| top slew | 320 ps | 4 pins on one 121 um M2 net, 364.8 ps at SS, 342.0 ps at TT, 330.1 ps at FF (listed in `signoff/pending`); the broadcast buses pass (45 pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_e` |
-| top clock pin slew at TT | 60 ps | met (9 pins up to 61.7 ps in run `top_route_d`) | sign-off, run `top_route_e` |
-| top global-route overflow, router markers | none | 0, 0 (481,438 um at global route) | run `top_route_e` |
-| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `top_route_e` |
-| top static IR drop | 2% per rail | VDD 1.33% (9.31 mV), VSS 1.28% (8.94 mV); 2.85% and 1.89% in run `top_route_b` | sign-off, run `top_route_e` |
+| top setup at SS, routed and extracted | met | +16.0 ps (+2.8 ps in run `top_route_e`) | sign-off, run `top_route_f`, commit a6c0b04 |
+| top hold at FF | met | +0.4 ps (-16.6 ps at the coefficient banks' inputs in run `top_route_d`) | sign-off, run `top_route_f` |
+| top slew | 320 ps | met, worst 297.6 ps at SS (one 121 um M2 net at 364.8 ps in run `top_route_e`, 45 bus pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_f` |
+| top clock pin slew at TT | 60 ps | met (9 pins up to 61.7 ps in run `top_route_d`) | sign-off, run `top_route_f` |
+| top global-route overflow, router markers | none | 0, 0 (481,438 um at global route, 425,218 um routed) | runs `top_route_e`, `top_route_f` |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `top_route_f` |
+| top static IR drop | 2% per rail | VDD 1.33% (9.31 mV), VSS 1.28% (8.94 mV); 2.85% and 1.89% in run `top_route_b` | sign-off, run `top_route_f` |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
 | top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
-| SLVT share | at most 35% per level | tile 1.51%, top 0.06% (final) | `make check-slvt`, runs `tile_eco_c`, `top_route_e` |
-| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 27.7% (final) | `make check-utilization`, runs `tile_eco_c`, `top_route_e` |
+| SLVT share | at most 35% per level | tile 1.51%, top 0.05% (final) | `make check-slvt`, runs `tile_eco_c`, `top_route_f` |
+| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 27.7% (final) | `make check-utilization`, runs `tile_eco_c`, `top_route_f` |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
 | channels between tiles | at most 10 um | 5.184 um, no cells (columns 118.8 um apart, 22 supply strap pitches) | run `top_route_d` |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b` (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | 588.3 ps and 83.6 ps at SS, skew 59.6 ps at FF, flat over every core_clk register after routing (597.8 and 89.0 ps in run `top_route_d`) | `make check-clock-tree`, run `top_route_e` |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +14.9 ps and 38.2 ps at SS, -18.5 ps and 28.5 ps at FF | `make check-clock-tree`, run `top_route_e` |
-| flat timing across the levels | met in both modes at SS and FF | met: func setup +2.8 ps at SS, hold +0.8 ps at FF; shift hold +5.9 ps at FF | `make flat-timing`, run `top_route_e` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | 587.0 ps and 83.8 ps at SS, skew 59.8 ps at FF, flat over every core_clk register after routing (597.8 and 89.0 ps in run `top_route_d`) | `make check-clock-tree`, run `top_route_f` |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +15.2 ps and 37.9 ps at SS, -18.0 ps and 28.1 ps at FF | `make check-clock-tree`, run `top_route_f` |
+| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS (inside a tile), hold +0.4 ps at FF; shift hold +4.0 ps at FF | `make flat-timing`, run `top_route_f` |
 | top hold buffers | | 2,076 after the tree, 5,358 after global route | run `top_route_e` |
-| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV | `make check-ir-total`, run `top_route_e` |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV | `make check-ir-total`, run `top_route_f` |
 | four-state reset simulation | no control output unknown after reset | passes (RTL) | `make reset-x`, commit 859f0cb |
-| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_e` |
-| top power under the virus | | 255.92 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_e` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, electrical failed on one net's slew at FF, which had no pending row; with the row listed, electrical is OPEN | sign-off, run `top_route_e` |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_f` |
+| top power under the virus | | 255.93 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_f` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv` (SIGNOFF FAIL on one net's slew in run `top_route_e`) | sign-off, run `top_route_f`, commit a6c0b04 |
 | `make signoff` as one command | runs to the end | 8 passed, 1 open (the tile's sign-off), 3 failed (the top's sign-off, flat timing, clock tree), 2 h 30 min | run `make_signoff_a` |
 | CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c) | clean clone, empty HOME |
 
@@ -126,6 +123,7 @@ macro or an open supply pin fails it.
 | `make virus-activity` | the power virus's activity (VCD and SAIF) over its power window, for the integrator's power tools |
 | `make scan-shift`, `make reset-x` | scan shift and four-state reset simulations |
 | `make check-slvt check-utilization flat-timing check-clock-tree check-ir-total` | the targets that the sign-off command does not measure |
+| `make views-vs-flat` | the tile's views against flat timing at each tile's pins |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the checks above |
 | `make ci` | the CI checks |
 
@@ -152,11 +150,9 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 
 ## Open items
 
-- The misses are listed in `signoff/pending` item by item. The top's is one net: a
-  placement buffer drives 121 um of M2, which the clock tree stage's repeater spacing
-  (150 um, set for the upper layers) leaves whole. Its repeater needs a reroute, and the
-  top's ECO stage swaps thresholds only, so that no wire is routed again.
-- The top's setup margin at SS is 2.8 ps and its hold margin at FF 0.8 ps.
+- The top's hold margin at FF is 0.4 ps, and the tile's own setup margin at SS 3.5 ps.
+- The tile's views give setup into the tiles up to 59.1 ps more slack than flat timing
+  (integration notes, Hand-off views), so the top is judged flat as well.
 - `make signoff` has not run from a clean checkout on the present flow.
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
