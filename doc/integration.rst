@@ -621,7 +621,8 @@ The view writers and the GDS stream give the same files from the same databases,
 GDS with its dates cleared. Written twice from the top of run ``top_route_b`` and the
 tile of run ``tile_eco_c``, the files of both levels had the same checksums. That top
 was built on the tile of run ``tile_route_a``, so those files served as a test of
-the writers and not as a hand-off.
+the writers and not as a hand-off. On run ``top_route_f`` the hand-off files were
+written once, and the test of two writes was not repeated.
 
 ``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off
 folders of both levels it times each tile's boundary paths, into the tile through its

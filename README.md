@@ -16,11 +16,11 @@ stage: the tile in run `tile_signoff_c`, the top in run `top_route_f` (commit a6
 which gives long M2 runs a repeater before the detailed route. The project's checks
 pass on that build: flat timing in both modes at SS and FF, the flat clock tree (587.0 ps
 insertion, 83.8 ps skew at SS), the total drop over every node at 1.25 times the virus
-power, SLVT, utilization, floorplan, scan shift and the four-state reset simulation. The
-specification signs the design off only on one `make signoff` from a clean checkout,
-which has not run: the two levels' stages take about eight hours in a row, longer than a
-working session here. The margins are thin: setup +16.0 ps at SS, hold +0.4 ps at FF.
-`signoff/pending` lists what the virus does not reach.
+power, SLVT, utilization, floorplan and scan shift, and the four-state reset simulation
+passes on the RTL. The specification signs the design off only on one `make signoff`
+from a clean checkout, which has not run: the two levels' stages take about eight hours
+in a row, longer than a working session here. Setup keeps 16.0 ps at SS and hold 0.4 ps
+at FF. `signoff/pending` lists what the virus does not reach.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
