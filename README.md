@@ -145,7 +145,7 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, plan, integration notes, review, verification |
 | `runs/` | run table and run records |
-| `scripts/` | CI and sign-off drivers, the project's own checks, IR map, IR hot-spot table and layout picture, Zadoff-Chu table generator |
+| `scripts/` | CI and sign-off drivers, the project's own checks, the views-against-flat comparison, IR map, IR hot-spot table and layout picture, Zadoff-Chu table generator |
 | `tests/cases/` | inputs of the project's own checks, such as the floorplan check's fault |
 
 ## Open items
