@@ -39,13 +39,4 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
 repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_args
 adopt_buffers
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-hold_static_ports
-report_stage 6_cts 10
-# buffers from the tree and repair get their supply pins here
-global_connect
-save_stage 6_cts
+finish_clock_tree

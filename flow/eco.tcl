@@ -152,10 +152,7 @@ if {$repaired} {
       }
     }
   }
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement -verbose
+  place_fillers
 }
 save_stage 8_eco
 

@@ -123,6 +123,47 @@ proc adopt_buffers {} {
   puts "adopted $adopted cells into the groups of their regions"
 }
 
+# the worst input slew on a net's loads
+proc worst_load_slew {net} {
+  set slew 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  return $slew
+}
+
+# the end of both levels' clock tree stages, after timing repair. buffers
+# from the tree and repair get their supply pins here
+proc finish_clock_tree {} {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+  hold_static_ports
+  report_stage 6_cts 10
+  global_connect
+  save_stage 6_cts
+}
+
+# detailed route of both levels, on the signal layers up to the level's top
+proc route_detail {} {
+  global build droute_iterations
+  set_routing_layers -signal M2-$::env(MAX_LAYER)
+  detailed_route -output_drc $build/reports/7_2_route_drc.rpt \
+    -droute_end_iter $droute_iterations -verbose 1
+  save_stage 7_2_route
+}
+
+# filler cells
+# fillers of every threshold, so that each gap takes its neighbours' implant.
+# no decap cells, since static drop does not gain from them
+proc place_fillers {} {
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

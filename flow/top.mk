@@ -11,6 +11,9 @@ TOP_SYNTH_SCRIPT ?= flow/synth.tcl
 TOP_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# the scan chains that placement stitches, as CLOCK:FIRST-LAST groups of scan_in
+# indices (flow/scan_stitch.tcl)
+TOP_SCAN_CHAINS := core_clk:16-19 fft_clk:20-21
 TOP_PLACE := flow/platform.tcl flow/place.tcl flow/top/place.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS)
 
 # thread counts, fixed because placement and routing results depend on them.
@@ -82,11 +85,11 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.sha
 
 # placement
 $(TOP_BUILD)/5_1_gpl.sha: $(TOP_PLACE) flow/scan_stitch.tcl $(TOP_BUILD)/4_scan.odb FORCE
-	$(call stamp,$^,TOP_THREADS)
+	$(call stamp,$^,TOP_THREADS TOP_SCAN_CHAINS)
 
 $(TOP_BUILD)/5_1_gpl.odb: $(TOP_BUILD)/5_1_gpl.sha
 	$(call run,$(TOP_ENV) PLACE_STEP=global PLACE_SETTINGS=flow/top/place.tcl SCAN_STITCH=flow/scan_stitch.tcl \
-	  SCAN_CHAINS="core_clk:16-19 fft_clk:20-21" $(TOP_RUN) flow/place.tcl,$(TOP_BUILD)/logs/5_1_gpl.log)
+	  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" $(TOP_RUN) flow/place.tcl,$(TOP_BUILD)/logs/5_1_gpl.log)
 
 $(TOP_BUILD)/5_2_place.sha: $(TOP_PLACE) $(TOP_BUILD)/5_1_gpl.odb FORCE
 	$(call stamp,$^,TOP_THREADS)

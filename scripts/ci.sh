@@ -10,42 +10,7 @@ export TILE_CHECK_STAGE=5_1_gpl
 export TOP_CHECK_STAGE=4_scan
 mkdir -p "$out"
 rm -f "$out/results"
-
-step() {
-  local name=$1
-  shift
-  local log="$out/$name.log"
-  local start=$SECONDS
-  "$@" > "$log" 2>&1
-  local status=$?
-  local verdict=PASS
-  if [ $status -ne 0 ] || grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log"; then
-    verdict=FAIL
-  fi
-  {
-    printf "%s  %-22s %5d s\n" $verdict "$name" $((SECONDS - start))
-    grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF|^figures:" "$log" | sed 's/^/      /'
-    if [ $verdict = FAIL ]; then
-      tail -n 25 "$log" | sed 's/^/      | /'
-    fi
-  } > "$out/$name.summary"
-  echo "$verdict $name" >> "$out/results"
-  cat "$out/$name.summary"
-}
-
-# a step whose input failed is not run, and fails, so that make does not try
-# the failed stage again for each step behind it
-after() {
-  local input=$1
-  local name=$2
-  shift 2
-  if grep -q "^PASS $input$" "$out/results"; then
-    step "$name" "$@"
-  else
-    printf "FAIL  %-22s     0 s\n      not run, since %s failed\n" "$name" "$input" | tee "$out/$name.summary"
-    echo "FAIL $name" >> "$out/results"
-  fi
-}
+source scripts/steps.sh
 
 # function checks of both levels, beside the flow
 (
@@ -72,7 +37,4 @@ after top_floorplan floorplan_top make check-floorplan-top
 after top_floorplan sources make check-sources
 
 wait $tile_checks $top_checks $function_checks
-passed=$(grep -c "^PASS" "$out/results")
-failed=$(grep -c "^FAIL" "$out/results")
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+totals

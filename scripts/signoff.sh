@@ -3,47 +3,31 @@ set -u
 out=build/signoff_steps
 mkdir -p "$out"
 rm -f "$out/results"
+source scripts/steps.sh
 
-step() {
-  local name=$1
-  shift
-  local log="$out/$name.log"
-  local start=$SECONDS
-  "$@" > "$log" 2>&1
-  local status=$?
-  local verdict=PASS
-  if [ $status -ne 0 ] || grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "$log"; then
-    verdict=FAIL
-  elif grep -q "^SIGNOFF OPEN" "$log"; then
-    verdict=OPEN
-  fi
-  printf "%s  %-22s %5d s\n" $verdict "$name" $((SECONDS - start)) | tee -a "$out/results"
-  grep -E "^SIGNOFF" "$log" | sed 's/^/      /'
-}
-
-# both levels to GDS
+# the tile to GDS, then its sign-off beside the top's build, since the top
+# reads only the tile's views. the sign-off takes four jobs beside the top's
+# eight threads (fourteen in its detailed route). --record renews each
+# level's rows in runs/signoff.csv, which the record check compares against
 step tile_build make tile-handoff
-step top_build make handoff
-step sources make check-sources
+after tile_build signoff_tile signoff run signoff/chest_tile.toml -j 4 --record &
+tile_signoff=$!
+after tile_build top_build make handoff
+after top_build sources make check-sources
+wait $tile_signoff
 
-# the sign-off command, the tile first, since the top's levels check reads
-# the tile's run. --record renews each level's rows in runs/signoff.csv,
-# which the record check compares against
-step signoff_tile signoff run signoff/chest_tile.toml -j 8 --record
-step signoff_top signoff run signoff/chest_top.toml -j 8 --record
+# the top's sign-off comes after the tile's, since its levels check reads the
+# tile's run
+after top_build signoff_top signoff run signoff/chest_top.toml -j 8 --record
 
 # the project's own checks
-step floorplan make check-floorplan
-step slvt make check-slvt
-step utilization make check-utilization
-step flat_timing make -k flat-timing
-step clock_tree make -k check-clock-tree
-step ir_total make check-ir-total
-step scan_shift env TILE_DB=build/chest_tile/final.odb TOP_DB=build/chest_top/final.odb make scan-shift
+after top_build floorplan make check-floorplan
+after top_build slvt make check-slvt
+after top_build utilization make check-utilization
+after signoff_top flat_timing make -k -j 2 flat-timing
+after signoff_top clock_tree make -k -j 2 check-clock-tree
+after signoff_top ir_total make check-ir-total
+after top_build scan_shift env TILE_DB=build/chest_tile/final.odb TOP_DB=build/chest_top/final.odb make scan-shift
 step reset_x make reset-x
 
-passed=$(grep -c "^PASS" "$out/results")
-open=$(grep -c "^OPEN" "$out/results")
-failed=$(grep -c "^FAIL" "$out/results")
-echo "${passed} passed, ${open} open, ${failed} failed"
-[ "$failed" -eq 0 ]
+totals

@@ -11,41 +11,30 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
     set y_dbu [dbu $y]
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
-          continue
-        }
-        set left [um [$box xMin]]
-        set right [um [$box xMax]]
-        if {$left >= $x - $pad_size / 2 && $right <= $x + $pad_size / 2 \
-            && [$box yMin] <= $y_dbu && [$box yMax] >= $y_dbu} {
-          foreach offset $pad_offsets {
-            set point_y [expr {$y + $offset}]
-            dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $point_y]
-            dict lappend points $net_name [list [expr {($left + $right) / 2}] $point_y [expr {$right - $left}]]
-          }
+    foreach box [strap_boxes $net_name M9] {
+      set left [um [$box xMin]]
+      set right [um [$box xMax]]
+      if {$left >= $x - $pad_size / 2 && $right <= $x + $pad_size / 2 \
+          && [$box yMin] <= $y_dbu && [$box yMax] >= $y_dbu} {
+        foreach offset $pad_offsets {
+          set point_y [expr {$y + $offset}]
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $point_y]
+          dict lappend points $net_name [list [expr {($left + $right) / 2}] $point_y [expr {$right - $left}]]
         }
       }
     }
   }
 }
 
-set handle [open $build/power_sources.toml w]
-puts $handle "# written by flow/top/bumps.tcl with 3_pdn.odb"
-puts $handle "# $bump_columns x $bump_rows bumps at $bump_pitch um, $pad_size um pads, VDD and VSS in a checkerboard"
-puts $handle "\[power.sources\]"
 foreach net_name {VDD VSS} {
-  set entries [dict get $sources $net_name]
-  if {[llength $entries] == 0} {
+  set count [llength [dict get $sources $net_name]]
+  if {$count == 0} {
     error "no M9 strap of $net_name under its bumps"
   }
-  puts $handle "$net_name = \["
-  puts $handle "  [join $entries ",\n  "],"
-  puts $handle "\]"
-  puts "bumps: [llength $entries] feed points on $net_name"
+  puts "bumps: $count feed points on $net_name"
 }
-close $handle
+write_power_sources $build/power_sources.toml [list "written by flow/top/bumps.tcl with 3_pdn.odb" \
+  "$bump_columns x $bump_rows bumps at $bump_pitch um, $pad_size um pads, VDD and VSS in a checkerboard"] $sources
 
 # the same points for the flow's own grid analysis, at the slow corner's supply
 foreach {net_name volts} {VDD 0.63 VSS 0.0} {

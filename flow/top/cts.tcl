@@ -876,12 +876,4 @@ repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$repair_timing_args
 set_kit_dont_use
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-hold_static_ports
-report_stage 6_cts 10
-global_connect
-save_stage 6_cts
+finish_clock_tree

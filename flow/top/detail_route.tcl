@@ -40,10 +40,7 @@ foreach net $candidates {
   set sta_net [get_nets [$net getName]]
   set drivers [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
   if {[llength $drivers] != 1} continue
-  set slew 0.0
-  foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
-    set slew [expr {max($slew, [get_property $load slew_max])}]
-  }
+  set slew [worst_load_slew $sta_net]
   if {$slew <= $estimate_slew_limit} continue
   set slack [get_property $drivers slack_max]
   if {$slack < $repeater_setup_slack} {
@@ -90,8 +87,4 @@ puts "repeater: [llength $repeated] of [llength $candidates] nets with $long_run
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators
 
-# detailed route
-set_routing_layers -signal M2-$::env(MAX_LAYER)
-detailed_route -output_drc $build/reports/7_2_route_drc.rpt \
-  -droute_end_iter $droute_iterations -verbose 1
-save_stage 7_2_route
+route_detail

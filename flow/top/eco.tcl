@@ -79,11 +79,8 @@ proc try_swap {cell target keep_property keep {check_slew 1}} {
   set before [get_property $cell ref_name]
   replace_cell $cell $target
   set pin [get_pins -of_objects $cell -filter "direction == output"]
-  set slew 0.0
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-    set slew [expr {max($slew, [get_property $load slew_max])}]
-  }
-  if {[get_property $pin $keep_property] < $keep || ($check_slew && $slew > $::slew_limit)} {
+  if {[get_property $pin $keep_property] < $keep
+      || ($check_slew && [worst_load_slew [get_nets -of_objects $pin]] > $::slew_limit)} {
     replace_cell $cell $before
     return 0
   }

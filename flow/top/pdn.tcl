@@ -118,6 +118,39 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# feed points for the drop analyses
+# a net's grid wires on one layer, without its vias
+proc strap_boxes {net_name layer} {
+  global block
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+# a [power.sources] table of the sign-off command's configuration, from a
+# dict of each net's point entries, under the given comment lines
+proc write_power_sources {path comments sources} {
+  set handle [open $path w]
+  foreach line $comments {
+    puts $handle "# $line"
+  }
+  puts $handle "\[power.sources\]"
+  foreach net_name {VDD VSS} {
+    set entries [dict get $sources $net_name]
+    puts $handle "$net_name = \["
+    puts $handle "  [join $entries ",\n  "],"
+    puts $handle "\]"
+  }
+  close $handle
+}
+
 source flow/top/bumps.tcl
 source flow/top/tile_sources.tcl
 save_stage 3_pdn

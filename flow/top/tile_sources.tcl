@@ -5,16 +5,12 @@
 # number of strap pitches, so every tile takes the same landings, and a tile
 # whose straps fall elsewhere stops the stage.
 proc strap_offsets {tile net_name} {
-  global block
   set tile_box [$tile getBBox]
   set offsets {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-      if {[$box xMax] <= [$tile_box xMin] || [$box xMin] >= [$tile_box xMax]} continue
-      if {[$box yMax] <= [$tile_box yMin] || [$box yMin] >= [$tile_box yMax]} continue
-      lappend offsets [expr {([$box xMin] + [$box xMax]) / 2 - [$tile_box xMin]}]
-    }
+  foreach box [strap_boxes $net_name M7] {
+    if {[$box xMax] <= [$tile_box xMin] || [$box xMin] >= [$tile_box xMax]} continue
+    if {[$box yMax] <= [$tile_box yMin] || [$box yMin] >= [$tile_box yMax]} continue
+    lappend offsets [expr {([$box xMin] + [$box xMax]) / 2 - [$tile_box xMin]}]
   }
   return [lsort -integer -unique $offsets]
 }
@@ -31,10 +27,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-set handle [open $build/tile_power_sources.toml w]
-puts $handle "# written by flow/top/tile_sources.tcl with the top's 3_pdn.odb"
-puts $handle "# landings of the top's M7 straps on u_tile0's M6 supply pins, in the tile's coordinates"
-puts $handle "\[power.sources\]"
+set sources [dict create]
 foreach net_name {VDD VSS} {
   set straps [strap_offsets $tile $net_name]
   set entries {}
@@ -55,9 +48,8 @@ foreach net_name {VDD VSS} {
   if {[llength $entries] == 0} {
     error "no M7 strap of $net_name lands on u_tile0"
   }
-  puts $handle "$net_name = \["
-  puts $handle "  [join $entries ",\n  "],"
-  puts $handle "\]"
+  dict set sources $net_name $entries
   puts "tile feed points: [llength $entries] on $net_name, [llength $straps] straps"
 }
-close $handle
+write_power_sources $build/tile_power_sources.toml [list "written by flow/top/tile_sources.tcl with the top's 3_pdn.odb" \
+  "landings of the top's M7 straps on u_tile0's M6 supply pins, in the tile's coordinates"] $sources

@@ -106,7 +106,7 @@ placement and stitched chains are therefore judged only by `make signoff`
 checks that the power feed points under `signoff/` match the top's grid stage. Steps
 that do not depend on each other run in parallel, and the whole of CI took 15 minutes
 on commit 572cb72 (clean clone, empty HOME). It ends with a line
-`N passed, N failed`. `signoff run --early` is where an unconstrained endpoint or a
+`N passed, N open, N failed`. `signoff run --early` is where an unconstrained endpoint or a
 constraint that matches nothing fails CI, and the floorplan check is where an illegal
 macro or an open supply pin fails it.
 
