@@ -645,7 +645,21 @@ path the scan input net reaches ``u_tile2/scan_in[3]`` with a 280.8 ps transitio
 and the first buffer inside the tile takes 71.3 ps on that edge, so the pin's setup
 value is -14.1 ps flat against -62.1 ps in the view. The same slow edges make hold into
 the tiles up to 25.7 ps better flat than with the views once the derates are removed.
-The gap out of the tiles was not traced. On run ``top_route_f`` every boundary path keeps at least 23.4 ps of setup and 24.9 ps of
+The gap out of the tiles was traced on run ``top_route_f`` in the same way, at SS, by
+splitting each tile's worst output path by its endpoint and timing it with and without
+the derates. Removing the derates moves that gap by less than 1 ps, so the derate is not
+its cause. Three parts were found. The clock-to-output arcs of the view are 4.4 to 5.5 ps
+shorter than the same paths timed flat (``u_tile1/est_wdata[24]`` and
+``u_tile5/scan_out[1]``), which accounts for the whole gap of 4.8 to 5.5 ps on paths to
+the top's own registers and SRAMs. Paths from the lower tiles to the top's ``scan_out``
+ports get a further 6.2 ps, because the output delay of a port is counted from the clock
+pin of a register that the constraints' procedure picks: flat timing picks a flop
+inside ``u_tile1``, while with the views it picks ``u_merge.skid_data[128]`` at the top,
+whose clock arrives 6.2 ps later. Paths from an upper tile's scan output into a lower
+tile's scan input end at that tile's input, so they carry the input gap described
+above, which gives the largest figure out of a tile (29.1 ps for ``u_tile1``, whose
+worst path flat ends in ``u_tile5``). Why the clock-to-output arcs are shorter was not
+traced further. On run ``top_route_f`` every boundary path keeps at least 23.4 ps of setup and 24.9 ps of
 hold flat, so no boundary path is near its limit, but a top built on these views should
 leave that margin on the tile's inputs or be judged flat (``make flat-timing``).
 
