@@ -279,3 +279,23 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 router markers, DRC pass
      - 5,712 um2 of cells, 27 repeaters on long M2 runs before the detailed route
+   * - :doc:`release_check_f`
+     - 4718ef4
+     - both
+     - ``signoff run --release`` on the databases of runs tile_eco_c and top_route_f: SIGNOFF PASS on both
+     - +3.5 (tile), +16.0 (top)
+     - 0
+     - +6.2 (tile), +0.4 (top, FF)
+     - 0
+     - DRC pass on both
+     - unchanged from runs tile_eco_c, top_route_f
+   * - :doc:`make_signoff_b`
+     - 4718ef4
+     - both
+     - make signoff from a clean checkout, stopped in the top's STAGE_REACHED: tile built and SIGNOFF PASS
+     - +3.5 (tile)
+     - 0
+     - +6.2 (tile, FF)
+     - 0 (tile)
+     - tile DRC pass
+     - tile equal to run tile_eco_c byte for byte

@@ -17,10 +17,13 @@ which gives long M2 runs a repeater before the detailed route. The project's che
 pass on that build: flat timing in both modes at SS and FF, the flat clock tree (587.0 ps
 insertion, 83.8 ps skew at SS), the total drop over every node at 1.25 times the virus
 power, SLVT, utilization, floorplan and scan shift, and the four-state reset simulation
-passes on the RTL. The specification signs the design off only on one `make signoff`
-from a clean checkout, which has not run: the two levels' stages take about eight hours
-in a row, longer than a working session here. Setup keeps 16.0 ps at SS and hold 0.4 ps
-at FF. `signoff/pending` lists what the virus does not reach.
+passes on the RTL. `signoff run --release` gives SIGNOFF PASS on the same databases of
+both levels (run `release_check_f`). The specification signs the design off only on one
+`make signoff` from a clean checkout. That run (`make_signoff_b`, commit 4718ef4) has
+rebuilt the tile byte for byte equal to the signed-off build and signed it off, but had
+not reached the top's sign-off when it was stopped: the two levels' stages take about
+seven hours in a row. Setup keeps 16.0 ps at SS and hold 0.4 ps at FF. `signoff/pending`
+lists what the virus does not reach.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -69,8 +72,9 @@ review or a failing test, written in its commit.
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_f` |
 | top power under the virus | | 255.93 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_f` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv` (SIGNOFF FAIL on one net's slew in run `top_route_e`) | sign-off, run `top_route_f`, commit a6c0b04 |
-| `make signoff` as one command | runs to the end | 8 passed, 1 open (the tile's sign-off), 3 failed (the top's sign-off, flat timing, clock tree), 2 h 30 min | run `make_signoff_a` |
-| CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c) | clean clone, empty HOME |
+| `make signoff` from a clean checkout | runs to the end | tile built in 2 h 6 min, equal to the signed-off build, SIGNOFF PASS; the top's build, sign-off and the checks not reached | run `make_signoff_b`, commit 4718ef4 |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, on the databases of runs `tile_eco_c` and `top_route_f` | run `release_check_f`, commit 4718ef4 |
+| CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c); 11 passed, 0 open, 0 failed beside a tile build (commit 4718ef4) | clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
@@ -153,7 +157,8 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 - The top's hold margin at FF is 0.4 ps, and the tile's own setup margin at SS 3.5 ps.
 - The tile's views give setup into the tiles up to 59.1 ps more slack than flat timing
   (integration notes, Hand-off views), so the top is judged flat as well.
-- `make signoff` has not run from a clean checkout on the present flow.
+- `make signoff` from a clean checkout has built and signed off the tile only
+  (run `make_signoff_b`); release 1.0 waits for its end.
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
 - The despread's product and cover-sum stages close with a few ps; they want another
