@@ -534,8 +534,8 @@ Open items
 Both levels give SIGNOFF PASS on a build made stage by stage: the tile in run
 ``tile_signoff_c`` and the top in run ``top_route_f``. The design is not signed off,
 since the specification asks for one ``make signoff`` from a clean checkout. That run
-(``make_signoff_b``) has built and signed off the tile, equal to the stage-by-stage
-build, and has not reached the top's sign-off.
+(``make_signoff_b``) has built both levels equal to the stage-by-stage build and signed
+off the tile, and was stopped during the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -627,12 +627,13 @@ GDS with its dates cleared. Written twice from the top of run ``top_route_b`` an
 tile of run ``tile_eco_c``, the files of both levels had the same checksums. That top
 was built on the tile of run ``tile_route_a``, so those files served as a test of
 the writers and not as a hand-off. On run ``top_route_f`` the hand-off files were
-written once, and the test of two writes was not repeated. The tile of run
-``make_signoff_b``, built from a clean checkout of commit 4718ef4 with an empty build
-folder, came out byte for byte equal to the build of run ``tile_eco_c``: every stage's
-database, the final netlist, DEF and GDS, and the LEF, Liberty, netlist and GDS views.
-Only its SPEF differs, in the ``*DATE`` line, which holds the time of writing. The
-hand-off SPEF of two builds therefore differs in that one line.
+written once, and the test of two writes was not repeated. Run ``make_signoff_b``
+built both levels again from a clean checkout of commit 4718ef4 with an empty build
+folder. Both came out byte for byte equal to the build of runs ``tile_eco_c`` and
+``top_route_f``: every stage's database, the final netlist, DEF and GDS, and the LEF and
+Liberty views. Only the SPEF files differ, in the ``*DATE`` line, which holds the time
+of writing, so the hand-off checksums of the two builds differ in the ``.spef`` line of
+each level and nowhere else.
 
 ``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off
 folders of both levels it times each tile's boundary paths, into the tile through its

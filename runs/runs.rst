@@ -292,10 +292,10 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`make_signoff_b`
      - 4718ef4
      - both
-     - make signoff from a clean checkout, stopped in the top's STAGE_REACHED: tile built and SIGNOFF PASS
+     - make signoff from a clean checkout, stopped in the top's sign-off: both levels built, tile SIGNOFF PASS
      - +3.5 (tile)
      - 0
      - +6.2 (tile, FF)
      - 0 (tile)
      - tile DRC pass
-     - tile equal to run tile_eco_c byte for byte
+     - both levels equal to runs tile_eco_c and top_route_f byte for byte, but for the SPEF date

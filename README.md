@@ -19,11 +19,11 @@ insertion, 83.8 ps skew at SS), the total drop over every node at 1.25 times the
 power, SLVT, utilization, floorplan and scan shift, and the four-state reset simulation
 passes on the RTL. `signoff run --release` gives SIGNOFF PASS on the same databases of
 both levels (run `release_check_f`). The specification signs the design off only on one
-`make signoff` from a clean checkout. That run (`make_signoff_b`, commit 4718ef4) has
-rebuilt the tile byte for byte equal to the signed-off build and signed it off, but had
-not reached the top's sign-off when it was stopped: the two levels' stages take about
-seven hours in a row. Setup keeps 16.0 ps at SS and hold 0.4 ps at FF. `signoff/pending`
-lists what the virus does not reach.
+`make signoff` from a clean checkout. That run (`make_signoff_b`, commit 4718ef4)
+rebuilt both levels byte for byte equal to the signed-off build (the SPEF files' date
+line aside) and signed off the tile. It was stopped during the top's sign-off, since
+the whole run takes about seven hours. Setup keeps 16.0 ps at SS and hold 0.4 ps at
+FF. `signoff/pending` lists what the virus does not reach.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -72,7 +72,7 @@ review or a failing test, written in its commit.
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_f` |
 | top power under the virus | | 255.93 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_f` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv` (SIGNOFF FAIL on one net's slew in run `top_route_e`) | sign-off, run `top_route_f`, commit a6c0b04 |
-| `make signoff` from a clean checkout | runs to the end | tile built in 2 h 6 min, equal to the signed-off build, SIGNOFF PASS; the top's build, sign-off and the checks not reached | run `make_signoff_b`, commit 4718ef4 |
+| `make signoff` from a clean checkout | runs to the end | both levels built (tile 2 h 6 min, top 2 h 25 min), equal to the signed-off build; tile SIGNOFF PASS; stopped during the top's sign-off, checks not reached | run `make_signoff_b`, commit 4718ef4 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, on the databases of runs `tile_eco_c` and `top_route_f` | run `release_check_f`, commit 4718ef4 |
 | CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c); 11 passed, 0 open, 0 failed beside a tile build (commit 4718ef4) | clean clone, empty HOME |
 
@@ -157,7 +157,7 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 - The top's hold margin at FF is 0.4 ps, and the tile's own setup margin at SS 3.5 ps.
 - The tile's views give setup into the tiles up to 59.1 ps more slack than flat timing
   (integration notes, Hand-off views), so the top is judged flat as well.
-- `make signoff` from a clean checkout has built and signed off the tile only
+- `make signoff` from a clean checkout has built both levels and signed off the tile
   (run `make_signoff_b`); release 1.0 waits for its end.
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
