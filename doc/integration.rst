@@ -52,31 +52,30 @@ Clocks
      - ``core_clk``, west edge, on the spine's centre line
      - 1.000 ns
      - 10 ns
-     - 514.1 / 396.3 / 328.4 ps
+     - 510.4 / 391.7 / 322.9 ps
    * - ``fft_clk``
      - ``fft_clk``, west edge
      - 1.3563 ns (737.28 MHz)
      - 10 ns
-     - 532.7 / 395.6 / 315.0 ps
+     - 515.8 / 381.6 / 302.8 ps
 
-The arrivals come from the top's sign-off in run ``make_signoff_a``, on the top
-of run ``top_route_b``. The core_clk insertion from the port is at most 595 ps at SS,
+The arrivals come from the top's sign-off in run ``make_signoff_b``, the build of
+release 1.0. The core_clk insertion from the port is at most 595 ps at SS,
 and the FFT block and the detector balance their own clocks to it. Every port budget
 counts from the mean clock arrival at this block's port registers, so a neighbour
 whose registers are clocked at that mean needs no latency term. A neighbour's register
 clocked later than the mean loses the difference from the budget of the data that it
 launches and from the hold margin of the data that it captures, and one clocked
 earlier loses it the other way round. The port registers of each clock lie
-within 19.5 ps (core_clk, 280 registers) and 18.5 ps (fft_clk, 3,265 registers) of
+within 37.9 ps (core_clk, 282 registers) and 19.5 ps (fft_clk, 3,265 registers) of
 their mean at SS, against 5% of the period.
 
 The fft_clk tree of this block is balanced to the core_clk insertion as well, so the
 FFT block sees ``tready`` change at the same time as its own registers' clock. Flat
-over every register after routing, the fft_clk mean is 19.0 ps after the core_clk mean
-at SS and 15.8 ps before it at FF, against 30 ps (``make check-clock-tree``, run
-``top_route_b``). The core_clk tree itself misses its targets there: the latest
-register is at 604.2 ps against 595 ps and the skew is 116.3 ps against 100 ps, both
-among the top's own registers (see Open items).
+over every register after routing, the fft_clk mean is 15.2 ps after the core_clk mean
+at SS and 18.0 ps before it at FF, against 30 ps. The core_clk insertion from the port
+is 587.0 ps at SS against 595 ps, with 83.8 ps of skew at SS and 59.8 ps at FF against
+100 ps (``make check-clock-tree``, run ``make_signoff_b``).
 
 Resets
 ------
@@ -160,9 +159,9 @@ Each minimum delay is 0.
      - held at 0
      - held at 1
 
-On the top of run ``top_route_b``, setup at every port and hold at every output are
-met at SS, TT and FF in both modes (top sign-off in run ``make_signoff_a``). The worst
-of these paths are:
+Setup and hold at every port are met at SS, TT and FF in both modes (top sign-off in
+run ``make_signoff_b``, the build of release 1.0). The worst of these paths, read from
+the sign-off's list of each endpoint's worst path, are:
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +171,17 @@ of these paths are:
      - slack
      - path
    * - input setup, func, SS
-     - +37.9 ps
+     - +16.4 ps
      - ``m_axis_det_tready`` to the enable of the merge's output clock gate
+   * - input hold, FF (both modes)
+     - +11.6 ps
+     - ``s_axis_fft6_tdata[42]`` to its input FIFO entry
    * - output setup, func, SS
-     - +13.4 ps
-     - ``u_tile5/scan_out[0]`` to ``scan_out[4]``
-   * - output hold, func, FF
-     - +42.9 ps
-     - ``m_axis_det_tdata[119]`` register to its port
+     - +34.9 ps
+     - ``u_tile5/scan_out[1]`` to ``scan_out[5]``
+   * - output hold, FF (both modes)
+     - +40.8 ps
+     - ``m_axis_det_tdata[101]`` register to its port
 
 The SDC that the flow writes with the final database is the func mode's, with each
 port's mean arrival resolved to a reference register pin. The constraint files of both
@@ -207,9 +209,9 @@ writes the bump feed points (``make sources`` copies them under ``signoff/``), a
 IR analysis holds every bump at the ideal supply, so any drop ahead of the bumps is
 outside the block's budget.
 
-Under the power virus at TT the top draws 255.92 mW, with each of the eight tiles
-counted at the 19.79 mW of the signed-off tile (runs ``top_route_e`` and
-``tile_signoff_c``).
+Under the power virus at TT the top draws 255.93 mW, with each of the eight tiles
+counted at the 19.79 mW of the signed-off tile (run ``make_signoff_b``, the build of
+release 1.0; the same in runs ``top_route_f`` and ``tile_signoff_c``).
 
 The static drop is at most 21 mV per rail at 1.25 times the virus's average power,
 which is 2.4% of 0.70 V at the virus's own power. The plan shares this out as 0.4%
@@ -354,7 +356,8 @@ The total drop of each tile's rails, the top's drop at the tile's feed points pl
 tile's own drop, is judged over every node of the die by ``make check-ir-total`` at 1.25
 times the virus power: at most 14.63 mV on VDD (``u_tile0``) and 14.17 mV on VSS
 (``u_tile6``), and 11.64 mV on the spine's own VDD, against 21 mV (runs ``top_route_e``
-and ``top_route_f``).
+and ``top_route_f``, and the same figures in run ``make_signoff_b``, the build of release
+1.0).
 
 Power virus
 -----------
@@ -508,7 +511,7 @@ SDFH cells, whose output is QN. A full load of the longest chains takes 2,792 ed
 27.9 us. The shift simulation (``make scan-shift``) holds both raw resets high and the
 stream and detector inputs idle, drives both clocks from one source, and shifts a
 64-bit pattern through every chain. It passes on every chain of both levels (runs
-``top_route_b`` and ``make_signoff_a``).
+``top_route_b``, ``make_signoff_a`` and ``make_signoff_b``).
 
 Estimates from the SRAM models
 ------------------------------
@@ -523,7 +526,7 @@ are estimates:
 * the clock loads of the SRAM clock pins (25 fF each), which set their clock buffers
   and the top's insertion and skew figures
 * the SRAMs' power, which the specification estimates at 3.0 mW per 256x64 and 2.0 mW
-  per 128x64, and so the top's power of 245.92 mW
+  per 128x64, and so the top's power of 255.93 mW (run ``make_signoff_b``)
 * the top's static IR drop and the total drop per tile, which follow from that power
 
 The tile holds no SRAM, so its own timing, power and drop do not rest on these models.
@@ -531,11 +534,10 @@ The tile holds no SRAM, so its own timing, power and drop do not rest on these m
 Open items
 ----------
 
-Both levels give SIGNOFF PASS on a build made stage by stage: the tile in run
-``tile_signoff_c`` and the top in run ``top_route_f``. The design is not signed off,
-since the specification asks for one ``make signoff`` from a clean checkout. That run
-(``make_signoff_b``) has built both levels equal to the stage-by-stage build and signed
-off the tile, and was stopped during the top's sign-off.
+The design is signed off on ``make signoff`` from a clean checkout of commit 4718ef4
+(run ``make_signoff_b``): SIGNOFF PASS on both levels, every project check passed, and
+``signoff run --release`` SIGNOFF PASS on both. That build is release 1.0, tag
+``v1.0``. What remains open:
 
 .. list-table::
    :header-rows: 1

@@ -589,17 +589,20 @@ shared out as follows:
      - measured under the virus
    * - inside the tile, from the M7 landings to its cells
      - 0.4% (2.8 mV)
-     - VDD 0.319% (2.23 mV), VSS 0.368% (2.58 mV), in the lanes (run ``tile_eco_c``)
+     - VDD 0.319% (2.23 mV), VSS 0.368% (2.58 mV), in the lanes (runs ``tile_eco_c``
+       and ``make_signoff_b``)
    * - bumps to the tile pins and the top's cells
      - 2.0% (14 mV)
      - VDD 1.33% (9.31 mV) at ``u_est_mem7``'s supply pins, VSS 1.28% (8.94 mV) at
-       ``u_est_mem2``'s (run ``top_route_e``); 2.85% (20 mV) at an SRAM clock buffer
+       ``u_est_mem2``'s (runs ``top_route_e``, ``top_route_f`` and ``make_signoff_b``);
+       2.85% (20 mV) at an SRAM clock buffer
        before the SRAM rings (run ``top_route_b``)
    * - each tile's rails, both together, at 1.25 times
      - 21 mV
-     - worst 14.63 mV, ``u_tile0`` VDD (``make check-ir-total``, run ``top_route_e``)
+     - worst 14.63 mV, ``u_tile0`` VDD, and 14.17 mV, ``u_tile6`` VSS
+       (``make check-ir-total``, runs ``top_route_e`` and ``make_signoff_b``)
 
 Both levels stay within their shares, and every node of the die within the limit. The
-top's power in that run, 255.92 mW, counts each tile at the 19.79 mW of its own
+top's power in run ``make_signoff_b``, the build of release 1.0, 255.93 mW, counts each tile at the 19.79 mW of its own
 sign-off run, and the SRAMs only by their typical-only models and the specification's
 estimates, so the top's power and drop are estimates.

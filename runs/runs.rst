@@ -292,10 +292,10 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`make_signoff_b`
      - 4718ef4
      - both
-     - make signoff from a clean checkout, stopped in the top's sign-off: both levels built, tile SIGNOFF PASS
-     - +3.5 (tile)
+     - make signoff from a clean checkout to its end: SIGNOFF PASS on both levels, project checks 13 passed, 0 failed; ``signoff run --release`` SIGNOFF PASS on both (release 1.0)
+     - +3.5 (tile), +16.0 (top)
      - 0
-     - +6.2 (tile, FF)
-     - 0 (tile)
-     - tile DRC pass
+     - +6.2 (tile), +0.4 (top, FF)
+     - 0
+     - DRC pass on both
      - both levels equal to runs tile_eco_c and top_route_f byte for byte, but for the SPEF date

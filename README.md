@@ -11,19 +11,18 @@ which holds the tiles, twelve SRAMs and the shared logic.
 
 ![chest_top after routing](runs/top_route_f.png)
 
-**Status: not signed off.** Both levels give SIGNOFF PASS on a build made stage by
-stage: the tile in run `tile_signoff_c`, the top in run `top_route_f` (commit a6c0b04),
-which gives long M2 runs a repeater before the detailed route. The project's checks
-pass on that build: flat timing in both modes at SS and FF, the flat clock tree (587.0 ps
-insertion, 83.8 ps skew at SS), the total drop over every node at 1.25 times the virus
-power, SLVT, utilization, floorplan and scan shift, and the four-state reset simulation
-passes on the RTL. `signoff run --release` gives SIGNOFF PASS on the same databases of
-both levels (run `release_check_f`). The specification signs the design off only on one
-`make signoff` from a clean checkout. That run (`make_signoff_b`, commit 4718ef4)
-rebuilt both levels byte for byte equal to the signed-off build (the SPEF files' date
-line aside) and signed off the tile. It was stopped during the top's sign-off, since
-the whole run takes about seven hours. Setup keeps 16.0 ps at SS and hold 0.4 ps at
-FF. `signoff/pending` lists what the virus does not reach.
+**Status: signed off, release 1.0 (tag `v1.0`).** `make signoff` from a clean
+checkout of commit 4718ef4, with an empty build folder and an empty HOME (run
+`make_signoff_b`), built both levels to GDS, gave SIGNOFF PASS on both (tile 27 checks
+passed, top 29) and passed every project check (13 passed, 0 open, 0 failed).
+`signoff run --release` on that build gives SIGNOFF PASS on both levels (tile 28
+passed, top 30). Setup keeps 3.5 ps at SS, inside a tile, and hold 0.4 ps at FF, at the
+top. At 1.25 times the virus power the worst static drop over every node is 14.63 mV on
+VDD and 14.17 mV on VSS, against 21 mV. The tag `v1.0` differs from commit 4718ef4 only
+in this README, the documents and the run records, so a checkout of it builds the same
+files. The build is byte for byte that of runs `tile_eco_c` and `top_route_f`, where
+the design was closed (the SPEF files' date line aside). `signoff/pending` lists what the
+virus does not reach.
 
 **RTL freeze:** commit fdad5ac. After it an RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
@@ -38,42 +37,42 @@ review or a failing test, written in its commit.
 | bench runs | all pass | pass on both levels | sign-off bench check, commit 6af8201 (CI) |
 | coverage, lines and branches | 90% | passed | sign-off coverage check, commit 6af8201 (CI) |
 | mutants | 26 of 30, 14 of 20 in control | passed | sign-off mutants check, commit d89f6d0 |
-| tile setup at SS, routed and extracted | met | +3.5 ps after the ECO round (-15.6 ps before it) | sign-off, run `tile_eco_c`, commit 6a53a07 |
-| tile hold at SS and FF, routed and extracted | met | +6.2 ps at FF (-2.4 ps before the ECO round) | sign-off, run `tile_eco_c`, commit 6a53a07 |
-| tile slew, capacitance, fanout | within limits | met (18 pins up to 329.4 ps at FF before the ECO round) | sign-off, run `tile_eco_c`, commit 6a53a07 |
+| tile setup at SS, routed and extracted | met | +3.5 ps after the ECO round (-15.6 ps before it) | sign-off, run `make_signoff_b`, commit 4718ef4 (closed in run `tile_eco_c`) |
+| tile hold at SS and FF, routed and extracted | met | +6.2 ps at FF (-2.4 ps before the ECO round) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| tile slew, capacitance, fanout | within limits | met (18 pins up to 329.4 ps at FF before the ECO round) | sign-off, run `make_signoff_b`, commit 4718ef4 |
 | tile global-route overflow | none | 0 (95 before the crossbar joined the window's region) | runs `tile_place_d`, `tile_route_a` |
-| tile routing, DRC, LVS | clean | pass | sign-off, run `tile_eco_c` |
-| tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `tile_eco_c` |
-| tile power under the virus | | 19.79 mW at TT | sign-off, run `tile_signoff_c` |
-| tile static IR drop | 0.4% (the tile's share) | VDD 0.319%, VSS 0.368% (2.58 mV) | sign-off, run `tile_eco_c` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures recorded in `runs/signoff.csv` | run `tile_signoff_c`, commit bd83e46 |
-| top setup at SS, routed and extracted | met | +16.0 ps (+2.8 ps in run `top_route_e`) | sign-off, run `top_route_f`, commit a6c0b04 |
-| top hold at FF | met | +0.4 ps (-16.6 ps at the coefficient banks' inputs in run `top_route_d`) | sign-off, run `top_route_f` |
-| top slew | 320 ps | met, worst 297.6 ps at SS (one 121 um M2 net at 364.8 ps in run `top_route_e`, 45 bus pins up to 407.4 ps in run `top_route_b`) | sign-off, run `top_route_f` |
-| top clock pin slew at TT | 60 ps | met (9 pins up to 61.7 ps in run `top_route_d`) | sign-off, run `top_route_f` |
+| tile routing, DRC, LVS | clean | pass | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| tile power under the virus | | 19.79 mW at TT | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| tile static IR drop | 0.4% (the tile's share) | VDD 0.319%, VSS 0.368% (2.58 mV) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, figures equal to those in `runs/signoff.csv` (first recorded in run `tile_signoff_c`) | run `make_signoff_b`, commit 4718ef4 |
+| top setup at SS, routed and extracted | met | +16.0 ps (+2.8 ps in run `top_route_e`) | sign-off, run `make_signoff_b`, commit 4718ef4 (closed in run `top_route_f`) |
+| top hold at FF | met | +0.4 ps (-16.6 ps at the coefficient banks' inputs in run `top_route_d`) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| top slew | 320 ps | met, worst 297.6 ps at SS (one 121 um M2 net at 364.8 ps in run `top_route_e`, 45 bus pins up to 407.4 ps in run `top_route_b`) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| top clock pin slew at TT | 60 ps | met (9 pins up to 61.7 ps in run `top_route_d`) | sign-off, run `make_signoff_b`, commit 4718ef4 |
 | top global-route overflow, router markers | none | 0, 0 (481,438 um at global route, 425,218 um routed) | runs `top_route_e`, `top_route_f` |
-| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `top_route_f` |
-| top static IR drop | 2% per rail | VDD 1.33% (9.31 mV), VSS 1.28% (8.94 mV); 2.85% and 1.89% in run `top_route_b` | sign-off, run `top_route_f` |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| top static IR drop | 2% per rail | VDD 1.33% (9.31 mV), VSS 1.28% (8.94 mV); 2.85% and 1.89% in run `top_route_b` | sign-off, run `make_signoff_b`, commit 4718ef4 |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | run `tile_place_b` |
-| top cells of its own | about 14,000 (ceiling 28,000) | 23,948 synthesized | run `top_place_a` |
-| SLVT share | at most 35% per level | tile 1.51%, top 0.05% (final) | `make check-slvt`, runs `tile_eco_c`, `top_route_f` |
-| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 27.7% (final) | `make check-utilization`, runs `tile_eco_c`, `top_route_f` |
+| top cells of its own | about 14,000 (ceiling 28,000) | 24,060 synthesized (23,948 on the RTL of run `top_place_a`) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| SLVT share | at most 35% per level | tile 1.51%, top 0.05% (final) | `make check-slvt`, run `make_signoff_b`, commit 4718ef4 |
+| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 27.7% (final) | `make check-utilization`, run `make_signoff_b`, commit 4718ef4 |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6%, die 113.616 x 91.260 um | run `tile_place_b` |
 | spine height | at least 65 um, set by a track count | 65.34 um | run `top_place_a` |
 | channels between tiles | at most 10 um | 5.184 um, no cells (columns 118.8 um apart, 22 supply strap pitches) | run `top_route_d` |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a` |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b` (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | 587.0 ps and 83.8 ps at SS, skew 59.8 ps at FF, flat over every core_clk register after routing (597.8 and 89.0 ps in run `top_route_d`) | `make check-clock-tree`, run `top_route_f` |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +15.2 ps and 37.9 ps at SS, -18.0 ps and 28.1 ps at FF | `make check-clock-tree`, run `top_route_f` |
-| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS (inside a tile), hold +0.4 ps at FF; shift hold +4.0 ps at FF | `make flat-timing`, run `top_route_f` |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | 587.0 ps and 83.8 ps at SS, skew 59.8 ps at FF, flat over every core_clk register after routing (597.8 and 89.0 ps in run `top_route_d`) | `make check-clock-tree`, run `make_signoff_b`, commit 4718ef4 |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +15.2 ps and 37.9 ps at SS, -18.0 ps and 28.1 ps at FF | `make check-clock-tree`, run `make_signoff_b`, commit 4718ef4 |
+| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS (inside a tile), hold +0.4 ps at FF; shift hold +4.0 ps at FF | `make flat-timing`, run `make_signoff_b`, commit 4718ef4 |
 | top hold buffers | | 2,076 after the tree, 5,358 after global route | run `top_route_e` |
-| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV | `make check-ir-total`, run `top_route_f` |
-| four-state reset simulation | no control output unknown after reset | passes (RTL) | `make reset-x`, commit 859f0cb |
-| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `top_route_f` |
-| top power under the virus | | 255.93 mW (each tile at its run's 19.79 mW) | sign-off, run `top_route_f` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures recorded in `runs/signoff.csv` (SIGNOFF FAIL on one net's slew in run `top_route_e`) | sign-off, run `top_route_f`, commit a6c0b04 |
-| `make signoff` from a clean checkout | runs to the end | both levels built (tile 2 h 6 min, top 2 h 25 min), equal to the signed-off build; tile SIGNOFF PASS; stopped during the top's sign-off, checks not reached | run `make_signoff_b`, commit 4718ef4 |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, on the databases of runs `tile_eco_c` and `top_route_f` | run `release_check_f`, commit 4718ef4 |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV | `make check-ir-total`, run `make_signoff_b`, commit 4718ef4 |
+| four-state reset simulation | no control output unknown after reset | passes (RTL; first in commit 859f0cb) | `make reset-x`, run `make_signoff_b`, commit 4718ef4 |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, run `make_signoff_b`, commit 4718ef4 |
+| top power under the virus | | 255.93 mW (each tile at its run's 19.79 mW) | sign-off, run `make_signoff_b`, commit 4718ef4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures equal to those in `runs/signoff.csv` (first recorded in run `top_route_f`; SIGNOFF FAIL on one net's slew in run `top_route_e`) | run `make_signoff_b`, commit 4718ef4 |
+| `make signoff` from a clean checkout | runs to the end | ran to the end: both levels built (tile 2 h 6 min, top 2 h 25 min), byte for byte equal to the build of runs `tile_eco_c` and `top_route_f` (SPEF date line aside); SIGNOFF PASS on both; 13 steps passed, 0 open, 0 failed | run `make_signoff_b`, commit 4718ef4 |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 (also on the databases of runs `tile_eco_c` and `top_route_f`, run `release_check_f`) | run `make_signoff_b`, commit 4718ef4 |
 | CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c); 11 passed, 0 open, 0 failed beside a tile build (commit 4718ef4) | clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
@@ -157,8 +156,9 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 - The top's hold margin at FF is 0.4 ps, and the tile's own setup margin at SS 3.5 ps.
 - The tile's views give setup into the tiles up to 59.1 ps more slack than flat timing
   (integration notes, Hand-off views), so the top is judged flat as well.
-- `make signoff` from a clean checkout has built both levels and signed off the tile
-  (run `make_signoff_b`); release 1.0 waits for its end.
+- The `*DATE` line of each level's SPEF holds the time of writing, so the hand-off SPEF
+  of two builds differs in that line and in its checksum (integration notes, Hand-off
+  views).
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
 - The despread's product and cover-sum stages close with a few ps; they want another
