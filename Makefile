@@ -100,7 +100,8 @@ $(VIEWS_VS_FLAT_RUNS): views-vs-flat-%:
 
 # hand-off
 # each level's files from its final database are gathered under
-# build/handoff/LEVEL with their checksums
+# build/handoff/LEVEL with their checksums. the SPEF is copied with its *DATE
+# line set to a fixed date, so that equal databases give equal files
 HANDOFF_BUILD ?= build/handoff
 handoff_files = $(addprefix $(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .func.sdc .shift.sdc)
 
@@ -110,7 +111,7 @@ define gather
 	cp $(2)/final.gds $(@D)/$(1).gds
 	cp $(addprefix $(2)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(@D)
 	cp $(2)/final.v $(@D)/$(1).v
-	cp $(2)/final.spef $(@D)/$(1).spef
+	python3 flow/spef_date.py $(2)/final.spef $(@D)/$(1).spef
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(@D)
 	cd $(@D) && sha256sum $(call handoff_files,$(1)) > SHA256SUMS
 endef

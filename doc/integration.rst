@@ -556,9 +556,10 @@ The design is signed off on ``make signoff`` from a clean checkout of commit 471
      - the coefficient banks and estimate memories are not active every cycle
        (``signoff/pending``)
      - ``make virus-activity``
-   * - SPEF write date
-     - the ``*DATE`` line of each level's SPEF holds the time of writing, so the hand-off
-       SPEF files of two builds differ in that line
+   * - SPEF write date, release 1.0 only
+     - the ``*DATE`` line of each level's hand-off SPEF in release 1.0 holds the time of
+       writing, so the SPEF files of two builds differ in that line; ``make handoff``
+       sets it to a fixed date after the release (Hand-off views)
      - ``make_signoff_b``
 
 Hand-off views
@@ -636,6 +637,15 @@ folder. Both came out byte for byte equal to the build of runs ``tile_eco_c`` an
 Liberty views. Only the SPEF files differ, in the ``*DATE`` line, which holds the time
 of writing, so the hand-off checksums of the two builds differ in the ``.spef`` line of
 each level and nowhere else.
+
+After release 1.0, ``make handoff`` copies each level's SPEF with its ``*DATE`` line
+set to a fixed date (``flow/spef_date.py``, which stops and writes nothing when the
+header holds no such line or more than one, as it did on a header without one). Gathered
+that way from the build of run ``make_signoff_b``, every hand-off file of both levels
+has the checksum of the same file gathered from the stage-by-stage build, the SPEF
+files included, and the tile's copy reads back into OpenROAD with every driver
+annotated. Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
+keeps the time of writing.
 
 ``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off
 folders of both levels it times each tile's boundary paths, into the tile through its

@@ -73,7 +73,7 @@ review or a failing test, written in its commit.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, figures equal to those in `runs/signoff.csv` (first recorded in run `top_route_f`; SIGNOFF FAIL on one net's slew in run `top_route_e`) | run `make_signoff_b`, commit 4718ef4 |
 | `make signoff` from a clean checkout | runs to the end | ran to the end: both levels built (tile 2 h 6 min, top 2 h 25 min), byte for byte equal to the build of runs `tile_eco_c` and `top_route_f` (SPEF date line aside); SIGNOFF PASS on both; 13 steps passed, 0 open, 0 failed | run `make_signoff_b`, commit 4718ef4 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 (also on the databases of runs `tile_eco_c` and `top_route_f`, run `release_check_f`) | run `make_signoff_b`, commit 4718ef4 |
-| CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c); 11 passed, 0 open, 0 failed beside a tile build (commit 4718ef4) | clean clone, empty HOME |
+| CI (`make ci`) | passes | 11 passed, 0 failed, 15 minutes on an idle machine (commit 572cb72), 45 minutes beside a detailed route (commit bd77b9c); 11 passed, 0 open, 0 failed beside a tile build (commit 4718ef4); 11 passed, 0 open, 0 failed, 12 minutes on an idle machine (commit badaac9, tag `v1.0`) | clean clone, empty HOME |
 
 The cell counts exceed the plan. Four MAC lanes are kept: three would come nearer to
 28,000 cells a tile (about 37,300), but an eight-layer 273-PRB occasion would then take
@@ -156,9 +156,9 @@ The SRAM models' Liberty is typical-only, so every figure that rests on the SRAM
 - The top's hold margin at FF is 0.4 ps, and the tile's own setup margin at SS 3.5 ps.
 - The tile's views give setup into the tiles up to 59.1 ps more slack than flat timing
   (integration notes, Hand-off views), so the top is judged flat as well.
-- The `*DATE` line of each level's SPEF holds the time of writing, so the hand-off SPEF
-  of two builds differs in that line and in its checksum (integration notes, Hand-off
-  views).
+- In release 1.0 the `*DATE` line of each level's hand-off SPEF holds the time of
+  writing, so the SPEF of two builds differs in that line and in its checksum. After the
+  release `make handoff` sets it to a fixed date (integration notes, Hand-off views).
 - The virus reaches every SRAM each cycle only for the reference memories; the
   interface limits the others (`signoff/pending`).
 - The despread's product and cover-sum stages close with a few ps; they want another
