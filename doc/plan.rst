@@ -603,6 +603,7 @@ shared out as follows:
        (``make check-ir-total``, runs ``top_route_e`` and ``make_signoff_b``)
 
 Both levels stay within their shares, and every node of the die within the limit. The
-top's power in run ``make_signoff_b``, the build of release 1.0, 255.93 mW, counts each tile at the 19.79 mW of its own
-sign-off run, and the SRAMs only by their typical-only models and the specification's
-estimates, so the top's power and drop are estimates.
+top's power in run ``make_signoff_b``, the build of release 1.0, is 255.93 mW. It
+counts each tile at the 19.79 mW of the tile's own sign-off, and the SRAMs only by
+their typical-only models and the specification's estimates, so the top's power and
+drop are estimates.

@@ -20,7 +20,8 @@ passed, top 30). Setup keeps 3.5 ps at SS, inside a tile, and hold 0.4 ps at FF,
 top. At 1.25 times the virus power the worst static drop over every node is 14.63 mV on
 VDD and 14.17 mV on VSS, against 21 mV. The tag `v1.0` differs from commit 4718ef4 only
 in this README, the documents and the run records, so a checkout of it builds the same
-files. The build is byte for byte that of runs `tile_eco_c` and `top_route_f`, where
+files. After the tag, only the hand-off copy of each SPEF changes (its date line, see
+Open items). The build is byte for byte that of runs `tile_eco_c` and `top_route_f`, where
 the design was closed (the SPEF files' date line aside). `signoff/pending` lists what the
 virus does not reach.
 
