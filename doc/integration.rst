@@ -643,8 +643,11 @@ set to a fixed date (``flow/spef_date.py``, which stops and writes nothing when 
 header holds no such line or more than one, as it did on a header without one). Gathered
 that way from the build of run ``make_signoff_b``, every hand-off file of both levels
 has the checksum of the same file gathered from the stage-by-stage build, the SPEF
-files included, and the tile's copy reads back into OpenROAD with every driver
-annotated. Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
+files included. The tile's copy reads back into OpenROAD with every driver annotated,
+and the top's with the same nine drivers unannotated as the unaltered file: the
+coefficient banks' unused ``rd_out[63:60]`` and ``clock_gates0/Y``, a BUFx12 of the
+core_clk tree whose output net has no load (a leftover of the tree, still in the
+design). Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
 keeps the time of writing.
 
 ``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off
