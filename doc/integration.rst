@@ -556,6 +556,10 @@ The design is signed off on ``make signoff`` from a clean checkout of commit 471
      - the coefficient banks and estimate memories are not active every cycle
        (``signoff/pending``)
      - ``make virus-activity``
+   * - unloaded clock buffer
+     - ``clock_gates0``, a BUFx12 of the top's core_clk tree, drives a net with no load;
+       it loads the trunk and draws power for nothing (found reading the SPEF back)
+     - ``make_signoff_b``
    * - SPEF write date, release 1.0 only
      - the ``*DATE`` line of each level's hand-off SPEF in release 1.0 holds the time of
        writing, so the SPEF files of two builds differ in that line; ``make handoff``
