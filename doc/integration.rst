@@ -650,8 +650,7 @@ has the checksum of the same file gathered from the stage-by-stage build, the SP
 files included. The tile's copy reads back into OpenROAD with every driver annotated,
 and the top's with the same nine drivers unannotated as the unaltered file: the
 coefficient banks' unused ``rd_out[63:60]`` and ``clock_gates0/Y``, a BUFx12 of the
-core_clk tree whose output net has no load (a leftover of the tree, still in the
-design). Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
+core_clk tree whose output net has no load (why the tree kept it was not traced). Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
 keeps the time of writing.
 
 ``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off

@@ -1,4 +1,4 @@
-Make signoff, run b
+make signoff, run b
 ===================
 
 ``make signoff`` from a clean clone of commit 4718ef4, with an empty build folder and
@@ -7,8 +7,8 @@ and with CI. It is the run from a clean checkout that the specification signs th
 design off on, and the build of release 1.0.
 
 The run was started at 12:27 on 2026-12-25. The working session stopped about an hour
-after the top's build ended, during the top's sign-off; ``make signoff`` was then given again in the same folder at
-18:03 and ended at 19:57 with exit status 0. The step list of ``scripts/signoff.sh``
+after the top's build ended, during the top's sign-off; ``make signoff`` was then given
+again in the same folder at 18:03 and ended at 19:57 with exit status 0. The step list of ``scripts/signoff.sh``
 goes on from the first database that is missing, so the second part found both levels
 built (each build step a few seconds) and ran the tile's sign-off again, then the top's
 sign-off and the project's checks. The steps of both parts::
@@ -36,8 +36,8 @@ sign-off and the project's checks. The steps of both parts::
    13 passed, 0 open, 0 failed
 
 The build took 4 h 31 min (the tile, then the top), the top's sign-off 54 minutes and
-the checks after it 11 minutes; run in one part, without the second tile sign-off, the
-whole would take about 5 h 40 min.
+the checks after it 26 minutes (19:30 to 19:57, one after another); run in one part,
+without the second tile sign-off, the whole would take about 5 h 50 min.
 
 Sign-off
 --------

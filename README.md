@@ -14,7 +14,8 @@ which holds the tiles, twelve SRAMs and the shared logic.
 **Status: signed off, release 1.0 (tag `v1.0`).** `make signoff` from a clean
 checkout of commit 4718ef4, with an empty build folder and an empty HOME (run
 `make_signoff_b`), built both levels to GDS, gave SIGNOFF PASS on both (tile 27 checks
-passed, top 29) and passed every project check (13 passed, 0 open, 0 failed).
+passed, top 29) and passed every project check; its 13 steps, builds and sign-offs
+included, ended 13 passed, 0 open, 0 failed.
 `signoff run --release` on that build gives SIGNOFF PASS on both levels (tile 28
 passed, top 30). Setup keeps 3.5 ps at SS, inside a tile, and hold 0.4 ps at FF, at the
 top. At 1.25 times the virus power the worst static drop over every node is 14.63 mV on
