@@ -100,8 +100,7 @@ $(VIEWS_VS_FLAT_RUNS): views-vs-flat-%:
 
 # hand-off
 # each level's files from its final database are gathered under
-# build/handoff/LEVEL with their checksums. the SPEF is copied with its *DATE
-# line set to a fixed date, so that equal databases give equal files
+# build/handoff/LEVEL with their checksums
 HANDOFF_BUILD ?= build/handoff
 handoff_files = $(addprefix $(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .func.sdc .shift.sdc)
 
@@ -111,7 +110,7 @@ define gather
 	cp $(2)/final.gds $(@D)/$(1).gds
 	cp $(addprefix $(2)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(@D)
 	cp $(2)/final.v $(@D)/$(1).v
-	python3 flow/spef_date.py $(2)/final.spef $(@D)/$(1).spef
+	cp $(2)/final.spef $(@D)/$(1).spef
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(@D)
 	cd $(@D) && sha256sum $(call handoff_files,$(1)) > SHA256SUMS
 endef
@@ -122,12 +121,12 @@ handoff: tile-handoff top-final top-gds $(HANDOFF_BUILD)/$(TILE)/SHA256SUMS \
 
 # the tile's views must come from its final database too, and not from an
 # earlier stage that TILE_VIEW_SOURCE may name
-$(HANDOFF_BUILD)/$(TILE)/SHA256SUMS: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds \
+$(HANDOFF_BUILD)/$(TILE)/SHA256SUMS: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.spef flow/spef_date.py \
   $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/$(TILE),.func.sdc .shift.sdc)
 	@test "$(TILE_VIEW_SOURCE)" = final || { echo "tile views from $(TILE_VIEW_SOURCE), not final"; exit 1; }
 	$(call gather,$(TILE),$(TILE_BUILD))
 
-$(HANDOFF_BUILD)/chest_top/SHA256SUMS: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds \
+$(HANDOFF_BUILD)/chest_top/SHA256SUMS: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef flow/spef_date.py \
   $(addprefix $(TOP_BUILD)/views/chest_top,.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/chest_top,.func.sdc .shift.sdc)
 	$(call gather,chest_top,$(TOP_BUILD))
 

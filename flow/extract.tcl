@@ -7,3 +7,4 @@ read_db $build/7_3_fill.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_3_fill.spef
+exec python3 flow/spef_date.py $build/7_3_fill.spef

@@ -15,3 +15,4 @@ write_sdc -no_timestamp $build/final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+exec python3 flow/spef_date.py $build/final.spef

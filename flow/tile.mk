@@ -110,7 +110,7 @@ $(TILE_BUILD)/7_3_fill.odb: $(TILE_BUILD)/7_3_fill.sha
 	$(call run,$(TILE_ENV) $(TILE_RUN) flow/fill.tcl,$(TILE_BUILD)/logs/7_3_fill.log)
 
 # parasitics of the routed database
-$(TILE_BUILD)/7_4_extract.sha: $(TILE_PLATFORM) flow/extract.tcl $(TILE_BUILD)/7_3_fill.odb FORCE
+$(TILE_BUILD)/7_4_extract.sha: $(TILE_PLATFORM) flow/extract.tcl flow/spef_date.py $(TILE_BUILD)/7_3_fill.odb FORCE
 	$(call stamp,$^,TILE_THREADS)
 $(TILE_BUILD)/7_3_fill.spef: $(TILE_BUILD)/7_4_extract.sha
 	$(call run,$(TILE_ENV) $(TILE_RUN) flow/extract.tcl,$(TILE_BUILD)/logs/7_4_extract.log)
@@ -123,10 +123,11 @@ $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/8_eco.sha
 	  $(TILE_RUN) flow/eco.tcl,$(TILE_BUILD)/logs/8_eco.log)
 
 # final database, netlist, parasitics and GDS
-$(TILE_BUILD)/final.sha: $(TILE_PLATFORM) flow/final.tcl $(TILE_SDC) $(TILE_BUILD)/8_eco.odb FORCE
+$(TILE_BUILD)/final.sha: $(TILE_PLATFORM) flow/final.tcl flow/spef_date.py $(TILE_SDC) $(TILE_BUILD)/8_eco.odb FORCE
 	$(call stamp,$^,TILE_THREADS)
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.sha
 	$(call run,$(TILE_ENV) $(TILE_RUN) flow/final.tcl,$(TILE_BUILD)/logs/final.log)
+$(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb ;
 $(TILE_BUILD)/reports/final_ss.txt: flow/report.tcl $(TILE_BUILD)/final.odb
 	$(call run,$(TILE_ENV) CORNERS=SS REPORT_STAGE=final $(TILE_RUN) flow/report.tcl,$(TILE_BUILD)/logs/final_ss.log)
 $(TILE_BUILD)/reports/final_ff.txt: flow/report.tcl $(TILE_BUILD)/final.odb

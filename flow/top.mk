@@ -139,7 +139,7 @@ $(TOP_BUILD)/7_3_fill.odb: $(TOP_BUILD)/7_3_fill.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/fill.tcl,$(TOP_BUILD)/logs/7_3_fill.log)
 
 # parasitics of the routed database
-$(TOP_BUILD)/7_4_extract.sha: flow/platform.tcl flow/extract.tcl $(TOP_BUILD)/7_3_fill.odb FORCE
+$(TOP_BUILD)/7_4_extract.sha: flow/platform.tcl flow/extract.tcl flow/spef_date.py $(TOP_BUILD)/7_3_fill.odb FORCE
 	$(call stamp,$^,TOP_THREADS)
 $(TOP_BUILD)/7_3_fill.spef: $(TOP_BUILD)/7_4_extract.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/extract.tcl,$(TOP_BUILD)/logs/7_4_extract.log)
@@ -152,10 +152,11 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sha
 	$(call run,$(TOP_ENV) CORNERS="SS FF" $(TOP_RUN) flow/top/eco.tcl,$(TOP_BUILD)/logs/8_eco.log)
 
 # final database, netlist, parasitics and GDS
-$(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE
+$(TOP_BUILD)/final.sha: flow/platform.tcl flow/final.tcl flow/spef_date.py $(TOP_SDC) $(TOP_BUILD)/8_eco.odb FORCE
 	$(call stamp,$^,TOP_THREADS)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.sha
 	$(call run,$(TOP_ENV) $(TOP_RUN) flow/final.tcl,$(TOP_BUILD)/logs/final.log)
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 $(TOP_BUILD)/reports/final_ss.txt: flow/report.tcl $(TOP_BUILD)/final.odb
 	$(call run,$(TOP_ENV) CORNERS=SS REPORT_STAGE=final $(TOP_RUN) flow/report.tcl,$(TOP_BUILD)/logs/final_ss.log)
 $(TOP_BUILD)/reports/final_ff.txt: flow/report.tcl $(TOP_BUILD)/final.odb
