@@ -9,16 +9,31 @@ set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(5.4 * $dbu)}]
 set first_stage {sync.*stage(_n)?\[0\]}
 
-set flops {}
+proc serpentine {insts} {
+  global block band
+  set flops {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {([[$block getCoreArea] yMax] - $y) / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key [$inst getName] $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  return [lsort -integer -index 0 $flops]
+}
+
+set scan_insts {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set row [expr {([[$block getCoreArea] yMax] - $y) / $band}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $key [$inst getName] $inst]
+  lappend scan_insts $inst
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+
+# a stage that stitches the chains again names its own order in scan_order,
+# a proc that takes the scan flops and returns them as the serpentine does
+if {![info exists scan_order]} {
+  set scan_order serpentine
+}
+set flops [$scan_order $scan_insts]
 
 # chain groups
 # SCAN_CHAINS lists groups as CLOCK:FIRST-LAST, and each group takes the flops
