@@ -531,6 +531,32 @@ are estimates:
 
 The tile holds no SRAM, so its own timing, power and drop do not rest on these models.
 
+Checks in CI
+------------
+
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks
+on both levels and the four-state reset simulation beside the flow. The tile is taken
+through global placement, and its views are written from that stage, the first in which
+its scan chains are stitched and its port buffers are in. On those views the top is
+taken through synthesis, floorplan, power grid and scan flop swap, and is not placed.
+Steps that do not depend on each other run in parallel, and the run ends with a line
+``N passed, N open, N failed``.
+
+``signoff run --early`` judges the tile's global placement and the top's database from
+the scan stage (``4_scan.odb``) rather than its netlist, because that database holds the
+taps and the scan flops. The rows are therefore checked for taps, and the scan pins are
+timed in both modes. An unconstrained endpoint or a constraint that matches nothing
+fails CI here. The distance of the top's cells from their taps is not judged, since they
+are not placed.
+
+``scripts/check_floorplan.tcl`` holds the tile's global placement and the unplaced top to
+their floorplan and scan targets, and an illegal macro or an open supply pin fails CI
+here. It prints SKIP, with the reason, for each check that needs the top's cells placed.
+The top's spine utilization, legal placement and stitched chains are therefore judged
+only by ``make signoff`` (``check-utilization``, the sign-off command's placement check
+and ``scan-shift``). CI also checks that the power feed points under ``signoff/`` match
+the top's grid stage (``make check-sources``).
+
 Open items
 ----------
 
