@@ -39,3 +39,6 @@ check of that attempt is void (run top_route_d).
 The drop is the same to the microvolt although the power rose by 1.06 mW; the extra
 power is in the coefficient inputs, away from the lanes that set the worst node. This
 was read from the figures, not traced further.
+
+The tile's rows of ``runs/signoff.csv`` stand as this run recorded them. The sign-off of
+release 1.0 (run make_signoff_b) gave the same figures and left them unchanged.

@@ -4,6 +4,7 @@ Top placement, run a
 ``chest_top`` through detailed placement with the tiles and SRAMs fixed, on the RTL of
 commit d89f6d0 and the tile's abstract and Liberty views written from the placed tile
 of run ``tile_place_b`` (ideal clocks, no clock tree in the tile). Four threads.
+Synthesis gave 23,948 cells of the top's own.
 
 .. image:: top_place_a.png
 

@@ -156,6 +156,9 @@ The project's checks on the same folders::
    make scan-shift        PASS scan_shift
    make reset-x           PASS reset_x
 
+``make reset-x`` simulates the RTL alone, which has not changed since commit fdad5ac, and
+it passed again at commit 859f0cb.
+
 .. list-table::
    :header-rows: 1
 

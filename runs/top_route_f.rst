@@ -81,7 +81,9 @@ from ``signoff/pending``:
    SIGNOFF PASS chest_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup is +15.95 ps at SS and hold +0.36 ps at FF, both in func mode. The drop is 9.31 mV
-on VDD (1.33%) and 8.94 mV on VSS (1.28%) at 255.93 mW.
+on VDD (1.33%) and 8.94 mV on VSS (1.28%) at 255.93 mW. The top's rows of
+``runs/signoff.csv`` stand as this run recorded them. The sign-off of release 1.0 (run
+make_signoff_b) gave the same figures and left them unchanged.
 
 The project's checks on the same folders:
 

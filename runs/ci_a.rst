@@ -1,0 +1,39 @@
+CI on four commits
+==================
+
+``make ci`` from a clean clone with an empty HOME, on four commits from the one that
+took the tile only through global placement and stopped the top before its placement
+(commit 572cb72) to the record of release 1.0 (commit badaac9). The script ran the same
+eleven steps on each: the sign-off command's lock, design, bench, coverage and mutant
+checks on each level, the four-state reset simulation, the tile through global placement
+with its early sign-off and floorplan check, the tile's views, the top through its scan
+flops with its early sign-off and floorplan check, and the feed-point check. Steps that
+do not depend on each other run in parallel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - machine
+     - result
+     - time
+   * - 572cb72
+     - idle
+     - 11 passed, 0 failed
+     - 15 minutes
+   * - bd77b9c
+     - beside a detailed route
+     - 11 passed, 0 failed
+     - 45 minutes
+   * - 4718ef4
+     - beside a tile build
+     - 11 passed, 0 open, 0 failed
+     - not recorded
+   * - badaac9
+     - idle
+     - 11 passed, 0 open, 0 failed
+     - 12 minutes
+
+On an idle machine CI keeps within the specification's 20 minutes, and beside a detailed
+route it does not. The step times of each run and the total time at commit 4718ef4 were
+not recorded.
