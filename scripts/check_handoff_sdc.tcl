@@ -11,30 +11,13 @@ proc stop {message} {
   exit 1
 }
 
-proc input {file} {
+foreach file [list $netlist $sdc {*}$macro_libs] {
   if {![file readable $file]} {
     stop "missing input $file"
   }
-  return $file
 }
 
-# libraries
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty [input $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
-  }
-  read_liberty [input $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  read_liberty [input $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
-read_liberty [input $platform/lib/NLDM/fakeram_256x64.lib]
-read_liberty [input $platform/lib/NLDM/fakeregfile_128x64.lib]
-foreach lib $macro_libs {
-  read_liberty [input $lib]
-}
-read_verilog [input $netlist]
-input $sdc
-
-# constraints as a plain session reads them
+# libraries, netlist and constraints as a plain session reads them
 # source is refused while the file is read, since a hand-off file that
 # sources a procedure file would pass here and fail where that file is absent
 rename source source_kept
@@ -43,6 +26,19 @@ proc source {args} {
 }
 sta::redirect_string_begin
 set code [catch {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  read_verilog $netlist
   link_design $design
   read_sdc $sdc
 } message]
@@ -60,12 +56,10 @@ foreach line [split $output \n] {
   }
 }
 if {$code} {
+  puts $message
   lappend problems $message
 }
 if {[llength $problems]} {
-  foreach line $problems {
-    puts "  $line"
-  }
   stop "errors or unmatched objects: [llength $problems]"
 }
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
