@@ -49,11 +49,21 @@ if {[string trim $output] ne ""} {
   puts [string trimright $output]
 }
 
+# the netlist keeps the tap and filler cells, which have no Liberty. sta
+# links each as an empty black box and warns once for each cell type, which
+# passes where the warning's instance has no connected pin
 set problems {}
+set physical {}
 foreach line [split $output \n] {
-  if {[regexp {^Error} $line] || [regexp -nocase {^Warning.*(not found|no valid objects|match)} $line]} {
+  if {[regexp {module (\S+) not found\. Creating black box for (\S+)\.$} $line -> module instance]
+      && ![catch {get_pins -quiet -of_objects [get_cells $instance]} pins] && $pins eq ""} {
+    lappend physical $module
+  } elseif {[regexp {^Error} $line] || [regexp -nocase {^Warning.*(not found|no valid objects|match)} $line]} {
     lappend problems $line
   }
+}
+if {[llength $physical]} {
+  puts "note: cells without pins linked as black boxes: [join $physical {, }]"
 }
 if {$code} {
   puts $message
