@@ -104,6 +104,26 @@ $(VIEWS_VS_FLAT_RUNS): views-vs-flat-%:
 HANDOFF_BUILD ?= build/handoff
 handoff_files = $(addprefix $(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .func.sdc .shift.sdc)
 
+# hand-off constraints
+# the modes' port delays count from the mean clock arrival, which only a
+# session with the sign-off procedures can find. each mode is therefore written
+# with its reference pins resolved on the final netlist and SPEF at SS, TT and
+# FF, and a plain sta session must then read it on the hand-off netlist
+HANDOFF_SDC_SCRIPTS := flow/platform.tcl scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
+handoff_tile_lib = $(if $(filter chest_top,$(1)),$(TOP_TILE_LIB_SS))
+
+define check_sdc
+	$(call run,DESIGN=$(1) NETLIST=$(2) SDC=$(3) MACRO_LIBS="$(call handoff_tile_lib,$(1))" \
+	  $(STA_RUN) scripts/check_handoff_sdc.tcl,$(HANDOFF_BUILD)/logs/check_$(notdir $(basename $(3))).log)
+	@grep "^PASS " $(HANDOFF_BUILD)/logs/check_$(notdir $(basename $(3))).log
+endef
+
+define resolve_sdc
+	$(call run,$(3) THREADS=$(THREADS) SDC=constraints/$(1).$(4).sdc OUTPUT=$(@D)/$(1).$(4).sdc \
+	  $(OPENROAD_RUN) scripts/handoff_sdc.tcl,$(HANDOFF_BUILD)/logs/$(1).$(4).log)
+	$(call check_sdc,$(1),$(@D)/$(1).v,$(@D)/$(1).$(4).sdc)
+endef
+
 define gather
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -111,7 +131,8 @@ define gather
 	cp $(addprefix $(2)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(@D)
 	cp $(2)/final.v $(@D)/$(1).v
 	cp $(2)/final.spef $(@D)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(@D)
+	$(call resolve_sdc,$(1),$(2),$(3),func)
+	$(call resolve_sdc,$(1),$(2),$(3),shift)
 	cd $(@D) && sha256sum $(call handoff_files,$(1)) > SHA256SUMS
 endef
 
@@ -122,13 +143,23 @@ handoff: tile-handoff top-final top-gds $(HANDOFF_BUILD)/$(TILE)/SHA256SUMS \
 # the tile's views must come from its final database too, and not from an
 # earlier stage that TILE_VIEW_SOURCE may name
 $(HANDOFF_BUILD)/$(TILE)/SHA256SUMS: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.spef flow/spef_date.py \
-  $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/$(TILE),.func.sdc .shift.sdc)
+  $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/$(TILE),.func.sdc .shift.sdc) \
+  $(HANDOFF_SDC_SCRIPTS)
 	@test "$(TILE_VIEW_SOURCE)" = final || { echo "tile views from $(TILE_VIEW_SOURCE), not final"; exit 1; }
-	$(call gather,$(TILE),$(TILE_BUILD))
+	$(call gather,$(TILE),$(TILE_BUILD),$(TILE_ENV))
 
 $(HANDOFF_BUILD)/chest_top/SHA256SUMS: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef flow/spef_date.py \
-  $(addprefix $(TOP_BUILD)/views/chest_top,.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/chest_top,.func.sdc .shift.sdc)
-	$(call gather,chest_top,$(TOP_BUILD))
+  $(addprefix $(TOP_BUILD)/views/chest_top,.lef _ss.lib _tt.lib _ff.lib) $(addprefix constraints/chest_top,.func.sdc .shift.sdc) \
+  $(HANDOFF_SDC_SCRIPTS) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
+	$(call gather,chest_top,$(TOP_BUILD),$(TOP_ENV))
+
+# the gathered constraints read again, without gathering
+HANDOFF_SDC_CHECKS := $(foreach level,$(TILE) chest_top,$(addprefix check-handoff-sdc-$(level).,func shift))
+.PHONY: check-handoff-sdc $(HANDOFF_SDC_CHECKS)
+check-handoff-sdc: $(HANDOFF_SDC_CHECKS)
+
+$(HANDOFF_SDC_CHECKS): check-handoff-sdc-%: scripts/check_handoff_sdc.tcl
+	$(call check_sdc,$(basename $*),$(HANDOFF_BUILD)/$(basename $*)/$(basename $*).v,$(HANDOFF_BUILD)/$(basename $*)/$*.sdc)
 
 # full sign-off
 # make signoff builds both levels to GDS, runs the sign-off command on the
