@@ -100,10 +100,8 @@ $(VIEWS_VS_FLAT_RUNS): views-vs-flat-%:
 
 # hold cells of the top
 # each chain of hold cells on the global-route database is classed by the pins
-# that it feeds, each class's endpoints are timed at FF on the clock tree
-# stage's database before repair, and the top's own cells' power under the
-# virus (make virus-activity first) is split into hold cells, clock cells,
-# registers and the rest
+# that it feeds, and each class's endpoints are timed at FF on the clock tree
+# stage's database before repair
 HOLD_BUILD ?= build/hold_cells
 HOLD_RUN = $(TOP_ENV) TABLE=$(HOLD_BUILD)/chains.tsv $(TOP_RUN) scripts/hold_cells.tcl
 
@@ -111,10 +109,7 @@ HOLD_RUN = $(TOP_ENV) TABLE=$(HOLD_BUILD)/chains.tsv $(TOP_RUN) scripts/hold_cel
 hold-cells: $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/6_cts.odb
 	$(call run,PART=cells DB=$(TOP_BUILD)/7_1_grt.odb CTS_DB=$(TOP_BUILD)/6_cts.odb $(HOLD_RUN),$(HOLD_BUILD)/logs/cells.log)
 	$(call run,PART=need CORNERS=FF BEFORE_DB=6_cts_tree.odb NEED=$(HOLD_BUILD)/need.tsv $(HOLD_RUN),$(HOLD_BUILD)/logs/need.log)
-	$(call run,PART=power CORNERS=TT POWER_DB=7_1_grt.odb POWER=$(HOLD_BUILD)/power.txt SAIF=$(VIRUS_BUILD)/virus.saif \
-	  SCOPE=chest_tb/dut $(HOLD_RUN),$(HOLD_BUILD)/logs/power.log)
-	python3 scripts/hold_classes.py $(HOLD_BUILD)/chains.tsv $(HOLD_BUILD)/need.tsv $(HOLD_BUILD)/power.txt \
-	  | tee $(HOLD_BUILD)/classes.rst
+	python3 scripts/hold_classes.py $(HOLD_BUILD)/chains.tsv $(HOLD_BUILD)/need.tsv | tee $(HOLD_BUILD)/classes.rst
 
 # hand-off
 # each level's files from its final database are gathered under

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Sum the top's hold cells by class, with each class's hold need before repair.
 
-usage: hold_classes.py CHAINS NEED [POWER]
+usage: hold_classes.py CHAINS NEED
 
-CHAINS is the chain table of scripts/hold_cells.tcl (PART=cells), NEED its
-endpoint table (PART=need) and POWER its power summary (PART=power). Prints an
-RST table. Stops on a line that it cannot read.
+CHAINS is the chain table of scripts/hold_cells.tcl (PART=cells) and NEED its
+endpoint table (PART=need). Prints an RST table. Stops on a line that it
+cannot read.
 """
 import statistics
 import sys
@@ -96,15 +96,8 @@ def main():
             print(f"- {name}: {masters}")
     if untimed:
         print()
-        print(f"Pins fed by a chain that have no hold check of their own (logic inputs): {untimed.get('no_check', 0)}. "
+        print(f"Pins fed by a chain with no hold path to or through them before repair: {untimed.get('no_check', 0)}. "
               f"Pins not found before repair: {untimed.get('not_found', 0)}.")
-    if len(sys.argv) > 3:
-        print()
-        print("::")
-        print()
-        with open(sys.argv[3]) as handle:
-            for line in handle:
-                print("   " + line.rstrip())
 
 
 if __name__ == "__main__":
