@@ -106,7 +106,7 @@ HOLD_BUILD ?= build/hold_cells
 HOLD_RUN = $(TOP_ENV) TABLE=$(HOLD_BUILD)/chains.tsv $(TOP_RUN) scripts/hold_cells.tcl
 
 .PHONY: hold-cells
-hold-cells: $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/6_cts.odb
+hold-cells: $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts_tree.odb
 	$(call run,PART=cells DB=$(TOP_BUILD)/7_1_grt.odb CTS_DB=$(TOP_BUILD)/6_cts.odb $(HOLD_RUN),$(HOLD_BUILD)/logs/cells.log)
 	$(call run,PART=need CORNERS=FF BEFORE_DB=6_cts_tree.odb NEED=$(HOLD_BUILD)/need.tsv $(HOLD_RUN),$(HOLD_BUILD)/logs/need.log)
 	python3 scripts/hold_classes.py $(HOLD_BUILD)/chains.tsv $(HOLD_BUILD)/need.tsv | tee $(HOLD_BUILD)/classes.rst

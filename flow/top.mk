@@ -30,7 +30,8 @@ TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREAD
   MACRO_LIBS_FF="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FF)"
 
 TOP_TILE_REPORT ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ss.txt
-TOP_CTS := flow/platform.tcl flow/top/cts.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
+TOP_CTS := flow/platform.tcl flow/top/cts.tcl flow/scan_stitch.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
+TOP_CTS_REPAIR := flow/platform.tcl flow/top/cts_repair.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 TOP_GRT := flow/platform.tcl flow/global_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 TOP_ECO := flow/platform.tcl flow/top/eco.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 
@@ -106,13 +107,18 @@ $(TOP_BUILD)/reports/5_3_report.txt: $(TOP_BUILD)/5_3_report.sha
 	$(call run,$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(TOP_RUN) flow/top/report.tcl,$(TOP_BUILD)/logs/5_3_report.log)
 
 # clock tree
-# trunk, taps and the register trees are built with SS and FF loaded, and
-# each corner is then reported in a session of its own
-$(TOP_BUILD)/6_cts.sha: $(TOP_CTS) $(TOP_BUILD)/5_2_place.odb FORCE
+# trunk, taps and the register trees are built with SS and FF loaded, the
+# chains are stitched again along the tree, and timing is repaired in a
+# session of its own. each corner is then reported in a session of its own
+$(TOP_BUILD)/6_cts_tree.sha: $(TOP_CTS) $(TOP_BUILD)/5_2_place.odb FORCE
+	$(call stamp,$^,TOP_THREADS TOP_SCAN_CHAINS)
+$(TOP_BUILD)/6_cts_tree.odb: $(TOP_BUILD)/6_cts_tree.sha
+	$(call run,$(TOP_ENV) CORNERS="SS FF" TILE_REPORT=$(TOP_TILE_REPORT) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
+	  $(TOP_RUN) flow/top/cts.tcl,$(TOP_BUILD)/logs/6_cts_tree.log)
+$(TOP_BUILD)/6_cts.sha: $(TOP_CTS_REPAIR) $(TOP_BUILD)/6_cts_tree.odb FORCE
 	$(call stamp,$^,TOP_THREADS)
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.sha
-	$(call run,$(TOP_ENV) CORNERS="SS FF" TILE_REPORT=$(TOP_TILE_REPORT) \
-	  $(TOP_RUN) flow/top/cts.tcl,$(TOP_BUILD)/logs/6_cts.log)
+	$(call run,$(TOP_ENV) CORNERS="SS FF" $(TOP_RUN) flow/top/cts_repair.tcl,$(TOP_BUILD)/logs/6_cts.log)
 $(TOP_BUILD)/reports/6_cts_ss.txt: flow/report.tcl $(TOP_BUILD)/6_cts.odb
 	$(call run,$(TOP_ENV) CORNERS=SS REPORT_STAGE=6_cts $(TOP_RUN) flow/report.tcl,$(TOP_BUILD)/logs/6_cts_ss.log)
 $(TOP_BUILD)/reports/6_cts_ff.txt: flow/report.tcl $(TOP_BUILD)/6_cts.odb

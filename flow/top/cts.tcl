@@ -1,16 +1,6 @@
 source flow/platform.tcl
 source flow/top/layer_rc.tcl
 set static_ports {scan_en 0 test_mode 0}
-
-# repair after the tree
-set setup_margin 5
-set hold_margin 5
-set repair_timing_args {-max_utilization 90}
-# the FIFO entries take the stream ports with no register between, so every
-# stream bit needs hold delay against the gated entry clocks, and the SRAM
-# inputs need about 50 ps each. the resizer's default of 20% of the
-# instances in buffers is too few for both
-set hold_buffer_percent 60
 load_stage 5_2_place.odb
 free_static_ports
 # clock wires take the kit's M5 values: at them the tiles' clock pins came
@@ -362,6 +352,9 @@ foreach column {0 1 2 3} {
   lassign [$tap_inst getLocation] tap_x tap_y
   foreach {name sinks input} [list column $column_sinks [lindex $tap_nets $column] \
       gates $gate_sinks [lindex $branch_nets $column]] {
+    # a column without clock gates gets no root for them. one left with no
+    # load stood on column 0's branch in release 1.0 (clock_gates0)
+    if {![llength [dict get $sinks $column]]} continue
     set root_net [free_buffer clock_$name$column BUFx12_ASAP7_75t_L [um $tap_x] [um $tap_y] $input]
     foreach iterm [dict get $sinks $column] {
       $iterm connect $root_net
@@ -840,6 +833,173 @@ feed_clock_buffers
 detailed_placement
 estimate_parasitics -placement
 
+# SRAM clock taps
+# an SRAM's clock buffer on its leaf's input net clocks the SRAM with the
+# flops of that leaf, later than the registers that launch into it, and each
+# input has a 50 ps hold check, so in release 1.0 hold repair put about 1,440
+# cells on them. the buffer's input moves up its branch toward the column
+# tap, a stage at a time, until the clock's lead gained there, read from the
+# early arrivals, brings the worst hold of the pins that the clock pin checks
+# to sram_hold_target ps, or until the late arrivals say that their setup
+# would fall under sram_setup_target ps. a write clock checks the write pins
+# and a read clock the read pins
+set sram_hold_target 20.0
+set sram_setup_target 40.0
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc checked_pins {macro clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set name [get_property $pin lib_pin_name]
+    if {$clock eq "clk" || [string index $name 0] eq [string index $clock 0]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set sram_report [open $build/reports/6_cts_sram_taps.txt w]
+set moves {}
+foreach buffer [$block getInsts] {
+  if {![regexp {^clock_sram\d+$} [$buffer getName]]} continue
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin $iterm
+    }
+  }
+  set macro [$pin getInst]
+  set hold 1e9
+  set setup 1e9
+  foreach checked [checked_pins $macro [[$pin getMTerm] getName]] {
+    set hold [expr {min($hold, [get_property $checked slack_min])}]
+    set setup [expr {min($setup, [get_property $checked slack_max])}]
+  }
+  set input [$buffer findITerm A]
+  set here [get_pins [$buffer getName]/A]
+  set net [$input getNet]
+  set target $net
+  set early 0.0
+  set late 0.0
+  set stages 0
+  while {$hold + $early < $sram_hold_target} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [regexp {^clock_(tap|trunk)} [$driver getName]]} break
+    set upper [get_pins [$driver getName]/A]
+    set gain_early [expr {[get_property $here arrival_min_rise] - [get_property $upper arrival_min_rise]}]
+    set gain_late [expr {[get_property $here arrival_max_rise] - [get_property $upper arrival_max_rise]}]
+    if {$setup - $gain_late < $sram_setup_target} break
+    set net [[$driver findITerm A] getNet]
+    set target $net
+    set early $gain_early
+    set late $gain_late
+    incr stages
+  }
+  if {$target ne [$input getNet]} {
+    lappend moves $input $target
+  }
+  puts $sram_report [format "%-28s %-14s %d stages up, %5.1f ps earlier at FF, %5.1f at SS: hold %6.1f, setup %6.1f ps before" \
+    [$macro getName]/[[$pin getMTerm] getName] [$buffer getName] $stages $early $late $hold $setup]
+}
+foreach {input net} $moves {
+  $input disconnect
+  $input connect $net
+}
+estimate_parasitics -placement
+foreach buffer [$block getInsts] {
+  if {![regexp {^clock_sram\d+$} [$buffer getName]]} continue
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin $iterm
+    }
+  }
+  set hold 1e9
+  set setup 1e9
+  foreach checked [checked_pins [$pin getInst] [[$pin getMTerm] getName]] {
+    set hold [expr {min($hold, [get_property $checked slack_min])}]
+    set setup [expr {min($setup, [get_property $checked slack_max])}]
+  }
+  puts $sram_report [format "%-28s after: hold %6.1f, setup %6.1f ps" [[$pin getInst] getName]/[[$pin getMTerm] getName] $hold $setup]
+}
+close $sram_report
+puts [exec cat $build/reports/6_cts_sram_taps.txt]
+
+# scan chains along the tree
+# the placement stage stitched the chains on a serpentine before the tree was
+# built, so a hop could join flops of two gated subtrees, 50 ps apart at FF
+# (u_merge.lane_zero_delay[43]/SI, run top_route_d), and hold repair padded
+# 4,889 such SI pins in release 1.0. each chain now takes the flops of one
+# leaf in a row, and the leaves in the serpentine order of their centres
+proc leaf_order {insts} {
+  global block band
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaf_band [expr {4 * $band}]
+  set order {}
+  dict for {name members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / [llength $members])}]
+    set y [expr {round($sum_y / [llength $members])}]
+    set row [expr {([[$block getCoreArea] yMax] - $y) / $leaf_band}]
+    lappend order [list $row [expr {$row % 2 ? -$x : $x}] $name $members]
+  }
+  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+  set flops {}
+  foreach leaf $order {
+    lappend flops {*}[serpentine [lindex $leaf 3]]
+  }
+  return $flops
+}
+set scan_order leaf_order
+source flow/scan_stitch.tcl
+
+# buffers that fed the old chains' SI pins are left with no load
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} continue
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set loaded 1
+        }
+      }
+      if {$loaded} continue
+    }
+    # through the timing network, so that it forgets the pins
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    delete_instance [get_cells [$inst getName]]
+    if {$net_name ne ""} {
+      delete_net [get_nets $net_name]
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "buffers without a load removed: $removed"
+estimate_parasitics -placement
+
 # hold before repair, by endpoint kind
 set hold_file [open $build/reports/6_cts_hold_before.txt w]
 set kinds [dict create]
@@ -855,25 +1015,3 @@ foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
 }
 close $hold_file
 save_stage 6_cts_tree
-
-# repeaters on the spine's long nets
-# the broadcast buses extracted at about 0.275 fF/um on their 200 um parallel
-# runs, 1.45 times the estimate, so a BUFx2 that met 288 ps here on 219 um
-# took 407 ps at SS after routing (run top_route_b). a repeater at least
-# every 150 um holds such a run under 45 fF, where BUFx2 stays under 320 ps
-set repeater_spacing 150
-repair_design -max_wire_length $repeater_spacing -slew_margin 10 -cap_margin 10
-adopt_buffers
-detailed_placement
-estimate_parasitics -placement
-
-# timing repair
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
-# the kit's delay cells (HB*xp67), which the platform bars with the other
-# fractional drives, are freed for hold repair only: one gives the 20 to 50 ps
-# that an SRAM input or a FIFO entry needs, where BUFx2 took two to five. on
-# the tree of run top_cts_a before repair, 3,066 insertions against 7,620
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$repair_timing_args
-set_kit_dont_use
-finish_clock_tree
