@@ -842,8 +842,11 @@ estimate_parasitics -placement
 # early arrivals, brings the worst hold of the pins that the clock pin checks
 # to sram_hold_target ps, or until the late arrivals say that their setup
 # would fall under sram_setup_target ps. a write clock checks the write pins
-# and a read clock the read pins
-set sram_hold_target 20.0
+# and a read clock the read pins. the target is what global route's repair
+# asks of an SRAM input above the 8 ps of uncertainty (its 25 ps of SRAM
+# uncertainty and 15 ps of margin) and 5 ps for the estimate's change between
+# the stages
+set sram_hold_target 45.0
 set sram_setup_target 40.0
 
 proc net_driver {net} {
@@ -937,32 +940,72 @@ puts [exec cat $build/reports/6_cts_sram_taps.txt]
 # built, so a hop could join flops of two gated subtrees, 50 ps apart at FF
 # (u_merge.lane_zero_delay[43]/SI, run top_route_d), and hold repair padded
 # 4,889 such SI pins in release 1.0. each chain now takes the flops of one
-# leaf in a row, and the leaves in the serpentine order of their centres
+# leaf in a row. a clock's leaves are cut by their centres into as many bands,
+# north to south, as it has chains, and each band is walked east along its
+# northern leaves and back west along the others, so that every chain starts
+# and ends at its ports on the west edge
 proc leaf_order {insts} {
-  global block band
+  set clock_of [dict create]
+  set chains_of [dict create]
+  foreach group $::env(SCAN_CHAINS) {
+    regexp {^([^:]+):([0-9]+)-([0-9]+)$} $group -> clock first last
+    dict set chains_of $clock [expr {$last - $first + 1}]
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      dict set clock_of [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+  }
+
+  # leaves of each clock, by the net on their flops' clock pins
   set leaves [dict create]
   foreach inst $insts {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set leaf_band [expr {4 * $band}]
-  set order {}
-  dict for {name members} $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set name [$inst getName]
+    set clock [expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : ""}]
+    dict update leaves $clock by_net {
+      dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set x [expr {round($sum_x / [llength $members])}]
-    set y [expr {round($sum_y / [llength $members])}]
-    set row [expr {([[$block getCoreArea] yMax] - $y) / $leaf_band}]
-    lappend order [list $row [expr {$row % 2 ? -$x : $x}] $name $members]
   }
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+
   set flops {}
-  foreach leaf $order {
-    lappend flops {*}[serpentine [lindex $leaf 3]]
+  dict for {clock by_net} $leaves {
+    set placed {}
+    set total 0
+    dict for {net members} $by_net {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend placed [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+      incr total [llength $members]
+    }
+    set placed [lsort -real -decreasing -index 1 $placed]
+    set bands [expr {[dict exists $chains_of $clock] ? [dict get $chains_of $clock] : 1}]
+    set band {}
+    set count 0
+    set done 0
+    for {set index 0} {$index < [llength $placed]} {incr index} {
+      lappend band [lindex $placed $index]
+      incr count [llength [lindex $placed $index 2]]
+      if {$count < ($done + 1) * double($total) / $bands && $index < [llength $placed] - 1} continue
+      set ys [lsort -real [lmap leaf $band {lindex $leaf 1}]]
+      set middle [lindex $ys [expr {[llength $ys] / 2}]]
+      set out {}
+      set back {}
+      foreach leaf $band {
+        if {[lindex $leaf 1] >= $middle} {
+          lappend out $leaf
+        } else {
+          lappend back $leaf
+        }
+      }
+      foreach leaf [concat [lsort -real -index 0 $out] [lsort -real -decreasing -index 0 $back]] {
+        lappend flops {*}[serpentine [lindex $leaf 2]]
+      }
+      set band {}
+      incr done
+    }
   }
   return $flops
 }
