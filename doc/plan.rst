@@ -447,7 +447,28 @@ gates. The tree builder builds the trees below those roots and below each clock 
 The SRAM clock pins are taken off the clock before the tree is built. Each then gets a
 buffer of its own beside the nearest leaf of an ungated register tree, on the leaf's
 input net, because a 25 fF macro clock pin on the leaf itself put the pin 80 ps after
-the registers' mean (runs ``top_cts_a`` and ``top_cts_b``).
+the registers' mean (runs ``top_cts_a`` and ``top_cts_b``). Once the tree is balanced,
+each SRAM clock buffer moves up its branch toward the column tap, a stage at a time,
+until the SRAM clock leads the registers that launch into it by enough for the 50 ps
+hold check on its inputs. A write clock is judged on the write pins and a read clock on
+the read pins. The lead at each stage is read from the early and late clock arrivals,
+and the buffer stops where its pins keep 45 ps of hold above the 8 ps of uncertainty
+(the 25 ps of SRAM uncertainty and 15 ps of margin that global route repairs to, and
+5 ps for the estimate's change between the stages), or one stage before their setup
+would fall under 40 ps. The SRAM's own clock-to-output of 218 ps keeps the read side
+clear of hold. At the far end of its branch an SRAM was clocked up to 88 ps after the
+registers that write it, and in release 1.0 hold repair put about 1,440 cells on the
+SRAM inputs (run ``top_hold_a``).
+
+The top's scan chains are stitched a second time once the tree is built. Placement
+stitched them along a serpentine before any leaf existed, so a hop could join flops of
+two gated subtrees, and hold repair padded almost every SI pin of the top. Each chain
+now takes the flops of one leaf in a row, so that most hops share a clock buffer. A
+clock's leaves are cut by their centres into as many bands, north to south, as the
+clock has chains, and each band is walked east along its northern leaves and back
+west along the others, so that every chain starts and ends at its ports on the west
+edge. Buffers that fed the old chains are removed, and timing is then repaired in a
+stage of its own on the saved tree.
 
 The three branches of a column are then balanced at SS by delay stages (LVT BUFx4,
 about 26 ps each) ahead of the early ones: a gated branch arrives about 75 ps after an

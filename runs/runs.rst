@@ -83,12 +83,12 @@ clocks. Overflow is the global-route estimate after placement.
      - 10bc476
      - both
      - floorplan check on placed databases
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - not run
-     - 
+     -
    * - :doc:`tile_place_d`
      - db3f03a
      - tile
@@ -303,9 +303,19 @@ clocks. Overflow is the global-route estimate after placement.
      - 572cb72, bd77b9c, 4718ef4, badaac9
      - both
      - ``make ci``: tile through global placement, top through its scan flops; 11 passed, 0 failed on each commit
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - not run
-     - 
+     -
+   * - :doc:`top_hold_a`
+     - 872b486, f50c404
+     - top
+     - global route on the tile's clock tree views: release 1.0's flow against three versions of the top's new clock tree stage, hold cells 7,865 and 1,882
+     - +2.0 (+14.8 on release 1.0's flow)
+     - 0
+     - +3.9 (+7.0)
+     - 0
+     - not run
+     - 5,353.8 um2 of cells (5,842.4)
