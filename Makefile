@@ -121,9 +121,8 @@ handoff_files = $(addprefix $(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .fun
 # the modes' port delays count from the mean clock arrival, which only a
 # session with the sign-off procedures can find. each mode is therefore written
 # with its reference pins resolved on the final netlist and SPEF at SS, TT and
-# FF, and a plain sta session must then read it on the hand-off netlist.
-# at_mean_arrival also sets every clock propagated once the tree is built,
-# which the written files leave to their reader, as the flow's stages do
+# FF, with the clocks propagated as at_mean_arrival sets them once the tree is
+# built, and a plain sta session must then read it on the hand-off netlist
 HANDOFF_SDC_SCRIPTS := flow/platform.tcl scripts/handoff_sdc.tcl scripts/check_handoff_sdc.tcl
 handoff_tile_lib = $(if $(filter chest_top,$(1)),$(TOP_TILE_LIB_SS))
 

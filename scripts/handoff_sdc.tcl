@@ -65,6 +65,11 @@ foreach line $lines {
       stop "$sdc: at_mean_arrival $clock gave no reference pin ($words), so $clock has no propagated tree"
     }
     set pin [get_full_name [dict get $words -reference_pin]]
+    # the first call set every clock propagated through the built tree, so
+    # the written file does so in its place
+    if {$index == 1} {
+      lappend text "${indent}set_propagated_clock \[all_clocks\]"
+    }
     set line "${indent}set $name \[list -clock [dict get $words -clock] -reference_pin \[get_pins {$pin}\]\]"
     puts $line
   } elseif {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} [lindex [split $line #] 0]]} {
