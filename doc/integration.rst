@@ -560,10 +560,12 @@ the top's grid stage (``make check-sources``).
 Open items
 ----------
 
-The design is signed off on ``make signoff`` from a clean checkout of commit 4718ef4
+Release 1.0 is signed off on ``make signoff`` from a clean checkout of commit 4718ef4
 (run ``make_signoff_b``): SIGNOFF PASS on both levels, every project check passed, and
-``signoff run --release`` SIGNOFF PASS on both. That build is release 1.0, tag
-``v1.0``. What remains open:
+``signoff run --release`` SIGNOFF PASS on both. The repository keeps no tags, and the
+README's release table names each release by its commit. Main after release 1.0 holds
+changes to the top's clock tree stage and to the hand-off that no ``make signoff`` has
+judged yet. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -582,15 +584,26 @@ The design is signed off on ``make signoff`` from a clean checkout of commit 471
      - the coefficient banks and estimate memories are not active every cycle
        (``signoff/pending``)
      - ``make virus-activity``
-   * - unloaded clock buffer
+   * - unloaded clock buffer, release 1.0 only
      - ``clock_gates0``, a BUFx12 of the top's core_clk tree, drives a net with no load;
-       it loads the trunk and draws power for nothing (found reading the SPEF back)
-     - ``make_signoff_b``
+       the clock tree stage made a gated-branch root for every column, and column 0 has
+       no clock gate. After the release a column without clock gates gets no such root
+     - ``make_signoff_b``, ``top_hold_a``
    * - SPEF write date, release 1.0 only
      - the ``*DATE`` line of each level's hand-off SPEF in release 1.0 holds the time of
-       writing, so the SPEF files of two builds differ in that line; ``make handoff``
-       sets it to a fixed date after the release (Hand-off views)
+       writing, so the SPEF files of two builds differ in that line. After the release
+       the extraction stages set it to a fixed date (Hand-off views)
      - ``make_signoff_b``
+   * - hand-off constraints, release 1.0 only
+     - the mode files of release 1.0 source the sign-off command's procedures and can
+       be read only where it is installed. After the release they are written with the
+       reference pins resolved (Hand-off views)
+     - ``make_signoff_b``
+   * - top's hold cells
+     - 7,711 of the top's 34,933 cells at global route in release 1.0, most on SI pins
+       and SRAM inputs; 1,882 against 7,865 on the exploration builds of run
+       ``top_hold_a``, not yet signed off
+     - ``top_hold_a``
 
 Hand-off views
 --------------
@@ -650,10 +663,19 @@ their Liberty, which is typical-only and carries a 10% derate at every corner. W
 an SRAM is involved, such as the clock loads of its clock pins and the insertion that
 they set, the top's views rest on estimates. The tile holds no SRAM.
 
-The mode files read the sign-off command's SDC procedures, which set each port delay
-from the mean clock arrival at the port registers, so they must be read where that
-command is installed. The flow's ``final.sdc`` in each level's build folder holds the
-func mode with those arrivals resolved.
+The constraints under ``constraints/`` read the sign-off command's SDC procedures,
+which set each port delay from the mean clock arrival at the port registers. The
+hand-off mode files are written from them by ``scripts/handoff_sdc.tcl`` on the level's
+final netlist and SPEF with SS, TT and FF loaded: the procedures' source line is
+dropped, every clock is set propagated, and each ``at_mean_arrival`` call is replaced by
+the clock and reference pin that it returned, the register whose clock pin is nearest
+the mean arrival at every corner. Each written file is then read by
+``scripts/check_handoff_sdc.tcl`` in a plain OpenSTA session on the hand-off netlist,
+which fails on any error or on any object that is not found or matches nothing (seen
+failing on ``tests/cases/tile_unknown_port.sdc``, which names a port that the tile
+lacks). ``make check-handoff-sdc`` reads the gathered files again. Both tile modes pass
+on the tile's final netlist, built from commit 88d4d65. The top's files have been read
+only on a netlist of an exploration build, since no final top has been built since.
 
 The view writers and the GDS stream give the same files from the same databases, the
 GDS with its dates cleared. Written twice from the top of run ``top_route_b`` and the
@@ -668,12 +690,14 @@ Liberty views. Only the SPEF files differ, in the ``*DATE`` line, which holds th
 of writing, so the hand-off checksums of the two builds differ in the ``.spef`` line of
 each level and nowhere else.
 
-After release 1.0, ``make handoff`` copies each level's SPEF with its ``*DATE`` line
-set to a fixed date (``flow/spef_date.py``, which stops and writes nothing when the
-header holds no such line or more than one, as it did on a header without one). Gathered
-that way from the build of run ``make_signoff_b``, every hand-off file of both levels
-has the checksum of the same file gathered from the stage-by-stage build, the SPEF
-files included. The tile's copy reads back into OpenROAD with every driver annotated,
+After release 1.0, ``make handoff`` first copied each level's SPEF with its ``*DATE``
+line set to a fixed date (``flow/spef_date.py``, which stops and leaves the file when
+the header holds no such line or more than one, as it did on a header without one).
+Gathered that way from the build of run ``make_signoff_b``, every hand-off file of both
+levels has the checksum of the same file gathered from the stage-by-stage build, the
+SPEF files included. Since commit 0b5441d the extraction stages run the script on the
+SPEF where they write it, as the GDS stage clears its dates, and the hand-off gather
+copies the file with the SPEF and the script among its prerequisites. The tile's copy reads back into OpenROAD with every driver annotated,
 and the top's with the same nine drivers unannotated as the unaltered file: the
 coefficient banks' unused ``rd_out[63:60]`` and ``clock_gates0/Y``, a BUFx12 of the
 core_clk tree whose output net has no load (why the tree kept it was not traced). Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
