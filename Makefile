@@ -111,6 +111,18 @@ hold-cells: $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/6_cts_t
 	$(call run,PART=need CORNERS=FF BEFORE_DB=6_cts_tree.odb NEED=$(HOLD_BUILD)/need.tsv $(HOLD_RUN),$(HOLD_BUILD)/logs/need.log)
 	python3 scripts/hold_classes.py $(HOLD_BUILD)/chains.tsv $(HOLD_BUILD)/need.tsv | tee $(HOLD_BUILD)/classes.rst
 
+# hold slack of the global-route estimate against the extraction, endpoint by
+# endpoint at FF, on the top's routed database, from which the hold margins of
+# the top's global route are set
+CORRELATION_RUN = $(TOP_ENV) CORNERS=FF STAGE_DB=7_3_fill.odb $(TOP_RUN) scripts/hold_correlation.tcl
+
+.PHONY: hold-correlation
+hold-correlation: $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef
+	$(call run,PARASITICS=estimate SLACKS=$(HOLD_BUILD)/estimate.tsv $(CORRELATION_RUN),$(HOLD_BUILD)/logs/estimate.log)
+	$(call run,PARASITICS=extracted SPEF=$(TOP_BUILD)/7_3_fill.spef SLACKS=$(HOLD_BUILD)/extracted.tsv \
+	  $(CORRELATION_RUN),$(HOLD_BUILD)/logs/extracted.log)
+	python3 scripts/hold_correlation.py $(HOLD_BUILD)/estimate.tsv $(HOLD_BUILD)/extracted.tsv | tee $(HOLD_BUILD)/correlation.txt
+
 # hand-off
 # each level's files from its final database are gathered under
 # build/handoff/LEVEL with their checksums
