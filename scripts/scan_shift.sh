@@ -30,6 +30,15 @@ if [ -z "${TILE_DB:-}" ]; then
     fi
   done
 fi
+# so does the top's, since its clock tree stage stitches its chains again
+if [ -z "${TOP_DB:-}" ]; then
+  for stage in final 8_eco 7_3_fill 7_2_route 7_1_grt 6_cts 6_cts_tree 5_2_place; do
+    if [ -f build/chest_top/$stage.odb ]; then
+      TOP_DB=build/chest_top/$stage.odb
+      break
+    fi
+  done
+fi
 tile_db=${TILE_DB:-build/chest_tile/6_cts.odb}
 top_db=${TOP_DB:-build/chest_top/5_2_place.odb}
 tile_report=${TILE_CHAINS:-$(dirname "$tile_db")/reports/scan_chains.txt}

@@ -576,13 +576,14 @@ estimate_parasitics -placement
 # insertion behind the same tap, read from the tile's clock tree report, and
 # the fft_clk registers to the core_clk registers' mean
 set tile_insertion ""
+set tile_latest ""
 set handle [open $::env(TILE_REPORT)]
 foreach line [split [read $handle] "\n"] {
-  regexp {^insertion .* mean ([0-9.]+) } $line -> tile_insertion
+  regexp {^insertion .* mean ([0-9.]+) .* max ([0-9.]+) ps} $line -> tile_insertion tile_latest
 }
 close $handle
 if {$tile_insertion eq ""} {
-  error "no insertion line in $::env(TILE_REPORT)"
+  error "no insertion line with a mean and a max in $::env(TILE_REPORT)"
 }
 
 proc root_of {iterm} {
@@ -841,13 +842,18 @@ estimate_parasitics -placement
 # tap, a stage at a time, until the clock's lead gained there, read from the
 # early arrivals, brings the worst hold of the pins that the clock pin checks
 # to sram_hold_target ps, or until the late arrivals say that their setup
-# would fall under sram_setup_target ps. a write clock checks the write pins
-# and a read clock the read pins. the target is what global route's repair
-# asks of an SRAM input above the 8 ps of uncertainty (its 25 ps of SRAM
-# uncertainty and 15 ps of margin) and 5 ps for the estimate's change between
-# the stages
+# would fall under sram_setup_target ps, or that the SRAM clock pin would
+# arrive more than skew_floor ps before the latest core_clk register, tiles'
+# registers included, since the skew limit of 100 ps counts the SRAM clock
+# pins too. a write clock checks the write pins and a read clock the read
+# pins. the target is what global route's repair asks of an SRAM input above
+# the 8 ps of uncertainty (its 25 ps of SRAM uncertainty and 15 ps of margin)
+# and 5 ps for the estimate's change between the stages. the climb stays on
+# the tree builder's nets and the column roots', off the delay stages and the
+# tap, whose loads would move the balanced branches
 set sram_hold_target 45.0
 set sram_setup_target 40.0
+set skew_floor 85.0
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -870,7 +876,18 @@ proc checked_pins {macro clock} {
   return $pins
 }
 
+set latest 0.0
+dict for {root values} [register_arrivals] {
+  if {![string match fft* $root]} {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$values])}]
+  }
+}
+foreach tile [dict values $tiles] {
+  set latest [expr {max($latest, [get_property [get_pins [$tile getName]/core_clk] arrival_max_rise] + $tile_latest)}]
+}
+set earliest [expr {$latest - $skew_floor}]
 set sram_report [open $build/reports/6_cts_sram_taps.txt w]
+puts $sram_report [format "latest core_clk register %.1f ps at SS, SRAM clock pins from %.1f ps" $latest $earliest]
 set moves {}
 foreach buffer [$block getInsts] {
   if {![regexp {^clock_sram\d+$} [$buffer getName]]} continue
@@ -888,6 +905,7 @@ foreach buffer [$block getInsts] {
   }
   set input [$buffer findITerm A]
   set here [get_pins [$buffer getName]/A]
+  set arrival [get_property [get_pins [$macro getName]/[[$pin getMTerm] getName]] arrival_max_rise]
   set net [$input getNet]
   set target $net
   set early 0.0
@@ -895,12 +913,15 @@ foreach buffer [$block getInsts] {
   set stages 0
   while {$hold + $early < $sram_hold_target} {
     set driver [net_driver $net]
-    if {$driver eq "" || [regexp {^clock_(tap|trunk)} [$driver getName]]} break
+    if {$driver eq ""} break
+    set upper_net [[$driver findITerm A] getNet]
+    set upper_driver [net_driver $upper_net]
+    if {$upper_driver eq "" || ![regexp {^(clkbuf_|clock_(column|gates)\d+$)} [$upper_driver getName]]} break
     set upper [get_pins [$driver getName]/A]
     set gain_early [expr {[get_property $here arrival_min_rise] - [get_property $upper arrival_min_rise]}]
     set gain_late [expr {[get_property $here arrival_max_rise] - [get_property $upper arrival_max_rise]}]
-    if {$setup - $gain_late < $sram_setup_target} break
-    set net [[$driver findITerm A] getNet]
+    if {$setup - $gain_late < $sram_setup_target || $arrival - $gain_late < $earliest} break
+    set net $upper_net
     set target $net
     set early $gain_early
     set late $gain_late
@@ -909,8 +930,8 @@ foreach buffer [$block getInsts] {
   if {$target ne [$input getNet]} {
     lappend moves $input $target
   }
-  puts $sram_report [format "%-28s %-14s %d stages up, %5.1f ps earlier at FF, %5.1f at SS: hold %6.1f, setup %6.1f ps before" \
-    [$macro getName]/[[$pin getMTerm] getName] [$buffer getName] $stages $early $late $hold $setup]
+  puts $sram_report [format "%-28s %-14s %d stages up, %5.1f ps earlier at FF, %5.1f at SS: hold %6.1f, setup %6.1f, clock %6.1f ps before" \
+    [$macro getName]/[[$pin getMTerm] getName] [$buffer getName] $stages $early $late $hold $setup $arrival]
 }
 foreach {input net} $moves {
   $input disconnect
@@ -930,7 +951,12 @@ foreach buffer [$block getInsts] {
     set hold [expr {min($hold, [get_property $checked slack_min])}]
     set setup [expr {min($setup, [get_property $checked slack_max])}]
   }
-  puts $sram_report [format "%-28s after: hold %6.1f, setup %6.1f ps" [[$pin getInst] getName]/[[$pin getMTerm] getName] $hold $setup]
+  set clock_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  puts $sram_report [format "%-28s after: hold %6.1f, setup %6.1f, clock %6.1f ps" \
+    [[$pin getInst] getName]/[[$pin getMTerm] getName] $hold $setup [get_property $clock_pin arrival_max_rise]]
+}
+foreach column {0 1 2 3} {
+  puts $sram_report "column $column after the taps: [branch_arrivals $column]"
 }
 close $sram_report
 puts [exec cat $build/reports/6_cts_sram_taps.txt]
