@@ -165,6 +165,47 @@ make targets, and runs by their records in ``runs/``.
      - ``test=fft_reset`` (abort trailers), ``test=config`` (drop counts in the
        trailers)
 
+Top clock tree after release 1.0
+--------------------------------
+
+After release 1.0 the top's clock tree stage stitches the top's own chains again along
+the tree and moves each SRAM clock buffer up its branch (Design plan, Clock trees). The
+change was reviewed in the same way, by a reviewer who had no part in it and was given
+the requirements, the plan and the change. Rows C1 to C3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An SRAM clock pin moved 101 ps earlier at FF, about 140 ps at SS, spreads
+       core_clk over the 100 ps skew limit, which counts the SRAM clock pins as
+       registers. In release 1.0 the registers spanned 503.2 to 587.0 ps at SS.
+     - serious
+     - A pin may arrive no earlier than 85 ps before the latest core_clk register at
+       SS, the tiles' registers included. The SRAM inputs that this leaves short of
+       hold take delay cells.
+     - ``make check-clock-tree`` at SS and FF on the next routed build; the tap report
+       of the clock tree stage (each pin's arrival)
+   * - C2
+     - The moves come after the column balance, and a move onto a delay stage's net
+       or the tap net would load a balanced branch with an unmeasured wire.
+     - moderate
+     - The climb stays on the tree builder's nets and the column roots', and the tap
+       report gives each column's branches again after the moves.
+     - the tap report of the clock tree stage; ``make check-clock-tree``
+   * - C3
+     - ``make scan-shift`` with no database named simulated the top's placement
+       database, whose chains are no longer the ones built.
+     - minor
+     - The top's database defaults to its latest stage, as the tile's does.
+     - ``make scan-shift`` on the clock tree database or later
+
 Changes after the review
 ------------------------
 
