@@ -454,9 +454,12 @@ hold check on its inputs. A write clock is judged on the write pins and a read c
 the read pins. The lead at each stage is read from the early and late clock arrivals,
 and the buffer stops where its pins keep 45 ps of hold above the 8 ps of uncertainty
 (the 25 ps of SRAM uncertainty and 15 ps of margin that global route repairs to, and
-5 ps for the estimate's change between the stages), or one stage before their setup
-would fall under 40 ps. The SRAM's own clock-to-output of 218 ps keeps the read side
-clear of hold. At the far end of its branch an SRAM was clocked up to 88 ps after the
+5 ps for the estimate's change between the stages). It stops one stage early where
+their setup would fall under 40 ps, or where the pin would arrive more than 85 ps
+before the latest core_clk register at SS, since the 100 ps skew limit counts the SRAM
+clock pins. It never climbs onto a delay stage's net or the tap, whose branches are
+balanced. The SRAM's own clock-to-output of 218 ps keeps the read side clear of
+hold. At the far end of its branch an SRAM was clocked up to 88 ps after the
 registers that write it, and in release 1.0 hold repair put about 1,440 cells on the
 SRAM inputs (run ``top_hold_a``).
 
