@@ -33,6 +33,19 @@ proc load_stage {odb} {
   puts "hold uncertainty of [llength $sram_clock_pins] SRAM clock pins raised by $::sram_extra_hold ps"
 }
 
+# the kit's delay cells are freed for hold repair here too, as in the clock
+# tree stage: an SRAM input needs about 50 ps, one HB4xp67 where BUFx2 took
+# two to four, and global route put 5,636 BUFx2 into release 1.0's top
+rename repair_timing repair_timing_of_flow
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [repair_timing_of_flow {*}$args]
+  }
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  repair_timing_of_flow {*}$args
+  set_kit_dont_use
+}
+
 # detailed route
 set droute_iterations 64
 
