@@ -459,7 +459,10 @@ their setup would fall under 40 ps, or where the pin would arrive more than 85 p
 before the latest core_clk register at SS, since the 100 ps skew limit counts the SRAM
 clock pins. It never climbs onto a delay stage's net or the tap, whose branches are
 balanced. The SRAM's own clock-to-output of 218 ps keeps the read side clear of
-hold. At the far end of its branch an SRAM was clocked up to 88 ps after the
+hold. What the skew window leaves short is repaired by the kit's delay cells
+(HB1xp67 to HB4xp67), which the platform bars elsewhere and which the hold repair of
+the tree stage and of global route may use, one HB4xp67 giving the 40 to 50 ps that
+took two to four BUFx2. At the far end of its branch an SRAM was clocked up to 88 ps after the
 registers that write it, and in release 1.0 hold repair put about 1,440 cells on the
 SRAM inputs (run ``top_hold_a``).
 
