@@ -319,3 +319,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - not run
      - 5,353.8 um2 of cells (5,842.4)
+   * - :doc:`top_hold_b`
+     - 88d4d65 (tile), b8d03b5 (top, release 1.0's flow)
+     - top
+     - release 1.0's top rebuilt to global route on the tile's final views: 481,438 um of wire as in release 1.0, 7,711 hold cells of 34,933 (5,108 on SI pins, 1,622 on SRAM inputs, 500 FIFO entries, 481 other)
+     - +18.9
+     - 0
+     - -3.7 (estimate, before the later stages)
+     - 0
+     - not run
+     - 5,835.3 um2 of cells
