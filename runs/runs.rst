@@ -329,3 +329,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - not run
      - 5,835.3 um2 of cells
+   * - :doc:`top_route_g`
+     - 4d57471
+     - top
+     - global route with the new clock tree stage on the tile's final views: 2,261 hold cells (7,711 in release 1.0); detailed route under way
+     - -23.8 (``scan_out[5]``, func)
+     - -23.8
+     - +8.2
+     - 0
+     - not run
+     - 5,432.2 um2 of cells

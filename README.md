@@ -12,9 +12,14 @@ and the shared logic.
 ![chest_top after routing](runs/top_route_f.png)
 
 **Status:** release 1.0 is signed off. Main has since taken changes toward release 1.1 that
-are not yet signed off, among them build files changed after commit 4718ef4 (the SPEF date
-line is now set where the SPEF is written, commit 0b5441d), so a checkout of main is not a
-signed-off release.
+no `make signoff` has judged yet, so a checkout of main is not a signed-off release. The
+top's clock tree stage stitches the top's chains again along the tree, moves the SRAM
+clocks up their branches within the skew window and no longer leaves an unloaded
+gated-branch root, and hold repair at global route may use the kit's delay cells. On
+the tile's final views this brings the top's hold cells at global route from release
+1.0's 7,711 to 2,261 (runs `top_hold_b` and `top_route_g`). The extraction stages set the
+SPEF's date line, and the hand-off constraints are written with their reference pins
+resolved.
 
 ## Targets
 
@@ -52,7 +57,7 @@ Each measured figure names the run that made it and that run's commit.
 | clock insertion and skew, from the top port | 595 ps, 100 ps | 587.0 ps and 83.8 ps at SS, skew 59.8 ps at FF, flat over every core_clk register after routing | `make check-clock-tree`, `make_signoff_b`, 4718ef4 |
 | fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +15.2 ps and 37.9 ps at SS, -18.0 ps and 28.1 ps at FF | `make check-clock-tree`, `make_signoff_b`, 4718ef4; skew at SS in `top_route_f`, a6c0b04 |
 | flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS (inside a tile), hold +0.4 ps at FF; shift hold +4.0 ps at FF | `make flat-timing`, `make_signoff_b`, 4718ef4 |
-| top hold buffers | | 2,076 after the tree, 5,358 after global route | run `top_route_e`, e1e3f9c |
+| top hold cells at global route | | 7,711 in release 1.0; 2,261 on main, not yet signed off | runs `top_hold_b` and `top_route_g` |
 | static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV (estimates) | `make check-ir-total`, `make_signoff_b`, 4718ef4 |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_b`, 4718ef4 |
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_b`, 4718ef4 |
@@ -110,14 +115,19 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 
 - The top's hold margin at FF is 0.4 ps. The tile's own setup margin at SS is 3.5 ps, in the
   despread, whose product and cover-sum stages want another pipeline stage.
-- The top's hold cells are 7,711 of its 34,933 cells at global route in release 1.0
-  (run `make_signoff_b`). Fixes are under way.
-- `clock_gates0`, a BUFx12 of the top's core_clk tree, drives no load.
+- The top's hold cells are 7,711 of its 34,933 cells at global route in release 1.0 (run
+  `top_hold_b`), 2,261 of 29,446 on main (run `top_route_g`), which is not yet routed to
+  sign-off. Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins)
+  still come from release 1.0's correlation of the estimate with extraction.
+- In release 1.0 `clock_gates0`, a BUFx12 of the top's core_clk tree, drives no load; main
+  no longer builds it.
 - The router reads the top's saved routed database back with 494 markers of its own, and an
   incremental route on it does not converge (run `top_eco_b`). The sign-off DRC deck checks
   240 of the top's 1,200 windows.
 - The hand-off SDC files of release 1.0 source the sign-off command's procedures, so they
-  can be read only where that command is installed. Resolved files are replacing them.
+  can be read only where that command is installed. Main writes them with the reference
+  pins resolved and reads each in a plain OpenSTA session; the top's files have not yet
+  been read on a final top netlist.
 - In release 1.0 the `*DATE` line of each level's SPEF holds the time of writing, so the SPEF
   of two builds differs in that line and its checksum. After the release the hand-off copy
   alone took a fixed date, and since commit 0b5441d the flow sets it where the SPEF is written.
