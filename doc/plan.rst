@@ -462,9 +462,10 @@ balanced. The SRAM's own clock-to-output of 218 ps keeps the read side clear of
 hold. What the skew window leaves short is repaired by the kit's delay cells
 (HB1xp67 to HB4xp67), which the platform bars elsewhere and which the hold repair of
 the tree stage and of global route may use, one HB4xp67 giving the 40 to 50 ps that
-took two to four BUFx2. At the far end of its branch an SRAM was clocked up to 88 ps after the
-registers that write it, and in release 1.0 hold repair put about 1,440 cells on the
-SRAM inputs (run ``top_hold_a``).
+took two to four BUFx2. On the tile's final views the window let ten of the twenty SRAM
+clock pins move one stage and held the rest on their leaves (run ``top_route_g``). At the far end of its branch an SRAM was clocked up to 88 ps after the
+registers that write it (run ``top_hold_a``), and in release 1.0 hold repair put 1,622
+cells on the SRAM inputs (run ``top_hold_b``).
 
 The top's scan chains are stitched a second time once the tree is built. Placement
 stitched them along a serpentine before any leaf existed, so a hop could join flops of
