@@ -864,16 +864,29 @@ proc net_driver {net} {
   return ""
 }
 
-proc checked_pins {macro clock} {
-  set pins {}
-  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+# the SRAM clock pin that a clock buffer drives
+proc sram_clock_pin {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# worst hold and setup of the input pins that an SRAM clock pin checks
+proc checked_slacks {clock_pin} {
+  set clock [[$clock_pin getMTerm] getName]
+  set hold 1e9
+  set setup 1e9
+  foreach pin [get_pins -of_objects [get_cells [[$clock_pin getInst] getName]] -filter "direction == input"] {
     if {[get_property $pin is_clock]} continue
     set name [get_property $pin lib_pin_name]
     if {$clock eq "clk" || [string index $name 0] eq [string index $clock 0]} {
-      lappend pins $pin
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
     }
   }
-  return $pins
+  return [list $hold $setup]
 }
 
 set latest 0.0
@@ -891,18 +904,9 @@ puts $sram_report [format "latest core_clk register %.1f ps at SS, SRAM clock pi
 set moves {}
 foreach buffer [$block getInsts] {
   if {![regexp {^clock_sram\d+$} [$buffer getName]]} continue
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin $iterm
-    }
-  }
+  set pin [sram_clock_pin $buffer]
   set macro [$pin getInst]
-  set hold 1e9
-  set setup 1e9
-  foreach checked [checked_pins $macro [[$pin getMTerm] getName]] {
-    set hold [expr {min($hold, [get_property $checked slack_min])}]
-    set setup [expr {min($setup, [get_property $checked slack_max])}]
-  }
+  lassign [checked_slacks $pin] hold setup
   set input [$buffer findITerm A]
   set here [get_pins [$buffer getName]/A]
   set arrival [get_property [get_pins [$macro getName]/[[$pin getMTerm] getName]] arrival_max_rise]
@@ -940,17 +944,8 @@ foreach {input net} $moves {
 estimate_parasitics -placement
 foreach buffer [$block getInsts] {
   if {![regexp {^clock_sram\d+$} [$buffer getName]]} continue
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin $iterm
-    }
-  }
-  set hold 1e9
-  set setup 1e9
-  foreach checked [checked_pins [$pin getInst] [[$pin getMTerm] getName]] {
-    set hold [expr {min($hold, [get_property $checked slack_min])}]
-    set setup [expr {min($setup, [get_property $checked slack_max])}]
-  }
+  set pin [sram_clock_pin $buffer]
+  lassign [checked_slacks $pin] hold setup
   set clock_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   puts $sram_report [format "%-28s after: hold %6.1f, setup %6.1f, clock %6.1f ps" \
     [[$pin getInst] getName]/[[$pin getMTerm] getName] $hold $setup [get_property $clock_pin arrival_max_rise]]
