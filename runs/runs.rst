@@ -332,7 +332,7 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`top_route_g`
      - 4d57471
      - top
-     - global route with the new clock tree stage on the tile's final views: 2,261 hold cells (7,711 in release 1.0); detailed route under way
+     - global route with the new clock tree stage on the tile's final views: 2,261 hold cells (7,711 in release 1.0); detailed route stopped in its third pass at 925 markers
      - -23.8 (``scan_out[5]``, func)
      - -23.8
      - +8.2

@@ -90,4 +90,20 @@ meets setup by 1.8 ps. It passes none of the changed logic.
 Detailed route
 --------------
 
-Under way when this record was written.
+The stage put repeaters on 25 of the 148 nets with 80 um or more of M2 (one, net6815,
+kept none because its setup slack was -23.8 ps). The detailed route (``make top-final
+top-gds``, 14 threads) had not ended when the working session closed, and was stopped
+with it.
+Its marker counts and pass times, the first pass shared with the other top's global
+route and with CI::
+
+   [INFO DRT-0199]   Number of violations = 12389.    pass 0, 36 min
+   [INFO DRT-0199]   Number of violations = 1474.     pass 1, 50 min
+   [INFO DRT-0199]   Number of violations = 925.      pass 2, 29 min
+
+Release 1.0's detailed route took 66 minutes in all at 14 threads and fell from 11,703
+markers after its first pass to 0 (run ``make_signoff_b``). Whether this route converges,
+why its passes take longer, and where its markers lie were not found. No extraction,
+ECO, sign-off, IR, clock tree or flat timing check was run on this build, so the
+correlation of global route's hold estimate with extraction (``make hold-correlation``)
+was not measured either.
