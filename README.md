@@ -106,6 +106,7 @@ own checks, in about 5 h 50 min (run `make_signoff_b`).
 | `make check-floorplan check-slvt check-utilization flat-timing check-clock-tree check-ir-total` | floorplan and scan targets, and the other targets that the sign-off command does not measure |
 | `make scan-shift`, `reset-x`, `views-vs-flat` | scan shift and four-state reset simulations, and the tile's views against flat timing at each tile's pins |
 | `make virus-activity` | the virus's activity (VCD and SAIF) over its power window |
+| `make hold-cells`, `hold-correlation`, `check-handoff-sdc` | the top's hold cells by class, the hold estimate of global route against extraction, and the hand-off constraints read in a plain OpenSTA session |
 
 Each stage saves a database under `build/LEVEL/`, which is not part of the repository, and is
 redone when the content of its inputs changes. Placement and routing depend on the thread
