@@ -332,10 +332,10 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`top_route_g`
      - 4d57471
      - top
-     - global route with the new clock tree stage on the tile's final views: 2,261 hold cells (7,711 in release 1.0); detailed route stopped in its third pass at 925 markers
-     - -23.8 (``scan_out[5]``, func)
-     - -23.8
-     - +8.2
+     - final database with the new clock tree stage on the tile's final views: 2,261 hold cells at global route (7,711 in release 1.0), hold estimate against extraction by class; no sign-off
+     - +1.6 (flow, extracted; -23.8 at global route)
      - 0
-     - not run
-     - 5,432.2 um2 of cells
+     - +7.4 at FF (flow, extracted)
+     - 0
+     - 0 router markers
+     - 5,432.2 um2 of cells at global route

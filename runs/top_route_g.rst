@@ -91,19 +91,50 @@ Detailed route
 --------------
 
 The stage put repeaters on 25 of the 148 nets with 80 um or more of M2 (one, net6815,
-kept none because its setup slack was -23.8 ps). The detailed route (``make top-final
-top-gds``, 14 threads) had not ended when the working session closed, and was stopped
-with it.
-Its marker counts and pass times, the first pass shared with the other top's global
+kept none because its setup slack was -23.8 ps). The detailed route (14 threads) ended
+with no marker after 2 h 21 min, its first two passes shared with the other top's global
 route and with CI::
 
    [INFO DRT-0199]   Number of violations = 12389.    pass 0, 36 min
    [INFO DRT-0199]   Number of violations = 1474.     pass 1, 50 min
    [INFO DRT-0199]   Number of violations = 925.      pass 2, 29 min
+   [INFO DRT-0199]   Number of violations = 0.
 
-Release 1.0's detailed route took 66 minutes in all at 14 threads and fell from 11,703
-markers after its first pass to 0 (run ``make_signoff_b``). Whether this route converges,
-why its passes take longer, and where its markers lie were not found. No extraction,
-ECO, sign-off, IR, clock tree or flat timing check was run on this build, so the
-correlation of global route's hold estimate with extraction (``make hold-correlation``)
-was not measured either.
+Release 1.0's detailed route took 66 minutes at 14 threads (run ``make_signoff_b``); why
+this one took twice as long was not found.
+
+The ECO stage's threshold swaps took setup on the extracted wires from -29.7 ps to
++1.6 ps at SS::
+
+   eco: threshold swaps: 0 for hold, 23 for setup, 2 for slew; SLVT 54 of 29451 cells
+
+The flow's final reports, one corner a session on the extracted wires: setup +1.6 ps at
+SS and +173.7 ps at FF, hold +31.6 ps at SS and +7.4 ps at FF (release 1.0's sign-off
+gave setup +16.0 ps and hold +0.36 ps). These are the flow's figures, not the sign-off
+command's, which was not run on this build.
+
+Hold estimate against extraction
+--------------------------------
+
+``make hold-correlation`` on the routed and filled database, at FF: global route run
+again with its estimate, then the extracted SPEF, endpoint by endpoint for every endpoint
+under 60 ps. The loss is the estimate's slack less the extracted slack:
+
+::
+
+   class          endpoints   median     99th   99.9th    worst   loss in ps
+   scan SI             7940      0.6      5.1     11.6     39.3
+   SRAM inputs          406      1.2     23.6     31.5     31.5
+   tile pins             94      9.0     31.3     31.3     31.3
+   FIFO entries        3126      0.4      6.3     18.5     19.6
+   ports                268      2.5      7.1      8.0      8.0
+   other               2478      1.5      9.7     13.8     14.8
+
+Global route's 15 ps margin lies above the 99.9th percentile of the SI pins and the
+other logic, and its 40 ps at the SRAM inputs above their worst. The tile pins lose up
+to 31.3 ps against the 15 ps that they are given. The margins were not changed on these
+figures in this run: the next build is to set them by class from this table and to be
+taken through sign-off.
+
+Not run on this build: the sign-off command, flat timing, the clock tree, IR and scan
+shift checks, the hand-off gather, and the layout picture.

@@ -117,9 +117,11 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 - The top's hold margin at FF is 0.4 ps. The tile's own setup margin at SS is 3.5 ps, in the
   despread, whose product and cover-sum stages want another pipeline stage.
 - The top's hold cells are 7,711 of its 34,933 cells at global route in release 1.0 (run
-  `top_hold_b`), 2,261 of 29,446 on main (run `top_route_g`), which is not yet routed to
-  sign-off. Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins)
-  still come from release 1.0's correlation of the estimate with extraction.
+  `top_hold_b`), 2,261 of 29,446 on main (run `top_route_g`), whose top was routed with no
+  marker (flow reports setup +1.6 ps at SS, hold +7.4 ps at FF) but not signed off.
+  Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins) still come
+  from release 1.0's correlation; the new build's correlation by class (run
+  `top_route_g`) puts the tile pins' worst loss at 31.3 ps against their 15 ps.
 - In release 1.0 `clock_gates0`, a BUFx12 of the top's core_clk tree, drives no load; main
   no longer builds it.
 - The router reads the top's saved routed database back with 494 markers of its own, and an
