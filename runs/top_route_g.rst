@@ -136,5 +136,7 @@ to 31.3 ps against the 15 ps that they are given. The margins were not changed o
 figures in this run: the next build is to set them by class from this table and to be
 taken through sign-off.
 
+.. image:: top_route_g.png
+
 Not run on this build: the sign-off command, flat timing, the clock tree, IR and scan
-shift checks, the hand-off gather, and the layout picture.
+shift checks, and the hand-off gather.
