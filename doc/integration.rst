@@ -674,8 +674,8 @@ the mean arrival at every corner. Each written file is then read by
 which fails on any error or on any object that is not found or matches nothing (seen
 failing on ``tests/cases/tile_unknown_port.sdc``, which names a port that the tile
 lacks). ``make check-handoff-sdc`` reads the gathered files again. Both tile modes pass
-on the tile's final netlist, built from commit 88d4d65. The top's files have been read
-only on a netlist of an exploration build, since no final top has been built since.
+on the tile's final netlist, built from commit 88d4d65, and both top modes on the final
+netlist and SPEF of run ``top_route_g``, which is not signed off.
 
 The view writers and the GDS stream give the same files from the same databases, the
 GDS with its dates cleared. Written twice from the top of run ``top_route_b`` and the

@@ -129,8 +129,9 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   240 of the top's 1,200 windows.
 - The hand-off SDC files of release 1.0 source the sign-off command's procedures, so they
   can be read only where that command is installed. Main writes them with the reference
-  pins resolved and reads each in a plain OpenSTA session; the top's files have not yet
-  been read on a final top netlist.
+  pins resolved, and a plain OpenSTA session reads all four on the final netlists of both
+  levels (tile of run `top_hold_b`, top of run `top_route_g`) with no error or unmatched
+  object; no release has handed them off yet.
 - In release 1.0 the `*DATE` line of each level's SPEF holds the time of writing, so the SPEF
   of two builds differs in that line and its checksum. After the release the hand-off copy
   alone took a fixed date, and since commit 0b5441d the flow sets it where the SPEF is written.
