@@ -136,7 +136,14 @@ to 31.3 ps against the 15 ps that they are given. The margins were not changed o
 figures in this run: the next build is to set them by class from this table and to be
 taken through sign-off.
 
+The hand-off constraints of both modes, written on this final netlist and SPEF by
+``scripts/handoff_sdc.tcl`` and read by ``scripts/check_handoff_sdc.tcl`` in plain
+OpenSTA::
+
+   PASS  handoff_sdc .../chest_top.func.sdc read on build/chest_top/final.v at SS, clocks core_clk, fft_clk
+   PASS  handoff_sdc .../chest_top.shift.sdc read on build/chest_top/final.v at SS, clocks core_clk, fft_clk
+
 .. image:: top_route_g.png
 
 Not run on this build: the sign-off command, flat timing, the clock tree, IR and scan
-shift checks, and the hand-off gather.
+shift checks, and ``make handoff`` itself.
