@@ -21,24 +21,21 @@ for tool in openroad iverilog vvp sed awk; do
 done
 
 # databases
-# the tile's netlist comes from its latest stage unless TILE_DB names one
-if [ -z "${TILE_DB:-}" ]; then
-  for stage in final 8_eco 7_3_fill 7_2_route 7_1_grt 6_cts; do
-    if [ -f build/chest_tile/$stage.odb ]; then
-      TILE_DB=build/chest_tile/$stage.odb
-      break
+# each level's netlist comes from its latest stage unless TILE_DB or TOP_DB
+# names one. the top's clock tree stage stitches its chains again, so its
+# placement database holds chains that are no longer the ones built
+latest_db() {
+  level=$1
+  shift
+  for stage in "$@"; do
+    if [ -f build/$level/$stage.odb ]; then
+      echo build/$level/$stage.odb
+      return
     fi
   done
-fi
-# so does the top's, since its clock tree stage stitches its chains again
-if [ -z "${TOP_DB:-}" ]; then
-  for stage in final 8_eco 7_3_fill 7_2_route 7_1_grt 6_cts 6_cts_tree 5_2_place; do
-    if [ -f build/chest_top/$stage.odb ]; then
-      TOP_DB=build/chest_top/$stage.odb
-      break
-    fi
-  done
-fi
+}
+TILE_DB=${TILE_DB:-$(latest_db chest_tile final 8_eco 7_3_fill 7_2_route 7_1_grt 6_cts)}
+TOP_DB=${TOP_DB:-$(latest_db chest_top final 8_eco 7_3_fill 7_2_route 7_1_grt 6_cts 6_cts_tree 5_2_place)}
 tile_db=${TILE_DB:-build/chest_tile/6_cts.odb}
 top_db=${TOP_DB:-build/chest_top/5_2_place.odb}
 tile_report=${TILE_CHAINS:-$(dirname "$tile_db")/reports/scan_chains.txt}
