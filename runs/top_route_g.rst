@@ -145,5 +145,8 @@ OpenSTA::
 
 .. image:: top_route_g.png
 
-Not run on this build: the sign-off command, flat timing, the clock tree, IR and scan
-shift checks, and ``make handoff`` itself.
+``make scan-shift`` on the final databases of both levels passes on every chain, the
+top's six own chains being the ones stitched along its tree (0 of 64 bits wrong on each).
+
+Not run on this build: the sign-off command, flat timing, the clock tree and IR checks,
+and ``make handoff`` itself.
