@@ -123,6 +123,31 @@ hold-correlation: $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef
 	  $(CORRELATION_RUN),$(HOLD_BUILD)/logs/extracted.log)
 	python3 scripts/hold_correlation.py $(HOLD_BUILD)/estimate.tsv $(HOLD_BUILD)/extracted.tsv | tee $(HOLD_BUILD)/correlation.txt
 
+# the router on the top's saved routed databases
+# route-markers: the router's own rule check, with no change made, on the
+# database saved by the detailed route and on the final one, its markers
+# counted by rule and layer. route-incremental: a detailed route on the
+# saved database, as a metal ECO would start. neither saves a database, so
+# their thread count is free (MARKERS_THREADS)
+MARKERS_BUILD ?= build/route_markers
+MARKERS_THREADS ?= 8
+MARKERS_RUN = $(TOP_ENV) THREADS=$(MARKERS_THREADS) LAYERS=M2-M7 \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(MARKERS_THREADS) scripts/route_markers.tcl
+
+.PHONY: route-markers route-incremental
+route-markers: $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/final.odb
+	$(call run,PART=check DB=$(TOP_BUILD)/7_2_route.odb REPORT=$(MARKERS_BUILD)/7_2_route.rpt \
+	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/check_7_2_route.log)
+	$(call run,PART=check DB=$(TOP_BUILD)/final.odb REPORT=$(MARKERS_BUILD)/final.rpt \
+	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/check_final.log)
+	python3 scripts/route_markers.py $(MARKERS_BUILD)/7_2_route.rpt $(MARKERS_BUILD)/final.rpt
+
+route-incremental: $(TOP_BUILD)/final.odb
+	$(call run,PART=incremental DB=$(TOP_BUILD)/final.odb REPORT=$(MARKERS_BUILD)/incremental.rpt \
+	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/incremental.log)
+	@grep -E "^signal and clock nets|^detailed route" $(MARKERS_BUILD)/logs/incremental.log
+	python3 scripts/route_markers.py $(MARKERS_BUILD)/incremental.rpt
+
 # hand-off
 # each level's files from its final database are gathered under
 # build/handoff/LEVEL with their checksums
