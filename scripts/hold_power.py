@@ -12,6 +12,7 @@ import re
 import sys
 
 MACROS = re.compile(r"^(chest_tile|fakeram|fakeregfile)")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 def main():
@@ -53,7 +54,8 @@ def main():
     total = sum(kinds.values())
     for kind, value in kinds.items():
         print(f"{kind:<10} {value * 1e3:8.3f} mW {100 * value / total:5.1f}%")
-    print(f"{'own cells':<10} {total * 1e3:8.3f} mW, {len(hold)} hold cells of {len(own)}")
+    cells = sum(1 for cell, _ in own.values() if not PHYSICAL.match(cell))
+    print(f"{'own cells':<10} {total * 1e3:8.3f} mW, {len(hold)} hold cells of {cells} (fill and taps left out)")
 
 
 if __name__ == "__main__":
