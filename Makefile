@@ -127,10 +127,12 @@ hold-correlation: $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef
 # route-markers: the router's own rule check, with no change made, on the
 # database saved by the detailed route and on the final one, its markers
 # counted by rule and layer. route-incremental: a detailed route on the
-# saved database, as a metal ECO would start. neither saves a database, so
-# their thread count is free (MARKERS_THREADS)
+# saved database, as a metal ECO would start; with MARKERS_DESTROY set to a
+# marker file, the wires of the nets that it names are routed again. neither
+# saves a database, so their thread count is free (MARKERS_THREADS)
 MARKERS_BUILD ?= build/route_markers
 MARKERS_THREADS ?= 8
+MARKERS_DESTROY ?=
 MARKERS_RUN = $(TOP_ENV) THREADS=$(MARKERS_THREADS) LAYERS=M2-M7 \
   $(OPENROAD) -no_init -no_splash -exit -threads $(MARKERS_THREADS) scripts/route_markers.tcl
 
@@ -144,8 +146,8 @@ route-markers: $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/final.odb
 
 route-incremental: $(TOP_BUILD)/final.odb
 	$(call run,PART=incremental DB=$(TOP_BUILD)/final.odb REPORT=$(MARKERS_BUILD)/incremental.rpt \
-	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/incremental.log)
-	@grep -E "^signal and clock nets|^detailed route" $(MARKERS_BUILD)/logs/incremental.log
+	  DESTROY=$(MARKERS_DESTROY) $(MARKERS_RUN),$(MARKERS_BUILD)/logs/incremental.log)
+	@grep -E "^signal and clock nets|^detailed route|^wires destroyed" $(MARKERS_BUILD)/logs/incremental.log
 	python3 scripts/route_markers.py $(MARKERS_BUILD)/incremental.rpt
 
 # hand-off
