@@ -191,7 +191,10 @@ the requirements, the plan and the change. Rows C1 to C3 are its findings.
        SS, the tiles' registers included. The SRAM inputs that this leaves short of
        hold take delay cells.
      - ``make check-clock-tree`` at SS and FF on the next routed build; the tap report
-       of the clock tree stage (each pin's arrival)
+       of the clock tree stage (each pin's arrival). On the build of run
+       ``top_signoff_g`` the SRAM clock pins arrive at 510.1 to 544.5 ps at SS, inside
+       the registers' 496.9 to 585.9 ps, and the check passes at both corners (skew
+       89.0 ps at SS, 64.4 ps at FF)
    * - C2
      - The moves come after the column balance, and a move onto a delay stage's net
        or the tap net would load a balanced branch with an unmeasured wire.
