@@ -565,7 +565,9 @@ Release 1.0 is signed off on ``make signoff`` from a clean checkout of commit 47
 ``signoff run --release`` SIGNOFF PASS on both. The repository keeps no tags, and the
 README's release table names each release by its commit. Main after release 1.0 holds
 changes to the top's clock tree stage and to the hand-off that no ``make signoff`` has
-judged yet. What remains open:
+judged to the end yet. The top that commit 625ff10 builds passed every check of the
+sign-off command but the record check, which compares against release 1.0's figures,
+and the clock tree and flat timing checks (run ``top_signoff_g``). What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +577,14 @@ judged yet. What remains open:
      - figure
      - run
    * - hold margin at FF
-     - +0.4 ps in flat timing, +0.36 ps in the top's sign-off
-     - ``top_route_f``
+     - release 1.0: +0.4 ps in flat timing, +0.36 ps in the top's sign-off. Main:
+       +6.7 ps flat, +7.4 ps in the top's sign-off
+     - ``top_route_f``, ``top_signoff_g``
    * - setup margin at SS
-     - +3.5 ps flat, on a path inside a tile; +16.0 ps in the top's sign-off
-     - ``top_route_f``
+     - release 1.0: +3.5 ps flat, on a path inside a tile; +16.0 ps in the top's
+       sign-off. Main: +1.6 ps flat and in the top's sign-off, on the top's path into
+       ``u_ref_seq.target_set``
+     - ``top_route_f``, ``top_signoff_g``
    * - SRAM activity in the virus
      - the coefficient banks and estimate memories are not active every cycle
        (``signoff/pending``)
@@ -601,9 +606,15 @@ judged yet. What remains open:
      - ``make_signoff_b``
    * - top's hold cells
      - 7,711 of the top's 34,933 cells at global route in release 1.0, most on SI pins
-       and SRAM inputs; 1,882 against 7,865 on the exploration builds of run
-       ``top_hold_a``, not yet signed off
-     - ``top_hold_a``
+       and SRAM inputs; 2,261 of 29,446 on main, not yet released. Global route's hold
+       margins are not yet set by class from main's correlation
+     - ``top_hold_b``, ``top_route_g``
+   * - router markers on the saved routed top
+     - 419 on main's build, in the spine, where the detailed route ended at 0; none is a
+       break of the kit's rules that the deck shows where it ran (240 of 1,200 windows,
+       316 of the markers). No incremental route on the saved top has been shown to end at 0
+       markers, so a metal ECO on the top has no route shown clean
+     - ``top_markers_a``
 
 Hand-off views
 --------------

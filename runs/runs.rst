@@ -300,7 +300,7 @@ clocks. Overflow is the global-route estimate after placement.
      - DRC pass on both
      - both levels equal to runs tile_eco_c and top_route_f byte for byte, but for the SPEF date
    * - :doc:`ci_a`
-     - 572cb72, bd77b9c, 4718ef4, badaac9, 9786094
+     - 572cb72, bd77b9c, 4718ef4, badaac9, 9786094, 9a18da3
      - both
      - ``make ci``: tile through global placement, top through its scan flops; 11 passed, 0 failed on each commit
      -
@@ -339,3 +339,33 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 router markers
      - 5,432.2 um2 of cells at global route
+   * - :doc:`top_signoff_g`
+     - 625ff10
+     - top
+     - the sign-off command on the final top of run ``top_route_g``: every check passed but the record check (cell area against release 1.0's); clock tree and flat timing checks passed
+     - +1.6
+     - 0
+     - +7.4 at FF
+     - 0
+     - pass (240 of 1,200 windows)
+     - 5,308.9 um2 of cells
+   * - :doc:`top_markers_a`
+     - 625ff10
+     - top
+     - the router's own check on the saved routed top: 419 markers on the route's and the final database alike, all in the spine, none shown by the DRC deck where it ran; incremental routes on the unchanged database stalled at 922 markers (no edit) or had not converged when stopped (marked nets routed again)
+     -
+     -
+     -
+     -
+     - see the run
+     -
+   * - :doc:`make_signoff_c`
+     - 625ff10
+     - both
+     - ``make signoff`` from a clean clone, first part: tile build and sign-off (SIGNOFF PASS, lock not reachable), top build 3 h 13 min, every top database equal to run ``top_signoff_g``'s; the top's sign-off and the checks not yet run
+     - +3.5 (tile)
+     - 0
+     - +6.2 (tile)
+     - 0
+     - 0 router markers at the end of both routes
+     -

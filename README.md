@@ -11,15 +11,21 @@ and the shared logic.
 
 ![chest_top after routing](runs/top_route_f.png)
 
-**Status:** release 1.0 is signed off. Main has since taken changes toward release 1.1 that
-no `make signoff` has judged yet, so a checkout of main is not a signed-off release. The
-top's clock tree stage stitches the top's chains again along the tree, moves the SRAM
-clocks up their branches within the skew window and no longer leaves an unloaded
-gated-branch root, and hold repair at global route may use the kit's delay cells. On
-the tile's final views this brings the top's hold cells at global route from release
-1.0's 7,711 to 2,261 (runs `top_hold_b` and `top_route_g`). The extraction stages set the
-SPEF's date line, and the hand-off constraints are written with their reference pins
-resolved.
+**Status:** release 1.0 is signed off. Main has since taken changes toward release 1.1,
+and no `make signoff` has judged them to the end yet, so a checkout of main is not a
+signed-off release. The top's clock tree stage stitches the top's chains again along the
+tree, moves the SRAM clocks up their branches within the skew window and no longer leaves
+an unloaded gated-branch root, and hold repair at global route may use the kit's delay
+cells. On the tile's final views this brings the top's hold cells at global route from
+release 1.0's 7,711 to 2,261 (runs `top_hold_b` and `top_route_g`). The extraction stages
+set the SPEF's date line, and the hand-off constraints are written with their reference
+pins resolved. The top that commit 625ff10 builds passed every check of the sign-off
+command but the record check, which compares against release 1.0's figures (run
+`top_signoff_g`: setup +1.6 ps at SS, hold +7.4 ps at FF), and the clock tree and flat
+timing checks. `make signoff` on a clean clone of 625ff10 (run `make_signoff_c`) has
+built both levels, with every top database byte for byte that of run `top_signoff_g`,
+and passed the tile's sign-off, but has not yet run the top's sign-off and the checks,
+so release 1.1 is not made.
 
 ## Targets
 
@@ -57,7 +63,7 @@ Each measured figure names the run that made it and that run's commit.
 | clock insertion and skew, from the top port | 595 ps, 100 ps | 587.0 ps and 83.8 ps at SS, skew 59.8 ps at FF, flat over every core_clk register after routing | `make check-clock-tree`, `make_signoff_b`, 4718ef4 |
 | fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +15.2 ps and 37.9 ps at SS, -18.0 ps and 28.1 ps at FF | `make check-clock-tree`, `make_signoff_b`, 4718ef4; skew at SS in `top_route_f`, a6c0b04 |
 | flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS (inside a tile), hold +0.4 ps at FF; shift hold +4.0 ps at FF | `make flat-timing`, `make_signoff_b`, 4718ef4 |
-| top hold cells at global route | | 7,711 in release 1.0; 2,261 on main, not yet signed off | runs `top_hold_b` and `top_route_g` |
+| top hold cells at global route | | 7,711 in release 1.0; 2,261 on main (29%), not yet released | runs `top_hold_b` and `top_route_g` |
 | static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.64 mV (estimates) | `make check-ir-total`, `make_signoff_b`, 4718ef4 |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_b`, 4718ef4 |
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_b`, 4718ef4 |
@@ -65,7 +71,7 @@ Each measured figure names the run that made it and that run's commit.
 | sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 29, figures equal to those in `runs/signoff.csv` | `make_signoff_b`, 4718ef4 |
 | `make signoff` from a clean checkout | runs to the end | ran to the end, SIGNOFF PASS on both levels, 13 steps passed, 0 open, 0 failed | `make_signoff_b`, 4718ef4 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 | `make_signoff_b`, 4718ef4 |
-| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed | clean clone, empty HOME, commits 4718ef4 and 9786094 (run `ci_a`) |
+| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed | clean clone, empty HOME, commits 4718ef4, 9786094 and 9a18da3 (run `ci_a`) |
 
 The top's power and IR drop rest on the SRAMs' estimated power (3.0 and 2.0 mW a macro) and
 every path through an SRAM on its typical-only Liberty with a 10% derate, so these figures
@@ -117,16 +123,29 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 - The top's hold margin at FF is 0.4 ps. The tile's own setup margin at SS is 3.5 ps, in the
   despread, whose product and cover-sum stages want another pipeline stage.
 - The top's hold cells are 7,711 of its 34,933 cells at global route in release 1.0 (run
-  `top_hold_b`), 2,261 of 29,446 on main (run `top_route_g`), whose top was routed with no
-  marker (flow reports setup +1.6 ps at SS, hold +7.4 ps at FF) but not signed off.
-  Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins) still come
-  from release 1.0's correlation; the new build's correlation by class (run
-  `top_route_g`) puts the tile pins' worst loss at 31.3 ps against their 15 ps.
+  `top_hold_b`), 2,261 of 29,446 on main (run `top_route_g`). Global route's hold
+  margins (15 ps, and 25 ps more at the SRAM clock pins) still come from release 1.0's
+  correlation. The new build's correlation by class (run `top_route_g`) puts the tile
+  pins' worst loss at 31.3 ps against their 15 ps, and the scan SI pins' 99th percentile
+  at 5.1 ps; hold in that build's sign-off is +7.4 ps at FF, so no class missed, but the
+  margins are not yet set by class.
+- On main the top's setup margin at SS is +1.6 ps (run `top_signoff_g`), against
+  +16.0 ps in release 1.0, and the worst slew at SS is 315.4 ps against the 320 ps limit.
 - In release 1.0 `clock_gates0`, a BUFx12 of the top's core_clk tree, drives no load; main
   no longer builds it.
-- The router reads the top's saved routed database back with 494 markers of its own, and an
-  incremental route on it does not converge (run `top_eco_b`). The sign-off DRC deck checks
-  240 of the top's 1,200 windows.
+- The router reads the top's saved routed database back with markers of its own: 419 on
+  main's build, the same on the database that the detailed route saved with 0 markers
+  and on the final one (run `top_markers_a`, `make route-markers`). All lie in the
+  spine. At 283 of the 373 that name one net the GDS's metal fills the marker's box, and
+  wherever another polygon lies within 30 nm of a marker, it stands at the track spacing
+  or more (18 nm on M2 and M3, 24 nm on M4 and M5). The sign-off's deck found no
+  violation in the 240 of 1,200 windows that it checked, which hold 316 of the markers.
+  Why the router's reading differs from its own end state was not traced.
+  No incremental route on the saved top has yet been shown to end at 0 markers: with no
+  edit the router's passes found 922 and the second pass removed none, and with the 174
+  marked nets routed again the first pass ended at 1,958 and the second was still
+  working down (run `top_markers_a`). A metal ECO on the top therefore has no route
+  shown clean; the top's last fixes stay threshold swaps, which need none.
 - The hand-off SDC files of release 1.0 source the sign-off command's procedures, so they
   can be read only where that command is installed. Main writes them with the reference
   pins resolved, and a plain OpenSTA session reads all four on the final netlists of both
