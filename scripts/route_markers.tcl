@@ -2,13 +2,14 @@
 # PART=check: the router's own rule check over the whole die, with no change
 #   made, written to REPORT
 # PART=incremental: a metal ECO with no edit: fillers out and a detailed route
-#   on the saved wires and guides, which ends with its markers in REPORT and
-#   each pass's in REPORT-N.rpt. An ECO's incremental global route changes only
-#   the guides of the nets that it edits, so with no edit the saved guides
-#   stand. Where DESTROY names a marker file, the wires of every net that its
-#   markers name are destroyed first and routed again in their guides. The
-#   wires of every signal and clock net are compared before and after, and the
-#   counts of nets that the router changed are printed. Nothing is saved
+#   on the saved wires and guides, which ends with its markers in REPORT (each
+#   pass's are asked for too, but this router wrote none). An ECO's incremental
+#   global route changes only the guides of the nets that it edits, so with no
+#   edit the saved guides stand. Where DESTROY names a marker file, the wires
+#   of every net that its markers name are destroyed first and routed again in
+#   their guides. The wires of every signal and clock net are compared before
+#   and after, and the counts of nets that the router changed are printed.
+#   Nothing is saved
 # DB names the database, LAYERS the signal layers of the level's route
 source flow/platform.tcl
 read_db $::env(DB)
