@@ -23,24 +23,17 @@ import sys
 
 import klayout.db as db
 
+from route_markers import read as read_report
+
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
-MARKER = re.compile(r"violation type: (.*)\n\tsrcs:(.*)\n\tbbox = \(([-\d.]+), ([-\d.]+)\) - "
-                    r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\n")
 
 
 def read_markers(path):
-    text = open(path).read()
-    markers, position = [], 0
-    for match in MARKER.finditer(text):
-        if match.start() != position:
-            sys.exit(f"{path}: unreadable text at offset {position}")
-        position = match.end()
-        rule, sources, x1, y1, x2, y2, layer = match.groups()
-        if layer not in LAYERS:
-            sys.exit(f"{path}: marker on unknown layer {layer}")
-        markers.append((rule, layer, float(x1), float(y1), float(x2), float(y2), sources.split()))
-    if position != len(text):
-        sys.exit(f"{path}: unreadable text at offset {position}")
+    """The report's markers, read as route_markers.py reads them."""
+    markers = read_report(path)
+    for marker in markers:
+        if marker[1] not in LAYERS:
+            sys.exit(f"{path}: marker on unknown layer {marker[1]}")
     return markers
 
 
