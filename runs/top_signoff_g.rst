@@ -76,6 +76,14 @@ per-instance power table (``power/instances.tsv``), split by ``scripts/hold_powe
 Release 1.0's top has no such table on this machine, so its hold cells' share is not
 known; its combinational power, which holds them, was 4.7 mW.
 
+Static IR drop of the top under the virus at TT, drawn by ``scripts/ir_map.py`` from
+the run's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, blue for no drop and red
+for the net's worst. The layout is that of run ``top_route_g`` (its picture).
+
+.. image:: top_signoff_g_ir_vdd.png
+
+.. image:: top_signoff_g_ir_vss.png
+
 Project checks
 --------------
 
