@@ -4,8 +4,8 @@ make signoff, run c
 ``make signoff`` from a clean clone of commit 625ff10, the candidate for release 1.1,
 with an empty build folder and an empty HOME, started at 10:39 on 2026-12-26. The
 machine was shared with the top's sign-off of run ``top_signoff_g``, the router runs of
-run ``top_markers_a`` and CI. **The run has not ended**: the working session stopped
-during the top's build, and the run goes on in the same folder, where
+run ``top_markers_a`` and CI. **The run has not ended**: it was stopped at the start of
+the top's sign-off as the working session ended, and it goes on in the same folder, where
 ``scripts/signoff.sh`` starts again from the first database that is missing.
 
 The clone lay where the sign-off command found no lock folder beside it, so the tile's
@@ -50,7 +50,8 @@ The top's build took 3 h 13 min, against 2 h 25 min in release 1.0's run
 ``top_route_g`` and this one) shared the machine; their first two passes took 36 and 50
 minutes there and 42 and 59 minutes here (6 h 0 min and 7 h 36 min of CPU). Whether
 the sharing or the new top's wiring makes the difference against release 1.0 has not
-been traced. The top's sign-off started at 16:02 and was stopped with the session.
+been traced. The top's sign-off started at 16:02 and was stopped two minutes later, to leave the
+machine to CI before the session ended.
 
 Second part
 -----------
