@@ -566,8 +566,8 @@ Release 1.0 is signed off on ``make signoff`` from a clean checkout of commit 47
 README's release table names each release by its commit. Main after release 1.0 holds
 changes to the top's clock tree stage and to the hand-off that no ``make signoff`` has
 judged to the end yet. The top that commit 625ff10 builds passed every check of the
-sign-off command but the record check, which compares against release 1.0's figures,
-and the clock tree and flat timing checks (run ``top_signoff_g``). What remains open:
+sign-off command except the record check, which compares against release 1.0's
+figures, and every project check (run ``top_signoff_g``). What remains open:
 
 .. list-table::
    :header-rows: 1

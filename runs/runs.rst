@@ -342,7 +342,7 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`top_signoff_g`
      - 625ff10
      - top
-     - the sign-off command on the final top of run ``top_route_g``: every check passed but the record check (cell area against release 1.0's); clock tree and flat timing checks passed
+     - the sign-off command on the final top of run ``top_route_g``: every check passed except the record check (cell area against release 1.0's); every project check passed
      - +1.6
      - 0
      - +7.4 at FF
