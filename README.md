@@ -70,7 +70,7 @@ Each measured figure names the run that made it and that run's commit.
 | sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 29, figures equal to those in `runs/signoff.csv` | `make_signoff_b`, 4718ef4 |
 | `make signoff` from a clean checkout | runs to the end | ran to the end, SIGNOFF PASS on both levels, 13 steps passed, 0 open, 0 failed | `make_signoff_b`, 4718ef4 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 | `make_signoff_b`, 4718ef4 |
-| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed | clean clone, empty HOME, commits 4718ef4, 9786094 and 9a18da3 (run `ci_a`) |
+| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed | clean clone, empty HOME, commits 4718ef4, 9786094, 9a18da3 and 259081a (run `ci_a`) |
 
 The top's power and IR drop rest on the SRAMs' estimated power (3.0 and 2.0 mW a macro) and
 every path through an SRAM on its typical-only Liberty with a 10% derate, so these figures
