@@ -14,7 +14,6 @@
 source flow/platform.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(LAYERS)
 
 if {$::env(PART) eq "check"} {
