@@ -142,12 +142,13 @@ route-markers: $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/final.odb
 	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/check_7_2_route.log)
 	$(call run,PART=check DB=$(TOP_BUILD)/final.odb REPORT=$(MARKERS_BUILD)/final.rpt \
 	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/check_final.log)
-	python3 scripts/route_markers.py $(MARKERS_BUILD)/7_2_route.rpt $(MARKERS_BUILD)/final.rpt
+	python3 scripts/route_markers.py --tile $$(sed -n 's/^check tile: \(.*\) um$$/\1/p' \
+	  $(MARKERS_BUILD)/logs/check_final.log) $(MARKERS_BUILD)/7_2_route.rpt $(MARKERS_BUILD)/final.rpt
 
 route-incremental: $(TOP_BUILD)/final.odb
 	$(call run,PART=incremental DB=$(TOP_BUILD)/final.odb REPORT=$(MARKERS_BUILD)/incremental.rpt \
 	  DESTROY=$(MARKERS_DESTROY) $(MARKERS_RUN),$(MARKERS_BUILD)/logs/incremental.log)
-	@grep -E "^signal and clock nets|^detailed route|^wires destroyed" $(MARKERS_BUILD)/logs/incremental.log
+	@grep -E "^signal and clock nets|^detailed route|^wires destroyed|^non-default rule" $(MARKERS_BUILD)/logs/incremental.log
 	python3 scripts/route_markers.py $(MARKERS_BUILD)/incremental.rpt
 
 # hand-off

@@ -1,15 +1,17 @@
 # the router on a saved routed database of a level
 # PART=check: the router's own rule check over the whole die, with no change
-#   made, written to REPORT
+#   made, written to REPORT, and the size of the check's tiles printed
 # PART=incremental: a metal ECO with no edit: fillers out and a detailed route
 #   on the saved wires and guides, which ends with its markers in REPORT (each
-#   pass's are asked for too, but this router wrote none). An ECO's incremental
+#   pass's are asked for too; in attempt b of run top_markers_a the router
+#   wrote only REPORT-1.rpt, after its second pass). An ECO's incremental
 #   global route changes only the guides of the nets that it edits, so with no
 #   edit the saved guides stand. Where DESTROY names a marker file, the wires
 #   of every net that its markers name are destroyed first and routed again in
 #   their guides. The wires of every signal and clock net are compared before
 #   and after, and the counts of nets that the router changed are printed.
-#   Nothing is saved
+#   KEEP_NDR=1 leaves the non-default rule on the nets whose wires are kept
+#   (see below). Nothing is saved
 # DB names the database, LAYERS the signal layers of the level's route
 source flow/platform.tcl
 read_db $::env(DB)
@@ -17,6 +19,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(LAYERS)
 
 if {$::env(PART) eq "check"} {
+  # the check runs in tiles of seven global-route cells, whose edges
+  # scripts/route_markers.py compares with the markers
+  set grid_x [[$block getGCellGrid] getGridX]
+  puts [format "check tile: %.3f um" \
+    [expr {7.0 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / [$block getDbUnitsPerMicron]}]]
   set die [$block getDieArea]
   set start [clock seconds]
   drt::check_drc_cmd $::env(REPORT) [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
@@ -73,6 +80,25 @@ if {[info exists ::env(DESTROY)] && $::env(DESTROY) ne ""} {
   }
   puts "wires destroyed: $destroyed of the [dict size $names] nets that $::env(DESTROY) names"
 }
+# the clock tree's non-default rule (double spacing) is taken off every net
+# whose saved wires the route keeps. the router reads its own pin-access
+# shapes back as wires of such a net, and then holds them to that spacing
+# against the cells' rails and pins, which no route can change. in attempt b
+# of run top_markers_a, 919 of the 984 markers after the second pass named
+# one of the 338 nets with that rule: 719 metal spacing against a rail on M1
+# or M2, 98 against an instance's own shapes, 102 against a signal net. the
+# kept wires are then held to the LEF's spacing, as sign-off's routing check
+# holds them, and a net whose wires were destroyed keeps its rule
+set ndr_off 0
+if {![info exists ::env(KEEP_NDR)] || $::env(KEEP_NDR) ne "1"} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_off
+    }
+  }
+}
+puts "non-default rule taken off the kept wires of $ndr_off nets"
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORT) -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
