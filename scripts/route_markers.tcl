@@ -8,8 +8,8 @@
 #   global route changes only the guides of the nets that it edits, so with no
 #   edit the saved guides stand. Where DESTROY names a marker file, the wires
 #   of every net that its markers name are destroyed first and routed again in
-#   their guides. The wires of every signal and clock net are compared before
-#   and after, and the counts of nets that the router changed are printed.
+#   their guides. The wire shapes of every signal and clock net are compared
+#   before and after, and the nets that the router changed are printed.
 #   KEEP_NDR=1 leaves the non-default rule on the nets whose wires are kept
 #   (see below). Nothing is saved
 # DB names the database, LAYERS the signal layers of the level's route
@@ -31,8 +31,35 @@ if {$::env(PART) eq "check"} {
   exit
 }
 
-# the wires of each signal and clock net, summed up by their entry count and
-# length, which a new route of the net changes
+# the shapes of one net's wire: each segment's layer or via's name with its
+# box, sorted
+proc wire_shapes {wire} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin $wire
+  set shapes {}
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set name [expr {$via ne "NULL" ? [$via getName] : [[$box getVia] getName]}]
+      } else {
+        set name [[$box getTechLayer] getName]
+      }
+      lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  $itr -delete
+  $path -delete
+  $shape -delete
+  return [lsort $shapes]
+}
+
+# the wire shapes of each signal and clock net, which a new route of the net
+# changes; the encoding alone (such as the rule that a path names) is not
+# compared
 proc net_wires {} {
   global block
   set wires [dict create]
@@ -43,7 +70,7 @@ proc net_wires {} {
       dict set wires [$net getName] {}
       continue
     }
-    dict set wires [$net getName] [list [$wire count] [$wire length]]
+    dict set wires [$net getName] [wire_shapes $wire]
   }
   return $wires
 }
@@ -89,29 +116,41 @@ if {[info exists ::env(DESTROY)] && $::env(DESTROY) ne ""} {
 # or M2, 98 against an instance's own shapes, 102 against a signal net. the
 # kept wires are then held to the LEF's spacing, as sign-off's routing check
 # holds them, and a net whose wires were destroyed keeps its rule
-set ndr_off 0
+set ndr_off {}
 if {![info exists ::env(KEEP_NDR)] || $::env(KEEP_NDR) ne "1"} {
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
       $net setNonDefaultRule NULL
-      incr ndr_off
+      dict set ndr_off [$net getName] 1
     }
   }
 }
-puts "non-default rule taken off the kept wires of $ndr_off nets"
+puts "non-default rule taken off the kept wires of [dict size $ndr_off] nets"
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORT) -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 set after [net_wires]
 
+# each changed net is printed with its count of wire shapes before and after,
+# and whether its rule was taken off
 set changed 0
 set unrouted 0
+set unrouted_before 0
+set changed_off 0
 dict for {name shapes} $after {
+  set old [dict get $before $name]
   if {$shapes eq {}} {
     incr unrouted
   }
-  if {$shapes ne [dict get $before $name]} {
+  if {$old eq {}} {
+    incr unrouted_before
+  }
+  if {$shapes ne $old} {
     incr changed
+    set off [dict exists $ndr_off $name]
+    incr changed_off $off
+    puts "changed: $name, [llength $old] shapes before, [llength $shapes] after[expr {$off ? ", rule taken off" : ""}]"
   }
 }
-puts "signal and clock nets: [dict size $after], changed by the router: $changed, without wires: $unrouted"
+puts "signal and clock nets: [dict size $after], changed by the router: $changed\
+ ($changed_off with the rule taken off), without wires: $unrouted after, $unrouted_before before"
