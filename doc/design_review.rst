@@ -103,8 +103,9 @@ make targets, and runs by their records in ``runs/``.
        and OCV on the unshared clock paths.
      - moderate
      - 550 ps on the top's side, 380 ps on the tile's side, 70 ps reserved.
-     - ``make flat-timing`` in both modes at SS and FF (run ``top_route_f``, on the
-       signed-off tile). It passes: setup +3.5 ps at SS, hold +0.4 ps at FF.
+     - ``make flat-timing`` in both modes at SS and FF. It passes in release 1.0
+       (run ``make_signoff_b``: setup +3.5 ps at SS, hold +0.4 ps at FF) and in
+       release 1.1 (run ``make_signoff_c``: setup +1.6 ps at SS, hold +6.7 ps at FF).
    * - R11
      - The tile's IR analysis fed along its whole M6 pins, and the top's seeing no
        resistance inside the tile, count the M6 segments between M7 landings in
@@ -170,8 +171,8 @@ Top clock tree after release 1.0
 
 After release 1.0 the top's clock tree stage stitches the top's own chains again along
 the tree and moves each SRAM clock buffer up its branch (Design plan, Clock trees). The
-change was reviewed in the same way, by a reviewer who had no part in it and was given
-the requirements, the plan and the change. Rows C1 to C3 are its findings.
+change was reviewed in the same way, from the requirements, the plan and the change
+alone. Rows C1 to C3 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,8 @@ the requirements, the plan and the change. Rows C1 to C3 are its findings.
        of the clock tree stage (each pin's arrival). On the build of run
        ``top_signoff_g`` the SRAM clock pins arrive at 510.1 to 544.5 ps at SS, inside
        the registers' 496.9 to 585.9 ps, and the check passes at both corners (skew
-       89.0 ps at SS, 64.4 ps at FF)
+       89.0 ps at SS, 64.4 ps at FF). Release 1.1's ``make signoff`` (run
+       ``make_signoff_c``), on the same databases, gives the same figures
    * - C2
      - The moves come after the column balance, and a move onto a delay stage's net
        or the tap net would load a balanced branch with an unmeasured wire.

@@ -560,14 +560,11 @@ the top's grid stage (``make check-sources``).
 Open items
 ----------
 
-Release 1.0 is signed off on ``make signoff`` from a clean checkout of commit 4718ef4
-(run ``make_signoff_b``): SIGNOFF PASS on both levels, every project check passed, and
-``signoff run --release`` SIGNOFF PASS on both. The repository keeps no tags, and the
-README's release table names each release by its commit. Main after release 1.0 holds
-changes to the top's clock tree stage and to the hand-off that no ``make signoff`` has
-judged to the end yet. The top that commit 625ff10 builds passed every check of the
-sign-off command except the record check, which compares against release 1.0's
-figures, and every project check (run ``top_signoff_g``). What remains open:
+Release 1.1 is signed off on ``make signoff`` from a clean checkout of commit 625ff10
+(run ``make_signoff_c``): SIGNOFF PASS on both levels and every project check passed,
+then ``signoff run --release`` on both. Release 1.0 (commit 4718ef4, run
+``make_signoff_b``) stays buildable from its commit. The repository keeps no tags, and
+the README's release table names each release by its commit. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -576,45 +573,44 @@ figures, and every project check (run ``top_signoff_g``). What remains open:
    * - item
      - figure
      - run
-   * - hold margin at FF
-     - release 1.0: +0.4 ps in flat timing, +0.36 ps in the top's sign-off. Main:
-       +6.7 ps flat, +7.4 ps in the top's sign-off
-     - ``top_route_f``, ``top_signoff_g``
    * - setup margin at SS
-     - release 1.0: +3.5 ps flat, on a path inside a tile; +16.0 ps in the top's
-       sign-off. Main: +1.6 ps flat and in the top's sign-off, on the top's path into
-       ``u_ref_seq.target_set``
-     - ``top_route_f``, ``top_signoff_g``
+     - +1.6 ps flat and in the top's sign-off, on the top's path from ``coef_read``
+       into ``u_ref_seq.target_set`` (release 1.0: +16.0 ps in the top's sign-off,
+       +3.5 ps flat inside a tile). The worst slew at SS is 315.4 ps of 320 ps
+     - ``make_signoff_c``
+   * - hold margin at FF
+     - +6.7 ps flat, +7.4 ps in the top's sign-off (release 1.0: +0.4 and +0.36 ps)
+     - ``make_signoff_c``
+   * - global route's hold margins
+     - 15 ps, and 25 ps more at the SRAM clock pins, from release 1.0's correlation.
+       Release 1.1's correlation by class puts the tile pins' worst loss at 31.3 ps
+       and the SI pins' 99th percentile at 5.1 ps; no class missed at sign-off, but the
+       margins are not set by class
+     - ``top_route_g``
    * - SRAM activity in the virus
      - the coefficient banks and estimate memories are not active every cycle
        (``signoff/pending``)
      - ``make virus-activity``
-   * - unloaded clock buffer, release 1.0 only
-     - ``clock_gates0``, a BUFx12 of the top's core_clk tree, drives a net with no load;
-       the clock tree stage made a gated-branch root for every column, and column 0 has
-       no clock gate. After the release a column without clock gates gets no such root
+   * - top build time
+     - 3 h 13 min against 2 h 25 min in release 1.0; the detailed route took 2 h 29 min
+       against 66 minutes on a shared machine, not traced
+     - ``make_signoff_c``
+   * - metal ECO on a routed level
+     - an incremental route with no edit ends at 0 markers on both levels once the
+       clock tree's non-default rule is off the kept wires (Metal ECO); no ECO with an
+       edit has been routed
+     - ``top_markers_b``
+   * - DRC windows
+     - the sign-off's deck runs on 240 of the top's 1,200 windows and 36 of the tile's
+       120; no other ``--seed`` draw has been run
+     - ``make_signoff_c``
+   * - release 1.0's hand-off
+     - its mode files source the sign-off command's procedures, its SPEF ``*DATE``
+       lines hold the time of writing, and its top has ``clock_gates0``, a BUFx12 of
+       the core_clk tree that drives no load: the clock tree stage made a gated-branch
+       root for every column, and column 0 has no clock gate. Release 1.1 has none of
+       these (Hand-off views)
      - ``make_signoff_b``, ``top_hold_a``
-   * - SPEF write date, release 1.0 only
-     - the ``*DATE`` line of each level's hand-off SPEF in release 1.0 holds the time of
-       writing, so the SPEF files of two builds differ in that line. After the release
-       the extraction stages set it to a fixed date (Hand-off views)
-     - ``make_signoff_b``
-   * - hand-off constraints, release 1.0 only
-     - the mode files of release 1.0 source the sign-off command's procedures and can
-       be read only where it is installed. After the release they are written with the
-       reference pins resolved (Hand-off views)
-     - ``make_signoff_b``
-   * - top's hold cells
-     - 7,711 of the top's 34,933 cells at global route in release 1.0, most on SI pins
-       and SRAM inputs; 2,261 of 29,446 on main, not yet released. Global route's hold
-       margins are not yet set by class from main's correlation
-     - ``top_hold_b``, ``top_route_g``
-   * - router markers on the saved routed top
-     - 419 on main's build, in the spine, where the detailed route ended at 0; none is a
-       break of the kit's rules that the deck shows where it ran (240 of 1,200 windows,
-       316 of the markers). No incremental route on the saved top has been shown to end at 0
-       markers, so a metal ECO on the top has no route shown clean
-     - ``top_markers_a``
 
 Hand-off views
 --------------
@@ -684,9 +680,9 @@ the mean arrival at every corner. Each written file is then read by
 ``scripts/check_handoff_sdc.tcl`` in a plain OpenSTA session on the hand-off netlist,
 which fails on any error or on any object that is not found or matches nothing (seen
 failing on ``tests/cases/tile_unknown_port.sdc``, which names a port that the tile
-lacks). ``make check-handoff-sdc`` reads the gathered files again. Both tile modes pass
-on the tile's final netlist, built from commit 88d4d65, and both top modes on the final
-netlist and SPEF of run ``top_route_g``, which is not signed off.
+lacks). ``make check-handoff-sdc`` reads the gathered files again. In release 1.1's
+``make signoff`` (run ``make_signoff_c``) the gather read all four mode files at SS on
+the final netlists of both levels with no error and no unmatched object.
 
 The view writers and the GDS stream give the same files from the same databases, the
 GDS with its dates cleared. Written twice from the top of run ``top_route_b`` and the
@@ -711,8 +707,10 @@ SPEF where they write it, as the GDS stage clears its dates, and the hand-off ga
 copies the file with the SPEF and the script among its prerequisites. The tile's copy reads back into OpenROAD with every driver annotated,
 and the top's with the same nine drivers unannotated as the unaltered file: the
 coefficient banks' unused ``rd_out[63:60]`` and ``clock_gates0/Y``, a BUFx12 of the
-core_clk tree whose output net has no load (why the tree kept it was not traced). Release 1.0's own hand-off, gathered by ``make signoff`` at commit 4718ef4,
-keeps the time of writing.
+core_clk tree whose output net has no load: release 1.0's clock tree stage made a
+gated-branch root for every column, and column 0 has no clock gate, so release 1.1
+makes none there. Release 1.0's own hand-off, gathered by ``make signoff`` at commit
+4718ef4, keeps the time of writing.
 
 ``make views-vs-flat`` checks the tile's views against flat timing. On the sign-off
 folders of both levels it times each tile's boundary paths, into the tile through its
@@ -792,3 +790,36 @@ leave that margin on the tile's inputs or be judged flat (``make flat-timing``).
      - 35.2 ps
      - 28.7 ps
      - -7.1 to -5.6 ps
+
+Metal ECO
+---------
+
+The tile's ECO stage repairs timing and then routes every signal net again, and the
+top's swaps thresholds only, which changes no wire (``flow/tile/eco.tcl``,
+``flow/top/eco.tcl``). A fix after hand-off that adds or moves cells wants an
+incremental route on the saved routed database instead, and two of the router's own
+readings of a saved database mislead there.
+
+- **The router's standalone rule check** (``drt::check_drc`` over the die, ``make
+  route-markers``) reads the saved top with 419 markers, though the detailed route ended
+  at 0. Every one lies within 50 nm of an edge of the check's own tiles, which are seven
+  global-route cells wide (3.99 um on the top), where the check cuts shapes. The
+  sign-off's routing check, which leaves those out, finds none on the same database.
+  An ECO is judged by that check, or by the router's passes, not by a bare
+  ``check_drc``.
+- **The clock tree's non-default rule** doubles the spacing of 338 nets of the top and 14
+  of the tile. Read back from the database, a rule net's access shapes at the cell pins
+  are plain wires held to the doubled spacing against rails and pins that no route can
+  move, so an incremental route on the unchanged top found 922 markers and its passes
+  removed none. ``scripts/route_markers.tcl`` takes the rule off every net whose saved
+  wires the route keeps, which holds those wires to the LEF's spacing as the sign-off
+  does. A net whose wires an ECO destroys keeps its rule and is routed with it.
+
+With that, the incremental route with no edit (``make route-incremental``: fillers out,
+the saved wires and guides kept) ends at 0 markers after its first pass on both levels
+and changes no wire shape: on the top in 26 minutes at 6 threads, on the tile in 24
+minutes at 4 (run ``top_markers_b``). An ECO with an edit follows the same steps: take the fillers out,
+make the edit, legalize, destroy the wires of each net whose pins changed or moved,
+take the rule off the kept wires, route, and put the fillers back. No such ECO has been
+routed yet. Taking the rule off lets the ECO's new wires pass a clock net at the LEF's
+spacing rather than the doubled one; the sign-off judges only the LEF's.

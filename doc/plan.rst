@@ -416,7 +416,9 @@ The 595 ps of insertion and the 100 ps of skew are shared out between the levels
    * - every core_clk register, flat
      - 595 ps
      - 100 ps
-     - 503.2 to 587.0 ps, skew 83.8 ps (``make check-clock-tree``, run ``top_route_f``)
+     - 496.9 to 585.9 ps, skew 89.0 ps (``make check-clock-tree``, run
+       ``make_signoff_c``, release 1.1); 503.2 to 587.0 ps, skew 83.8 ps in release 1.0
+       (run ``top_route_f``)
 
 The tile's share holds its deepest branch, the window's gated clock, which has six
 stages (five BUFx12 and the gate) of 30 to 45 ps each (run ``tile_cts_a``). The top's
@@ -425,11 +427,13 @@ Each 120 um stage took 71 to 79 ps with the platform's wire estimate, and the ti
 were reached at 361 ps (run ``top_cts_a``). The 45 ps that remain let the top's
 registers of a column be delayed to the tiles' mean insertion behind the same tap.
 
-After routing, flat at SS, the tiles' registers arrive between 506.3 and 561.0 ps
-and the top's own between 503.2 and 587.0 ps, so both the latest register and the
-spread lie among the top's own registers, whose gated branches set them (run
-``top_route_f``). At FF the skew is 59.8 ps. The fft_clk mean is 15.2 ps after the
-core_clk mean at SS and 18.0 ps before it at FF, with 37.9 ps and 28.1 ps of skew.
+After routing, flat at SS, the registers of release 1.1 arrive between 496.9 and
+585.9 ps (mean 523.4 ps), and at FF between 308.2 and 372.6 ps, a skew of 64.4 ps.
+The fft_clk mean is 25.7 ps after the core_clk mean at SS and 10.5 ps before it at
+FF, with 34.7 ps and 25.5 ps of skew (run ``make_signoff_c``). In release 1.0 the
+tiles' registers arrived between 506.3 and 561.0 ps and the top's own between 503.2
+and 587.0 ps, so both the latest register and the spread lay among the top's own
+registers, whose gated branches set them (run ``top_route_f``).
 
 Clock trees
 ~~~~~~~~~~~
@@ -617,21 +621,23 @@ shared out as follows:
      - measured under the virus
    * - inside the tile, from the M7 landings to its cells
      - 0.4% (2.8 mV)
-     - VDD 0.319% (2.23 mV), VSS 0.368% (2.58 mV), in the lanes (runs ``tile_eco_c``
-       and ``make_signoff_b``)
+     - VDD 0.319% (2.23 mV), VSS 0.368% (2.58 mV), in the lanes (runs ``tile_eco_c``,
+       ``make_signoff_b`` and ``make_signoff_c``)
    * - bumps to the tile pins and the top's cells
      - 2.0% (14 mV)
-     - VDD 1.33% (9.31 mV) at ``u_est_mem7``'s supply pins, VSS 1.28% (8.94 mV) at
-       ``u_est_mem2``'s (runs ``top_route_e``, ``top_route_f`` and ``make_signoff_b``);
+     - VDD 1.33% (9.29 mV) at ``u_est_mem7``'s supply pins, VSS 1.28% (8.94 mV) at
+       ``u_est_mem2``'s (run ``make_signoff_c``; 9.31 and 8.94 mV in release 1.0, run
+       ``make_signoff_b``);
        2.85% (20 mV) at an SRAM clock buffer
        before the SRAM rings (run ``top_route_b``)
    * - each tile's rails, both together, at 1.25 times
      - 21 mV
      - worst 14.63 mV, ``u_tile0`` VDD, and 14.17 mV, ``u_tile6`` VSS
-       (``make check-ir-total``, runs ``top_route_e`` and ``make_signoff_b``)
+       (``make check-ir-total``, runs ``make_signoff_b`` and ``make_signoff_c``)
 
 Both levels stay within their shares, and every node of the die within the limit. The
-top's power in run ``make_signoff_b``, the build of release 1.0, is 255.93 mW. It
+top's power is 255.62 mW in run ``make_signoff_c``, the build of release 1.1, and was
+255.93 mW in release 1.0 (run ``make_signoff_b``). It
 counts each tile at the 19.79 mW of the tile's own sign-off, and the SRAMs only by
 their typical-only models and the specification's estimates, so the top's power and
 drop are estimates.

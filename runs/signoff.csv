@@ -21,16 +21,16 @@ chest_top,bench_occasion_cycles,79237
 chest_top,bench_virus_cycles,37660
 chest_top,bench_virus_end_ns,38554
 chest_top,bench_virus_start_ns,894
-chest_top,cell_area_um2,5712.25
+chest_top,cell_area_um2,5308.9
 chest_top,core_area_um2,116498
 chest_top,die_area_um2,116498
 chest_top,excepted_endpoints,2368
 chest_top,exceptions,16
-chest_top,hold_slack_ns,0.000359
+chest_top,hold_slack_ns,0.007372
 chest_top,max_delays_ns,1
 chest_top,period_ns,1
-chest_top,power_mw,255.926
-chest_top,setup_slack_ns,0.015951
+chest_top,power_mw,255.62
+chest_top,setup_slack_ns,0.00163
 chest_top,synth_cells,24060
 chest_top,timed_endpoints,37560
-chest_top,wire_length_um,425218
+chest_top,wire_length_um,431424
