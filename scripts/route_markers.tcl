@@ -108,9 +108,9 @@ if {[info exists ::env(DESTROY)] && $::env(DESTROY) ne ""} {
   puts "wires destroyed: $destroyed of the [dict size $names] nets that $::env(DESTROY) names"
 }
 # the clock tree's non-default rule (double spacing) is taken off every net
-# whose saved wires the route keeps. the router reads its own pin-access
-# shapes back as wires of such a net, and then holds them to that spacing
-# against the cells' rails and pins, which no route can change. in attempt b
+# whose saved wires the route keeps. the router holds the saved wires of such
+# a net, its shapes at the cell pins among them, to that spacing against the
+# cells' rails and pins, which no route can change. in attempt b
 # of run top_markers_a, 919 of the 984 markers after the second pass named
 # one of the 338 nets with that rule: 719 metal spacing against a rail on M1
 # or M2, 98 against an instance's own shapes, 102 against a signal net. the
