@@ -300,7 +300,7 @@ clocks. Overflow is the global-route estimate after placement.
      - DRC pass on both
      - both levels equal to runs tile_eco_c and top_route_f byte for byte, but for the SPEF date
    * - :doc:`ci_a`
-     - 572cb72, bd77b9c, 4718ef4, badaac9, 9786094, 9a18da3, 259081a
+     - 572cb72, bd77b9c, 4718ef4, badaac9, 9786094, 9a18da3, 259081a, fd00321
      - both
      - ``make ci``: tile through global placement, top through its scan flops; 11 passed, 0 failed on each commit
      -
@@ -362,10 +362,20 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`make_signoff_c`
      - 625ff10
      - both
-     - ``make signoff`` from a clean clone, first part: tile build and sign-off (SIGNOFF PASS, lock not reachable), top build 3 h 13 min, every top database equal to run ``top_signoff_g``'s; the top's sign-off and the checks not yet run
-     - +3.5 (tile)
+     - ``make signoff`` from a clean clone, in two parts: 13 passed, 0 open, 0 failed; SIGNOFF PASS on the tile (27 passed) and the top (29 passed), every project check passed; ``--release`` SIGNOFF PASS on the tile (28 passed) and the top (30 passed); every top database equal to run ``top_signoff_g``'s; release 1.1
+     - +1.6 (top), +3.5 (tile)
      - 0
-     - +6.2 (tile)
+     - +7.4 at FF (top), +6.2 (tile)
      - 0
-     - 0 router markers at the end of both routes
+     - 0 router markers; pass (240 of 1,200 windows)
+     - 5,308.9 um2 of top cells
+   * - :doc:`top_markers_b`
+     - f660bf5, 4df8bb7
+     - both
+     - the standalone check's 419 markers all lie on its own tile edges; the incremental route's markers came from the clock tree's non-default rule; with the rule off the kept wires, an incremental route with no edit ends at 0 markers after one pass and changes no wire, on the top and the tile
+     -
+     -
+     -
+     -
+     - 0 markers (incremental route)
      -

@@ -1,6 +1,11 @@
 Router markers of the top, run a
 ================================
 
+Run ``top_markers_b`` corrects one point of this record: the router did write a
+per-pass marker file in attempt b (``incremental.rpt-1.rpt``, after its second pass).
+It also finds the causes left open here: the standalone check's markers lie on its own
+tile edges, and the incremental route's came from the clock tree's non-default rule.
+
 The router's own markers on the top's saved routed databases, read on the build of run
 ``top_route_g`` (commit 625ff10 for the flow; the stage stamps of that build equal the
 commit's). The detailed route of that build ended with no marker::
