@@ -82,7 +82,7 @@ scripts and make targets of the router's markers, which the build does not use.
 | release | built from | recorded in | `make signoff` run | `chest_tile` | `chest_top` | project checks |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 4718ef4 | badaac9 | `make_signoff_b` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
-| 1.1 | 625ff10 | the commit that adds this row | `make_signoff_c` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
+| 1.1 | 625ff10 | dd16357 | `make_signoff_c` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 
 Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the top's cell
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
