@@ -602,8 +602,9 @@ the README's release table names each release by its commit. What remains open:
      - ``top_markers_b``
    * - DRC windows
      - the sign-off's deck runs on 240 of the top's 1,200 windows and 36 of the tile's
-       120; no other ``--seed`` draw has been run
-     - ``make_signoff_c``
+       120. A second draw (``--seed 2``) found no judged violation either; the two
+       draws together checked about 285 and 61 of them, and the rest are unchecked
+     - ``make_signoff_c``, ``drc_seed_a``
    * - release 1.0's hand-off
      - its mode files source the sign-off command's procedures, its SPEF ``*DATE``
        lines hold the time of writing, and its top has ``clock_gates0``, a BUFx12 of

@@ -379,3 +379,13 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - 0 markers (incremental route)
      -
+   * - :doc:`drc_seed_a`
+     - 625ff10
+     - both
+     - the sign-off's DRC deck on a second draw of windows (``--seed 2``): no judged violation on either level; the two draws together checked about 61 of the tile's 120 windows and 285 of the top's 1,200, holding 350 of the router's 419 standalone markers
+     -
+     -
+     -
+     -
+     - pass (second draw)
+     -

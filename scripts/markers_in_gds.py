@@ -1,10 +1,12 @@
 """The GDS at each of the router's markers.
 
-usage: python3 markers_in_gds.py GDS REPORT [DRC]
+usage: python3 markers_in_gds.py GDS REPORT [DRC...]
 
 Run with a Python that has KLayout's module (klayout.db). GDS is a level's final
-GDS, REPORT a marker file of the router (scripts/route_markers.tcl), DRC the drc
-folder of a sign-off run of the same layout. For each marker this measures, and
+GDS, REPORT a marker file of the router (scripts/route_markers.tcl), each DRC the drc
+folder of a sign-off run of the same layout (several for draws of other
+windows with --seed; their windows are named N:WINDOW, N counting the folders
+from 1, and a marker counts as in a checked window where any draw holds it). For each marker this measures, and
 does not judge:
 - covered: whether the GDS's metal of the marker's layer fills the marker's box
 - polygons: the separate polygons of that layer within 30 nm of the box
@@ -13,7 +15,9 @@ does not judge:
 - window: the sign-off DRC windows whose clip holds the marker (each clip's
   extent is the overlap of its layers' extents), and the items that the deck
   reported within 100 nm of it in those windows
-It prints one line a marker and counts by kind. Stops on an unreadable marker.
+It prints the windows' places (each extent's centre on a 10 um grid) counted in
+each draw, in all and in any, then one line a marker and counts by kind. Stops on
+an unreadable marker.
 """
 import collections
 import glob
@@ -71,13 +75,23 @@ def windows(folder):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
     layout = db.Layout()
     layout.read(sys.argv[1])
     top = layout.top_cell()
     markers = read_markers(sys.argv[2])
-    checked = windows(sys.argv[3]) if len(sys.argv) == 4 else {}
+    checked = {}
+    places = []
+    for draw, folder in enumerate(sys.argv[3:], 1):
+        drawn = windows(folder)
+        checked.update({f"{draw}:{number}": window for number, window in drawn.items()})
+        places.append({(round(box.center().x / 10), round(box.center().y / 10))
+                       for box, _ in drawn.values() if box is not None})
+    if places:
+        # a window's place: its extent's centre on the 10 um grid of the windows
+        print(f"# windows: {', '.join(str(len(drawn)) for drawn in places)} places in the draws, "
+              f"{len(set.intersection(*places))} in all of them, {len(set.union(*places))} in any")
     counts = collections.Counter()
     for rule, layer, x1, y1, x2, y2, sources in markers:
         index = layout.layer(LAYERS[layer], 0)

@@ -142,7 +142,8 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   `top_markers_b`); no metal ECO with an edit has been routed, and its new wires may then
   pass a clock net at the LEF's spacing.
 - The sign-off's DRC deck runs on 240 of the top's 1,200 windows and 36 of the tile's
-  120; no other `--seed` draw has been run.
+  120. A second draw (`--seed 2`) found no judged violation either, and the two draws
+  together checked about 285 and 61 of them (run `drc_seed_a`); the rest are unchecked.
 - The virus reaches every SRAM each cycle only for the reference memories (`signoff/pending`).
 - The tile's views give setup into the tiles up to 59.1 ps more slack than flat timing
   (integration notes, Hand-off views), so the top is judged flat as well.
