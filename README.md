@@ -151,6 +151,12 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 - Mutants that survive are listed with their reasons in Verification (Mutants).
 - The scheduler's task queue and the estimate packing's word queue are two small
   pointer FIFOs that one module could serve.
+- Comments that the flow files of release 1.1 keep as built: `flow/top/cts.tcl` puts
+  release 1.0's hold cells on the SRAM inputs at about 1,440, where `make hold-cells`
+  counts 1,622 (run `top_hold_b`), and `flow/top/eco.tcl` gives run `top_eco_b`'s
+  markers as the reason against a metal ECO, which run `top_markers_b` traced to the
+  non-default rule. `flow/top/cts.tcl` also reads the chain groups (`SCAN_CHAINS`) again
+  in its own loop, beside the stitch script's checked reading of them.
 - Release 1.0's hand-off differs from 1.1's: its SDC files source the sign-off command's
   procedures, its SPEF `*DATE` line holds the time of writing, and its top has an unloaded
   clock buffer, `clock_gates0` (integration notes, Open items).
