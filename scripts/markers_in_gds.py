@@ -3,11 +3,11 @@
 usage: python3 markers_in_gds.py GDS REPORT [DRC...]
 
 Run with a Python that has KLayout's module (klayout.db). GDS is a level's final
-GDS, REPORT a marker file of the router (scripts/route_markers.tcl), each DRC the drc
-folder of a sign-off run of the same layout (several for draws of other
+GDS, REPORT a marker file of the router (scripts/route_markers.tcl), each DRC the
+drc folder of a sign-off run of the same layout (several for draws of other
 windows with --seed; their windows are named N:WINDOW, N counting the folders
-from 1, and a marker counts as in a checked window where any draw holds it). For each marker this measures, and
-does not judge:
+from 1, and a marker counts as in a checked window where any draw holds it).
+For each marker this measures, and does not judge:
 - covered: whether the GDS's metal of the marker's layer fills the marker's box
 - polygons: the separate polygons of that layer within 30 nm of the box
 - gap: where two or more polygons lie within 30 nm of the box, the smallest
@@ -90,7 +90,7 @@ def main():
                        for box, _ in drawn.values() if box is not None})
     if places:
         # a window's place: its extent's centre on the 10 um grid of the windows
-        print(f"# windows: {', '.join(str(len(drawn)) for drawn in places)} places in the draws, "
+        print(f"# windows: {', '.join(str(len(draw_places)) for draw_places in places)} places in the draws, "
               f"{len(set.intersection(*places))} in all of them, {len(set.union(*places))} in any")
     counts = collections.Counter()
     for rule, layer, x1, y1, x2, y2, sources in markers:
