@@ -1,12 +1,12 @@
-CI on eight commits
-===================
+CI on nine commits
+==================
 
 ``make ci`` from a clean clone with an empty HOME, on seven commits from the one that
 took the tile only through global placement and stopped the top before its placement
 (commit 572cb72) to the record of release 1.0 (commit badaac9) and one after it
 (commit 9786094, with the top's new clock tree stage, which CI does not reach), and
 commits 9a18da3 and 259081a, with the router's marker targets, which CI does not run
-either, and commit fd00321, which records release 1.1. The script ran the same eleven steps on each: the sign-off command's lock,
+either, and commits fd00321 and ae9b159 of the record of release 1.1. The script ran the same eleven steps on each: the sign-off command's lock,
 design, bench, coverage and mutant checks on each level, the four-state reset simulation, the tile through global placement
 with its early sign-off and floorplan check, the tile's views, the top through its scan
 flops with its early sign-off and floorplan check, and the feed-point check. Steps that
@@ -53,6 +53,10 @@ do not depend on each other run in parallel.
        run ``top_markers_b``
      - 11 passed, 0 open, 0 failed
      - 11 minutes
+   * - ae9b159
+     - idle
+     - 11 passed, 0 open, 0 failed
+     - 14 minutes
 
 On an idle machine CI keeps within the specification's 20 minutes, and beside a detailed
 route it does not. The step times of each run and the total time at commit 4718ef4 were

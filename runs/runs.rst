@@ -300,7 +300,7 @@ clocks. Overflow is the global-route estimate after placement.
      - DRC pass on both
      - both levels equal to runs tile_eco_c and top_route_f byte for byte, but for the SPEF date
    * - :doc:`ci_a`
-     - 572cb72, bd77b9c, 4718ef4, badaac9, 9786094, 9a18da3, 259081a, fd00321
+     - 572cb72, bd77b9c, 4718ef4, badaac9, 9786094, 9a18da3, 259081a, fd00321, ae9b159
      - both
      - ``make ci``: tile through global placement, top through its scan flops; 11 passed, 0 failed on each commit
      -

@@ -63,7 +63,7 @@ Each measured figure names the run that made it and that run's commit.
 | sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 29 | `make_signoff_c`, 625ff10 |
 | `make signoff` from a clean checkout | runs to the end | 13 steps passed, 0 open, 0 failed | `make_signoff_c`, 625ff10 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 | `make_signoff_c`, 625ff10 |
-| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed, in 11 minutes | clean clone of fd00321, empty HOME (run `ci_a`) |
+| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed, in 14 minutes | clean clone of ae9b159, empty HOME (run `ci_a`) |
 
 The top's power and IR drop rest on the SRAMs' estimated power (3.0 and 2.0 mW a macro) and
 every path through an SRAM on its typical-only Liberty with a 10% derate, so these figures
