@@ -228,6 +228,11 @@ Requests that meet on one set have these outcomes.
      - dropped and counted
    * - configuration beat on stream 0 with nothing pending and the shadow set free
      - executed at once
+   * - ``REG_WRITE`` to ``CFG_TAG`` of the shadow set after the last task of the
+       earlier occasion and before that occasion's trailer
+     - executed; the earlier occasion's trailer still carries the tag that its set held
+       at that occasion's first sample beat, and the new tag is returned by the next
+       occasion that uses the set
 
 After a reset of the core domain both sets hold the reset values below and set 0 is
 the one in use, so set 1 is the shadow set. The coefficient banks are not cleared by
@@ -259,6 +264,10 @@ Registers
      - ``REF_OFFSET``
      - 0
      - [11:0] index of the allocation's first reference value in the Gold sequence
+   * - 0x03
+     - ``CFG_TAG``
+     - 0
+     - [15:0] tag of the set, returned in the trailer of each occasion that uses it
    * - 0x04 + 2g + l
      - ``CINIT``
      - 0
@@ -418,12 +427,20 @@ Every occasion ends with one trailer beat, which follows its last data beat.
    * - ``tdata``
      - [15:0] configuration beats dropped on stream 0, [31:16] configuration beats
        dropped on streams 1 to 7, both since the previous trailer or core reset
-       and saturating at 65535; other bits 0
+       and saturating at 65535; [47:32] ``CFG_TAG`` and [48] index of the set that
+       the occasion used; other bits 0
    * - ``tlast``
      - 1
 
 Bin value 1023 never occurs in a data beat, because no occasion has more than 819
 bins.
+
+The tag in bits [47:32] is the value that ``CFG_TAG`` of the occasion's set held when
+the occasion took its first sample beat. A later write to that register, once the set
+has become the shadow set again, does not change the trailer. An abort trailer carries
+its own occasion's tag and set index in the same way. Because configuration beats that
+meet a pending set are dropped and only counted, the tag is the way to tell which
+configuration an occasion's estimates came from.
 
 Rate
 ----
@@ -439,6 +456,36 @@ the streams running at the full fft_clk rate and ``m_axis_det_tready`` held at 1
 When the output stalls, the estimate memories fill (32 bins of every tile), task
 issue stops, the inputs fill, and ``s_axis_fft<t>_tready`` falls. No beat is lost or
 reordered.
+
+Occasions in flight
+-------------------
+
+At most three occasions are in flight at once. The bound follows from the order in which
+an occasion's work is done.
+
+* An occasion takes its first sample beat only after the occasion before it has taken
+  its last one.
+* The last sample beat of an occasion waits until the window has taken the bin before
+  it, which happens only in that occasion's eighth pass, after the tasks of its first
+  seven passes have been issued. The window serves one occasion at a time, so the
+  occasion before that one has issued all of its tasks.
+* Each bin holds one of the 32 slots of the estimate memories from its first task until
+  the merge has read it. The merge reads bins in order and sends an occasion's trailer
+  before it reads any bin of the next occasion.
+* A fourth, older occasion could only still be in flight if its trailer waited at the
+  output while at least 8 x 3 + 7 x 3 - 32 = 13 bins behind it had been read. No more
+  than one bin fits between the merge's read stage and the output register.
+
+Three occasions are in flight only when the middle one has one PRB, since seven passes
+of a larger occasion need 42 or more slots. With back-to-back 1-PRB occasions this
+happens with ``m_axis_det_tready`` held at 1, and more often when the output stalls.
+
+An FFT reset clears the scheduler and returns its slots, but the occasions in flight
+still owe their trailers. The first sample beat of the next occasion is therefore not
+taken until the merge has built every abort trailer that the reset left owed. The last
+abort trailer can then still wait at the output while two new occasions start, so the
+bound of three holds across resets too. While the first beat waits, the inputs fill and
+``s_axis_fft<t>_tready`` falls, as under any output stall.
 
 Resets
 ------
@@ -466,14 +513,18 @@ neighbour's clock.
        assertion; the FIFOs are cleared; an occasion in flight is aborted: its
        remaining data beats are not sent (a beat already offered is completed) and a
        trailer with abort = 1 ends it; the configuration sets, including a pending
-       commit, are kept; every stream then discards up to its restart marker
+       commit, are kept; every stream then discards up to its restart marker, and the
+       next occasion's first sample beat waits until every abort trailer has been built
    * - both together
      - as ``core_rst_n`` alone
 
 An occasion is in flight from its first sample beat until its trailer has been
-transferred. An FFT reset can find two occasions in flight, one finishing and the next
-started, and each then gets its own abort trailer. A normal trailer that is already
-offered completes, and no abort trailer follows it. Beats discarded before a restart
+transferred. Up to three occasions can be in flight at once (see Occasions in flight).
+An FFT reset gives every occasion in flight one trailer: a normal trailer that is
+already offered completes, and every other occasion in flight, including one whose
+normal trailer was built but not yet offered, gets an abort trailer instead. The abort
+trailers follow any beat on offer, in the order in which their occasions started, and
+each carries its own occasion's tag and set index. Beats discarded before a restart
 marker are not counted as dropped configuration beats.
 
 Each raw reset must be held low for at least 18 fft_clk cycles (24.4 ns, or 25
