@@ -128,15 +128,17 @@ hold-correlation: $(TOP_BUILD)/7_3_fill.odb $(TOP_BUILD)/7_3_fill.spef
 # database saved by the detailed route and on the final one, its markers
 # counted by rule and layer. route-incremental: a detailed route on the
 # saved database, as a metal ECO would start; with MARKERS_DESTROY set to a
-# marker file, the wires of the nets that it names are routed again. neither
-# saves a database, so their thread count is free (MARKERS_THREADS)
+# marker file, the wires of the nets that it names are routed again.
+# route-edit: the same route after one repeater on the net with the worst
+# slew, its result saved under MARKERS_BUILD. none writes a stage database,
+# so their thread count is free (MARKERS_THREADS)
 MARKERS_BUILD ?= build/route_markers
 MARKERS_THREADS ?= 8
 MARKERS_DESTROY ?=
 MARKERS_RUN = $(TOP_ENV) THREADS=$(MARKERS_THREADS) LAYERS=M2-M7 \
   $(OPENROAD) -no_init -no_splash -exit -threads $(MARKERS_THREADS) scripts/route_markers.tcl
 
-.PHONY: route-markers route-incremental
+.PHONY: route-markers route-incremental route-edit
 route-markers: $(TOP_BUILD)/7_2_route.odb $(TOP_BUILD)/final.odb
 	$(call run,PART=check DB=$(TOP_BUILD)/7_2_route.odb REPORT=$(MARKERS_BUILD)/7_2_route.rpt \
 	  $(MARKERS_RUN),$(MARKERS_BUILD)/logs/check_7_2_route.log)
@@ -150,6 +152,14 @@ route-incremental: $(TOP_BUILD)/final.odb
 	  DESTROY=$(MARKERS_DESTROY) $(MARKERS_RUN),$(MARKERS_BUILD)/logs/incremental.log)
 	@grep -E "^signal and clock nets|^detailed route|^wires destroyed|^non-default rule" $(MARKERS_BUILD)/logs/incremental.log
 	python3 scripts/route_markers.py $(MARKERS_BUILD)/incremental.rpt
+
+route-edit: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef
+	@rm -f $(MARKERS_BUILD)/edit.rpt*
+	$(call run,PART=edit DB=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef REPORT=$(MARKERS_BUILD)/edit.rpt \
+	  RESULT=$(MARKERS_BUILD)/edit DESTROY=$(MARKERS_DESTROY) $(MARKERS_RUN),$(MARKERS_BUILD)/logs/edit.log)
+	@grep -E "^edit:|Number of violations|^signal and clock nets|^detailed route|^wires destroyed|^non-default rule|^elapsed" \
+	  $(MARKERS_BUILD)/logs/edit.log
+	python3 scripts/route_markers.py $(MARKERS_BUILD)/edit.rpt
 
 # hand-off
 # each level's files from its final database are gathered under

@@ -389,3 +389,13 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - pass (second draw)
      -
+   * - :doc:`top_edit_a`
+     - 625ff10
+     - top
+     - one repeater on release 1.1's final top, routed incrementally with the clock tree's rule off the kept wires: 8 markers after the first pass, 0 after the second, 44.8 min at 6 threads, 2 nets changed
+     -
+     -
+     -
+     -
+     - 0 markers (incremental route)
+     -

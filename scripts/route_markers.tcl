@@ -12,6 +12,11 @@
 #   before and after, and the nets that the router changed are printed.
 #   KEEP_NDR=1 leaves the non-default rule on the nets whose wires are kept
 #   (see below). Nothing is saved
+# PART=edit: the same route after one edit. The signal net with the worst
+#   slew at SS on the SPEF takes a repeater halfway between its driver and
+#   its loads, legalized alone, and the two nets that meet it are routed again
+#   from new guides. The edited database is saved as RESULT.odb with its
+#   fillers back, and extracted to RESULT.spef for the slews after the edit
 # DB names the database, LAYERS the signal layers of the level's route
 source flow/platform.tcl
 read_db $::env(DB)
@@ -75,6 +80,49 @@ proc net_wires {} {
   return $wires
 }
 
+# the guide boxes of each signal and clock net
+proc net_guides {} {
+  global block
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set guides [$net getName] [lsort $boxes]
+  }
+  return $guides
+}
+
+# net of the edit
+# the first pin of the slew check, which lists pins with a limit only
+if {$::env(PART) eq "edit"} {
+  read_kit_libs
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_kit_layers
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 1
+  set report [sta::redirect_string_end]
+  set worst_pin ""
+  foreach line [split $report "\n"] {
+    if {[regexp {\((MET|VIOLATED)\)$} $line]} {
+      set worst_pin [get_pins [lindex $line 0]]
+      break
+    }
+  }
+  if {$worst_pin eq ""} {
+    error "slew check lists no pin:\n$report"
+  }
+  set edit_net [get_full_name [get_nets -of_objects $worst_pin]]
+  puts [format "edit: net %s, worst slew %.1f ps at %s" $edit_net \
+    [worst_load_slew [get_nets $edit_net]] [get_full_name $worst_pin]]
+}
+
 set before [net_wires]
 remove_fillers
 if {[info exists ::env(DESTROY)] && $::env(DESTROY) ne ""} {
@@ -107,6 +155,81 @@ if {[info exists ::env(DESTROY)] && $::env(DESTROY) ne ""} {
   }
   puts "wires destroyed: $destroyed of the [dict size $names] nets that $::env(DESTROY) names"
 }
+
+# repeater
+# every other cell stays locked through the edit, so that only the repeater
+# moves and only its two nets get new guides. insert_buffer legalizes the
+# new cell itself and stops on a floating-point exception unless a
+# detailed_placement has run first, so a first pass that moves nothing
+# sets the legalizer up
+if {$::env(PART) eq "edit"} {
+  set repeater_cell BUFx4f_ASAP7_75t_L
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $edit_net]
+  set load_x 0
+  set load_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    puts [format "edit: %s %s/%s (%s) at %.3f %.3f um" [expr {[$iterm isOutputSignal] ? "driver" : "load"}] \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] \
+      [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set driver_x $pin_x
+      set driver_y $pin_y
+    } else {
+      set load_x [expr {$load_x + $pin_x}]
+      set load_y [expr {$load_y + $pin_y}]
+      incr loads
+    }
+  }
+  set middle_x [expr {($driver_x + double($load_x) / $loads) / 2.0 / $dbu}]
+  set middle_y [expr {($driver_y + double($load_y) / $loads) / 2.0 / $dbu}]
+
+  set guides_before [net_guides]
+  set statuses {}
+  foreach inst [$block getInsts] {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  global_route -start_incremental
+  detailed_placement
+  set buffer [insert_buffer -buffer_cell $repeater_cell -net [get_nets $edit_net] \
+    -buffer_name edit_repeater -net_name edit_repeater_net -location [list $middle_x $middle_y]]
+  set repeater [$block findInst [get_full_name $buffer]]
+  adopt_buffers
+  detailed_placement
+  set edited {}
+  foreach iterm [$repeater getITerms] {
+    set repeater_net [$iterm getNet]
+    if {$repeater_net eq "NULL" || [$repeater_net getSigType] ne "SIGNAL"} continue
+    lappend edited [$repeater_net getName]
+    if {[$repeater_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$repeater_net getWire]
+    }
+  }
+  global_route -end_incremental
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  lassign [$repeater getLocation] x y
+  puts [format "edit: repeater %s (%s, %s) at %.3f %.3f um, %.1f um from the middle at %.3f %.3f um" \
+    [$repeater getName] $repeater_cell [$repeater getOrient] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [expr {abs(double($x) / $dbu - $middle_x) + abs(double($y) / $dbu - $middle_y)}] \
+    $middle_x $middle_y]
+  puts "edit: wires destroyed on [join $edited {, }]"
+  set guides_after [net_guides]
+  set new_guides {}
+  dict for {name boxes} $guides_after {
+    if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne $boxes} {
+      lappend new_guides $name
+    }
+  }
+  puts "edit: nets with new guides: [llength $new_guides] ([join $new_guides {, }])"
+}
+
 # the clock tree's non-default rule (double spacing) is taken off every net
 # whose saved wires the route keeps. the router holds the saved wires of such
 # a net, its shapes at the cell pins among them, to that spacing against the
@@ -138,10 +261,15 @@ set unrouted 0
 set unrouted_before 0
 set changed_off 0
 dict for {name shapes} $after {
-  set old [dict get $before $name]
   if {$shapes eq {}} {
     incr unrouted
   }
+  if {![dict exists $before $name]} {
+    incr changed
+    puts "changed: $name, new net, [llength $shapes] shapes"
+    continue
+  }
+  set old [dict get $before $name]
   if {$old eq {}} {
     incr unrouted_before
   }
@@ -154,3 +282,19 @@ dict for {name shapes} $after {
 }
 puts "signal and clock nets: [dict size $after], changed by the router: $changed\
  ($changed_off with the rule taken off), without wires: $unrouted after, $unrouted_before before"
+
+# edited database and its slews
+# extraction drops the router's patches from the database in memory, so the
+# database is written first
+if {$::env(PART) eq "edit"} {
+  place_fillers
+  write_db $::env(RESULT).odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(RESULT).spef
+  read_spef $::env(RESULT).spef
+  foreach name $edited {
+    puts [format "edit: slew %.1f ps on %s after, extracted" [worst_load_slew [get_nets $name]] $name]
+  }
+  report_check_types -max_slew -max_count 3
+}
