@@ -298,3 +298,6 @@ virus-activity: $(VIRUS_BUILD)/vcd/bench $(VIRUS_BUILD)/saif/bench
 	echo "window $$from ns to $$to ns"
 	@grep "^FIGURE virus_access_" $(VIRUS_BUILD)/virus.log
 	@ls -l $(VIRUS_BUILD)/virus.vcd $(VIRUS_BUILD)/virus.saif
+
+# functional ECO of the top
+include flow/eco.mk
