@@ -90,7 +90,7 @@ index af790f8..d766e55 100644
        if (pending) begin
          active = shadow();
 diff --git a/tb/chest_tb.sv b/tb/chest_tb.sv
-index d807796..6040686 100644
+index d807796..a4aa440 100644
 --- a/tb/chest_tb.sv
 +++ b/tb/chest_tb.sv
 @@ -20,6 +20,10 @@ module chest_tb;
@@ -301,7 +301,7 @@ index d807796..6040686 100644
      push_config(0, OP_REG_WRITE, 8'h0C, $urandom);
      push_config(0, OP_REG_WRITE, 8'h0F, $urandom);
      push_config(0, OP_REG_WRITE, 8'h30, $urandom);
-@@ -1375,6 +1438,235 @@ module chest_tb;
+@@ -1375,6 +1438,337 @@ module chest_tb;
      finish_test();
    endtask
  
@@ -477,11 +477,10 @@ index d807796..6040686 100644
 +    finish_test();
 +  endtask
 +
-+  // FFT reset with three occasions in flight, the output held so that the given beat of the oldest
++  // three occasions in flight for an FFT reset, the output held so that the given beat of the oldest
 +  // is on offer: a data beat, its last data beat (its trailer built behind it) or its trailer
-+  task automatic abort_round(int held);
++  task automatic hold_three(int held);
 +    chest_occasion occasions [3];
-+    chest_occasion after = new_occasion(1, 2048);
 +    int oldest;
 +    int owed = 0;
 +    int left = 0;
@@ -508,10 +507,19 @@ index d807796..6040686 100644
 +                     owed, left, oldest, det_tvalid, det_tlast));
 +    $display("FFT reset at cycle %0d: occasions %0d to %0d in flight, %0d beats of occasion %0d left", core_cycle,
 +             oldest, occasions[2].trailer_number, left, oldest);
++  endtask
++
++  task automatic start_fft_reset();
 +    set_resets(1, 0);
 +    mark_abort();
 +    repeat (4) @(posedge fft_clk);
 +    restart_sources(6, 0, 1);
++  endtask
++
++  task automatic abort_round(int held);
++    chest_occasion after = new_occasion(1, 2048);
++    hold_three(held);
++    start_fft_reset();
 +
 +    // no commit: the next occasion runs on the youngest aborted occasion's set and tag
 +    push_occasion(after);
@@ -520,6 +528,98 @@ index d807796..6040686 100644
 +    while (core_cycle <= abort_deadline + 16) @(posedge core_clk);
 +    hold_after_beats = 64'h7FFF_FFFF_FFFF_FFFF;
 +    wait_done(10000, "occasions after the FFT reset");
++  endtask
++
++  // an occasion that a reset discards before its first sample beat is taken ends with no trailer
++  function automatic void withdraw_occasion(int seq);
++    if (occasion_started.exists(seq)) fail($sformatf("occasion %0d started while abort trailers were owed", seq));
++    for (int index = expected.size() - 1; index >= 0; index--) begin
++      if (expected_seq[index] == seq) begin
++        expected.delete(index);
++        expected_seq.delete(index);
++      end
++    end
++    close_occasion(seq);
++  endfunction
++
++  // Two occasions are offered after an FFT reset while its three abort trailers are owed behind the
++  // stalled output. They must not start, so a second FFT reset discards them and still owes three.
++  task automatic abort_while_owed();
++    chest_occasion waiting [2];
++    chest_occasion after [2];
++    int trailers;
++    int first_waiting;
++    hold_three(168);
++    trailers = trailers_seen;
++    start_fft_reset();
++    first_waiting = next_seq;
++    foreach (waiting[index]) begin
++      waiting[index] = new_occasion(1, 2048);
++      push_occasion(waiting[index]);
++    end
++    #(RESET_MIN_NS + 2.0);
++    set_resets(1, 1);
++
++    // long enough for both to start and pass the bench's count if they were taken
++    wait_cycles(600);
++    for (int stream = 0; stream < STREAMS; stream++) begin
++      if (!occasion_beats.exists(STREAMS * first_waiting + stream))
++        fail($sformatf("bench: stream %0d took no beat of occasion %0d before the second FFT reset", stream,
++                       first_waiting));
++    end
++    if (trailers_seen != trailers || !stall_valid || det_tlast)
++      fail("bench: the output moved before the second FFT reset");
++    $display("second FFT reset at cycle %0d: occasions %0d and %0d offered, %0d in flight", core_cycle,
++             first_waiting, first_waiting + 1, occasion_started.num());
++    foreach (waiting[index]) withdraw_occasion(waiting[index].trailer_number);
++    start_fft_reset();
++    foreach (after[index]) begin
++      after[index] = new_occasion(1, 2048);
++      push_tagged(after[index]);
++    end
++    #(RESET_MIN_NS + 2.0);
++    set_resets(1, 1);
++    wait_cycles(200);
++    hold_after_beats = 64'h7FFF_FFFF_FFFF_FFFF;
++    wait_done(10000, "occasions after the second FFT reset");
++    if (trailers_seen != trailers + 5) fail($sformatf("bench: %0d trailers after the two FFT resets, expected 5",
++                                                      trailers_seen - trailers));
++  endtask
++
++  // FFT resets at successive core_clk offsets from the sixteenth data beat before the end, one 1-PRB
++  // occasion each, with the output held on the last data beat. The earliest offsets cut the occasion
++  // short of that beat. The trailer follows the last data beat by one cycle, so the offset after the
++  // first one that sends that beat meets the trailer as it enters the skid register, and the next
++  // finds it there.
++  task automatic abort_sweep();
++    int sent [$];
++    int first_full = -1;
++    for (int offset = 0; offset < 8; offset++) begin
++      chest_occasion occasion = new_occasion(1, 2048);
++      int data_beats = PASSES * STREAMS * occasion.bin_count;
++      longint start = beats_seen;
++      longint start_cycle = core_cycle;
++      if (expected.size() != 0) fail("bench: output beats still expected before a sweep step");
++      hold_after_beats = start + data_beats - 1;
++      push_tagged(occasion);
++      while (beats_seen < start + data_beats - STREAMS * 2 + 1) begin
++        @(negedge core_clk);
++        if (core_cycle - start_cycle > 5000) fail_now($sformatf("bench: sweep step %0d not reached", offset));
++      end
++      repeat (offset + 6) @(negedge core_clk);
++      start_fft_reset();
++      #(RESET_MIN_NS + 2.0);
++      set_resets(1, 1);
++      while (core_cycle <= abort_deadline + 16) @(posedge core_clk);
++      hold_after_beats = 64'h7FFF_FFFF_FFFF_FFFF;
++      wait_done(10000, "occasion after a sweep step");
++      sent.push_back(beats_seen - start - 1);
++      $display("sweep offset %0d: %0d of %0d data beats of occasion %0d sent", offset, sent[offset], data_beats,
++               occasion.trailer_number);
++      if (sent[offset] == data_beats && first_full < 0) first_full = offset;
++    end
++    if (first_full < 1 || first_full > sent.size() - 3)
++      fail("bench: the sweep does not reach from a cut occasion to a trailer in the skid register");
 +  endtask
 +
 +  task automatic test_tag_abort();
@@ -531,13 +631,15 @@ index d807796..6040686 100644
 +    abort_round(168);
 +    abort_round(191);
 +    abort_round(192);
++    abort_while_owed();
++    abort_sweep();
 +    finish_test();
 +  endtask
 +
    initial begin
      core_clk = 0;
      fft_clk = 0;
-@@ -1417,6 +1709,11 @@ module chest_tb;
+@@ -1417,6 +1811,11 @@ module chest_tb;
      window_first_seq = -1;
      window_last_seq = -1;
      window_cycles = 0;
@@ -549,7 +651,7 @@ index d807796..6040686 100644
      for (int stream = 0; stream < STREAMS; stream++) begin
        source_rate[stream] = 100;
        source_resume[stream] = 0;
-@@ -1463,6 +1760,9 @@ module chest_tb;
+@@ -1463,6 +1862,9 @@ module chest_tb;
        "reset_sweep": test_reset_sweep();
        "backpressure": test_backpressure();
        "config": test_config();

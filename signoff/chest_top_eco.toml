@@ -76,3 +76,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tag_two_entries.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_start_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_skid_trailer_lost.patch"
+fails = "bench"
