@@ -211,6 +211,150 @@ alone. Rows C1 to C3 are its findings.
      - The top's database defaults to its latest stage, as the tile's does.
      - ``make scan-shift`` on the clock tree database or later
 
+Functional ECO of release 1.2
+-----------------------------
+
+The plan's Functional ECO section was reviewed before the work in the same way (rows
+E1 to E5). A probe of the bound on occasions in flight, by simulation of release 1.1's
+RTL with monitors inside it, then found rows E6 and E7, and the change with both fixes
+was reviewed again from the requirements, the plan and the interface specification
+alone (rows F1 to F6). Rows whose run has not been made yet say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Back-to-back 1-PRB occasions of five layers or fewer, or any detector stall,
+       start a third occasion while the oldest still waits for its trailer. A
+       two-entry tag queue then loses an entry, and every later trailer carries a
+       neighbour's tag until a core reset. The interface specification's two
+       occasions in flight is the same error.
+     - serious
+     - A three-entry queue, and the bound of three derived in the interface
+       specification (Occasions in flight), with the abort trailers that follow.
+     - ``test=tag_stall`` (back-to-back 1-PRB one-layer occasions with their own
+       tags, output held until three are in flight), ``test=tag`` (without stalls),
+       ``test=tag_abort`` (an FFT reset with three in flight, three abort trailers);
+       the fault ``tag_two_entries`` (a two-entry queue) fails the bench
+   * - E2
+     - A normal trailer waits in the skid register when an FFT reset discards it. The
+       abort trailer that replaces it would read the next occasion's entry if the
+       queue were popped when the trailer was built.
+     - serious
+     - The head is read when a trailer is built, and popped only when a trailer is
+       transferred (tvalid, tready and tlast).
+     - ``test=tag_abort`` (a reset while a normal trailer waits in the skid
+       register, with a different tag on each occasion); the fault
+       ``tag_pop_on_build`` fails the bench
+   * - E3
+     - A new flop on the nearest leaf is often under a clock gate and loses writes; a
+       new clock gate for the tag is in no register's data cone, so a cone copy misses
+       it; geometric scan stitching joins leaves that hold cannot meet; a flop in a
+       tile-pair chain changes a tile input in functional mode.
+     - serious
+     - Tags, stages and queue take data-side enables. Each new flop is placed in the
+       span of an ungated core_clk leaf that has room and joins that leaf, and is
+       stitched into chains 16 to 19 after a flop of its own leaf. ``cones.py`` stops
+       on a new or changed clock gate.
+     - the sign-off's equivalence and clock checks, ``make check-clock-tree`` and
+       ``make scan-shift`` on the patched top: not yet run on a routed patch
+   * - E4
+     - The 17 bits cross the spine from the parser to the merge. The base's ECO stage
+       only swaps thresholds, so a bare 120 um M2 net reads about 365 ps of slew at SS,
+       and hold on a bare hop cannot be swapped away. The only earlier routed edit on this top
+       ended with 928 markers.
+     - serious
+     - Three one-cycle stages placed by the patch, repeaters by the repair stage on any
+       new net over 150 um, hold buffers on the new nets; one edit routed
+       incrementally on the rebuilt base first.
+     - run ``top_edit_a`` (one repeater, 0 markers after the second pass); the
+       sign-off's slew, setup and hold on the patched top: not yet run
+   * - E5
+     - Frozen placement counts removed cells, so the removed trailer-mux gates and the
+       fillers placed again fail it; a bench locked at release 1.0 compares trailer
+       bits above 31 with 0 and fails on tdata[48].
+     - serious
+     - The patch writes its exceptions (new cells, removed cells, fillers) for the
+       ``[frozen]`` table; the bench changes with the specification, as a patch in
+       ``eco/``.
+     - the sign-off's frozen check: not yet run on a routed patch; the bench runs
+       ``test=tag``, ``test=tag_stall`` and ``test=tag_abort``
+   * - E6
+     - An FFT reset behind a stalled detector returns the scheduler's slots while
+       abort trailers are owed. New occasions start, up to five are in flight, the
+       merge's two-bit counts wrap, and after a second reset four occasions get no
+       trailer (release 1.1's RTL, probe seed 23).
+     - serious
+     - The merge's ``owed != 0`` goes back to the scheduler through three stages, and
+       no first sample beat is taken while it is set.
+     - ``test=tag_abort`` (an FFT reset and a second one while abort trailers are
+       owed); the fault ``abort_start_not_held`` fails the bench
+   * - E7
+     - In the first cycle of an abort a normal trailer can enter the skid register
+       while the abort clears it, so its occasion gets no trailer (release 1.1's RTL,
+       1 of 651 reset positions in the probe).
+     - serious
+     - A trailer that enters the skid register in an abort cycle is counted back into
+       the open occasions.
+     - ``test=tag_abort`` (an FFT reset swept over the cycles around the trailer); the
+       fault ``abort_skid_trailer_lost`` fails the bench
+   * - F1
+     - If the last abort trailer could be built while the one before it still waits
+       in the output register, ``owed`` would reach 0 with two aborted occasions in
+       flight, and two new occasions would make four.
+     - none
+     - No fault: an abort trailer is built only when the output and skid registers
+       are both empty, one at a time, and the plan now says so.
+     - ``test=tag_abort``
+   * - F2
+     - By the same case, the second trailer would read the first one's queue entry.
+     - none
+     - No fault, for the same reason.
+     - ``test=tag_abort``
+   * - F3
+     - A new flop on a leaf whose flops lie in a tile-pair chain could not be stitched
+       beside a flop of its own leaf in chains 16 to 19.
+     - none
+     - No fault: chains 16 to 19 hold every core_clk flop of the top, so every
+       ungated leaf of the top has flops in them. The scan stage stops otherwise.
+     - the scan stage of the ECO (``5_scan``), ``make scan-shift``
+   * - F4
+     - Capturing the binding register at the first beat would take the previous
+       occasion's set whenever a set is pending.
+     - moderate
+     - The stages capture the set that the occasion binds (the pending set if one is
+       pending), and the plan now says so.
+     - ``test=tag`` (tags in both sets through commits)
+   * - F5
+     - Two modulo-3 pointers cannot tell a full queue from an empty one, so an
+       overflow would pass without a sign.
+     - minor
+     - Not fixed: the bound of three makes the queue never overflow, and the bench
+       checks every trailer's tag and set against the model, so an overwrite shows as
+       a mismatch.
+     - every bench run
+   * - F6
+     - Wording: the repeater spacing was cited from no section, and the reset was
+       given as 25 core_clk cycles where the synchronized abort can last 24.
+     - minor
+     - Corrected in the plan.
+     -
+   * - F7
+     - A normal trailer discarded from the skid register by an FFT reset takes its
+       drop counts with it, since the merge clears the counts when a trailer is built;
+       the abort trailer that replaces it counts only from the discarded one. Found by
+       reading the merge while writing the bench, not by the review.
+     - minor
+     - Not fixed in release 1.2. The interface specification does not say which
+       trailer "the previous trailer" is here.
+     - not covered (Verification, Not checked)
+
 Changes after the review
 ------------------------
 

@@ -821,6 +821,36 @@ the saved wires and guides kept) ends at 0 markers after its first pass on both 
 and changes no wire shape: on the top in 26 minutes at 6 threads, on the tile in 24
 minutes at 4 (run ``top_markers_b``). An ECO with an edit follows the same steps: take the fillers out,
 make the edit, legalize, destroy the wires of each net whose pins changed or moved,
-take the rule off the kept wires, route, and put the fillers back. No such ECO has been
-routed yet. Taking the rule off lets the ECO's new wires pass a clock net at the LEF's
-spacing rather than the doubled one; the sign-off judges only the LEF's.
+take the rule off the kept wires, route, and put the fillers back. One repeater on the
+top's worst-slew net, routed so (``make route-edit``, run ``top_edit_a``), ended at 8
+markers after the first pass and 0 after the second, in 45 minutes at 6 threads, and
+changed only its two nets. Taking the rule off lets the ECO's new wires pass a clock
+net at the LEF's spacing rather than the doubled one; the sign-off judges only the
+LEF's.
+
+Functional ECO
+--------------
+
+A change of function is made on the routed top of a release as a patch, so that its
+placement, clock tree and wiring stay as signed off (Design plan, Functional ECO). The
+tile does not change. The recipe, with release 1.2's configuration tag as the example:
+
+1. Write the change as patches of ``rtl/`` and of ``tb/`` against the base release
+   (``eco/cfg_tag_rtl.patch``, ``eco/cfg_tag_bench.patch``), and list in a file of its
+   own (``eco/cfg_tag.changed``, regular expressions) the registers of the base whose
+   next state changes. New registers are found by name.
+2. Build the base: ``make handoff`` builds the tile and the top from the tree as it
+   stands, and ``make eco-base`` compares the top's final database and DEF with the
+   release's checksums (``eco/base.sha256``).
+3. ``make eco-final eco-gds`` applies the patches to a copy under
+   ``build/chest_top_eco/source``, synthesizes the new RTL, and runs the patch stages
+   on the base's final database. ``make eco-frozen`` copies the patch's list of new and
+   removed cells into ``signoff/chest_top_eco.frozen.toml``.
+4. Sign off with ``signoff run signoff/chest_top_eco.toml``, which compares the
+   patched top with the base under ``[frozen]`` and judges equivalence and the RTL
+   check against the new netlist and RTL.
+
+The base is built from ``rtl/``, so a checkout without history builds both the base
+and the patched top. A later change is a new pair of patches against the release it
+starts from.
+

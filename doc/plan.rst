@@ -641,3 +641,112 @@ top's power is 255.62 mW in run ``make_signoff_c``, the build of release 1.1, an
 counts each tile at the 19.79 mW of the tile's own sign-off, and the SRAMs only by
 their typical-only models and the specification's estimates, so the top's power and
 drop are estimates.
+
+Functional ECO
+--------------
+
+A change of function after hand-off is made on the routed top of the release rather
+than by a new run, so that the signed-off placement, clock tree and wiring stay as they
+are and only the touched logic is judged again. The tile does not change. The first
+such change, release 1.2, adds a configuration tag to the trailer.
+
+The change
+~~~~~~~~~~
+
+``CFG_TAG`` (address 0x03) is a 16-bit register of each configuration set. The parser
+holds the two tags beside the set registers, written with a data-side enable and a
+synchronous reset, so no clock gate is added. At each occasion's first sample beat the
+index of the set that the occasion binds (the pending set if one is pending, else the
+set in use) and that set's tag, 17 bits, are sampled at the parser and travel east in
+three register stages beside ``start_delay``, the merge's existing three-stage copy of
+the first beat. They enter a three-entry queue at the east end in the cycle in which
+the merge counts the occasion as open. The trailer mux reads the queue head when a
+trailer is built, and an entry is popped only when a trailer is transferred (tvalid,
+tready and tlast), so a normal trailer that an FFT reset discards from the skid
+register keeps its entry for the abort trailer that replaces it. Reading the head when
+the trailer is built is right because a trailer is built only while no other trailer
+waits in the output or skid register: normal trailers are at least 192 data beats
+apart, and an abort trailer is built only when both registers are empty, one at a time.
+The tag path is 138 flops: 32 tags, 51 in the stages, 51 in the queue and 4 of
+pointers. The owed count's path back to the scheduler adds 3.
+
+The queue's depth is the bound of three occasions in flight that the interface
+specification derives. Two faults of release 1.1 broke that bound and are fixed with
+the tag:
+
+* An FFT reset behind a stalled detector returned the scheduler's slots while abort
+  trailers were still owed, so new occasions started and up to five were in flight.
+  The merge's two-bit counts then wrapped, and after a second reset occasions got no
+  trailer. The merge now sends ``owed != 0`` back to the scheduler through three
+  register stages, and the scheduler takes no first sample beat while it is set. The
+  synchronized abort lasts at least 24 core_clk cycles, and the scheduler is held in
+  reset for all of it, so it leaves reset with the count already in view. When the
+  count reaches zero the last abort trailer has been built into the empty output
+  register, so at most one aborted occasion is still in flight when new ones start.
+* In the first cycle of an abort, a normal trailer could enter the skid register while
+  the abort cleared it, and its occasion got no trailer. The merge now counts such a
+  trailer back into its open occasions.
+
+Every stage of both paths along the spine is a one-cycle hop. The patch places the
+stages beside their loads between the parser and the merge, about 60 um apart, and a
+net longer than 150 um takes repeaters, the spacing that the top's clock tree stage
+sets for its spine buses from their extracted capacitance (``flow/top/cts_repair.tcl``).
+No path of the change needs an exception.
+
+The patch
+~~~~~~~~~
+
+The base is release 1.1's final top, which ``make`` builds from ``rtl/`` as it stands
+and ``make eco-base`` shows equal to release 1.1's by the checksums of its database and
+DEF (``eco/base.sha256``). The change's RTL and bench are patches in ``eco/`` that make
+applies to a copy of ``rtl/``, ``tb/`` and ``models/`` under
+``build/chest_top_eco/source``. The stages run on the base's final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - what it does
+   * - ``1_synth``
+     - the new RTL synthesized as the base was
+   * - ``cones``
+     - the registers that only the new netlist has, and those that
+       ``eco/cfg_tag.changed`` names, with the combinational cells of their fan-in
+       cones back to registers, ports and macros (``flow/eco/cones.py``)
+   * - ``2_patch``
+     - the cones copied into the base, matched to its registers by name, and the cells
+       of the base that then drive nothing removed. It stops on a register that it
+       cannot match
+   * - ``3_place``
+     - the base locked, and the new cells placed in the spine's free rows beside their
+       loads, each new flop inside the span of a leaf of the ungated core_clk tree that
+       has room
+   * - ``4_clock``
+     - each new flop joined to its leaf
+   * - ``5_scan``
+     - each new flop stitched into chains 16 to 19, the top's own core_clk chains, which
+       hold every core_clk flop of the top, after the nearest chain flop of its own
+       leaf
+   * - ``6_repair``
+     - hold buffers and repeaters on the new nets, and new cells sized for setup, with
+       the base's cells and nets kept
+   * - ``7_2_route``
+     - new guides and a new route for the nets of new cells and the nets that lost a
+       pin, every other wire kept
+   * - ``7_3_fill`` to ``final``
+     - the base's fill, extraction, threshold swaps and final stages
+
+Only the ECO's copy of the cones is new logic, and ABC maps the new RTL afresh, so
+every changed register brings its whole cone. The scheduler's start enable brings 596
+cells, most of them copies of logic that the base keeps for its other registers.
+
+Sign-off
+~~~~~~~~
+
+``signoff/chest_top_eco.toml`` judges the patched top with the top's locked limits,
+against the new synthesized netlist (equivalence) and the new RTL (RTL check), and
+keeps every other check of the top. Its ``[frozen]`` table compares the top with the
+base: ports, pins, pin order, outline, placement and clock tree. The new cells, the
+base's cells that the patch removed and the fillers, which the route's fill places
+again, are listed as exceptions.

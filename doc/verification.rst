@@ -318,8 +318,121 @@ Zadoff-Chu phase accumulator in the third draw was caught by the boundary occasi
 ``test=reference``. Its symbol 0 has ``ZC_QSTEP`` = 0 and ``ZC_ASTEP`` = 2^22 - 4, so
 theta(m) lies 4m under a rounding boundary at every odd m.
 
+Functional ECO of release 1.2
+-----------------------------
+
+The patched top's bench is ``tb/`` with ``eco/cfg_tag_bench.patch`` applied, which
+``make eco-source`` writes under ``build/chest_top_eco/source``. The model keeps each
+occasion's set index and that set's ``CFG_TAG`` from its first sample beat, and every
+trailer, normal or abort, is compared in full, bits [48:32] included. Every generated
+configuration writes a random tag, so the nine runs above check tags as well. Two checks
+changed with the specification: a normal trailer already offered when an FFT reset
+comes must complete as a normal trailer, and ``test=config`` writes its unknown address
+to 0x0D, since 0x03 is now ``CFG_TAG``. Three runs are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - content
+     - reached when
+   * - ``test=tag``
+     - thirteen back-to-back 1-PRB one-layer occasions, each with its own tag and
+       commit; tag writes dropped while a set is pending, on stream 0 and stream 5; a
+       tag written to the set that the previous occasion used, after its last task and
+       before its trailer; a core reset with non-zero tags in both sets, after which
+       an occasion without a commit returns set 0 and tag 0; a commit right behind an
+       occasion's first sample beat
+     - stream 1's ``tready`` low for at least 8 cycles (back to back); at least 16
+       stream-0 beats behind the tag write enter before the earlier trailer; both
+       tags non-zero at the core reset
+   * - ``test=tag_stall``
+     - the same sequence with random ``m_axis_det_tready`` and low stretches of 50 to
+       800 cycles, with the output held until three occasions are in flight
+     - three occasions in flight at once, counted at the ports
+   * - ``test=tag_abort``
+     - three rounds of three back-to-back 1-PRB occasions on alternating sets with
+       their own tags, the output held on a chosen beat of the oldest, then an FFT
+       reset: on a data beat 24 before its end (three abort trailers), on its last
+       data beat for 64 cycles so that its trailer is built behind it (three abort
+       trailers, the first replacing it), and on its trailer (which completes, then two
+       abort trailers)
+     - three trailers owed, the youngest occasion in flight, and the planned beat on
+       offer before each reset
+
+       It then covers the two reset faults of release 1.1. With three occasions in
+       flight and the output held, an FFT reset is followed by restart markers and two
+       new occasions while the abort trailers are owed, then by a second FFT reset,
+       then by two tagged occasions and the output's release: at most three occasions
+       may ever be in flight, the oldest three must get abort trailers and the last two
+       normal ones. Eight one-occasion steps then hold the output on the occasion's
+       last data beat and take ``fft_rst_n`` low at core_clk offsets 6 to 13 after the
+       sixteenth data beat from the end, and each step must end with exactly one abort
+       trailer carrying its own tag.
+     - for the second reset, no trailer since the first and the same beat held; for the
+       sweep, offsets from one that cuts off the last data beat to at least three that
+       send it
+
+An occasion counts as in flight at the ports once 24 of its beats have entered every
+stream, until its trailer is transferred, and a count above three fails the run.
+
+Sign-off's function checks of ``signoff/chest_top_eco.toml`` at commit 570e3d5 (the
+RTL of commit a4c2f10, the bench of commit 008f439) all pass: design, bench (12 runs,
+``occasion_cycles`` 79,235, ``virus_cycles`` 37,658, ``four_layer_cycles`` 6,472),
+coverage, mutants (28 of 30 and 20 of 20 in control logic, with the two survivors of
+seed 1 above) and faults. The faults are deliberate bugs of the tag queue, each planted
+in a copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - caught by
+   * - queue popped when a trailer is built (``tests/faults/tag_pop_on_build.patch``)
+     - ``test=tag_abort``: the abort trailer that replaces the discarded normal
+       trailer carries the next occasion's set and tag
+   * - two-entry queue (``tests/faults/tag_two_entries.patch``)
+     - ``test=tag_stall`` and ``test=tag_abort``: the oldest occasion's trailer
+       carries the youngest's set and tag
+   * - the scheduler starts occasions while abort trailers are owed
+       (``tests/faults/abort_start_not_held.patch``, release 1.1's behaviour)
+     - ``test=tag_abort``: four, then five occasions in flight, and after the second
+       reset one abort trailer with another occasion's tag and none for the others
+   * - a trailer that enters the skid register in an abort's first cycle is not
+       counted (``tests/faults/abort_skid_trailer_lost.patch``, release 1.1's
+       behaviour)
+     - ``test=tag_abort``, at the one offset of the sweep that meets the trailer there,
+       by the run's timeout
+
+The same bugs were also tried by hand, with other broken versions, against all twelve
+runs: the set bit inverted is caught by every run, tags that a core reset does not clear
+by ``test=tag`` and ``test=tag_stall``, a tag read when the trailer is built instead of
+at the first beat by eight runs, and a tag captured two cycles late by ``test=tag`` and
+``test=tag_stall``. A tag captured one cycle late is caught by no run. The set that an
+occasion binds takes writes again only once it is the shadow set, and the nearest event
+that could change the captured value, a commit right behind the first beat, takes
+effect only two cycles after it, so one cycle late gives the same trailers in every
+case that the ports can build.
+
+Which sweep offset meets the trailer entering the skid register cannot be seen at the
+ports. A build of the bench with monitors inside the design, which is not kept, showed
+that it is offset 4 on seed 1 and that no first sample beat is taken while abort
+trailers are owed; on every seed the sweep sent 189, 190 and 191 data beats at its first
+offsets and 192 at the other five. The reach check relies on the trailer being built one
+cycle after the last data beat.
+
 Not checked
 -----------
+
+* The drop counts in an abort trailer that replaces a normal trailer discarded from the
+  skid register. The merge clears its counts when a trailer is built, so such an abort
+  trailer carries the counts since the discarded trailer, and the counts that the
+  discarded trailer held are lost. Every abort case of the bench has zero drops.
+* For the patched top: the sweep of ``test=tag_abort`` holds the output low, without the
+  random stalls of the probe that found the skid fault, and the in-flight count at the
+  ports lags an occasion's start by 24 beats.
 
 * Saturation of the drop counters at 65535, which needs too long a run.
 * Saturation of the raw estimate, which no input reaches. Samples are at most 2048 and
