@@ -280,10 +280,10 @@ alone (rows F1 to F6). Rows whose run has not been made yet say so.
        fillers placed again fail it; a bench locked at release 1.0 compares trailer
        bits above 31 with 0 and fails on tdata[48].
      - serious
-     - The patch writes its exceptions (new cells, removed cells, fillers) for the
+     - The patch writes its exceptions (the new flops and the removed cells) for the
        ``[frozen]`` table; the bench changes with the specification, as a patch in
        ``eco/``.
-     - the sign-off's frozen check: not yet run on a routed patch; the bench runs
+     - the sign-off's frozen check (run ``eco_signoff_a``); the bench runs
        ``test=tag``, ``test=tag_stall`` and ``test=tag_abort``
    * - E6
      - An FFT reset behind a stalled detector returns the scheduler's slots while

@@ -747,6 +747,7 @@ Sign-off
 ``signoff/chest_top_eco.toml`` judges the patched top with the top's locked limits,
 against the new synthesized netlist (equivalence) and the new RTL (RTL check), and
 keeps every other check of the top. Its ``[frozen]`` table compares the top with the
-base: ports, pins, pin order, outline, placement and clock tree. The new cells, the
-base's cells that the patch removed and the fillers, which the route's fill places
-again, are listed as exceptions.
+base: ports, pins, pin order, outline, placement and clock tree. The new flops, which
+join the clock tree, and the base's cells that the patch removed are listed as
+exceptions. The check counts no other new cell and no filler as a change, and it fails
+on an exception that matches nothing.

@@ -399,3 +399,33 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - 0 markers (incremental route)
      -
+   * - :doc:`eco_route_a`
+     - 570e3d5
+     - top
+     - functional ECO of release 1.2, attempt a, on release 1.1's final top: 1,267 cells added, 77 removed, 1,710 nets routed again, 3,977 markers after the first pass and 0 after the sixth; equivalence with the new netlist passes
+     - +1.6
+     - 0.0
+     - +2.1 (FF, flow)
+     -
+     - 0 markers (incremental route)
+     -
+   * - :doc:`eco_cuts_a`
+     - 570e3d5
+     - top
+     - cones cut at nets of the base chosen by random simulation: 457 cone cells instead of 1,126, but equivalence fails on ``u_sched.take_allowed``; not used
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - :doc:`eco_signoff_a`
+     - 570e3d5
+     - top
+     - sign-off of attempt a: equivalence, slack at every corner, RTL check, scan shift and routing pass; fails on slew (9 pins, up to 350.6 ps), clock slew at TT (60.5 ps), the frozen list's form, and the project's core_clk insertion (596.9 ps of 595)
+     - +1.6
+     - 0.0
+     - +2.1
+     -
+     - not read
+     -

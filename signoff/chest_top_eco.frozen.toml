@@ -1,8 +1,6 @@
 # written by flow/eco/patch.tcl (make eco-frozen copies it to signoff/)
 [frozen]
 except = [
-  "eco_*",
-  "FILLER_*",
   "abort_owed$_DFF_P_",
   "u_merge.owed_delay[0]$_DFF_P_",
   "u_merge.owed_delay[1]$_DFF_P_",

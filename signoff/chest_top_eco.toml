@@ -13,7 +13,7 @@ gds = "build/chest_top_eco/final.gds"
 [frozen]
 start = "build/chest_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch adds its cells in free rows and joins its flops to leaves of the ungated core_clk tree; it removes the base's cells that no longer drive anything, and the fill after the route places the fillers again"
+reason = "the patch joins its new flops to leaves of the ungated core_clk tree and removes the base's cells that no longer drive anything"
 
 [[mode]]
 name = "func"

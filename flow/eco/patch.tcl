@@ -223,15 +223,14 @@ foreach cell $removed {
 }
 close $report
 
-# exceptions of the sign-off's frozen check: the new registers and the removed
-# cells by name as the sign-off prints them, the cone and repair cells by
-# their prefix, and the fillers
+# exceptions of the sign-off's frozen check, by name as the sign-off prints
+# them: the new registers, which join the clock tree, and the removed cells.
+# the check counts no other new cell and no filler as a change, and fails on
+# an exception that matches none (run eco_signoff_a)
 set frozen [open $build/reports/frozen.toml w]
 puts $frozen "# written by flow/eco/patch.tcl (make eco-frozen copies it to signoff/)"
 puts $frozen "\[frozen\]"
 puts $frozen "except = \["
-puts $frozen "  \"eco_*\","
-puts $frozen "  \"FILLER_*\","
 foreach register $added {
   puts $frozen "  \"[lindex $register 0]\","
 }

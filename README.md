@@ -16,8 +16,15 @@ The top of release 1.1 after routing (run `top_route_g`, whose databases run
 
 **Status:** release 1.1 is signed off: a clean checkout of commit 625ff10 gave SIGNOFF PASS
 on both levels and every project check in `make signoff` (run `make_signoff_c`), and
-`signoff run --release` gave SIGNOFF PASS on both. Commits after 625ff10 change documents, run records and diagnostic scripts
-that the build does not use.
+`signoff run --release` gave SIGNOFF PASS on both. Release 1.1 is still the release.
+
+Release 1.2, a configuration tag in every trailer made as a functional ECO on release 1.1's
+routed top, is not signed off and not released. Its specification, bench, RTL patch and ECO
+stages are in the tree, and the patched top's function checks pass (bench, coverage,
+mutants and the tag path's deliberate faults). Its first attempt routed to 0 markers and
+passes equivalence, the RTL check and slack at every corner, but misses the slew limit on
+9 pins at SS, the clock slew limit on 5 clock pins at TT and the core_clk insertion limit
+by 1.9 ps (run `eco_signoff_a`). The figures in the table below are release 1.1's.
 
 ## Targets
 
@@ -86,9 +93,11 @@ scripts and make targets of the router's markers, which the build does not use.
 
 Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the top's cell
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
-`top_hold_b`, `top_route_g` and `top_signoff_g`). The RTL has been frozen since commit
+`top_hold_b`, `top_route_g` and `top_signoff_g`). The RTL in `rtl/` has been frozen since commit
 fdad5ac, and an RTL change after it needs a reason from a report, a review or a failing
-test, written in its commit.
+test, written in its commit. Release 1.2's change is a patch in `eco/` (commit a4c2f10,
+with its reason), applied to a copy, so `rtl/` still builds release 1.1's top as the ECO's
+base.
 
 ## Using the repository
 
@@ -98,14 +107,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs the Debian
 packages that the scripts use and stops when one of the tools is missing. What CI builds and
-judges is described in the integration notes (Checks in CI). `make signoff` rebuilds both
-levels from a clean checkout to GDS, runs the sign-off command on each and then the project's
-own checks. Run `make_signoff_c` took 6 h 51 min of run time in two parts on a shared
-machine (the tile 2 h 5 min, the top 3 h 13 min, the top's sign-off 69 min, the checks
-24 min, with the tile's sign-off beside the top's build); release 1.0's run `make_signoff_b`
-took 5 h 50 min. `make route-markers` and `make route-incremental` run the router's rule
-check and an incremental route with no edit on the top's saved databases (integration
-notes, Metal ECO).
+judges is described in the integration notes (Checks in CI); since the functional ECO, its
+function checks of the top are those of the patched top (`signoff/chest_top_eco.toml`).
+`make signoff` rebuilds the tile and the base top from a clean checkout to GDS, compares the
+base with release 1.1 (`make eco-base`), runs the functional ECO on it, runs the sign-off
+command on the tile and on the patched top, and then the project's own checks. Run
+`make_signoff_c` of release 1.1 took 6 h 51 min of run time in two parts on a shared machine
+(the tile 2 h 5 min, the top 3 h 13 min, the top's sign-off 69 min, the checks 24 min, with
+the tile's sign-off beside the top's build); the ECO's stages add about 50 minutes (run
+`eco_route_a`). The functional ECO's recipe is in the integration notes (Functional ECO).
 
 | target | result |
 | --- | --- |
@@ -116,12 +126,26 @@ notes, Metal ECO).
 | `make scan-shift`, `reset-x`, `views-vs-flat` | scan shift and four-state reset simulations, and the tile's views against flat timing at each tile's pins |
 | `make virus-activity` | the virus's activity (VCD and SAIF) over its power window |
 | `make hold-cells`, `hold-correlation`, `check-handoff-sdc` | the top's hold cells by class, the hold estimate of global route against extraction, and the hand-off constraints read in a plain OpenSTA session |
+| `make eco-base`, `eco-final`, `eco-handoff`, `eco-frozen`, `eco-checks` | the functional ECO: the base compared with release 1.1, the patched top's final database and hand-off views under `build/handoff/chest_top_eco/`, its `[frozen]` exceptions, and its floorplan, SLVT and utilization checks |
+| `make route-markers`, `route-incremental`, `route-edit` | the router's rule check, an incremental route with no edit, and one repeater routed incrementally, on the top's saved databases |
 
 Each stage saves a database under `build/LEVEL/`, which is not part of the repository, and is
 redone when the content of its inputs changes. Placement and routing depend on the thread
 count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_THREADS` 14).
 
 ## Open items
+
+- Release 1.2 is not signed off. Its first attempt (runs `eco_route_a`, `eco_signoff_a`)
+  misses the slew limit at SS on 9 pins, up to 350.6 ps: long new nets that the repair
+  stage judged on the placement's estimate, and nets of the base that gained the patch's
+  loads and were kept from repair. The leaves that took new flops stayed within 30 sinks
+  but grew in wire, so 5 clock pins reach 60.5 ps of slew at TT (limit 60), the core_clk
+  insertion reaches 596.9 ps (limit 595) and flat hold at FF falls from +6.7 to +2.1 ps. Every changed register brings its whole cone (596
+  cells for the scheduler's start enable), and cutting cones at equal logic of the base
+  by random simulation alone failed equivalence (run `eco_cuts_a`).
+- An abort trailer that replaces a normal trailer discarded from the skid register
+  counts its dropped configuration beats only from the discarded trailer (design review
+  F7); the interface specification does not settle it.
 
 - The top's setup margin at SS is +1.6 ps, on its path from `coef_read` into
   `u_ref_seq.target_set` (16.0 ps in release 1.0), and its worst slew at SS is 315.4 ps
@@ -137,10 +161,11 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   min against 66 minutes, on a shared machine. The cause has not been traced.
 - The router's standalone rule check reads the saved top with 419 markers, all on the
   edges of its own tiles, where the sign-off's routing check finds none (run
-  `top_markers_b`). An incremental route with no edit ends at 0 markers on both levels
-  once the clock tree's non-default rule is taken off the kept wires (run
-  `top_markers_b`); no metal ECO with an edit has been routed, and its new wires may then
-  pass a clock net at the LEF's spacing.
+  `top_markers_b`). An incremental route ends at 0 markers once the clock tree's
+  non-default rule is taken off the kept wires: with no edit after one pass (run
+  `top_markers_b`), with one repeater after two (run `top_edit_a`), and with the
+  functional ECO's 1,710 touched nets after six (run `eco_route_a`). The new wires may
+  then pass a clock net at the LEF's spacing.
 - The sign-off's DRC deck runs on 240 of the top's 1,200 windows and 36 of the tile's
   120. A second draw (`--seed 2`) found no judged violation either, and the two draws
   together checked about 285 and 61 of them (run `drc_seed_a`); the rest are unchecked.
