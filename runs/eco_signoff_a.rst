@@ -12,7 +12,10 @@ use.
 Verdict
 -------
 
-The run fails on three checks and passes every other that finished:
+``SIGNOFF FAIL chest_top_eco (not signed off): 28 passed; failed: frozen, clocks,
+electrical, record``. The record check fails because ``runs/signoff.csv`` has no row for
+``chest_top_eco`` yet, which a run with ``--record`` writes; this run was not recorded,
+since it is not a release run. The other three failures:
 
 ::
 
@@ -30,7 +33,15 @@ The run fails on three checks and passes every other that finished:
 
 Lock, size, design, structure, parasitics, corners, crossings, grid, bench (12 runs),
 placement, coverage, macros, power, gatesim, constrained, exceptions, sdc, routing, lvs,
-ir and mutants pass as well.
+ir, mutants, DRC (0 judged violations), levels, goals and faults (4 of 4) pass as well.
+The frozen check's figures and items:
+
+::
+
+   frozen: cells_added 1280, cells_removed 77, cells_resized 13, cells_moved 0, nets_rerouted 2392
+       ports, pins, pin_order, outline: 0 changes
+       placement: 0 changes (frozen.except allows 77)
+       clock_tree: 0 changes (frozen.except allows 141)
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +67,12 @@ ir and mutants pass as well.
    * - scan shift, chains 16 to 19
      - pass
      - pass, 1,178, 1,192, 1,267 and 1,167 flops, 0 of 64 bits wrong on each
+   * - virus power, the top with its tiles
+     - 255.62 mW
+     - 255.99 mW (the top's own 14.15 mW)
+   * - worst IR at 1.25 times, ``make check-ir-total``
+     - VDD 14.63 mV ``u_tile0``, VSS 14.17 mV ``u_tile6``
+     - the same, 14.63 and 14.17 mV; the spine 11.62 and 11.18 mV
 
 Causes
 ------
@@ -73,6 +90,6 @@ delay rose, and with it the latest arrival and the hold of the leaf's own sinks 
 worst hold endpoint is a flop of the scheduler's leaf). The clock stage placed each flop
 by the leaf's room alone and did not check the leaf's sinks as the plan asks.
 
-Not run or not read: the DRC deck, the faults, levels, goals and record checks had not
-finished when this record was written, and ``make check-ir-total`` failed for want of the
-run's report. The IR and power checks passed; their figures were not read.
+Not run: the hand-off SDC check of the patched top (``make eco-handoff`` read both mode
+files on its netlist, but ``make check-handoff-sdc`` was not run on this folder), and
+``make views-vs-flat``. The checks were run on one sign-off, not on a clean checkout.

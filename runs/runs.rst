@@ -422,10 +422,10 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`eco_signoff_a`
      - 570e3d5
      - top
-     - sign-off of attempt a: equivalence, slack at every corner, RTL check, scan shift and routing pass; fails on slew (9 pins, up to 350.6 ps), clock slew at TT (60.5 ps), the frozen list's form, and the project's core_clk insertion (596.9 ps of 595)
+     - sign-off of attempt a: 28 passed (equivalence, RTL check, slack at every corner, DRC, LVS, IR); fails on slew (9 pins, up to 350.6 ps), clock slew at TT (60.5 ps), the frozen list's form and the unrecorded row; the project's core_clk insertion is 596.9 ps of 595
      - +1.6
      - 0.0
      - +2.1
      -
-     - not read
+     - 0 (deck)
      -
