@@ -429,3 +429,13 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - 0 (deck)
      -
+   * - :doc:`ci_b`
+     - 902db00
+     - both
+     - CI with the functional ECO: 15 passed, 0 open, 0 failed in 934 s, beside a sign-off and a detailed route
+     -
+     -
+     -
+     -
+     - not run
+     -

@@ -1,0 +1,28 @@
+CI with the functional ECO
+==========================
+
+``.ci/run`` from a clean clone with an empty HOME, after CI took in the functional ECO
+(commit 570e3d5): the patched top's function checks (lock, design, bench, coverage,
+mutants and its four deliberate faults, from ``signoff/chest_top_eco.toml``) in place of
+the base top's, the four-state reset simulation of both RTLs, and the patched top's early
+sign-off on its synthesized netlist, beside the steps of run ``ci_a``. Fifteen steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - machine
+     - result
+     - time
+   * - 570e3d5
+     - beside the ECO's detailed route (14 threads)
+     - 15 passed, 0 open, 0 failed
+     - about 18 minutes
+   * - 902db00
+     - beside a sign-off run (8 jobs) and a detailed route (10 threads)
+     - 15 passed, 0 open, 0 failed
+     - 934 s
+
+The later commit d3aa129 changes a run record only. The function checks of run
+570e3d5 had two faults; those of 902db00, four. Neither run was on an idle machine, so
+the times are upper figures.
