@@ -23,6 +23,6 @@ sign-off on its synthesized netlist, beside the steps of run ``ci_a``. Fifteen s
      - 15 passed, 0 open, 0 failed
      - 934 s
 
-The later commit d3aa129 changes a run record only. The function checks of run
-570e3d5 had two faults; those of 902db00, four. Neither run was on an idle machine, so
+The later commit d3aa129 changes a run record only. CI on 570e3d5 planted two
+deliberate faults, and CI on 902db00 four. Neither run was on an idle machine, so
 the times are upper figures.
