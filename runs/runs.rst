@@ -439,3 +439,13 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - not run
      -
+   * - :doc:`eco_route_b`
+     - 902db00 with two stage changes
+     - top
+     - functional ECO, attempt b: isolation buffers on the kept nets and repeaters on the global route's estimate (none found); the detailed route stopped in its third pass on two pins without access points (DRT-1231)
+     -
+     -
+     -
+     -
+     - 876 after the second pass
+     -
