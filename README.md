@@ -140,7 +140,10 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   stage judged on the placement's estimate, and nets of the base that gained the patch's
   loads and were kept from repair. The leaves that took new flops stayed within 30 sinks
   but grew in wire, so 5 clock pins reach 60.5 ps of slew at TT (limit 60), the core_clk
-  insertion reaches 596.9 ps (limit 595) and flat hold at FF falls from +6.7 to +2.1 ps. Every changed register brings its whole cone (596
+  insertion reaches 596.9 ps (limit 595) and flat hold at FF falls from +6.7 to +2.1 ps.
+  A second attempt with buffers for the new loads of kept nets stopped in the detailed
+  route on two pins without access points (run `eco_route_b`), so its changes are not in
+  the tree. Every changed register brings its whole cone (596
   cells for the scheduler's start enable), and cutting cones at equal logic of the base
   by random simulation alone failed equivalence (run `eco_cuts_a`).
 - An abort trailer that replaces a normal trailer discarded from the skid register
