@@ -18,9 +18,8 @@ estimate_parasitics -placement
 # the new logic alone is repaired
 # only nets that a new cell drives may take buffers. every other net of the
 # base is kept, and with it every driver of the base, which the repair would
-# otherwise resize for the base's own paths. setup is not repaired, since
-# the estimate reads the base's paths tens of picoseconds worse than their
-# extraction (run eco_place_a) and the new paths are short
+# otherwise resize for the base's own paths: the placement's estimate reads
+# them tens of picoseconds worse than their extraction (run eco_route_a)
 proc new_insts {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
