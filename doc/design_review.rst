@@ -262,8 +262,9 @@ alone (rows F1 to F6). Rows whose run has not been made yet say so.
        span of an ungated core_clk leaf that has room and joins that leaf, and is
        stitched into chains 16 to 19 after a flop of its own leaf. ``cones.py`` stops
        on a new or changed clock gate.
-     - the sign-off's equivalence and clock checks, ``make check-clock-tree`` and
-       ``make scan-shift`` on the patched top: not yet run on a routed patch
+     - run ``eco_signoff_a``: equivalence and scan shift pass; the clock slew at TT
+       (60.5 ps on 5 pins), the core_clk insertion (596.9 ps) and flat hold at FF
+       (+2.1 ps) show that the leaves' load was checked by room alone, which is open
    * - E4
      - The 17 bits cross the spine from the parser to the merge. The base's ECO stage
        only swaps thresholds, so a bare 120 um M2 net reads about 365 ps of slew at SS,
@@ -273,8 +274,9 @@ alone (rows F1 to F6). Rows whose run has not been made yet say so.
      - Three one-cycle stages placed by the patch, repeaters by the repair stage on any
        new net over 150 um, hold buffers on the new nets; one edit routed
        incrementally on the rebuilt base first.
-     - run ``top_edit_a`` (one repeater, 0 markers after the second pass); the
-       sign-off's slew, setup and hold on the patched top: not yet run
+     - run ``top_edit_a`` (one repeater, 0 markers after the second pass); run
+       ``eco_route_a`` (0 markers after the sixth pass); run ``eco_signoff_a``: setup
+       and hold pass, 9 pins miss the slew limit, which is open
    * - E5
      - Frozen placement counts removed cells, so the removed trailer-mux gates and the
        fillers placed again fail it; a bench locked at release 1.0 compares trailer
