@@ -22,7 +22,12 @@ sign-off on its synthesized netlist, beside the steps of run ``ci_a``. Fifteen s
      - beside a sign-off run (8 jobs) and a detailed route (10 threads)
      - 15 passed, 0 open, 0 failed
      - 934 s
+   * - c252584
+     - idle
+     - 15 passed, 0 open, 0 failed
+     - 871 s
 
-The later commit d3aa129 changes a run record only. CI on 570e3d5 planted two
-deliberate faults, and CI on 902db00 four. Neither run was on an idle machine, so
-the times are upper figures.
+Between 902db00 and c252584 the commits change run records, documents, the frozen list
+and ``signoff/pending``; later ones change documents and a comment of the repair stage,
+which CI does not run. CI on 570e3d5 planted two deliberate faults, and the later runs
+four. The first two runs shared the machine, so their times are upper figures.

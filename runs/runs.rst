@@ -432,7 +432,7 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`ci_b`
      - 902db00
      - both
-     - CI with the functional ECO: 15 passed, 0 open, 0 failed in 934 s, beside a sign-off and a detailed route
+     - CI with the functional ECO: 15 passed, 0 open, 0 failed on 570e3d5, 902db00 and c252584 (871 s on an idle machine)
      -
      -
      -
