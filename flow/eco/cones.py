@@ -163,11 +163,6 @@ class Cones:
         return sorted(found)
 
 
-def register_inputs(instances, directions, name):
-    master, pins = instances[name]
-    return sorted((pin, net) for pin, net in pins.items() if directions[master].get(pin) == "input")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -212,7 +207,7 @@ def main():
 
     roots = []
     for name in added + changed:
-        for pin, net in register_inputs(new_instances, directions, name):
+        for pin, net in new.inputs(name):
             if pin != "CLK":
                 roots.append(net)
     cells = new.cells(roots)
@@ -220,7 +215,7 @@ def main():
     # every net that a copied cell or a register input reads, and what drives it
     boundary = {}
     for name in cells + added + changed:
-        for pin, net in register_inputs(new_instances, directions, name) if name not in cells else new.inputs(name):
+        for pin, net in new.inputs(name):
             if pin == "CLK" and name not in cells:
                 continue
             driver = new_drivers.get(net)

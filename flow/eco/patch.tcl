@@ -240,5 +240,5 @@ foreach cell $removed {
 puts $frozen "\]"
 close $frozen
 puts "patch: [llength $created] cells added ([llength $added] registers), [llength $changed] registers\
-  changed, [llength $removed] cells removed, [expr {$net_index}] nets added"
+  changed, [llength $removed] cells removed, $net_index nets added"
 save_stage 2_patch
