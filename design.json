@@ -46,7 +46,10 @@
       "+test=fft_reset",
       "+test=reset_sweep",
       "+test=backpressure",
-      "+test=config"
+      "+test=config",
+      "+test=tag",
+      "+test=tag_stall",
+      "+test=tag_abort"
     ]
   },
   "spec": "doc/interface.rst",

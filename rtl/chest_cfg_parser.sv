@@ -12,6 +12,7 @@ module chest_cfg_parser (
   input  logic [1:0]             set_in_use,
   output logic                   pending,
   output logic                   bound_set,
+  output logic [15:0]            bound_tag,
   output logic                   commit,
   output logic                   commit_set,
 
@@ -60,9 +61,11 @@ module chest_cfg_parser (
   logic [14:0] occasion_bus;
   logic [23:0] port_map_bus;
   logic [19:0] segment_bus;
+  logic [1:0][15:0] tag;
 
   assign shadow_set = ~current_set;
   assign bound_set = pending ? shadow_set : current_set;
+  assign bound_tag = tag[bound_set];
   assign opcode = head_data[47:40];
   assign address = head_data[39:32];
   assign data = head_data[31:0];
@@ -214,6 +217,15 @@ module chest_cfg_parser (
     end
 
     assign ref_offset[set] = set_ref_offset;
+
+    // the tag takes a data-side enable, so it needs no clock gate of its own
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        tag[set] <= '0;
+      end else if (set_write & (written_address == 8'h03)) begin
+        tag[set] <= written_data[15:0];
+      end
+    end
 
     for (genvar index = 0; index < 4; index++) begin : g_cinit
       logic        cinit_write;

@@ -19,8 +19,11 @@ module chest_merge (
   output logic                 slot_free,
 
   input  logic                 occasion_start,
+  input  logic                 occasion_set,
+  input  logic [15:0]          occasion_tag,
   input  logic                 drop_first,
   input  logic [6:0]           drop_other,
+  output logic                 abort_owed,
 
   output logic [255:0]         m_axis_det_tdata,
   output logic                 m_axis_det_tvalid,
@@ -318,6 +321,7 @@ module chest_merge (
   logic         skid_clock;
   logic [16:0]  sum_first;
   logic [16:0]  sum_other;
+  logic [16:0]  tag_head;
 
   // the chain stops while the skid register is full or abort trailers are owed
   assign freeze = skid_valid | (owed != 2'd0);
@@ -328,7 +332,7 @@ module chest_merge (
   assign in_trailer = inject | chain_trailer;
   assign in_user = in_trailer ? {10'h3FF, 5'd0, inject} : chain_user;
   // an injected abort trailer meets whatever the frozen chain holds, so trailer data is built here
-  assign in_data = in_trailer ? {224'd0, count_other, count_first} : chain_data;
+  assign in_data = in_trailer ? {207'd0, tag_head, count_other, count_first} : chain_data;
   assign load_out = skid_valid ? drain : (in_valid & (~m_axis_det_tvalid | drain));
   assign load_skid = ~skid_valid & in_valid & m_axis_det_tvalid & ~drain;
 
@@ -389,6 +393,10 @@ module chest_merge (
     if (abort & skid_valid & skid_trailer) begin
       open_after = open_after + 2'd1;
     end
+    // a trailer that enters the skid register in an abort cycle is dropped with it
+    if (abort & load_skid & in_trailer) begin
+      open_after = open_after + 2'd1;
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -427,6 +435,56 @@ module chest_merge (
     end else begin
       count_first <= sum_first[16] ? 16'hFFFF : sum_first[15:0];
       count_other <= sum_other[16] ? 16'hFFFF : sum_other[15:0];
+    end
+  end
+
+  // owed abort trailers, carried back to the scheduler beside the spine. an
+  // FFT reset lasts longer than these stages, so the scheduler leaves reset
+  // with the count already in view
+  logic [2:0] owed_delay;
+
+  always_ff @(posedge clock) begin
+    owed_delay <= {owed_delay[1:0], owed != 2'd0};
+  end
+
+  assign abort_owed = owed_delay[2];
+
+  // configuration tags
+  // each occasion's set and tag travel beside start_delay and wait in a
+  // queue until its trailer is transferred, so that an abort trailer that
+  // replaces a discarded normal trailer still finds its own entry
+  logic [2:0][16:0] tag_delay;
+  logic [2:0][16:0] tag_entry;
+  logic [1:0]       tag_write_index;
+  logic [1:0]       tag_read_index;
+  logic             tag_pop;
+
+  always_ff @(posedge clock) begin
+    tag_delay <= {tag_delay[1:0], occasion_set, occasion_tag};
+  end
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_tag_entry
+    always_ff @(posedge clock) begin
+      if (start_delay[2] & (tag_write_index == 2'(entry))) begin
+        tag_entry[entry] <= tag_delay[2];
+      end
+    end
+  end
+
+  assign tag_head = tag_entry[tag_read_index];
+  assign tag_pop = m_axis_det_tvalid & m_axis_det_tready & out_trailer;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tag_write_index <= '0;
+      tag_read_index <= '0;
+    end else begin
+      if (start_delay[2]) begin
+        tag_write_index <= (tag_write_index == 2'd2) ? 2'd0 : tag_write_index + 2'd1;
+      end
+      if (tag_pop) begin
+        tag_read_index <= (tag_read_index == 2'd2) ? 2'd0 : tag_read_index + 2'd1;
+      end
     end
   end
 

@@ -371,6 +371,8 @@ module chest_top (
   logic [1:0]            set_in_use;
   logic                  pending;
   logic                  bound_set;
+  logic [15:0]           bound_tag;
+  logic                  abort_owed;
   logic                  commit;
   logic                  commit_set;
   logic [1:0][9:0]       bin_count;
@@ -407,6 +409,7 @@ module chest_top (
     .set_in_use      (set_in_use),
     .pending         (pending),
     .bound_set       (bound_set),
+    .bound_tag       (bound_tag),
     .commit          (commit),
     .commit_set      (commit_set),
     .bin_count            (bin_count),
@@ -486,6 +489,7 @@ module chest_top (
     .parser_pop         (parser_pop),
     .bound_set          (bound_set),
     .reference_ready    (reference_ready),
+    .abort_owed         (abort_owed),
     .bin_count               (bin_count),
     .last_bin           (last_bin),
     .last_layer         (last_layer),
@@ -939,8 +943,11 @@ module chest_top (
     .slot_last_occasion (slot_last_occasion),
     .slot_free          (slot_free),
     .occasion_start     (first_beat),
+    .occasion_set       (bound_set),
+    .occasion_tag       (bound_tag),
     .drop_first         (config_dropped_first),
     .drop_other         (config_dropped[7:1]),
+    .abort_owed         (abort_owed),
     .m_axis_det_tdata   (m_axis_det_tdata),
     .m_axis_det_tvalid  (m_axis_det_tvalid),
     .m_axis_det_tready  (m_axis_det_tready),

@@ -15,6 +15,7 @@ package chest_model_pkg;
   localparam logic [7:0] REG_OCC = 8'h00;
   localparam logic [7:0] REG_PORT_MAP = 8'h01;
   localparam logic [7:0] REG_REF_OFFSET = 8'h02;
+  localparam logic [7:0] REG_CFG_TAG = 8'h03;
   localparam logic [7:0] REG_CINIT = 8'h04;
   localparam logic [7:0] REG_ZC_QSTEP = 8'h08;
   localparam logic [7:0] REG_ZC_ASTEP = 8'h0A;
@@ -61,7 +62,7 @@ package chest_model_pkg;
   endfunction
 
   function automatic bit register_listed(logic [7:0] address);
-    if (address <= 8'h02) return 1;
+    if (address <= 8'h03) return 1;
     if (address >= 8'h04 && address <= 8'h0B) return 1;
     if (address >= 8'h10 && address <= 8'h2F) return 1;
     return 0;
@@ -71,22 +72,25 @@ package chest_model_pkg;
     return {opcode, address, data};
   endfunction
 
-  function automatic det_beat_t trailer_beat(int dropped_stream0, int dropped_others, bit abort);
+  function automatic det_beat_t trailer_beat(int dropped_stream0, int dropped_others, bit abort, logic [16:0] set_tag);
     det_beat_t beat;
     beat.data = '0;
     beat.data[15:0] = dropped_stream0 > 65535 ? 16'hFFFF : 16'(dropped_stream0);
     beat.data[31:16] = dropped_others > 65535 ? 16'hFFFF : 16'(dropped_others);
+    beat.data[48:32] = set_tag;
     beat.user = {10'(TRAILER_BIN), 5'd0, abort};
     beat.last = 1'b1;
     return beat;
   endfunction
 
   class chest_set;
+    int index;
     logic [31:0] regs [64];
     logic [59:0] coef [ROWS];
     bit coef_known [ROWS];
 
-    function new();
+    function new(int set_index = 0);
+      index = set_index;
       reset_registers();
       foreach (coef[row]) begin
         coef[row] = '0;
@@ -103,7 +107,7 @@ package chest_model_pkg;
     endfunction
 
     function chest_set copy();
-      chest_set other = new();
+      chest_set other = new(index);
       foreach (regs[address]) other.regs[address] = regs[address];
       foreach (coef[row]) begin
         other.coef[row] = coef[row];
@@ -114,6 +118,11 @@ package chest_model_pkg;
 
     function void write_register(logic [7:0] address, logic [31:0] data);
       if (register_listed(address)) regs[address[5:0]] = data;
+    endfunction
+
+    // set index and tag as the trailer carries them
+    function logic [16:0] set_tag();
+      return {1'(index), regs[REG_CFG_TAG][15:0]};
     endfunction
 
     function int prb();
@@ -192,8 +201,8 @@ package chest_model_pkg;
     bit coef_hold_known;
 
     function new();
-      sets[0] = new();
-      sets[1] = new();
+      sets[0] = new(0);
+      sets[1] = new(1);
       core_reset();
     endfunction
 
@@ -240,7 +249,8 @@ package chest_model_pkg;
       return BEAT_EXECUTED;
     endfunction
 
-    // called at an occasion's first sample beat; returns the set it runs on
+    // called at an occasion's first sample beat; returns a copy of the set it runs on, so that later
+    // writes to that set, once it is the shadow set again, leave the occasion's tag as it was
     function chest_set bind_occasion();
       if (pending) begin
         active = shadow();
