@@ -299,5 +299,3 @@ virus-activity: $(VIRUS_BUILD)/vcd/bench $(VIRUS_BUILD)/saif/bench
 	@grep "^FIGURE virus_access_" $(VIRUS_BUILD)/virus.log
 	@ls -l $(VIRUS_BUILD)/virus.vcd $(VIRUS_BUILD)/virus.saif
 
-# functional ECO of the top
-include flow/eco.mk

@@ -12,20 +12,15 @@ mkdir -p "$out"
 rm -f "$out/results"
 source scripts/steps.sh
 
-# function checks of both levels, beside the flow. the top's are those of the
-# patched top of the functional ECO, whose RTL and bench make eco-source
-# writes, with the tag path's own faults
-step eco_source make eco-source
+# function checks of both levels, with the top's deliberate faults, beside the flow
 (
-  after eco_source function_top signoff run signoff/chest_top_eco.toml --only lock,design,bench,coverage,mutants,faults \
-    -j 6 --out "$out/signoff_top"
+  step function_top signoff run signoff/chest_top.toml --only lock,design,bench,coverage,mutants,faults -j 6 --out "$out/signoff_top"
   step function_tile signoff run signoff/chest_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_tile"
 ) &
 function_checks=$!
 
-# four-state reset simulation of the base's RTL and of the patched RTL
+# four-state reset simulation
 step reset_x make reset-x
-after eco_source reset_x_eco env RTL=build/chest_top_eco/source/rtl OUT=build/reset_x_eco make reset-x
 
 # tile through global placement, then its checks beside the top
 step tile_gpl make tile-gpl
@@ -41,11 +36,5 @@ top_checks=$!
 after top_floorplan floorplan_top make check-floorplan-top
 after top_floorplan sources make check-sources
 
-# the patched top's constraints on its synthesized netlist, since CI places no ECO
-after eco_source eco_synth make eco-synth
-after eco_synth early_eco signoff run signoff/chest_top_eco.toml --early build/chest_top_eco/1_synth.v -j 4 \
-  --out "$out/early_eco" &
-eco_checks=$!
-
-wait $tile_checks $top_checks $eco_checks $function_checks
+wait $tile_checks $top_checks $function_checks
 totals

@@ -12,28 +12,22 @@ source scripts/steps.sh
 step tile_build make tile-handoff
 after tile_build signoff_tile signoff run signoff/chest_tile.toml -j 4 --record &
 tile_signoff=$!
-
-# the base top from rtl/, which must equal release 1.1's, then the functional
-# ECO on its final database
-after tile_build top_build make top-final top-gds
+after tile_build top_build make handoff
 after top_build sources make check-sources
-after top_build base make eco-base
-after base eco_build make eco-handoff
-after eco_build frozen make check-eco-frozen
 wait $tile_signoff
 
 # the top's sign-off comes after the tile's, since its levels check reads the
 # tile's run
-after eco_build signoff_top signoff run signoff/chest_top_eco.toml -j 8 --record
+after top_build signoff_top signoff run signoff/chest_top.toml -j 8 --record
 
-# the project's own checks, on the patched top
-after eco_build floorplan make check-floorplan-tile check-floorplan-eco
-after eco_build slvt make check-slvt-tile check-slvt-eco
-after eco_build utilization make check-utilization-tile check-utilization-eco
-after signoff_top flat_timing make -k -j 2 flat-timing FLAT_TOP=build/signoff/chest_top_eco
-after signoff_top clock_tree make -k -j 2 check-clock-tree FLAT_TOP=build/signoff/chest_top_eco
-after signoff_top ir_total make check-ir-total IR_TOP=build/signoff/chest_top_eco
-after eco_build scan_shift env TILE_DB=build/chest_tile/final.odb TOP_DB=build/chest_top_eco/final.odb make scan-shift
-after eco_build reset_x env RTL=build/chest_top_eco/source/rtl make reset-x
+# the project's own checks
+after top_build floorplan make check-floorplan
+after top_build slvt make check-slvt
+after top_build utilization make check-utilization
+after signoff_top flat_timing make -k -j 2 flat-timing
+after signoff_top clock_tree make -k -j 2 check-clock-tree
+after signoff_top ir_total make check-ir-total
+after top_build scan_shift env TILE_DB=build/chest_tile/final.odb TOP_DB=build/chest_top/final.odb make scan-shift
+step reset_x make reset-x
 
 totals

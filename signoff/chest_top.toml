@@ -61,3 +61,20 @@ reason = "the input FIFOs' Gray-coded pointers, and the levels that hold each FI
 scheme = "qualified"
 from = ["u_fifo*.g_entry[*].stored"]
 reason = "FIFO words written in fft_clk and read in core_clk only at entries that the synchronized write pointer shows as written"
+
+# deliberate faults of the trailer's tag and of the FFT reset's abort trailers
+[[fault]]
+patch = "tests/faults/tag_pop_on_build.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tag_two_entries.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_start_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_skid_trailer_lost.patch"
+fails = "bench"
