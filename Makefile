@@ -22,6 +22,20 @@ check-floorplan-top: $(TOP_BUILD)/$(TOP_CHECK_STAGE).odb
 	LEVEL=top PLACEMENT=$(call placement_of,$(TOP_CHECK_STAGE)) DB=$< MAX_LAYER=M7 \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
+# the chain check on a copy of the tile with broken chains, where it must fail
+# on the three chains that the case breaks and the flop that it drops, and on
+# nothing else
+SCAN_FAULT := build/faults/scan_chain_broken
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(TILE_BUILD)/$(TILE_CHECK_STAGE).odb
+	DB=$< FAULT_DB=$(SCAN_FAULT).odb $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  tests/cases/scan_chain_broken.tcl
+	LEVEL=tile PLACEMENT=$(call placement_of,$(TILE_CHECK_STAGE)) DB=$(SCAN_FAULT).odb MAX_LAYER=$(TILE_LAYER) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(SCAN_FAULT).txt; \
+	  status=$$?; grep -E "^(FAIL|PASS:)" $(SCAN_FAULT).txt; test $$status -eq 1
+	test "$$(sed -n 's/^FAIL  \([^ ]*\) .*/\1/p' $(SCAN_FAULT).txt | xargs)" = \
+	  "scan_chain[1] scan_chain[2] scan_chain[3] scan_chain_cover"
+
 # power feed points for sign-off
 # the top's grid stage writes them. the copies under signoff/ are what the
 # sign-off configurations read, and check-sources fails when they are stale

@@ -86,10 +86,9 @@ to either clock, because each passes a three-stage synchronizer in each clock do
 Inside the block the path from each reset port to its synchronizers is bounded to
 1,000 ps and has no hold check.
 
-* Each raw reset must stay low for at least 18 fft_clk cycles (24.4 ns, or 25 core_clk
-  cycles). The plan derives this from the synchronizers, the reset distribution, the
-  pointer handshake of the input FIFOs and the lanes' task pipeline, which need
-  17.2 ns.
+* Each raw reset must stay low for at least 18 fft_clk cycles (24.4 ns). The plan
+  derives this from the synchronizers, the reset distribution, the pointer handshake
+  of the input FIFOs and the lanes' task pipeline, which need 17.2 ns.
 * While either reset is low no stream accepts a beat (``tready`` is 0 from the third
   fft_clk edge), and while the core reset is low no output beat is offered
   (``m_axis_det_tvalid`` is 0 from the third core_clk edge).
@@ -551,11 +550,18 @@ are not placed.
 
 ``scripts/check_floorplan.tcl`` holds the tile's global placement and the unplaced top to
 their floorplan and scan targets, and an illegal macro or an open supply pin fails CI
-here. It prints SKIP, with the reason, for each check that needs the top's cells placed.
-The top's spine utilization, legal placement and stitched chains are therefore judged
-only by ``make signoff`` (``check-utilization``, the sign-off command's placement check
-and ``scan-shift``). CI also checks that the power feed points under ``signoff/`` match
-the top's grid stage (``make check-sources``).
+here. It walks each ``scan_in[n]`` through SI and Q or QN, and through buffers, inverters
+and lockup latches, to ``scan_out[n]``, and compares each chain's end, length, inversion
+and tiles with the chain table under Scan, which it reads from these notes. Every scan
+flop and every tile chain must lie on exactly one chain. On the unplaced top only the
+chains through the tiles are walked, since its own flops are stitched in global placement.
+``make check-floorplan-fault`` runs the same check on a copy of the tile whose chains a
+test case breaks (``tests/cases/scan_chain_broken.tcl``), and passes only where the
+check fails on exactly those chains. The top's spine utilization, legal placement and
+own chains are judged only by ``make signoff`` (``check-utilization``, the sign-off
+command's placement check, ``check-floorplan`` and ``scan-shift``). CI also checks that
+the power feed points under ``signoff/`` match the top's grid stage
+(``make check-sources``).
 
 Open items
 ----------

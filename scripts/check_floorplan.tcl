@@ -95,9 +95,9 @@ if {$level eq "tile"} {
     verdict start_utilization [expr {abs($start - $start_utilization) < 0.01}] \
       [format "%.3f of the core at the floorplan, target %.2f" $start $start_utilization]
   }
-  set placed [expr {[cell_area] / $core_area}]
-  verdict placed_utilization [expr {$placed <= $placed_limit}] \
-    [format "%.3f of the core, at most %.2f" $placed $placed_limit]
+  set utilization [expr {[cell_area] / $core_area}]
+  verdict placed_utilization [expr {$utilization <= $placed_limit}] \
+    [format "%.3f of the core, at most %.2f" $utilization $placed_limit]
 }
 
 # placement
@@ -312,8 +312,444 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {![llength $plain] && $scan > 0 && $unconnected == 0}] \
   "$scan scan flops, [llength $plain] plain flops, $unconnected open SE or SI pins"
-if {!$placed} {
-  skipped scan_chains "the top's own chains are stitched in global placement, so each SI is still its flop's D"
+
+# chain table
+# the lengths and inversions are read from the chain table of the integration
+# notes (Scan), so the check and the document cannot drift apart. a row or
+# sentence that does not parse fails the check
+proc scan_section {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set start [lsearch -exact $lines Scan]
+  if {$start < 0 || ![regexp {^-+$} [lindex $lines [expr {$start + 1}]]]} {
+    error "no section Scan in $file"
+  }
+  set section {}
+  for {set index [expr {$start + 2}]} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    set next [lindex $lines [expr {$index + 1}]]
+    if {$line ne "" && [regexp {^[-=~^]+$} $next]} break
+    lappend section $line
+  }
+  return $section
+}
+
+proc number {text} {
+  if {![regexp {^[0-9]{1,3}(,[0-9]{3})*$} $text]} {
+    error "'$text' is not a count"
+  }
+  return [string map {, ""} $text]
+}
+
+proc table_rows {section} {
+  set rows {}
+  set header 0
+  set inside 0
+  foreach line $section {
+    if {[regexp {^\.\. list-table::} $line]} {
+      set inside 1
+    } elseif {!$inside || $line eq ""} {
+      continue
+    } elseif {[regexp {^\s+:header-rows:\s+([0-9]+)$} $line -> header]} {
+      continue
+    } elseif {[regexp {^\s+\* - (.*)$} $line -> text]} {
+      lappend rows [list $text]
+    } elseif {[regexp {^\s+- (.*)$} $line -> text] && [llength $rows]} {
+      set row [lindex $rows end]
+      lappend row $text
+      lset rows end $row
+    } elseif {[regexp {^\s+(\S.*)$} $line -> text] && [llength $rows]} {
+      set row [lindex $rows end]
+      lset row end "[lindex $row end] $text"
+      lset rows end $row
+    } elseif {[regexp {^\S} $line]} {
+      break
+    }
+  }
+  if {![llength $rows]} {
+    error "no chain table in the section Scan"
+  }
+  return [lrange $rows $header end]
+}
+
+# the tile's chains, from the sentence under the table
+proc tile_table {section} {
+  set text [regsub -all {\s+} [join $section " "] " "]
+  if {![regexp {In the tile alone ([^.]*)\.} $text -> clauses]} {
+    error "no sentence on the tile's chains in the section Scan"
+  }
+  set table [dict create]
+  foreach clause [split [string map {" and " \n} $clauses] \n] {
+    if {![regexp {^chains? ([0-9]+)(?: to ([0-9]+))? holds? ([0-9,]+)(?: flops)?(, inverted)?$} $clause \
+        -> first last flops inverted]} {
+      error "unread clause '$clause' on the tile's chains"
+    }
+    if {$last eq ""} {
+      set last $first
+    }
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      dict set table $chain [list "" [number $flops] [expr {$inverted ne ""}] {}]
+    }
+  }
+  return $table
+}
+
+# the top's chains, each as its clock, flops, inversion and the tile chains
+# that it passes, in order
+proc top_table {rows} {
+  set table [dict create]
+  foreach row $rows {
+    set row [string map {`` ""} $row]
+    if {[llength $row] != 5} {
+      error "chain table row '[join $row { | }]' has [llength $row] cells, not 5"
+    }
+    lassign $row chains clock path flops inverted
+    if {[regexp {^([0-9]+)$} $chains -> first]} {
+      set members [list [list $first "" ""]]
+    } elseif {[regexp {^([0-9]+) to ([0-9]+)$} $chains -> first last]} {
+      set members {}
+      for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend members [list $chain "" ""]
+      }
+    } elseif {[regexp {^([0-9]+)t \+ c, t and c = ([0-9]+) to ([0-9]+)$} $chains -> step first last]} {
+      set members {}
+      for {set t $first} {$t <= $last} {incr t} {
+        for {set c $first} {$c <= $last} {incr c} {
+          lappend members [list [expr {$step * $t + $c}] $t $c]
+        }
+      }
+    } else {
+      error "unread chains '$chains' in the chain table"
+    }
+    if {![regexp {^([0-9,]+)(?: \(([0-9,]+) for c = ([0-9]+)\))?$} $flops -> count other other_c]} {
+      error "unread flops '$flops' in the chain table"
+    }
+    if {$inverted ni {yes no}} {
+      error "unread inversion '$inverted' in the chain table"
+    }
+    set parts {}
+    if {$path ne "the top's own flops"} {
+      foreach part [split [string map {", then " \n} $path] \n] {
+        if {![regexp {^chain c of ([A-Za-z_]+)<t(?:\+([0-9]+))?>$} $part -> prefix offset]} {
+          error "unread path '$path' in the chain table"
+        }
+        lappend parts [list $prefix [expr {$offset eq "" ? 0 : $offset}]]
+      }
+    }
+    foreach member $members {
+      lassign $member chain t c
+      if {[llength $parts] && $t eq ""} {
+        error "chains '$chains' pass tiles but name no t and c"
+      }
+      set segments {}
+      foreach part $parts {
+        lassign $part prefix offset
+        lappend segments [list $prefix[expr {$t + $offset}] $c]
+      }
+      set length [expr {$other ne "" && $c eq $other_c ? [number $other] : [number $count]}]
+      dict set table $chain [list $clock $length [expr {$inverted eq "yes"}] $segments]
+    }
+  }
+  return $table
+}
+
+set notes doc/integration.rst
+set table_problem ""
+if {[catch {
+  set section [scan_section $notes]
+  set tile_chains [tile_table $section]
+  if {$level eq "tile"} {
+    set chain_table $tile_chains
+  } else {
+    set chain_table [top_table [table_rows $section]]
+  }
+} message]} {
+  set table_problem $message
+}
+
+# scan chains
+# each scan_in is walked through buffers, inverters and lockup latches to an
+# SI pin and on from that flop's Q or QN. a tile at the top is passed from its
+# scan_in to its scan_out pin as the tile's own chain of the same index
+proc chain_sinks {net inverted} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend sinks [list port $bterm $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set output ""
+    set flip 0
+    if {[[$inst getMaster] isBlock]} {
+      if {[regexp {^scan_in\[[0-9]+\]$} $pin]} {
+        lappend sinks [list tile $iterm $inverted]
+      }
+    } elseif {[regexp {^SDF} $master]} {
+      if {$pin eq "SI"} {
+        lappend sinks [list flop $iterm $inverted]
+      }
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output Y
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set output Y
+      set flip 1
+    } elseif {[regexp {^(DHL|DLL)} $master] && $pin eq "D"} {
+      set output Q
+    }
+    if {$output ne "" && [$inst findITerm $output] ne "NULL" && [[$inst findITerm $output] getNet] ne "NULL"} {
+      lappend sinks {*}[chain_sinks [[$inst findITerm $output] getNet] [expr {$inverted ^ $flip}]]
+    }
+  }
+  return $sinks
+}
+
+# the clock port behind a flop's clock pin, through the clock tree's buffers,
+# inverters and gates
+set clock_ports [dict create]
+proc clock_port {net} {
+  global clock_ports
+  set start [$net getName]
+  if {[dict exists $clock_ports $start]} {
+    return [dict get $clock_ports $start]
+  }
+  set port ""
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] && [[lindex $bterms 0] getIoType] eq "INPUT"} {
+      set port [[lindex $bterms 0] getName]
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      }
+    }
+    set net $next
+  }
+  dict set clock_ports $start $port
+  return $port
+}
+
+set flop_chain [dict create]
+set tile_chain [dict create]
+proc walk_chain {chain} {
+  global block flop_chain tile_chain tile_chains
+  set flops 0
+  set inverted 0
+  set segments {}
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$net eq "NULL"} {
+    return [list "" 0 0 {} {} "scan_in\[$chain\] has no net"]
+  }
+  set outputs [list [list $net 0]]
+  while {1} {
+    set sinks {}
+    foreach output $outputs {
+      lassign $output net inversion
+      lappend sinks {*}[chain_sinks $net $inversion]
+    }
+    set where "after $flops flops at [[lindex $outputs 0 0] getName]"
+    if {![llength $sinks]} {
+      return [list "" $flops $inverted $segments $members "breaks $where"]
+    }
+    if {[llength $sinks] > 1} {
+      set names {}
+      foreach sink $sinks {
+        lassign $sink kind object
+        lappend names [expr {$kind eq "port" ? [$object getName] : "[[$object getInst] getName]/[[$object getMTerm] getName]"}]
+      }
+      return [list "" $flops $inverted $segments $members "forks $where into [join [lrange $names 0 2] {, }]"]
+    }
+    lassign [lindex $sinks 0] kind object inversion
+    set inverted [expr {$inverted ^ $inversion}]
+    if {$kind eq "port"} {
+      return [list [$object getName] $flops $inverted $segments $members ""]
+    }
+    set inst [$object getInst]
+    set name [$inst getName]
+    if {$kind eq "tile"} {
+      regexp {\[([0-9]+)\]} [[$object getMTerm] getName] -> index
+      set key "$name $index"
+      if {[dict exists $tile_chain $key]} {
+        return [list "" $flops $inverted $segments $members \
+          "reaches chain $index of $name again $where, which chain [dict get $tile_chain $key] passed"]
+      }
+      dict set tile_chain $key $chain
+      if {![dict exists $tile_chains $index]} {
+        return [list "" $flops $inverted $segments $members "enters chain $index of $name, which the tile's table lacks"]
+      }
+      lassign [dict get $tile_chains $index] clock length tile_inverted
+      incr flops $length
+      set inverted [expr {$inverted ^ $tile_inverted}]
+      lappend segments [list $name $index]
+      set outputs [list [list [[$inst findITerm "scan_out\[$index\]"] getNet] 0]]
+      if {[lindex $outputs 0 0] eq "NULL"} {
+        return [list "" $flops $inverted $segments $members "ends at $name scan_out\[$index\], which has no net"]
+      }
+      continue
+    }
+    if {[dict exists $flop_chain $name]} {
+      set other [dict get $flop_chain $name]
+      set what [expr {$other == $chain ? "loops back to" : "joins chain $other at"}]
+      return [list "" $flops $inverted $segments $members "$what $name $where"]
+    }
+    dict set flop_chain $name $chain
+    incr flops
+    lappend members $inst
+    set outputs {}
+    foreach {pin flip} {Q 0 QN 1} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend outputs [list [$iterm getNet] $flip]
+      }
+    }
+    if {![llength $outputs]} {
+      return [list "" $flops $inverted $segments $members "breaks at $name, whose outputs have no net"]
+    }
+  }
+}
+
+proc inversion {value} {
+  return [expr {$value ? "inverted" : "not inverted"}]
+}
+
+proc segment_names {segments} {
+  set names {}
+  foreach segment $segments {
+    lassign $segment inst index
+    lappend names "chain $index of $inst"
+  }
+  return [expr {[llength $names] ? "through [join $names {, }]" : "through no tile"}]
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    lappend ports $index
+  }
+}
+set ports [lsort -integer $ports]
+
+if {$table_problem ne ""} {
+  verdict chain_table 0 $table_problem
+} else {
+  set table_chains [lsort -integer [dict keys $chain_table]]
+  set unlisted {}
+  foreach chain $ports {
+    if {$chain ni $table_chains} {
+      lappend unlisted "scan_in\[$chain\]"
+    }
+  }
+  set absent {}
+  foreach chain $table_chains {
+    if {$chain ni $ports} {
+      lappend absent "scan_in\[$chain\]"
+    }
+  }
+  set detail "[llength $ports] scan_in ports, [llength $table_chains] chains in the table"
+  if {[llength $unlisted]} {
+    append detail ", not in the table: [join $unlisted { }]"
+  }
+  if {[llength $absent]} {
+    append detail ", no port: [join $absent { }]"
+  }
+  verdict chain_table [expr {![llength $unlisted] && ![llength $absent]}] $detail
+
+  # before placement the top's own flops still take their own D at SI, so only
+  # the chains through the tiles are walked
+  set waiting {}
+  foreach chain $table_chains {
+    if {$chain ni $ports} continue
+    lassign [dict get $chain_table $chain] clock length inverted segments
+    set own $length
+    foreach segment $segments {
+      incr own -[lindex [dict get $tile_chains [lindex $segment 1]] 1]
+    }
+    if {!$placed && $own != 0} {
+      lappend waiting $chain
+      continue
+    }
+    lassign [walk_chain $chain] end flops walked_inverted walked_segments chain_flops problem
+    set faults {}
+    if {$problem ne ""} {
+      lappend faults $problem
+    } elseif {$end ne "scan_out\[$chain\]"} {
+      lappend faults "ends at $end after $flops flops"
+    }
+    if {$flops != $length} {
+      lappend faults "$flops flops of $length"
+    }
+    if {$problem eq "" && $walked_inverted != $inverted} {
+      lappend faults "[inversion $walked_inverted], the table says [inversion $inverted]"
+    }
+    if {$walked_segments ne $segments} {
+      lappend faults "runs [segment_names $walked_segments], the table says [segment_names $segments]"
+    }
+    if {$clock ne ""} {
+      set other_clocks {}
+      foreach inst $chain_flops {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+        if {$port ne $clock} {
+          lappend other_clocks "[$inst getName] on [expr {$port eq "" ? "no clock port" : $port}]"
+        }
+      }
+      if {[llength $other_clocks]} {
+        lappend faults "[llength $other_clocks] flops off $clock: [join [lrange $other_clocks 0 1] {, }]"
+      }
+    }
+    set summary "$flops flops, [inversion $walked_inverted], scan_in\[$chain\] to $end"
+    if {[llength $walked_segments]} {
+      append summary " [segment_names $walked_segments]"
+    }
+    verdict "scan_chain\[$chain\]" [expr {![llength $faults]}] \
+      [expr {[llength $faults] ? [join $faults "; "] : $summary}]
+  }
+
+  # every scan flop and every tile chain is on exactly one chain
+  set tile_total 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^scan_in\[[0-9]+\]$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        incr tile_total
+      }
+    }
+  }
+  set tiles_on [dict size $tile_chain]
+  if {[llength $waiting]} {
+    verdict scan_chain_cover [expr {$tiles_on == $tile_total}] "$tiles_on of $tile_total tile chains on the top's chains"
+    skipped scan_chains "the top's own chains [join $waiting ,] are stitched in global placement, so each SI is still its flop's D"
+  } else {
+    set flops_on [dict size $flop_chain]
+    set off {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^SDF} [[$inst getMaster] getName]] && ![dict exists $flop_chain [$inst getName]]} {
+        lappend off [$inst getName]
+      }
+    }
+    set cover "$flops_on of $scan scan flops"
+    if {$tile_total} {
+      append cover " and $tiles_on of $tile_total tile chains"
+    }
+    append cover " on the chains"
+    if {[llength $off]} {
+      append cover ", off them: [join [lrange $off 0 1] {, }]"
+    }
+    verdict scan_chain_cover [expr {$flops_on == $scan && $tiles_on == $tile_total}] $cover
+  }
 }
 
 # macros

@@ -27,6 +27,7 @@ step tile_gpl make tile-gpl
 after tile_gpl early_tile signoff run signoff/chest_tile.toml --early build/chest_tile/5_1_gpl.odb -j 4 --out "$out/early_tile" &
 tile_checks=$!
 after tile_gpl floorplan_tile make check-floorplan-tile
+after tile_gpl floorplan_fault make check-floorplan-fault
 
 # top through synthesis, floorplan, power grid and scan flops, on the tile's views
 after tile_gpl tile_views make -j 4 tile-views
