@@ -317,10 +317,15 @@ module chest_merge (
   logic [255:0] in_data;
   logic         load_out;
   logic         load_skid;
+  logic         skid_offer;
+  logic         skid_discard;
+  logic         entry_discard;
+  logic         entry_discarded;
+  logic         restore;
   logic         out_clock;
   logic         skid_clock;
   logic [16:0]  sum_first;
-  logic [16:0]  sum_other;
+  logic [17:0]  sum_other;
   logic [16:0]  tag_head;
 
   // the chain stops while the skid register is full or abort trailers are owed
@@ -333,7 +338,11 @@ module chest_merge (
   assign in_user = in_trailer ? {10'h3FF, 5'd0, inject} : chain_user;
   // an injected abort trailer meets whatever the frozen chain holds, so trailer data is built here
   assign in_data = in_trailer ? {207'd0, tag_head, count_other, count_first} : chain_data;
-  assign load_out = skid_valid ? drain : (in_valid & (~m_axis_det_tvalid | drain));
+  // a normal trailer that waits in the skid register when an abort arrives is discarded, even if the
+  // output drains in that cycle, because its occasion is owed an abort trailer instead
+  assign skid_discard = abort & skid_valid & skid_trailer;
+  assign skid_offer = skid_valid & ~skid_discard;
+  assign load_out = skid_offer ? drain : (in_valid & (~m_axis_det_tvalid | drain));
   assign load_skid = ~skid_valid & in_valid & m_axis_det_tvalid & ~drain;
 
   chest_clock_gate u_out_gate (
@@ -375,7 +384,7 @@ module chest_merge (
   always_ff @(posedge clock) begin
     if (output_clear) begin
       m_axis_det_tvalid <= 1'b0;
-    end else if (skid_valid) begin
+    end else if (skid_offer) begin
       m_axis_det_tvalid <= 1'b1;
     end else if (~m_axis_det_tvalid | drain) begin
       m_axis_det_tvalid <= in_valid;
@@ -385,16 +394,18 @@ module chest_merge (
   // every occasion in flight at an abort gets an abort trailer, after the beat on offer
   logic [1:0] open_after;
 
+  assign entry_discard = abort & load_skid & in_trailer;
+
   always_comb begin
     open_after = open + {1'b0, start_delay[2]};
     if (in_valid & in_trailer) begin
       open_after = open_after - 2'd1;
     end
-    if (abort & skid_valid & skid_trailer) begin
+    if (skid_discard) begin
       open_after = open_after + 2'd1;
     end
     // a trailer that enters the skid register in an abort cycle is dropped with it
-    if (abort & load_skid & in_trailer) begin
+    if (entry_discard) begin
       open_after = open_after + 2'd1;
     end
   end
@@ -422,8 +433,20 @@ module chest_merge (
   end
 
   // counts since the previous trailer, saturating
-  assign sum_first = {1'b0, count_first} + {16'd0, drop_first_east};
-  assign sum_other = {1'b0, count_other} + {14'd0, drop_other_east};
+  // a discarded normal trailer's counts go back into the running counts for the abort trailer.
+  // one that entered the skid register in the abort cycle is read back a cycle later, which keeps
+  // m_axis_det_tready out of the counters. no trailer is built in either cycle
+  assign restore = skid_discard | entry_discarded;
+  assign sum_first = {1'b0, count_first} + {16'd0, drop_first_east} + {1'b0, {16{restore}} & skid_data[15:0]};
+  assign sum_other = {2'd0, count_other} + {15'd0, drop_other_east} + {2'd0, {16{restore}} & skid_data[31:16]};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_discarded <= 1'b0;
+    end else begin
+      entry_discarded <= entry_discard;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -434,7 +457,7 @@ module chest_merge (
       count_other <= {13'd0, drop_other_east};
     end else begin
       count_first <= sum_first[16] ? 16'hFFFF : sum_first[15:0];
-      count_other <= sum_other[16] ? 16'hFFFF : sum_other[15:0];
+      count_other <= (sum_other[17:16] != 2'd0) ? 16'hFFFF : sum_other[15:0];
     end
   end
 

@@ -8,7 +8,8 @@ module chest_ref_seq (
   input  logic                   commit_set,
   input  logic                   sampling,
   input  logic                   sample_set,
-  output logic                   generation_done,
+  output logic                   reference_open,
+  output logic                   reference_readable,
 
   input  logic [1:0][9:0]        bin_count,
   input  logic [1:0]             zadoff_chu,
@@ -92,42 +93,71 @@ module chest_ref_seq (
   logic        group_done;
   logic        skip_two;
   logic        generator_clock;
+  logic        generation_done;
+  logic        start_owed;
+  logic        owed_set;
+  logic        finish;
+  logic        skip_held;
+  logic        abandon;
 
-  // a zadoff-chu reference overwrites both memories, so it waits for the end of sampling
+  // a zadoff-chu reference overwrites both memories, so it waits for the end of sampling. a gold
+  // reference skips meanwhile, since the skip writes no memory, and waits only to write its words
   assign memory_free = target_zc ? ~sampling : ~(sampling & sample_zc[sample_set]);
   assign skip_two = target_offset[3:0] != 4'd0;
   assign skip_count = 9'd49 + {1'b0, target_offset[11:4]};
   assign first_count = skip_two ? {5'd0, target_offset[3:0]} - 9'd1 : skip_count;
   assign word_count = 9'(({1'b0, target_bins} + 11'd7) >> 3) - 9'd1;
   assign group_done = ~target_low_papr | group;
+  // a zadoff-chu reference whose occasion an FFT reset aborted is left, so that a commit held
+  // behind it does not wait the rest of its 1,638 cycles
+  assign abandon = (state == ZC_OUTPUT) & start_owed & ~sampling;
+  assign finish = ((state == GOLD_OUTPUT) & (count == '0) & group_done)
+                | ((state == ZC_OUTPUT) & (slot == 3'd6) & (phase_count >= {target_bins, 1'b0} - 11'd1));
 
   // the generator's registers change only while it works
-  assign working = ((state == WAIT) & memory_free) | (state == ZC_PREPARE) | (state == SKIP_TWO)
-                 | (state == SKIP_WORD) | (state == GOLD_OUTPUT) | (state == ZC_OUTPUT);
+  assign skip_held = (state == SKIP_WORD) & (count == '0) & ~memory_free;
+  assign working = ((state == WAIT) & (memory_free | ~target_zc)) | (state == ZC_PREPARE) | (state == SKIP_TWO)
+                 | ((state == SKIP_WORD) & ~skip_held) | (state == GOLD_OUTPUT) | (state == ZC_OUTPUT);
+
+  // a commit can meet a busy generator, since a zadoff-chu occasion takes its set while the
+  // generator still writes it, so every commit is held here and started from IDLE
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      start_owed <= 1'b0;
+      owed_set <= 1'b0;
+      generation_done <= 1'b0;
+    end else begin
+      if (commit) begin
+        start_owed <= 1'b1;
+        owed_set <= commit_set;
+      end else if (state == IDLE) begin
+        start_owed <= 1'b0;
+      end
+      if (commit) begin
+        generation_done <= 1'b0;
+      end else if (finish & ~start_owed) begin
+        generation_done <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       state <= IDLE;
-      generation_done <= 1'b0;
       target_set <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (commit) begin
+          if (start_owed) begin
             state <= WAIT;
-            target_set <= commit_set;
-            generation_done <= 1'b0;
+            target_set <= owed_set;
           end
         end
         WAIT: begin
-          if (memory_free) begin
-            if (target_zc) begin
-              state <= ZC_PREPARE;
-            end else if (skip_two) begin
-              state <= SKIP_TWO;
-            end else begin
-              state <= SKIP_WORD;
-            end
+          if (~target_zc) begin
+            state <= skip_two ? SKIP_TWO : SKIP_WORD;
+          end else if (memory_free) begin
+            state <= ZC_PREPARE;
           end
         end
         ZC_PREPARE: begin
@@ -139,26 +169,18 @@ module chest_ref_seq (
           end
         end
         SKIP_WORD: begin
-          if (count == '0) begin
+          if ((count == '0) & memory_free) begin
             state <= GOLD_OUTPUT;
           end
         end
         GOLD_OUTPUT: begin
-          if (count == '0) begin
-            if (group_done) begin
-              state <= IDLE;
-              generation_done <= 1'b1;
-            end else if (skip_two) begin
-              state <= SKIP_TWO;
-            end else begin
-              state <= SKIP_WORD;
-            end
+          if (finish) begin
+            state <= IDLE;
           end
         end
         ZC_OUTPUT: begin
-          if ((slot == 3'd6) & (phase_count >= {target_bins, 1'b0} - 11'd1)) begin
+          if (finish | abandon) begin
             state <= IDLE;
-            generation_done <= 1'b1;
           end
         end
         default: begin
@@ -176,7 +198,8 @@ module chest_ref_seq (
   );
 
   // counts: 2-bit steps for REF_OFFSET mod 16, then 32-bit steps for the rest of
-  // 1600 + 2 REF_OFFSET, then one output word per step
+  // 1600 + 2 REF_OFFSET, then one output word per step, or per two steps with low-papr,
+  // which writes word w of group 0 and then of group 1
   always_ff @(posedge generator_clock) begin
     case (state)
       WAIT: begin
@@ -194,10 +217,10 @@ module chest_ref_seq (
         word <= '0;
       end
       GOLD_OUTPUT: begin
-        word <= word + 8'd1;
-        count <= (count == '0) ? first_count : count - 9'd1;
-        if (count == '0) begin
-          group <= 1'b1;
+        group <= ~group_done;
+        if (group_done) begin
+          word <= word + 8'd1;
+          count <= count - 9'd1;
         end
       end
       ZC_OUTPUT: begin
@@ -212,20 +235,19 @@ module chest_ref_seq (
     endcase
   end
 
-  // gold: x1 is shared, x2 has one register for each symbol
-  logic        restart;
+  // gold: x1 is shared, x2 has one register for each group and symbol. with low-papr, x1 holds
+  // while group 0 writes a word and steps after group 1 has written it
   logic [30:0] first_state;
   logic [62:0] first_sequence;
 
-  assign restart = (state == WAIT) | ((state == GOLD_OUTPUT) & (count == '0));
   assign first_sequence = extend_first(first_state);
 
   always_ff @(posedge generator_clock) begin
-    if (restart) begin
+    if (state == WAIT) begin
       first_state <= 31'd1;
     end else if (state == SKIP_TWO) begin
       first_state <= first_sequence[32:2];
-    end else begin
+    end else if ((state != GOLD_OUTPUT) | group_done) begin
       first_state <= first_sequence[62:32];
     end
   end
@@ -236,6 +258,8 @@ module chest_ref_seq (
   for (genvar symbol = 0; symbol < 2; symbol++) begin : g_symbol
     logic [30:0] second_state;
     logic [62:0] second_sequence;
+    logic [30:0] other_state;
+    logic [62:0] other_sequence;
     logic [30:0] first_seed;
     logic [30:0] second_seed;
     logic [31:0] qstep;
@@ -245,23 +269,30 @@ module chest_ref_seq (
     logic [53:0] pack;
     logic [8:0]  phase;
 
-    // low-papr: group 1 has its own c_init and fills the upper half of the memory
+    // low-papr: group 1 has its own c_init and fills the upper half of the memory. second_state
+    // holds x2 of the group that writes next and other_state that of the other group, and the two
+    // swap after each low-papr word
     assign first_seed = target_set ? cinit[1][symbol] : cinit[0][symbol];
     assign second_seed = target_set ? cinit[1][2+symbol] : cinit[0][2+symbol];
     assign qstep = target_set ? zc_qstep[1][symbol] : zc_qstep[0][symbol];
     assign astep = target_set ? zc_astep[1][symbol] : zc_astep[0][symbol];
     assign second_sequence = extend_second(second_state);
+    assign other_sequence = extend_second(other_state);
     assign gold_bits[symbol] = first_sequence[31:0] ^ second_sequence[31:0];
 
     always_ff @(posedge generator_clock) begin
       if (state == WAIT) begin
         second_state <= first_seed;
-      end else if (restart) begin
-        second_state <= second_seed;
+        other_state <= second_seed;
       end else if (state == SKIP_TWO) begin
         second_state <= second_sequence[32:2];
+        other_state <= other_sequence[32:2];
+      end else if ((state == GOLD_OUTPUT) & target_low_papr) begin
+        second_state <= other_state;
+        other_state <= second_sequence[62:32];
       end else begin
         second_state <= second_sequence[62:32];
+        other_state <= other_sequence[62:32];
       end
     end
 
@@ -284,12 +315,23 @@ module chest_ref_seq (
   end
 
   // memory ports
-  logic [1:0] writer;
+  // zadoff-chu writes both memories in slot 6 and leaves the other cycles to reads
+  logic       zc_write_next;
+  logic       zc_write;
   logic [1:0] write_now;
 
+  assign zc_write_next = (state == ZC_OUTPUT) & (slot == 3'd5) & ~abandon;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      zc_write <= 1'b0;
+    end else begin
+      zc_write <= zc_write_next;
+    end
+  end
+
   for (genvar memory = 0; memory < 2; memory++) begin : g_memory
-    assign writer[memory] = ((state == GOLD_OUTPUT) & (target_set == memory)) | (state == ZC_OUTPUT);
-    assign write_now[memory] = ((state == GOLD_OUTPUT) & (target_set == memory)) | ((state == ZC_OUTPUT) & (slot == 3'd6));
+    assign write_now[memory] = ((state == GOLD_OUTPUT) & (target_set == memory)) | zc_write;
   end
 
   // read side
@@ -315,11 +357,18 @@ module chest_ref_seq (
   assign zc_position = ~next_sub[1] ? zc_slot : (zc_slot == 3'd6) ? 3'd0 : zc_slot + 3'd1;
   assign read_address = read_zc ? zc_address : gold_address;
 
+  // the committed set can be read once it is whole, or behind a zadoff-chu generator that writes
+  // it. there a take waits for a cycle without a write and for its word to be written, decided a
+  // cycle ahead for take_allowed, where the address can have grown by one
+  assign reference_open = generation_done | ((state == ZC_OUTPUT) & ~start_owed);
+  assign reference_readable = ~((state == ZC_PREPARE) | (state == ZC_OUTPUT))
+                            | (~zc_write_next & ({1'b0, word} > {1'b0, zc_address} + 9'd1));
+
   always_comb begin
     for (int memory = 0; memory < 2; memory++) begin
-      memory_enable[memory] = writer[memory] ? write_now[memory] : 1'b1;
-      memory_write[memory] = writer[memory] & write_now[memory];
-      memory_address[memory] = writer[memory] ? (target_zc ? word : {group, word[6:0]}) : read_address;
+      memory_enable[memory] = 1'b1;
+      memory_write[memory] = write_now[memory];
+      memory_address[memory] = write_now[memory] ? (target_zc ? word : {group, word[6:0]}) : read_address;
     end
   end
 

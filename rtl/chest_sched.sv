@@ -11,6 +11,7 @@ module chest_sched #(
   input  logic                   parser_pop,
   input  logic                   bound_set,
   input  logic                   reference_ready,
+  input  logic                   reference_readable,
   input  logic                   abort_owed,
   input  logic [1:0][9:0]        bin_count,
   input  logic [1:0][9:0]        last_bin,
@@ -81,9 +82,10 @@ module chest_sched #(
   assign read_set = sample_active ? sample_set : bound_set;
   assign staged_ready = staged & (staged_timer == 2'd0);
 
-  // the last beat of a bin waits until the bin before it has left the staging bin, and the first
-  // beat of an occasion waits a cycle after a configuration beat, which can change its set, and
-  // until the merge has built every abort trailer that an FFT reset left owed
+  // the last beat of a bin waits until the bin before it has left the staging bin, every beat waits
+  // while its reference word is not yet readable, and the first beat of an occasion waits a cycle
+  // after a configuration beat, which can change its set, and until the merge has built every abort
+  // trailer that an FFT reset left owed
   assign sub_after = next_sub + {1'b0, take};
   assign active_after = take ? (sample_active | first_beat) & ~occasion_end : sample_active;
   assign staged_after = (staged & ~advance_consumes) | (take & bin_end);
@@ -101,7 +103,7 @@ module chest_sched #(
       sample_valid <= 1'b0;
       sample_sub <= '0;
     end else begin
-      take_allowed <= ((sub_after != 2'd3) | ~staged_after) & (active_after | (reference_ready & ~parser_pop & ~abort_owed));
+      take_allowed <= ((sub_after != 2'd3) | ~staged_after) & reference_readable & (active_after | (reference_ready & ~parser_pop & ~abort_owed));
       staged <= staged_after;
       sample_valid <= take;
       sample_sub <= next_sub;

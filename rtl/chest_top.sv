@@ -473,10 +473,11 @@ module chest_top (
   logic                   slot_last_pass;
   logic                   slot_last_occasion;
   logic                   slot_free;
-  logic                   generation_done;
+  logic                   reference_open;
   logic                   reference_ready;
+  logic                   reference_readable;
 
-  assign reference_ready = ~pending | generation_done;
+  assign reference_ready = ~pending | reference_open;
 
   chest_sched #(
     .MAC_LANES   (MAC_LANES),
@@ -489,6 +490,7 @@ module chest_top (
     .parser_pop         (parser_pop),
     .bound_set          (bound_set),
     .reference_ready    (reference_ready),
+    .reference_readable (reference_readable),
     .abort_owed         (abort_owed),
     .bin_count               (bin_count),
     .last_bin           (last_bin),
@@ -541,7 +543,8 @@ module chest_top (
     .commit_set        (commit_set),
     .sampling          (sampling),
     .sample_set        (sample_set),
-    .generation_done   (generation_done),
+    .reference_open    (reference_open),
+    .reference_readable (reference_readable),
     .bin_count              (bin_count),
     .zadoff_chu        (zadoff_chu),
     .low_papr          (low_papr),

@@ -111,6 +111,7 @@ module chest_tb;
   realtime source_resume [STREAMS];
   longint source_transfers [STREAMS];
   realtime source_transfer_time [STREAMS];
+  longint source_transfer_cycle [STREAMS];
   logic [47:0] config_backlog [$];
   int config_spacing;
 
@@ -126,6 +127,7 @@ module chest_tb;
   int open_seq;
   int open_streams_left;
   int trailers_seen;
+  int occasions_withdrawn;
   longint beats_seen;
   real limit_scale;
 
@@ -168,6 +170,9 @@ module chest_tb;
   longint stream0_at_trailer [int];
   logic [15:0] recent_tags [$];
   bit stalls_on;
+  bit aborted [int];
+  string rate_case [int];
+  longint commit_cycle [int];
 
   // the verdict is printed once, and nothing follows it
   function automatic void verdict();
@@ -243,6 +248,7 @@ module chest_tb;
     source_beat_t beat = source_queue[stream].pop_front();
     source_transfers[stream]++;
     source_transfer_time[stream] = $realtime;
+    source_transfer_cycle[stream] = core_cycle;
     if (beat.first && !first_cycle.exists(int'(beat.tag))) first_cycle[int'(beat.tag)] = core_cycle;
     if (!beat.user && beat.tag != 16'(NO_OCCASION)) count_sample(stream, int'(beat.tag));
   endfunction
@@ -284,7 +290,8 @@ module chest_tb;
         offering = 0;
       end
       if (!offering && fft_rst_n && source_queue[stream].size() > 0 && $realtime >= source_resume[stream]
-          && int'(source_queue[stream][0].gate) <= trailers_seen && $urandom_range(99) < source_rate[stream])
+          && int'(source_queue[stream][0].gate) <= trailers_seen + occasions_withdrawn
+          && $urandom_range(99) < source_rate[stream])
         offering = 1;
       fft_tvalid[stream] <= offering;
       if (offering) begin
@@ -327,6 +334,7 @@ module chest_tb;
       end
       trailers_seen++;
       trailer_cycle[seq] = core_cycle;
+      aborted[seq] = 1;
       close_occasion(seq);
       $display("occasion %0d aborted at cycle %0d, dropped %0d and %0d, set %0d tag %04x", seq, core_cycle,
                beat.data[15:0], beat.data[31:16], beat.data[48], beat.data[47:32]);
@@ -444,7 +452,7 @@ module chest_tb;
     for (int stream = 0; stream < STREAMS; stream++) push_marker(stream);
   endfunction
 
-  // a dropped beat is held back until the trailer before the one that counts it
+  // a dropped beat is held back until every occasion before the one that counts it has ended
   function automatic void push_config(int stream, logic [7:0] opcode, logic [7:0] address, logic [31:0] data);
     logic [47:0] word = config_word(opcode, address, data);
     int gate = 0;
@@ -758,6 +766,7 @@ module chest_tb;
     expected.delete();
     expected_seq.delete();
     trailers_seen = next_seq;
+    occasions_withdrawn = 0;
     forgotten_below = next_seq;
     occasion_started.delete();
     open_seq = -1;
@@ -830,27 +839,111 @@ module chest_tb;
     end
   endfunction
 
-  // run 1 with review case R1: 273 PRBs and eight layers, then 64 PRBs and four layers, then 5 PRBs,
-  // then 273 PRBs of Zadoff-Chu
+  // The first sample beat goes delay core_clk cycles after the commit's transfer on stream 0, on every
+  // stream at once, so that the occasion's reference is still being generated when it arrives.
+  task automatic push_after_commit(chest_occasion occasion, int first, int stop, int delay, string name);
+    longint commit;
+    wait_sources(0, 0, 20000, {"commit before ", name});
+    commit = source_transfer_cycle[0];
+    if (!model.pending) fail({"bench: no set pending before ", name});
+    // the source offers on the next fft_clk edge, and the beat is transferred on the one after
+    while (core_cycle < commit + delay - 2) @(posedge core_clk);
+    push_samples(occasion, first, stop);
+    commit_cycle[occasion.trailer_number] = commit;
+    rate_case[occasion.trailer_number] = name;
+  endtask
+
+  // 273 PRBs, eight layers, and Zadoff-Chu steps that use every reference index
+  function automatic chest_set rate_settings(bit zc, bit low_papr);
+    chest_set settings = random_settings(273, 8, zc, low_papr, 16);
+    // q / 1637, the largest prime below the band's 1638 reference indices
+    for (int symbol = 0; symbol < 2; symbol++)
+      settings.regs[REG_ZC_QSTEP + symbol] = 32'((64'($urandom_range(1, 1636)) << 32) / 1637);
+    return settings;
+  endfunction
+
+  // Every 273-PRB eight-layer occasion of the run must end within 80,000 cycles of its first sample beat
+  // on stream 0, and the figure is the slowest of them.
+  function automatic void report_rate();
+    longint slowest = -1;
+    foreach (rate_case[seq]) begin
+      longint cycles;
+      if (!first_cycle.exists(seq) || !trailer_cycle.exists(seq) || aborted.exists(seq)) begin
+        fail($sformatf("%s: occasion %0d did not run to a normal trailer", rate_case[seq], seq));
+        continue;
+      end
+      cycles = trailer_cycle[seq] - first_cycle[seq];
+      if (commit_cycle.exists(seq)) begin
+        longint gap = first_cycle[seq] - commit_cycle[seq];
+        $display("%s: first sample beat %0d cycles after the COMMIT", rate_case[seq], gap);
+        if (gap < 49 || gap > 51)
+          fail($sformatf("bench: %s started %0d cycles after the COMMIT, not 50", rate_case[seq], gap));
+      end
+      $display("%s: occasion %0d took %0d cycles", rate_case[seq], seq, cycles);
+      if (cycles > 80000)
+        fail($sformatf("%s: occasion %0d took %0d cycles, more than 80000", rate_case[seq], seq, cycles));
+      if (cycles > slowest) slowest = cycles;
+    end
+    if (slowest < 0) fail("no figure for occasion_cycles");
+    else $display("FIGURE occasion_cycles %0d", slowest);
+  endfunction
+
+  // the rate cases and run 1 with review case R1: two back-to-back 273-PRB eight-layer Zadoff-Chu
+  // occasions; 273 PRBs and eight layers of Gold, then 64 PRBs and four layers, then 5 PRBs, then 273 PRBs
+  // of Zadoff-Chu; after a core reset, 273 PRBs and eight layers of Gold with the next set written during it
   task automatic test_full();
+    chest_set zc_first = rate_settings(1, 0);
+    chest_set zc_second = rate_settings(1, 0);
     chest_set first_set = random_settings(273, 8, 0, 0, 16);
     chest_set second_set = random_settings(64, 4, 0, 0, 6);
     chest_set third_set = random_settings(5, 3, 0, 1, 4);
     chest_set fourth_set = random_settings(273, 5, 1, 0, 16);
-    chest_occasion first = new_occasion(273, 2048);
-    chest_occasion second = new_occasion(64, 2048);
-    chest_occasion third = new_occasion(5, 1024);
-    chest_occasion fourth = new_occasion(273, 2048);
+    chest_set gold_far = rate_settings(0, 1);
+    chest_set behind_gold;
+    chest_occasion zc_alone = new_occasion(273, 2048);
+    chest_occasion zc_behind = new_occasion(273, 2048);
+    chest_occasion first;
+    chest_occasion second;
+    chest_occasion third;
+    chest_occasion fourth;
+    chest_occasion gold;
+    chest_occasion after_gold;
+    int classes;
+    int set_beats;
+    longint commit_index;
 
-    // q / 1637, the largest prime below the band's 1638 reference indices
+    // rate case A: Zadoff-Chu 50 cycles after its commit, and a second one right behind it
+    power_on();
+    config_spacing = 3;
+    queue_settings(zc_first, 0, 1);
+    queue_commit();
+    drain_backlog();
+    push_after_commit(zc_alone, 0, zc_alone.subcarriers, 50, "rate case A, Zadoff-Chu after its commit");
+    queue_settings(zc_second, 0, 1);
+    queue_commit();
+    push_samples(zc_alone, zc_alone.subcarriers, PASSES * zc_alone.subcarriers);
+    drain_backlog();
+    if (!model.pending) fail("bench: the second Zadoff-Chu set is not pending at its occasion");
+    push_occasion(zc_behind);
+    rate_case[zc_behind.trailer_number] = "Zadoff-Chu right behind Zadoff-Chu";
+    wait_done(200000, "Zadoff-Chu occasions");
+    if (!first_cycle.exists(zc_behind.trailer_number) || !trailer_cycle.exists(zc_alone.trailer_number)
+        || first_cycle[zc_behind.trailer_number] >= trailer_cycle[zc_alone.trailer_number])
+      fail("bench: the second Zadoff-Chu occasion started after the first one's trailer");
+    zc_alone = null;
+    zc_behind = null;
+
+    first = new_occasion(273, 2048);
+    second = new_occasion(64, 2048);
+    third = new_occasion(5, 1024);
+    fourth = new_occasion(273, 2048);
     for (int symbol = 0; symbol < 2; symbol++)
       fourth_set.regs[REG_ZC_QSTEP + symbol] = 32'((64'($urandom_range(1, 1636)) << 32) / 1637);
-    power_on();
     queue_settings(first_set, 1, 1);
     queue_commit();
     drain_backlog();
-    config_spacing = 3;
     push_samples(first, 0, first.subcarriers);
+    rate_case[first.trailer_number] = "Gold behind its full set of all 256 rows";
     queue_settings(second_set, 0, 1);
     queue_commit();
     push_samples(first, first.subcarriers, PASSES * first.subcarriers);
@@ -867,7 +960,45 @@ module chest_tb;
     drain_backlog();
     push_occasion(fourth);
     wait_done(250000, "occasions");
-    report_cycles("occasion_cycles", first.trailer_number, first.trailer_number, 80000);
+    first = null;
+    fourth = null;
+
+    // rate case B: Gold with LOW_PAPR and REF_OFFSET 4095 after a core reset, 50 cycles after its commit,
+    // and the next occasion's full set in one burst after the 1,000th sample beat
+    set_resets(0, 1);
+    forget_after_core_reset();
+    restart_sources(0, 0, 0);
+    #(RESET_MIN_NS);
+    set_resets(1, 1);
+    gold_far.regs[REG_REF_OFFSET] = 32'hFFF;
+    gold = new_occasion(273, 2048);
+    queue_settings(gold_far, 0, 1);
+    queue_commit();
+    drain_backlog();
+    push_after_commit(gold, 0, 1000, 50, "rate case B, Gold with LOW_PAPR and REF_OFFSET 4095");
+
+    // the next set's classes are exactly 6 or 7, which gives 237 or 269 beats
+    classes = $urandom_range(6, 7);
+    behind_gold = random_settings(4, 8, 0, 0, classes);
+    for (int layer = 0; layer < LAYERS_MAX; layer++)
+      behind_gold.regs[REG_CLASS_SEG + 4 * layer] = segment($urandom_range(0, 1023), layer % classes);
+    queue_settings(behind_gold, 0, 1);
+    queue_commit();
+    set_beats = config_backlog.size();
+    if (set_beats < 210 || set_beats > 300)
+      fail($sformatf("bench: the next set has %0d beats, not 210 to 300", set_beats));
+    drain_backlog();
+    commit_index = source_transfers[0] + source_queue[0].size();
+    push_samples(gold, 1000, PASSES * gold.subcarriers);
+    if (!model.pending || drops_stream0.exists(gold.trailer_number))
+      fail("bench: the next set was not written and committed during the Gold rate case");
+    after_gold = new_occasion(4, 2048);
+    push_occasion(after_gold);
+    wait_done(200000, "Gold rate case");
+    if (stream0_at_trailer[gold.trailer_number] < commit_index)
+      fail("bench: the next set's COMMIT came after the Gold rate case's trailer");
+    $display("rate case B: next set of %0d beats written after the 1,000th sample beat", set_beats);
+    report_rate();
     finish_test();
   endtask
 
@@ -1460,6 +1591,24 @@ module chest_tb;
     push_occasion(occasion);
   endfunction
 
+  // writes behind a commit on stream 0 and configuration beats on the other streams, all dropped and
+  // counted in the next occasion's trailer; the writes would change the pending set if they were executed
+  function automatic void push_drops(int stream0_count);
+    logic [7:0] addresses [4] = '{REG_OCC, REG_PORT_MAP, REG_CFG_TAG, REG_CLASS_SEG};
+    if (!model.pending) fail("bench: no set pending for the dropped writes");
+    for (int count = 0; count < stream0_count; count++)
+      push_config(0, OP_REG_WRITE, addresses[$urandom_range(0, 3)], $urandom);
+    for (int stream = 1; stream < STREAMS; stream++) begin
+      int count = $urandom_range(1, 3);
+      for (int index = 0; index < count; index++) push_config(stream, 8'($urandom_range(0, 5)), 8'($urandom), $urandom);
+    end
+  endfunction
+
+  function automatic string drop_text(int seq);
+    return $sformatf("%0d and %0d", drops_stream0.exists(seq) ? drops_stream0[seq] : 0,
+                     drops_others.exists(seq) ? drops_others[seq] : 0);
+  endfunction
+
   // the same registers and rows in both sets, so that later occasions need only a tag and a commit
   function automatic void settings_in_both(chest_set settings, chest_occasion first);
     settings.regs[REG_CFG_TAG] = fresh_tag();
@@ -1672,6 +1821,7 @@ module chest_tb;
         expected_seq.delete(index);
       end
     end
+    occasions_withdrawn++;
     close_occasion(seq);
   endfunction
 
@@ -1734,7 +1884,10 @@ module chest_tb;
       longint start_cycle = core_cycle;
       if (expected.size() != 0) fail("bench: output beats still expected before a sweep step");
       hold_after_beats = start + data_beats - 1;
-      push_tagged(occasion);
+      push_config(0, OP_REG_WRITE, REG_CFG_TAG, fresh_tag());
+      push_config(0, OP_COMMIT, 8'h00, 32'h0);
+      push_drops($urandom_range(1, 12));
+      push_occasion(occasion);
       while (beats_seen < start + data_beats - STREAMS * 2 + 1) begin
         @(negedge core_clk);
         if (core_cycle - start_cycle > 5000) fail_now($sformatf("bench: sweep step %0d not reached", offset));
@@ -1747,12 +1900,65 @@ module chest_tb;
       hold_after_beats = 64'h7FFF_FFFF_FFFF_FFFF;
       wait_done(10000, "occasion after a sweep step");
       sent.push_back(beats_seen - start - 1);
-      $display("sweep offset %0d: %0d of %0d data beats of occasion %0d sent", offset, sent[offset], data_beats,
-               occasion.trailer_number);
+      $display("sweep offset %0d: %0d of %0d data beats of occasion %0d sent, %s beats dropped before it", offset,
+               sent[offset], data_beats, occasion.trailer_number, drop_text(occasion.trailer_number));
+      if (!aborted.exists(occasion.trailer_number))
+        fail($sformatf("bench: sweep step %0d ended without an abort trailer", offset));
       if (sent[offset] == data_beats && first_full < 0) first_full = offset;
     end
     if (first_full < 1 || first_full > sent.size() - 3)
       fail("bench: the sweep does not reach from a cut occasion to a trailer in the skid register");
+
+    // nothing dropped since the last abort trailer
+    push_tagged(new_occasion(1, 2048));
+    wait_done(5000, "occasion after the sweep");
+  endtask
+
+  // An occasion with drops counted before it holds its last data beat at the output, so that its normal
+  // trailer is built behind that beat, and an FFT reset of minimum length replaces that trailer with an
+  // abort trailer, which must count the drops. Nothing is dropped before the occasion after it.
+  task automatic abort_built_trailer(chest_set narrow);
+    chest_occasion held = new_occasion(1, 2048);
+    chest_occasion after = new_occasion(1, 2048);
+    int data_beats = PASSES * STREAMS * held.bin_count;
+    int left = 0;
+    longint start;
+    int seq;
+    if (expected.size() != 0) fail("bench: output beats still expected before the built-trailer abort");
+    narrow.regs[REG_CFG_TAG] = fresh_tag();
+    queue_settings(narrow, 0, 1);
+    queue_commit();
+    drain_backlog();
+    push_drops(12);
+    hold_after_beats = beats_seen + data_beats - 1;
+    push_occasion(held);
+    seq = held.trailer_number;
+    start = core_cycle;
+    while (beats_seen < hold_after_beats || !det_tvalid) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 5000) fail_now("bench: the held last data beat was not reached");
+    end
+
+    // time for the trailer behind the held beat to be built
+    wait_cycles(64);
+    foreach (expected_seq[index]) left += (expected_seq[index] == seq);
+    if (left != 2 || !det_tvalid || det_tlast || trailers_seen + occasions_withdrawn != seq)
+      fail($sformatf("bench: at the built-trailer abort %0d beats of occasion %0d left, tvalid %0d tlast %0d", left, seq,
+                     det_tvalid, det_tlast));
+    $display("FFT reset at cycle %0d: last data beat of occasion %0d held, %s beats dropped before it", core_cycle, seq,
+             drop_text(seq));
+    set_resets(1, 0);
+    mark_abort();
+    repeat (4) @(posedge fft_clk);
+    restart_sources(0, 0, 0);
+    push_tagged(after);
+    release_at_minimum();
+    while (core_cycle <= abort_deadline + 16) @(posedge core_clk);
+    hold_after_beats = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_done(10000, "occasion after the built-trailer abort");
+    if (!aborted.exists(seq) || drop_text(seq) != $sformatf("12 and %0d", drops_others[seq]) || drops_others[seq] < 7
+        || aborted.exists(after.trailer_number) || drop_text(after.trailer_number) != "0 and 0")
+      fail("bench: the built-trailer abort case was not reached");
   endtask
 
   task automatic test_tag_abort();
@@ -1766,6 +1972,7 @@ module chest_tb;
     abort_round(192);
     abort_while_owed();
     abort_sweep();
+    abort_built_trailer(narrow);
     finish_test();
   endtask
 
@@ -1785,6 +1992,7 @@ module chest_tb;
     open_seq = -1;
     open_streams_left = 0;
     trailers_seen = 0;
+    occasions_withdrawn = 0;
     beats_seen = 0;
     limit_scale = 1.2;
     core_cycle = 0;
@@ -1821,6 +2029,7 @@ module chest_tb;
       source_resume[stream] = 0;
       source_transfers[stream] = 0;
       source_transfer_time[stream] = 0;
+      source_transfer_cycle[stream] = 0;
       input_stall_run[stream] = 0;
       input_stall_longest[stream] = 0;
     end
@@ -1843,7 +2052,7 @@ module chest_tb;
       begin
         longint limit;
         case (test_name)
-          "full": limit = 400000;
+          "full": limit = 800000;
           "virus": limit = 150000;
           default: limit = 200000;
         endcase
