@@ -154,10 +154,14 @@ module chest_ref_seq (
           end
         end
         WAIT: begin
-          if (~target_zc) begin
-            state <= skip_two ? SKIP_TWO : SKIP_WORD;
-          end else if (memory_free) begin
-            state <= ZC_PREPARE;
+          if (target_zc) begin
+            if (memory_free) begin
+              state <= ZC_PREPARE;
+            end
+          end else if (skip_two) begin
+            state <= SKIP_TWO;
+          end else begin
+            state <= SKIP_WORD;
           end
         end
         ZC_PREPARE: begin
