@@ -483,13 +483,13 @@ clocks.
    * - 16 to 18
      - core_clk
      - the top's own flops
-     - 1,166
+     - 1,218
      - no
    * - 19
      - core_clk
      - the top's own flops
-     - 1,165
-     - yes
+     - 1,216
+     - no
    * - 20
      - fft_clk
      - the top's own flops
@@ -837,26 +837,24 @@ LEF's.
 Functional ECO
 --------------
 
-A change of function is made on the routed top of a release as a patch, so that its
-placement, clock tree and wiring stay as signed off (Design plan, Functional ECO). The
-tile does not change. The recipe, with release 1.2's configuration tag as the example:
+The top of the current release is built by a new run from ``rtl/``, which holds the
+configuration tag. The functional ECO that made the tag on release 1.1's routed top is
+kept in the tree, outside the build and CI, and runs from a checkout of commit
+f3cab9d. Its recipe there:
 
-1. Write the change as patches of ``rtl/`` and of ``tb/`` against the base release
-   (``eco/cfg_tag_rtl.patch``, ``eco/cfg_tag_bench.patch``), and list in a file of its
-   own (``eco/cfg_tag.changed``, regular expressions) the registers of the base whose
-   next state changes. New registers are found by name.
-2. Build the base: ``make handoff`` builds the tile and the top from the tree as it
-   stands, and ``make eco-base`` compares the top's final database and DEF with the
-   release's checksums (``eco/base.sha256``).
+1. The change is a pair of patches of ``rtl/`` and ``tb/`` against the base release
+   (``eco/cfg_tag_rtl.patch``, ``eco/cfg_tag_bench.patch``), and ``eco/cfg_tag.changed``
+   lists, as regular expressions, the registers of the base whose next state changes.
+   New registers are found by name.
+2. ``make handoff`` builds the base from ``rtl/``, and ``make eco-base`` compares the
+   top's final database and DEF with release 1.1's checksums (``eco/base.sha256``).
 3. ``make eco-final eco-gds`` applies the patches to a copy under
-   ``build/chest_top_eco/source``, synthesizes the new RTL, and runs the patch stages
-   on the base's final database. ``make eco-frozen`` copies the patch's list of new and
-   removed cells into ``signoff/chest_top_eco.frozen.toml``.
-4. Sign off with ``signoff run signoff/chest_top_eco.toml``, which compares the
-   patched top with the base under ``[frozen]`` and judges equivalence and the RTL
-   check against the new netlist and RTL.
+   ``build/chest_top_eco/source``, synthesizes the new RTL and runs the patch stages of
+   ``flow/eco/`` on the base's final database. ``make eco-frozen`` writes the patch's
+   new and removed cells into ``signoff/chest_top_eco.frozen.toml``.
+4. ``signoff run signoff/chest_top_eco.toml`` compares the patched top with the base
+   under ``[frozen]`` and judges equivalence and the RTL check against the new netlist
+   and RTL.
 
-The base is built from ``rtl/``, so a checkout without history builds both the base
-and the patched top. A later change is a new pair of patches against the release it
-starts from.
-
+Its first attempt routed clean but missed the slew limit on 9 pins and the core_clk
+insertion by 1.9 ps (run ``eco_signoff_a``).

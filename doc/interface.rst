@@ -171,14 +171,15 @@ dropped and counted.
        w3 (data bits 9:0), w4 (19:10) and w5 (29:20)
    * - 0x04
      - ``COMMIT``
-     - marks the shadow set pending
+     - marks the shadow set pending; its address and data are ignored
    * - others
      -
      - no effect
 
 A write to an address that the register table does not list has no effect. The
 coefficients held by ``COEF_LOW`` stay until the next ``COEF_LOW``, so a row written by
-``COEF_HIGH`` alone takes the last held w0 to w2.
+``COEF_HIGH`` alone takes the last held w0 to w2. A core reset clears the held w0 to w2
+to 0, and an FFT reset keeps them.
 
 Restart marker
 ~~~~~~~~~~~~~~
@@ -315,8 +316,10 @@ and modulo 2^32:
   round(127 sin(2 pi phase / 512)), rounded to the nearest integer.
 
 A Zadoff-Chu occasion fills both reference memories, so it does not overlap the
-occasions before and after it, and its own reference is generated once the occasion
-before it has taken its last sample beat.
+occasions before and after it. Its reference is generated once the occasion before it
+has taken its last sample beat, and its first sample beat is taken once the reference
+word that the beat reads and the word after it are written, without waiting for the
+whole reference.
 
 Estimates
 ---------
@@ -427,8 +430,12 @@ Every occasion ends with one trailer beat, which follows its last data beat.
    * - ``tdata``
      - [15:0] configuration beats dropped on stream 0, [31:16] configuration beats
        dropped on streams 1 to 7, both since the previous trailer or core reset
-       and saturating at 65535; [47:32] ``CFG_TAG`` and [48] index of the set that
-       the occasion used; other bits 0
+       and saturating at 65535. The counts close when the trailer is built, so a
+       beat dropped after the occasion's last sample beat and before its trailer is
+       transferred is counted in its trailer or the next, or, for an occasion of one
+       PRB, also in the trailer before it. An abort trailer that replaces a built
+       normal trailer also counts the beats that trailer counted. [47:32]
+       ``CFG_TAG`` and [48] index of the set that the occasion used; other bits 0
    * - ``tlast``
      - 1
 
@@ -446,12 +453,15 @@ Rate
 ----
 
 Each tile has ``MAC_LANES`` = 4 lanes, and a task takes one lane for six cycles. With
-six or more layers the lanes set the rate, at 48 / ``MAC_LANES`` cycles a bin and
-8 B x ``LAYERS`` x 6 / ``MAC_LANES`` cycles an occasion (78,624 at 273 PRBs and eight
-layers). With five layers or fewer the output sets it, at 64 B cycles an occasion.
+six or more layers the lanes set the rate, at 6 x ``LAYERS`` / ``MAC_LANES`` cycles a
+bin and 8 B x ``LAYERS`` x 6 / ``MAC_LANES`` cycles an occasion (78,624 at 273 PRBs and
+eight layers). With five layers or fewer the output sets it, at 64 B cycles an occasion.
 Each pass adds a window fill of about six bins. A 273-PRB eight-layer occasion must
-finish within 80,000 core_clk cycles from its first sample beat to its trailer, with
-the streams running at the full fft_clk rate and ``m_axis_det_tready`` held at 1.
+finish within 80,000 core_clk cycles from the transfer of its first sample beat on
+stream 0 to the transfer of its trailer, with the streams running at the full fft_clk
+rate and ``m_axis_det_tready`` held at 1. The rates hold for every reference,
+``REF_OFFSET`` and ``LOW_PAPR``, however shortly before the first sample beat the set
+was committed.
 
 When the output stalls, the estimate memories fill (32 bins of every tile), task
 issue stops, the inputs fill, and ``s_axis_fft<t>_tready`` falls. No beat is lost or
@@ -511,10 +521,13 @@ neighbour's clock.
    * - ``fft_rst_n`` alone
      - ``tready`` of every stream is 0 from the third fft_clk edge after the
        assertion; the FIFOs are cleared; an occasion in flight is aborted: its
-       remaining data beats are not sent (a beat already offered is completed) and a
-       trailer with abort = 1 ends it; the configuration sets, including a pending
-       commit, are kept; every stream then discards up to its restart marker, and the
-       next occasion's first sample beat waits until every abort trailer has been built
+       remaining data beats are not sent (a beat already offered is completed, and no
+       data beat is offered for the first time after the fifth core_clk edge after the
+       assertion) and a trailer with abort = 1 ends it; the abort trailers are offered
+       as soon as they are built, also while ``fft_rst_n`` is still low; the
+       configuration sets, including a pending commit, are kept; every stream then
+       discards up to its restart marker, and the next occasion's first sample beat
+       waits until every abort trailer has been built
    * - both together
      - as ``core_rst_n`` alone
 
@@ -527,6 +540,11 @@ trailers follow any beat on offer, in the order in which their occasions started
 each carries its own occasion's tag and set index. Beats discarded before a restart
 marker are not counted as dropped configuration beats.
 
-Each raw reset must be held low for at least 18 fft_clk cycles (24.4 ns, or 25
-core_clk cycles). After the release, ``tready`` rises within 16 fft_clk cycles and the
-first beat that is then transferred is taken normally. The derivation is in the plan.
+Beats that reach the core before the reset acts there are taken, executed, or dropped
+and counted as usual. Those still in the FIFOs when the reset clears them, which can
+include beats transferred at the first three fft_clk edges after the assertion, are
+neither executed nor counted as dropped.
+
+Each raw reset must be held low for at least 18 fft_clk cycles (24.4 ns). After the
+release, ``tready`` rises within 16 fft_clk cycles and the first beat that is then
+transferred is taken normally. The derivation is in the plan.

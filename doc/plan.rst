@@ -327,6 +327,36 @@ coefficient i. Edge 4 puts coefficient 0 and tap 0 into the multiplier's operand
 registers. The multiplier has two stages, and the accumulator is one 28-bit adder with
 its clear mux between two registers.
 
+Reference generation
+~~~~~~~~~~~~~~~~~~~~
+
+``chest_ref_seq`` registers each commit and starts the set's reference in the next
+cycle in which the generator is idle, so a commit that meets a generator still busy
+with the set before it waits. The two reference memories are single-ported, and a read
+and a write of one memory never share a cycle.
+
+* A Gold reference fills the memory of its own set, one word of 16 values for both
+  symbols a cycle, after skipping 1600 + 2 ``REF_OFFSET`` bits of the sequence in
+  2-bit steps for ``REF_OFFSET`` mod 16 and 32-bit steps for the rest. With
+  ``LOW_PAPR`` the two CDM groups share x1 and the skip, each has its own x2, and their
+  words alternate. At 273 PRBs and ``REF_OFFSET`` 4095 this takes 15 + 305 + 2 x 103
+  cycles. The skip writes no memory, so it runs while a Zadoff-Chu occasion still
+  samples, and only the words wait for that occasion's last sample beat. An occasion
+  takes its first sample beat once its Gold reference is complete.
+* A Zadoff-Chu reference fills both memories, seven phases of each symbol a word, one
+  word every seven cycles, and starts once the occasion before has taken its last
+  sample beat. Its occasion takes the first sample beat once the word that the beat
+  reads and the word after it are written. While the generator runs, no take shares a
+  cycle with a write, and each take waits until the word after its own is written,
+  both decided a cycle ahead. The generator makes a phase a cycle and the takes read
+  at most two phases in four cycles, so only the first takes wait for words. A
+  Zadoff-Chu reference whose occasion an FFT reset aborts is left unfinished once a
+  commit waits behind it.
+
+An eight-layer occasion at 273 PRBs therefore waits at most about 530 cycles for its
+reference, against the 1,376 cycles between the lanes' 78,624 and the limit of 80,000
+(interface specification, Rate).
+
 Resets
 ------
 
@@ -642,23 +672,15 @@ counts each tile at the 19.79 mW of the tile's own sign-off, and the SRAMs only 
 their typical-only models and the specification's estimates, so the top's power and
 drop are estimates.
 
-Functional ECO
---------------
-
-A change of function after hand-off is made on the routed top of the release rather
-than by a new run, so that the signed-off placement, clock tree and wiring stay as they
-are and only the touched logic is judged again. The tile does not change. The first
-such change, release 1.2, adds a configuration tag to the trailer.
-
-The change
-~~~~~~~~~~
+Configuration tag and abort trailers
+------------------------------------
 
 ``CFG_TAG`` (address 0x03) is a 16-bit register of each configuration set. The parser
 holds the two tags beside the set registers, written with a data-side enable and a
-synchronous reset, so no clock gate is added. At each occasion's first sample beat the
-index of the set that the occasion binds (the pending set if one is pending, else the
-set in use) and that set's tag, 17 bits, are sampled at the parser and travel east in
-three register stages beside ``start_delay``, the merge's existing three-stage copy of
+synchronous reset, with no clock gate of their own. At each occasion's first sample
+beat the index of the set that the occasion binds (the pending set if one is pending,
+else the set in use) and that set's tag, 17 bits, are taken from the parser and travel
+east in three register stages beside ``start_delay``, the merge's three-stage copy of
 the first beat. They enter a three-entry queue at the east end in the cycle in which
 the merge counts the occasion as open. The trailer mux reads the queue head when a
 trailer is built, and an entry is popped only when a trailer is transferred (tvalid,
@@ -668,86 +690,41 @@ the trailer is built is right because a trailer is built only while no other tra
 waits in the output or skid register: normal trailers are at least 192 data beats
 apart, and an abort trailer is built only when both registers are empty, one at a time.
 The tag path is 138 flops: 32 tags, 51 in the stages, 51 in the queue and 4 of
-pointers. The owed count's path back to the scheduler adds 3.
+pointers. The owed count's path back to the scheduler adds 3. Neither path needs a
+timing exception.
 
 The queue's depth is the bound of three occasions in flight that the interface
-specification derives. Two faults of release 1.1 broke that bound and are fixed with
-the tag:
+specification derives. Two rules of the merge and the scheduler hold that bound across
+an FFT reset:
 
-* An FFT reset behind a stalled detector returned the scheduler's slots while abort
-  trailers were still owed, so new occasions started and up to five were in flight.
-  The merge's two-bit counts then wrapped, and after a second reset occasions got no
-  trailer. The merge now sends ``owed != 0`` back to the scheduler through three
-  register stages, and the scheduler takes no first sample beat while it is set. The
-  synchronized abort lasts at least 24 core_clk cycles, and the scheduler is held in
-  reset for all of it, so it leaves reset with the count already in view. When the
-  count reaches zero the last abort trailer has been built into the empty output
-  register, so at most one aborted occasion is still in flight when new ones start.
-* In the first cycle of an abort, a normal trailer could enter the skid register while
-  the abort cleared it, and its occasion got no trailer. The merge now counts such a
-  trailer back into its open occasions.
+* An FFT reset behind a stalled detector returns the scheduler's slots while abort
+  trailers are still owed. If new occasions started then, up to five would be in
+  flight, the merge's two-bit counts would wrap, and after a second reset occasions
+  would get no trailer. The merge therefore sends ``owed != 0`` back to the scheduler
+  through three register stages, and the scheduler takes no first sample beat while it
+  is set. The synchronized abort lasts at least 24 core_clk cycles, and the scheduler
+  is held in reset for all of it, so it leaves reset with the count already in view.
+  When the count reaches zero the last abort trailer has been built into the empty
+  output register, so at most one aborted occasion is still in flight when new ones
+  start.
+* In the first cycle of an abort, a normal trailer can enter the skid register while
+  the abort clears it. The merge counts such a trailer back into its open occasions,
+  so its occasion is owed an abort trailer.
 
-Every stage of both paths along the spine is a one-cycle hop. The patch places the
-stages beside their loads between the parser and the merge, about 60 um apart, and a
-net longer than 150 um takes repeaters, the spacing that the top's clock tree stage
-sets for its spine buses from their extracted capacitance (``flow/top/cts_repair.tcl``).
-No path of the change needs an exception.
+An abort trailer that replaces a built normal trailer, one in the skid register or one
+entering it in the abort's first cycle, carries that trailer's drop counts. The merge
+adds them back into its running counts, saturating at 65535, in the abort cycle from
+the skid register, or a cycle later for a trailer that entered it then, which keeps
+``m_axis_det_tready`` out of the counters. No trailer is built in either cycle. A
+normal trailer that waits in the skid register when an abort arrives is discarded even
+if the output drains in that cycle, so its occasion gets exactly one trailer.
 
-The patch
-~~~~~~~~~
+Functional ECO
+~~~~~~~~~~~~~~
 
-The base is release 1.1's final top, which ``make`` builds from ``rtl/`` as it stands
-and ``make eco-base`` shows equal to release 1.1's by the checksums of its database and
-DEF (``eco/base.sha256``). The change's RTL and bench are patches in ``eco/`` that make
-applies to a copy of ``rtl/``, ``tb/`` and ``models/`` under
-``build/chest_top_eco/source``. The stages run on the base's final database:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - stage
-     - what it does
-   * - ``1_synth``
-     - the new RTL synthesized as the base was
-   * - ``cones``
-     - the registers that only the new netlist has, and those that
-       ``eco/cfg_tag.changed`` names, with the combinational cells of their fan-in
-       cones back to registers, ports and macros (``flow/eco/cones.py``)
-   * - ``2_patch``
-     - the cones copied into the base, matched to its registers by name, and the cells
-       of the base that then drive nothing removed. It stops on a register that it
-       cannot match
-   * - ``3_place``
-     - the base locked, and the new cells placed in the spine's free rows beside their
-       loads, each new flop inside the span of a leaf of the ungated core_clk tree that
-       has room
-   * - ``4_clock``
-     - each new flop joined to its leaf
-   * - ``5_scan``
-     - each new flop stitched into chains 16 to 19, the top's own core_clk chains, which
-       hold every core_clk flop of the top, after the nearest chain flop of its own
-       leaf
-   * - ``6_repair``
-     - hold buffers and repeaters on the new nets, and new cells sized for setup, with
-       the base's cells and nets kept
-   * - ``7_2_route``
-     - new guides and a new route for the nets of new cells and the nets that lost a
-       pin, every other wire kept
-   * - ``7_3_fill`` to ``final``
-     - the base's fill, extraction, threshold swaps and final stages
-
-Only the ECO's copy of the cones is new logic, and ABC maps the new RTL afresh, so
-every changed register brings its whole cone. The scheduler's start enable brings 596
-cells, most of them copies of logic that the base keeps for its other registers.
-
-Sign-off
-~~~~~~~~
-
-``signoff/chest_top_eco.toml`` judges the patched top with the top's locked limits,
-against the new synthesized netlist (equivalence) and the new RTL (RTL check), and
-keeps every other check of the top. Its ``[frozen]`` table compares the top with the
-base: ports, pins, pin order, outline, placement and clock tree. The new flops, which
-join the clock tree, and the base's cells that the patch removed are listed as
-exceptions. The check counts no other new cell and no filler as a change, and it fails
-on an exception that matches nothing.
+The top is built with the tag from ``rtl/`` by its own run. The functional ECO scripts
+(``flow/eco.mk``, ``flow/eco/``, ``eco/``, ``signoff/chest_top_eco.toml``,
+``designs/chest_top_eco.json``) patch release 1.1's routed top with the configuration
+tag. They are outside the build and CI and run at commit f3cab9d, where ``make
+eco-final`` builds the patched top. The integration notes (Functional ECO) give the
+recipe.
