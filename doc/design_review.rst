@@ -218,7 +218,8 @@ The plan's Functional ECO section was reviewed before the work in the same way (
 E1 to E5). A probe of the bound on occasions in flight, by simulation of release 1.1's
 RTL with monitors inside it, then found rows E6 and E7, and the change with both fixes
 was reviewed again from the requirements, the plan and the interface specification
-alone (rows F1 to F6). Rows whose run has not been made yet say so.
+alone (rows F1 to F6). Rows E3 to E5 concern the ECO's patch of the routed top, whose
+scripts run at commit f3cab9d. The top with the tag is now built by a new run.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +354,86 @@ alone (rows F1 to F6). Rows whose run has not been made yet say so.
        the abort trailer that replaces it counts only from the discarded one. Found by
        reading the merge while writing the bench, not by the review.
      - minor
-     - Not fixed in release 1.2. The interface specification does not say which
-       trailer "the previous trailer" is here.
-     - not covered (Verification, Not checked)
+     - Fixed (row G3): the discarded trailer's counts go back into the running counts,
+       and the interface specification says so in the trailer table.
+     - ``test=tag_abort`` (drops before every step of the reset sweep, and the case of
+       12 dropped beats); the fault ``abort_counts_lost`` fails the bench
+
+Reference timing and abort trailers
+-----------------------------------
+
+Rows G1 to G4 are faults of the top as delivered with the configuration tag, each with a
+bench case that failed before its fix. The changed reference generation (Design plan,
+Reference generation) and the merge's counts were then reviewed from the requirements,
+the plan and the interface specification, and the RTL was read to confirm each case
+(rows G5 and G6). No simulation was part of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - An occasion whose set is pending at its first sample beat waits until the whole
+       reference is written: about 1,640 cycles for a 273-PRB Zadoff-Chu reference,
+       which starts only after the occasion before has taken its last sample beat,
+       and about 850 for Gold with ``LOW_PAPR`` and ``REF_OFFSET`` 4095. Eight-layer
+       273-PRB occasions took 80,480 to 80,536 cycles against 80,000.
+     - serious
+     - A Zadoff-Chu occasion takes its first sample beat once the words that it reads
+       are written, and later takes stay behind the generator. The Gold groups share
+       one skip, which also runs while a Zadoff-Chu occasion samples.
+     - ``test=full`` (rate cases A and B and two Zadoff-Chu occasions back to back,
+       78,891 to 79,755 cycles); the fault ``reference_read_ahead`` fails the bench
+   * - G2
+     - With the first sample beat taken before the reference is complete, a commit of
+       the next set can meet a busy generator, which started only from IDLE, and would
+       be lost.
+     - serious
+     - Every commit is registered and started once the generator is idle.
+     - ``test=full`` (the second Zadoff-Chu occasion's set is committed during the
+       first's generation)
+   * - G3
+     - The merge cleared its counts when a trailer was built, so an abort trailer that
+       replaced a built normal trailer reported 0 and 0 where 12 and 15 beats had
+       been dropped.
+     - moderate
+     - The discarded trailer's counts go back into the running counts, in the abort
+       cycle from the skid register, or a cycle later for a trailer that entered it
+       then.
+     - ``test=tag_abort``; the fault ``abort_counts_lost`` fails the bench
+   * - G4
+     - A normal trailer waiting in the skid register at an abort was sent when the
+       output drained in that cycle, and its occasion then got an abort trailer as
+       well, so every later trailer carried a neighbour's tag. Found by a probe of the
+       G3 fix.
+     - serious
+     - Such a trailer is discarded even when the output drains in the abort cycle.
+     - ``test=tag_abort`` (the output released at each of eight edges after the reset
+       with a trailer in the skid register, exactly one trailer each); the fault
+       ``skid_trailer_sent`` fails the bench
+   * - G5
+     - An FFT reset aborts a 273-PRB Zadoff-Chu occasion while its reference is still
+       written, after the next set's commit. The commit waits for the rest of the
+       1,638 cycles and then for its own reference, so the next eight-layer occasion
+       takes about 80,270 to 80,650 cycles (by reading the RTL).
+     - moderate
+     - A Zadoff-Chu reference whose occasion is no longer sampling is left once a
+       commit waits behind it.
+     - ``test=full`` (rate case C: the commit 255 cycles into a 273-PRB Zadoff-Chu
+       occasion, which an FFT reset aborts, then the Gold occasion in 79,384 cycles);
+       the fault ``zadoff_chu_not_abandoned`` fails the bench at 80,726
+   * - G6
+     - The documents said that a Zadoff-Chu occasion's first beat is taken once the
+       values that it reads are written. It also waits for the next word, and a take
+       never shares a cycle with a write.
+     - minor
+     - The plan and the interface specification say so.
+     - ``test=full``
 
 Changes after the review
 ------------------------

@@ -6,16 +6,24 @@ checks every output beat against the reference model ``chest_model_pkg``
 (``tb/chest_model_pkg.sv``). Both were written from :doc:`interface` alone. The model
 computes the Gold and Zadoff-Chu references, the despread, the window with its
 clamping, the position and row, the filter with its rounding and saturation, the output
-order, the trailer and the configuration-set rules in stream 0 order. All stimulus is
-generated in the bench from a seed (``+seed=N``, default 1), so the project keeps no
-test input files.
+order, the trailer and the configuration-set rules in stream 0 order. It keeps each
+occasion's set index and that set's ``CFG_TAG`` from the occasion's first sample beat,
+and every trailer, normal or abort, is compared in full, bits [48:32] included. Every
+generated configuration writes a random tag. The testbench credits each dropped
+configuration beat to the next trailer that reaches the output, and the model builds
+the trailer from the counts that it is given. All stimulus is generated in the bench
+from a seed (``+seed=N``, default 1), so the project keeps no test input files.
 
-The bench drives core_clk from ``+period_ns`` and fft_clk at 1.3563 ns with a phase
-that follows the seed. Each run has a watchdog and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Besides the beats, every run checks the port rules that it can see:
-no transfer while ``tready`` is low, an offered output beat held until taken,
-``tready`` low within three fft_clk edges of either reset and ``m_axis_det_tvalid`` low
-within three core_clk edges of a core reset.
+The bench drives core_clk from ``+period_ns`` and fft_clk at 1.356 ns (a half period of
+0.678 ns) with a phase that follows the seed. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL``, and a watchdog fails it after 800 us (``test=full``), 150 us
+(``test=virus``) or 200 us (the others). Besides the beats, every run checks the port
+rules that it can see: no transfer while ``tready`` is low, an offered output beat held
+until taken, ``tready`` low within three fft_clk edges of either reset,
+``m_axis_det_tvalid`` low within three core_clk edges of a core reset, and at most three
+occasions in flight. An occasion counts as in flight at the ports once 24 of its beats
+have entered every stream, since the input FIFOs hold 8, and until its trailer is
+transferred.
 
 Runs
 ----
@@ -28,11 +36,22 @@ Runs
      - content
      - figure
    * - ``test=full``
-     - 273 PRBs with eight layers, then 64 PRBs with four layers and another port map,
-       then 5 PRBs with low-PAPR, then 273 PRBs of Zadoff-Chu with five layers, which
-       reads every phase word of both reference memories; each next set written and
-       committed during the current occasion
-     - ``occasion_cycles``, first sample beat on stream 0 to the first occasion's
+     - rate case A: a 273-PRB eight-layer Zadoff-Chu occasion (``OCC`` 0x7311) whose
+       samples start 50 cycles after its ``COMMIT``, then a second one right behind it,
+       its set written during the first. Then 273 PRBs with eight layers of Gold behind
+       its full set of all 256 coefficient rows, 64 PRBs with four layers and another
+       port map, 5 PRBs with low-PAPR, and 273 PRBs of Zadoff-Chu with five layers,
+       which reads every phase word of both reference memories, each next set written
+       and committed during the current occasion. After a core reset, rate case B: 273
+       PRBs with eight layers of Gold (``OCC`` 0x7511, ``LOW_PAPR`` 1, ``REF_OFFSET``
+       4095), 50 cycles after its ``COMMIT``, with the next set (237 or 269 beats,
+       ending with ``COMMIT``) written on stream 0 in one burst after the 1,000th
+       sample beat and used by a 4-PRB occasion. Last, rate case C: a 273-PRB
+       Zadoff-Chu occasion starts, a Gold set (``OCC`` 0x7511, ``REF_OFFSET`` 4095, 109
+       beats) is committed within its first 400 cycles, a minimum FFT reset aborts it,
+       and the Gold occasion then runs at the full rate
+     - ``occasion_cycles``, the slowest of the five 273-PRB eight-layer occasions, each
+       from the transfer of its first sample beat on stream 0 to the transfer of its
        trailer, at most 80,000
    * - ``test=virus``
      - the power virus: two back-to-back 64-PRB eight-layer Gold occasions, full-scale
@@ -52,11 +71,15 @@ Runs
      -
    * - ``test=core_reset``
      - core reset alone in mid-traffic, a beat offered in the first cycle after the
-       reset ends, then a full check
+       reset ends, and an occasion on the coefficient bank written before the reset,
+       then a second core reset while a committed set's reference is generated, and a
+       full check
      -
    * - ``test=fft_reset``
-     - FFT reset alone in mid-traffic: abort trailer, configuration kept, a beat in
-       the first cycle after the reset ends, then a full check
+     - FFT reset alone in mid-traffic: abort trailer, a pending commit kept, a beat in
+       the first cycle after the reset ends. Then an FFT reset with no occasion in
+       flight while a committed set's reference is generated (no trailer, the set kept),
+       and one with two occasions in flight, then a full check
      -
    * - ``test=reset_sweep``
      - forty resets of minimum length, alone and together, swept over successive
@@ -72,14 +95,104 @@ Runs
        between a commit and the next occasion, writes held while the shadow set is in
        use, ``COEF_LOW`` and ``COEF_HIGH`` out of pairs, a ``COEF_LOW`` whose row field
        names a row that the next occasion reads and that no ``COEF_HIGH`` follows,
-       unknown opcodes and addresses, a restart marker outside the discard state
+       unknown opcodes and an unknown address (0x0D), a restart marker outside the
+       discard state
      - drop counts in the trailers
+   * - ``test=tag``
+     - thirteen back-to-back 1-PRB one-layer occasions, each with its own tag and
+       commit; tag writes dropped while a set is pending, on stream 0 and stream 5; a
+       tag written to the set that the previous occasion used, after its last task and
+       before its trailer; a core reset with non-zero tags in both sets, after which
+       an occasion without a commit returns set 0 and tag 0; a commit right behind an
+       occasion's first sample beat
+     -
+   * - ``test=tag_stall``
+     - the sequence of ``test=tag`` with random ``m_axis_det_tready`` and low stretches
+       of 50 to 800 cycles, with the output held until three occasions are in flight
+     -
+   * - ``test=tag_abort``
+     - three rounds of three back-to-back 1-PRB occasions on alternating sets with
+       their own tags, the output held on a chosen beat of the oldest, then an FFT
+       reset: on a data beat 24 before its end (three abort trailers), on its last
+       data beat for 64 cycles so that its trailer is built behind it (three abort
+       trailers, the first replacing it), and on its trailer (which completes, then two
+       abort trailers).
+
+       Then an FFT reset with three occasions in flight and the output held, followed
+       by restart markers and two new occasions while the abort trailers are owed, a
+       second FFT reset, two tagged occasions and the output's release. The oldest
+       three must get abort trailers, the two withdrawn occasions none and the last two
+       normal ones.
+
+       Then the drop-count sweep: eight one-occasion steps, each a tag write and
+       ``COMMIT``, 1 to 12 dropped ``REG_WRITE`` beats on stream 0 and 1 to 3 dropped
+       beats on each of streams 1 to 7, with the output held on the occasion's last
+       data beat and ``fft_rst_n`` taken low at core_clk offsets 6 to 13 after the
+       sixteenth data beat from the end. Each step must end with exactly one abort
+       trailer, with its own tag and every beat dropped since the previous trailer on
+       the output, a discarded normal trailer's included. An occasion without drops
+       follows.
+
+       Last, the exact case: a 1-PRB one-layer set, ``COMMIT``, 12 dropped writes on
+       stream 0 and drops on streams 1 to 7, the output held on the occasion's last
+       data beat until its trailer is built, and an FFT reset of exactly 18 fft_clk
+       cycles. The abort trailer must carry all these drops, and the occasion after it
+       0 and 0.
+
+       Then the drain sweep: eight 1-PRB occasions, each with its trailer built in the
+       skid register behind its held last data beat, and ``m_axis_det_tready`` released
+       so that the beat drains at core_clk edge 2 to 9 after the FFT reset's
+       assertion. Each occasion must end with exactly one trailer, an abort trailer
+       wherever the output drains in or after the abort's first cycle.
+     -
+
+A run also fails when its cases are not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - reached when
+   * - ``test=full``
+     - each rate case has a set pending at its first sample beat and ends with a normal
+       trailer; the first sample beat of cases A and B follows the ``COMMIT`` by 49 to
+       51 cycles; the second Zadoff-Chu occasion starts before the first one's
+       trailer; case B's next set is 210 to 300 beats, none of them dropped, and its
+       ``COMMIT`` goes before case B's trailer; case C's ``COMMIT`` comes within 400
+       cycles of the Zadoff-Chu occasion's first sample beat, and that occasion is
+       aborted
+   * - ``test=tag``
+     - stream 1's ``tready`` low for at least 8 cycles (back to back); at least 16
+       stream-0 beats behind the tag write enter before the earlier trailer; both
+       tags non-zero at the core reset
+   * - ``test=tag_stall``
+     - as ``test=tag``, and three occasions in flight at once, counted at the ports
+   * - ``test=tag_abort``
+     - in each round, three trailers owed, the youngest occasion in flight and the
+       planned beat on offer before the reset; for the second reset, no trailer since
+       the first and the same beat held; for the sweep, offsets from one that cuts off
+       the last data beat to at least three that send it; for the exact case, two
+       beats left with the last data beat on offer, counts of 12 and at least 7, and 0
+       and 0 expected for the occasion after it; for the drain sweep, a step that ends
+       with an abort trailer right after one that ends normally
+
+Which sweep offset meets the trailer entering the skid register cannot be seen at the
+ports. A build of the bench with monitors inside the design, which is not kept, showed
+that it is offset 4 on seed 1 and that no first sample beat is taken while abort
+trailers are owed. The sweep sends 189, 190 and 191 data beats at its first three
+offsets and 192 at the other five. The reach check relies on the trailer being built one
+cycle after the last data beat.
 
 Results
 -------
 
-Results of commit 6a16422, built with the same Verilator options as sign-off and run
-with seed 1. The figures are cycle counts, so they hold at any corner.
+Results of commit RESULTS_COMMIT, built with the same Verilator options as sign-off and
+run with seed 1 by ``signoff run signoff/chest_top.toml --only
+lock,design,bench,coverage,mutants,faults -j 6``. Every check passes: design 14 of 14
+items, bench 16 of 16, coverage, mutants (below) and the eight faults. The figures are
+cycle counts, so they hold at any corner. The wall times are Verilator's, with six runs
+in parallel, 14.9 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +203,12 @@ with seed 1. The figures are cycle counts, so they hold at any corner.
      - figure
    * - ``test=full``
      - pass
-     - 3.4 s
-     - occasion_cycles 79,237
+     - 12.0 s
+     - occasion_cycles 79,755
    * - ``test=virus``
      - pass
-     - 1.3 s
-     - virus_cycles 37,703
+     - 1.2 s
+     - virus_cycles 37,658 (896 to 38,554 ns)
    * - ``test=small``
      - pass
      - 0.3 s
@@ -106,27 +219,122 @@ with seed 1. The figures are cycle counts, so they hold at any corner.
      -
    * - ``test=core_reset``
      - pass
-     - 0.3 s
+     - 0.4 s
      -
    * - ``test=fft_reset``
      - pass
-     - 0.5 s
+     - 0.3 s
      -
    * - ``test=reset_sweep``
      - pass
-     - 1.7 s
+     - 1.4 s
      -
    * - ``test=backpressure``
      - pass
-     - 0.7 s
-     - four_layer_cycles 6,470 (64 B = 6,144)
+     - 0.6 s
+     - four_layer_cycles 6,472 (64 B = 6,144)
    * - ``test=config``
      - pass
      - 0.4 s
      -
+   * - ``test=tag``
+     - pass
+     - 0.6 s
+     -
+   * - ``test=tag_stall``
+     - pass
+     - 0.6 s
+     -
+   * - ``test=tag_abort``
+     - pass
+     - 0.5 s
+     -
 
-``fft_reset`` and ``reset_sweep`` also pass with seeds 2 to 9. With seeds 2 to 8,
-``occasion_cycles`` lies between 79,119 and 79,296, about 1% under the limit.
+``test=full`` runs 467 us of simulated time. Its rate cases against the RTL of the top
+as delivered with the tag, where an occasion whose set was pending took its first sample
+beat only once its whole reference was written, show the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 273-PRB eight-layer occasion
+     - before commit 2690bdc
+     - at commit RESULTS_COMMIT
+   * - rate case A, Zadoff-Chu 50 cycles after its ``COMMIT``
+     - 80,483
+     - 78,891
+   * - Zadoff-Chu right behind Zadoff-Chu
+     - 80,536
+     - 78,951
+   * - Gold behind its full set of all 256 rows
+     - 79,237
+     - 79,241
+   * - rate case B, Gold with ``LOW_PAPR`` and ``REF_OFFSET`` 4095
+     - 80,072
+     - 79,755
+   * - rate case C, Gold after an aborted Zadoff-Chu occasion
+     - not run
+     - 79,384
+
+Before the repair, seeds 2 to 4 gave 80,480 to 80,483 for case A and 80,026 to 80,076
+for case B. In ``test=tag_abort`` the sweep reported 0 and 0 drops at offsets 4 to 7,
+and the exact case 0 and 0, on seeds 1 to 4; after it every step reports its drops. Rate
+case C and the drain sweep were added with the repairs of rows G4 and G5 of the design
+review, and fail on their faults below.
+
+Deliberate faults
+-----------------
+
+Each fault is a patch in ``tests/faults/`` that the sign-off faults check applies to a
+copy of the RTL, and the bench must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - caught by
+   * - queue popped when a trailer is built (``tag_pop_on_build.patch``)
+     - ``test=tag_abort``: the abort trailer that replaces the discarded normal
+       trailer carries the next occasion's set and tag
+   * - two-entry queue (``tag_two_entries.patch``)
+     - ``test=tag_stall`` and ``test=tag_abort``: the oldest occasion's trailer
+       carries the youngest's set and tag
+   * - the scheduler starts occasions while abort trailers are owed
+       (``abort_start_not_held.patch``)
+     - ``test=tag_abort``: four, then five occasions in flight, and after the second
+       reset one abort trailer with another occasion's tag and none for the others
+   * - a trailer that enters the skid register in an abort's first cycle is not
+       counted as owed (``abort_skid_trailer_lost.patch``)
+     - ``test=tag_abort``, at the one offset of the sweep that meets the trailer there,
+       by the run's timeout
+   * - while a Zadoff-Chu generator runs, a take waits only for a cycle without a
+       write, not for its word (``reference_read_ahead.patch``)
+     - ``test=full``: rate case A's first beats read words that are not yet written,
+       and its estimates differ from the model
+   * - a discarded normal trailer takes its drop counts with it
+       (``abort_counts_lost.patch``)
+     - ``test=tag_abort``: a sweep step's abort trailer reports 0 and 0 where 12 and
+       13 beats were dropped
+   * - a normal trailer in the skid register at an abort is still sent when the output
+       drains in that cycle, so its occasion gets two trailers
+       (``skid_trailer_sent.patch``)
+     - ``test=tag_abort``: the drain sweep's step that drains the output in the abort's
+       first cycle ends with two trailers
+   * - a Zadoff-Chu reference whose occasion an FFT reset aborted is written to its
+       end, so a held commit waits up to 1,638 cycles
+       (``zadoff_chu_not_abandoned.patch``)
+     - ``test=full``: rate case C takes 80,726 cycles
+
+Other broken versions, not kept as patches, were tried by hand against the twelve runs
+of the functional ECO's bench: the set bit inverted is caught by every run, tags that a
+core reset does not clear by ``test=tag`` and ``test=tag_stall``, a tag read when the
+trailer is built instead of at the first beat by eight runs, and a tag captured two
+cycles late by ``test=tag`` and ``test=tag_stall``. A tag captured one cycle late is
+caught by no run. The set that an occasion binds takes writes again only once it is the
+shadow set, and the nearest event that could change the captured value, a commit right
+behind the first beat, takes effect only two cycles after it, so one cycle late gives
+the same trailers in every case that the ports can build.
 
 Four-state reset simulation
 ---------------------------
@@ -141,7 +349,7 @@ known from the third fft_clk edge and 0 until the release, and 1 within 16 fft_c
 edges after it. The clock gate cell is a four-state model of its own in the test
 folder.
 
-At commit 3a12458 it passes, with ``tready`` up five fft_clk edges after the release.
+At commit 9923c14 it passes, with ``tready`` up five fft_clk edges after the release.
 It fails with a reset of three fft_clk cycles (the FIFO sides never overlap in reset, so
 ``tready`` stays unknown) and on a copy of the RTL whose output valid has no reset.
 It covers both resets together only, with no traffic.
@@ -172,17 +380,20 @@ output is QN). Both clocks come from one source.
      - 2,792 (2,790 for chains 4t + 3)
    * - top, own core_clk flops
      - 16 to 19
-     - 1,166, 1,166, 1,166, 1,165
+     - 1,218, 1,218, 1,218, 1,216
    * - top, own fft_clk flops
      - 20 and 21
      - 1,686, 1,685
 
-On the placed databases of commit fdad5ac every chain passes, in about 9 minutes. The
-first top run failed (chain 16 came out unknown) because a tie net that synthesis had
-named after ``scan_out[16]`` kept that name, so the written netlist tied the port; the
-stitch script now renames it. The simulation fails on a netlist with one SI connection
-cut (``tests/cases/scan_cut_si.sed``), with 64 of 64 bits wrong. It has not run on
-the routed databases in this session.
+The simulation has not yet run on the top built with the configuration tag. The
+results of this section are of release 1.1's top, whose chains 16 to 19 held 1,166,
+1,166, 1,166 and 1,165 flops, the last of them inverted.
+
+On the placed databases of commit fdad5ac every chain passes, in about 9 minutes. A tie
+net that synthesis names after ``scan_out[16]`` would tie that port in the written
+netlist, so the stitch script renames it. The simulation fails on a netlist with one SI
+connection cut (``tests/cases/scan_cut_si.sed``), with 64 of 64 bits wrong. It has not
+run on the routed databases.
 
 Total static drop
 -----------------
@@ -279,7 +490,13 @@ Mutants
 
 The sign-off mutant check passes with three draws, the first two at commit 6a16422 and
 the third with the boundary occasion of ``test=reference``. Survivors are listed with
-the reason that no test catches them.
+the reason that no test catches them. At commit 2690bdc, with the configuration tag and
+the reference and count repairs, the first draw catches 28 of 30, with the two
+survivors of seed 1 below, and 19 of 20 in control logic. The control survivor inverts
+the reset value of ``zc_write`` in ``chest_ref_seq``, so both reference memories take
+one write in the first cycle after a core reset. Every reference is written again after
+its commit before an occasion reads it, and an occasion before the first commit after a
+core reset is left open by the interface specification, so no test can see it.
 
 .. list-table::
    :header-rows: 1
@@ -318,122 +535,20 @@ Zadoff-Chu phase accumulator in the third draw was caught by the boundary occasi
 ``test=reference``. Its symbol 0 has ``ZC_QSTEP`` = 0 and ``ZC_ASTEP`` = 2^22 - 4, so
 theta(m) lies 4m under a rounding boundary at every odd m.
 
-Functional ECO of release 1.2
------------------------------
-
-The patched top's bench is ``tb/`` with ``eco/cfg_tag_bench.patch`` applied, which
-``make eco-source`` writes under ``build/chest_top_eco/source``. The model keeps each
-occasion's set index and that set's ``CFG_TAG`` from its first sample beat, and every
-trailer, normal or abort, is compared in full, bits [48:32] included. Every generated
-configuration writes a random tag, so the nine runs above check tags as well. Two checks
-changed with the specification: a normal trailer already offered when an FFT reset
-comes must complete as a normal trailer, and ``test=config`` writes its unknown address
-to 0x0D, since 0x03 is now ``CFG_TAG``. Three runs are added:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 64 20
-
-   * - run
-     - content
-     - reached when
-   * - ``test=tag``
-     - thirteen back-to-back 1-PRB one-layer occasions, each with its own tag and
-       commit; tag writes dropped while a set is pending, on stream 0 and stream 5; a
-       tag written to the set that the previous occasion used, after its last task and
-       before its trailer; a core reset with non-zero tags in both sets, after which
-       an occasion without a commit returns set 0 and tag 0; a commit right behind an
-       occasion's first sample beat
-     - stream 1's ``tready`` low for at least 8 cycles (back to back); at least 16
-       stream-0 beats behind the tag write enter before the earlier trailer; both
-       tags non-zero at the core reset
-   * - ``test=tag_stall``
-     - the same sequence with random ``m_axis_det_tready`` and low stretches of 50 to
-       800 cycles, with the output held until three occasions are in flight
-     - three occasions in flight at once, counted at the ports
-   * - ``test=tag_abort``
-     - three rounds of three back-to-back 1-PRB occasions on alternating sets with
-       their own tags, the output held on a chosen beat of the oldest, then an FFT
-       reset: on a data beat 24 before its end (three abort trailers), on its last
-       data beat for 64 cycles so that its trailer is built behind it (three abort
-       trailers, the first replacing it), and on its trailer (which completes, then two
-       abort trailers)
-     - three trailers owed, the youngest occasion in flight, and the planned beat on
-       offer before each reset
-
-       It then covers the two reset faults of release 1.1. With three occasions in
-       flight and the output held, an FFT reset is followed by restart markers and two
-       new occasions while the abort trailers are owed, then by a second FFT reset,
-       then by two tagged occasions and the output's release: at most three occasions
-       may ever be in flight, the oldest three must get abort trailers and the last two
-       normal ones. Eight one-occasion steps then hold the output on the occasion's
-       last data beat and take ``fft_rst_n`` low at core_clk offsets 6 to 13 after the
-       sixteenth data beat from the end, and each step must end with exactly one abort
-       trailer carrying its own tag.
-     - for the second reset, no trailer since the first and the same beat held; for the
-       sweep, offsets from one that cuts off the last data beat to at least three that
-       send it
-
-An occasion counts as in flight at the ports once 24 of its beats have entered every
-stream, until its trailer is transferred, and a count above three fails the run.
-
-Sign-off's function checks of ``signoff/chest_top_eco.toml`` at commit 570e3d5 (the
-RTL of commit a4c2f10, the bench of commit 008f439) all pass: design, bench (12 runs,
-``occasion_cycles`` 79,235, ``virus_cycles`` 37,658, ``four_layer_cycles`` 6,472),
-coverage, mutants (28 of 30 and 20 of 20 in control logic, with the two survivors of
-seed 1 above) and faults. The faults are deliberate bugs of the tag queue, each planted
-in a copy:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - fault
-     - caught by
-   * - queue popped when a trailer is built (``tests/faults/tag_pop_on_build.patch``)
-     - ``test=tag_abort``: the abort trailer that replaces the discarded normal
-       trailer carries the next occasion's set and tag
-   * - two-entry queue (``tests/faults/tag_two_entries.patch``)
-     - ``test=tag_stall`` and ``test=tag_abort``: the oldest occasion's trailer
-       carries the youngest's set and tag
-   * - the scheduler starts occasions while abort trailers are owed
-       (``tests/faults/abort_start_not_held.patch``, release 1.1's behaviour)
-     - ``test=tag_abort``: four, then five occasions in flight, and after the second
-       reset one abort trailer with another occasion's tag and none for the others
-   * - a trailer that enters the skid register in an abort's first cycle is not
-       counted (``tests/faults/abort_skid_trailer_lost.patch``, release 1.1's
-       behaviour)
-     - ``test=tag_abort``, at the one offset of the sweep that meets the trailer there,
-       by the run's timeout
-
-The same bugs were also tried by hand, with other broken versions, against all twelve
-runs: the set bit inverted is caught by every run, tags that a core reset does not clear
-by ``test=tag`` and ``test=tag_stall``, a tag read when the trailer is built instead of
-at the first beat by eight runs, and a tag captured two cycles late by ``test=tag`` and
-``test=tag_stall``. A tag captured one cycle late is caught by no run. The set that an
-occasion binds takes writes again only once it is the shadow set, and the nearest event
-that could change the captured value, a commit right behind the first beat, takes
-effect only two cycles after it, so one cycle late gives the same trailers in every
-case that the ports can build.
-
-Which sweep offset meets the trailer entering the skid register cannot be seen at the
-ports. A build of the bench with monitors inside the design, which is not kept, showed
-that it is offset 4 on seed 1 and that no first sample beat is taken while abort
-trailers are owed; on every seed the sweep sent 189, 190 and 191 data beats at its first
-offsets and 192 at the other five. The reach check relies on the trailer being built one
-cycle after the last data beat.
-
 Not checked
 -----------
 
-* The drop counts in an abort trailer that replaces a normal trailer discarded from the
-  skid register. The merge clears its counts when a trailer is built, so such an abort
-  trailer carries the counts since the discarded trailer, and the counts that the
-  discarded trailer held are lost. Every abort case of the bench has zero drops.
-* For the patched top: the sweep of ``test=tag_abort`` holds the output low, without the
-  random stalls of the probe that found the skid fault, and the in-flight count at the
-  ports lags an occasion's start by 24 beats.
-
+* In ``test=tag_abort``, the sweep holds the output low, without random stalls, and
+  which sweep step meets which trailer position is inferred from how many data beats
+  were sent, not seen. The in-flight count at the ports lags an occasion's start by 24
+  beats.
+* Drop counts of an occasion that is withdrawn. If an occasion that has drops counted
+  against it is withdrawn, the testbench does not pass those drops on to the next
+  trailer. No run does this.
+* A configuration beat dropped after an occasion's last sample beat and before its
+  trailer is transferred, where the interface leaves open which trailer counts it. The
+  bench offers a beat that is to be dropped only once every occasion before the one that
+  counts it has ended.
 * Saturation of the drop counters at 65535, which needs too long a run.
 * Saturation of the raw estimate, which no input reaches. Samples are at most 2048 and
   reference parts at most 127 in magnitude, so the four terms of a bin sum to at most

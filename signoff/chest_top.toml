@@ -78,3 +78,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/abort_skid_trailer_lost.patch"
 fails = "bench"
+
+# deliberate faults of the reference reads behind the generator and of the drop counts
+[[fault]]
+patch = "tests/faults/reference_read_ahead.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_counts_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skid_trailer_sent.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/zadoff_chu_not_abandoned.patch"
+fails = "bench"

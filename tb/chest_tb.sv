@@ -173,6 +173,9 @@ module chest_tb;
   bit aborted [int];
   string rate_case [int];
   longint commit_cycle [int];
+  bit trailer_either [int];
+  longint trailer_transfers;
+  longint last_data_cycle;
 
   // the verdict is printed once, and nothing follows it
   function automatic void verdict();
@@ -351,11 +354,12 @@ module chest_tb;
     end else if (abortable.exists(seq) && !beat.last && offer_cycle > abort_deadline) begin
       fail($sformatf("occasion %0d data beat first offered at cycle %0d, after the FFT reset's abort (cycle %0d)",
                      seq, offer_cycle, abort_deadline));
-    end else if (abortable.exists(seq) && beat.last) begin
+    end else if (abortable.exists(seq) && beat.last && !trailer_either.exists(seq)) begin
       fail($sformatf("occasion %0d ended without abort although an FFT reset hit it in flight", seq));
     end
     void'(expected.pop_front());
     void'(expected_seq.pop_front());
+    if (!beat.last) last_data_cycle = core_cycle;
     if (beat.last) begin
       trailers_seen++;
       trailer_cycle[seq] = core_cycle;
@@ -383,6 +387,7 @@ module chest_tb;
         if (!det_tvalid) fail("m_axis_det_tvalid fell before the stalled beat was transferred");
         else if (beat != stall_beat) fail({"stalled beat changed from ", beat_text(stall_beat), " to ", beat_text(beat)});
       end
+      if (transfer && det_tlast) trailer_transfers++;
       if (transfer) accept_output(beat);
       stall_valid = det_tvalid && !det_tready;
       stall_beat = beat;
@@ -908,6 +913,11 @@ module chest_tb;
     chest_occasion fourth;
     chest_occasion gold;
     chest_occasion after_gold;
+    chest_set zc_cut_set = rate_settings(1, 0);
+    chest_set gold_restart_set = random_settings(273, 8, 0, 1, 2);
+    chest_occasion zc_cut;
+    chest_occasion gold_restart;
+    longint commit_transfer;
     int classes;
     int set_beats;
     longint commit_index;
@@ -998,6 +1008,46 @@ module chest_tb;
     if (stream0_at_trailer[gold.trailer_number] < commit_index)
       fail("bench: the next set's COMMIT came after the Gold rate case's trailer");
     $display("rate case B: next set of %0d beats written after the 1,000th sample beat", set_beats);
+    gold = null;
+
+    // rate case C: a Zadoff-Chu occasion takes the next Gold set's COMMIT early and is then aborted by a
+    // minimum-length FFT reset, so its unfinished reference must not hold back the Gold reference
+    zc_cut = new_occasion(273, 2048);
+    gold_restart = new_occasion(273, 2048);
+    gold_restart_set.regs[REG_REF_OFFSET] = 32'hFFF;
+    if (gold_restart_set.regs[REG_OCC] != 32'h7511)
+      fail($sformatf("bench: rate case C has OCC %08x, not 00007511", gold_restart_set.regs[REG_OCC]));
+    queue_settings(zc_cut_set, 0, 1);
+    queue_commit();
+    drain_backlog();
+    push_samples(zc_cut, 0, 32);
+    queue_settings(gold_restart_set, 0, 1);
+    queue_commit();
+    set_beats = config_backlog.size();
+    drain_backlog();
+    commit_index = source_transfers[0] + source_queue[0].size();
+    push_samples(zc_cut, 32, 600);
+    if (!model.pending) fail("bench: the Gold set is not pending during the Zadoff-Chu occasion of rate case C");
+    wait_sources(0, source_transfers[0] + source_queue[0].size() - commit_index, 20000, "rate case C, Gold set's COMMIT");
+    commit_transfer = source_transfer_cycle[0];
+    if (source_transfers[0] != commit_index || !first_cycle.exists(zc_cut.trailer_number))
+      fail_now("bench: rate case C, the COMMIT's transfer was not seen");
+    wait_cycles(40);
+    $display("rate case C: Gold set of %0d beats, COMMIT transferred %0d cycles after the Zadoff-Chu occasion's first sample beat",
+             set_beats, commit_transfer - first_cycle[zc_cut.trailer_number]);
+    if (commit_transfer - first_cycle[zc_cut.trailer_number] > 400)
+      fail("bench: rate case C, the COMMIT came more than 400 cycles into the Zadoff-Chu occasion");
+    if (trailers_seen > zc_cut.trailer_number) fail("bench: rate case C, the Zadoff-Chu occasion ended before the FFT reset");
+    set_resets(1, 0);
+    mark_abort();
+    repeat (4) @(posedge fft_clk);
+    restart_sources(0, 0, 0);
+    open_seq = -1;
+    push_occasion(gold_restart);
+    rate_case[gold_restart.trailer_number] = "rate case C, Gold after an aborted Zadoff-Chu occasion";
+    release_at_minimum();
+    wait_done(200000, "rate case C");
+    if (!aborted.exists(zc_cut.trailer_number)) fail("bench: rate case C, the Zadoff-Chu occasion was not aborted");
     report_rate();
     finish_test();
   endtask
@@ -1961,6 +2011,72 @@ module chest_tb;
       fail("bench: the built-trailer abort case was not reached");
   endtask
 
+  // A 1-PRB occasion holds its last data beat at the output with its normal trailer built behind it
+  // in the skid register, and the output drains at successive core_clk edges after an FFT reset. A
+  // drain before the abort offers the normal trailer, which completes. A drain in the abort's first
+  // cycle is the case to reach: the normal trailer, not yet offered, must give way to an abort
+  // trailer. It is the first offset whose occasion is aborted after one that ended normally.
+  task automatic abort_drain_sweep();
+    bit ended_normally [int];
+    int case_offset = -1;
+    for (int offset = 2; offset <= 9; offset++) begin
+      chest_occasion occasion = new_occasion(1, 2048);
+      int data_beats = PASSES * STREAMS * occasion.bin_count;
+      int left = 0;
+      int seq;
+      longint start_cycle = core_cycle;
+      longint reset_cycle;
+      longint trailers_before;
+      if (expected.size() != 0) fail("bench: output beats still expected before a drain sweep step");
+      hold_after_beats = beats_seen + data_beats - 1;
+      push_tagged(occasion);
+      seq = occasion.trailer_number;
+      trailer_either[seq] = 1;
+      while (beats_seen < hold_after_beats || !det_tvalid) begin
+        @(posedge core_clk);
+        if (core_cycle - start_cycle > 5000) fail_now($sformatf("bench: drain sweep step %0d not reached", offset));
+      end
+
+      // time for the trailer behind the held beat to be built
+      wait_cycles(64);
+      foreach (expected_seq[index]) left += (expected_seq[index] == seq);
+      if (left != 2 || !det_tvalid || det_tlast)
+        fail($sformatf("bench: at drain sweep step %0d, %0d beats of occasion %0d left, tvalid %0d tlast %0d", offset,
+                       left, seq, det_tvalid, det_tlast));
+      trailers_before = trailer_transfers;
+
+      // tready is set at the edge before the drain, so the hold is lifted at the negedge before that
+      @(negedge core_clk);
+      reset_cycle = core_cycle;
+      fork
+        begin
+          while (core_cycle < reset_cycle + offset - 2) @(negedge core_clk);
+          hold_after_beats = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+      join_none
+      start_fft_reset();
+      #(RESET_MIN_NS + 2.0);
+      set_resets(1, 1);
+      while (core_cycle <= abort_deadline + 16) @(posedge core_clk);
+      wait_done(10000, "occasion of a drain sweep step");
+      wait_cycles(40);
+
+      if (last_data_cycle - reset_cycle != offset)
+        fail($sformatf("bench: drain sweep step %0d drained the last data beat at edge %0d after the FFT reset", offset,
+                       last_data_cycle - reset_cycle));
+      if (trailer_transfers - trailers_before != 1)
+        fail($sformatf("drain sweep step %0d: occasion %0d ended with %0d trailers, not exactly one", offset, seq,
+                       trailer_transfers - trailers_before));
+      if (!aborted.exists(seq)) ended_normally[offset] = 1;
+      $display("drain sweep: last data beat drained at edge %0d after the FFT reset, occasion %0d ended with abort %0d",
+               offset, seq, aborted.exists(seq));
+      if (case_offset < 0 && aborted.exists(seq) && ended_normally.exists(offset - 1)) case_offset = offset;
+    end
+    if (case_offset < 0) fail("bench: no drain sweep step drained the output in the abort's first cycle");
+    else $display("drain sweep: the output drained in the abort's first cycle at edge %0d, and only an abort trailer followed",
+                  case_offset);
+  endtask
+
   task automatic test_tag_abort();
     chest_set narrow = random_settings(1, 1, 0, 0, 1);
     power_on();
@@ -1973,6 +2089,7 @@ module chest_tb;
     abort_while_owed();
     abort_sweep();
     abort_built_trailer(narrow);
+    abort_drain_sweep();
     finish_test();
   endtask
 
@@ -2024,6 +2141,8 @@ module chest_tb;
     forgotten_below = 0;
     in_flight_peak = 0;
     stalls_on = 0;
+    trailer_transfers = 0;
+    last_data_cycle = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
       source_rate[stream] = 100;
       source_resume[stream] = 0;
