@@ -18,13 +18,15 @@ The top of release 1.1 after routing (run `top_route_g`, whose databases run
 on both levels and every project check in `make signoff` (run `make_signoff_c`), and
 `signoff run --release` gave SIGNOFF PASS on both. Release 1.1 is still the release.
 
-Release 1.2, a configuration tag in every trailer made as a functional ECO on release 1.1's
-routed top, is not signed off and not released. Its specification, bench, RTL patch and ECO
-stages are in the tree, and the patched top's function checks pass (bench, coverage,
-mutants and the tag path's deliberate faults). Its first attempt routed to 0 markers and
-passes equivalence, the RTL check and slack at every corner, but misses the slew limit on
-9 pins at SS, the clock slew limit on 5 clock pins at TT and the core_clk insertion limit
-by 1.9 ps (run `eco_signoff_a`). The figures in the table below are release 1.1's.
+Release 1.3 adds the configuration tag in every trailer, takes the first sample beat of an
+occasion before its whole reference is written, carries the drop counts of a discarded
+trailer into the abort trailer that replaces it, and gives CI a verdict on every scan
+chain. Its top is laid out by a new run from `rtl/`, and the tile does not change. Its
+function checks pass (bench, coverage, mutants and eight deliberate faults, commit
+20bd531), but its `make signoff` has not finished, so release 1.3 is not signed off.
+Release 1.2, the same tag as a functional ECO on release 1.1's routed top, was never
+signed off and is replaced by release 1.3. Figures in the table below are release 1.1's
+where they name its run.
 
 ## Targets
 
@@ -32,7 +34,7 @@ Each measured figure names the run that made it and that run's commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| occasion, 273 PRBs, 8 layers | at most 80,000 cycles | 79,237 cycles | bench `test=full`, sign-off of `make_signoff_c`, 625ff10 |
+| occasion, 273 PRBs, 8 layers | at most 80,000 cycles | 79,755 cycles, the slowest of five such occasions (Zadoff-Chu and Gold references made right before them) | bench `test=full`, function checks of commit 20bd531 |
 | power virus length | under 40,000 cycles | 37,660 cycles | bench `test=virus`, `make_signoff_c`, 625ff10 |
 | SRAMs active in the virus | every SRAM each cycle | reference 100%, coefficient banks 47.5% and 47.8%, estimate memories 49.0% to 57.1% of cycles, limited by the interface (listed in `signoff/pending`) | `make virus-activity`, commit 278bd9c |
 | bench runs, coverage of lines and branches, mutants | all pass, 90%, 26 of 30 and 14 of 20 in control | pass on both levels | sign-off, `make_signoff_c`, 625ff10 |
@@ -95,9 +97,9 @@ Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the 
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
 `top_hold_b`, `top_route_g` and `top_signoff_g`). The RTL in `rtl/` has been frozen since commit
 fdad5ac, and an RTL change after it needs a reason from a report, a review or a failing
-test, written in its commit. Release 1.2's change is a patch in `eco/` (commit a4c2f10,
-with its reason), applied to a copy, so `rtl/` still builds release 1.1's top as the ECO's
-base.
+test, written in its commit. Release 1.3's RTL changes are in commits bb8797f (the tag
+and the two reset fixes of release 1.2), 2690bdc (reference timing and drop counts) and
+9923c14.
 
 ## Using the repository
 
@@ -107,15 +109,11 @@ OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci`. CI runs it through `.ci/run`, which installs the Debian
 packages that the scripts use and stops when one of the tools is missing. What CI builds and
-judges is described in the integration notes (Checks in CI); since the functional ECO, its
-function checks of the top are those of the patched top (`signoff/chest_top_eco.toml`).
-`make signoff` rebuilds the tile and the base top from a clean checkout to GDS, compares the
-base with release 1.1 (`make eco-base`), runs the functional ECO on it, runs the sign-off
-command on the tile and on the patched top, and then the project's own checks. Run
-`make_signoff_c` of release 1.1 took 6 h 51 min of run time in two parts on a shared machine
-(the tile 2 h 5 min, the top 3 h 13 min, the top's sign-off 69 min, the checks 24 min, with
-the tile's sign-off beside the top's build); the ECO's stages add about 50 minutes (run
-`eco_route_a`). The functional ECO's recipe is in the integration notes (Functional ECO).
+judges is described in the integration notes (Checks in CI). `make signoff` rebuilds the
+tile and the top from a clean checkout to GDS, runs the sign-off command on both levels and
+then the project's own checks. Run `make_signoff_c` of release 1.1 took 6 h 51 min of run
+time in two parts on a shared machine (the tile 2 h 5 min, the top 3 h 13 min, the top's
+sign-off 69 min, the checks 24 min, with the tile's sign-off beside the top's build).
 
 | target | result |
 | --- | --- |
@@ -126,8 +124,13 @@ the tile's sign-off beside the top's build); the ECO's stages add about 50 minut
 | `make scan-shift`, `reset-x`, `views-vs-flat` | scan shift and four-state reset simulations, and the tile's views against flat timing at each tile's pins |
 | `make virus-activity` | the virus's activity (VCD and SAIF) over its power window |
 | `make hold-cells`, `hold-correlation`, `check-handoff-sdc` | the top's hold cells by class, the hold estimate of global route against extraction, and the hand-off constraints read in a plain OpenSTA session |
-| `make eco-base`, `eco-final`, `eco-handoff`, `eco-frozen`, `eco-checks` | the functional ECO: the base compared with release 1.1, the patched top's final database and hand-off views under `build/handoff/chest_top_eco/`, its `[frozen]` exceptions, and its floorplan, SLVT and utilization checks |
+| `make check-floorplan-fault` | the floorplan and scan check on a copy of the tile with broken chains, which must fail on exactly those chains |
 | `make route-markers`, `route-incremental`, `route-edit` | the router's rule check, an incremental route with no edit, and one repeater routed incrementally, on the top's saved databases |
+
+The functional ECO of release 1.2 (`flow/eco.mk`, `flow/eco/`, `eco/`,
+`signoff/chest_top_eco.toml`, `designs/chest_top_eco.json`) is outside the build and CI.
+Its make targets (`eco-base`, `eco-final`, `eco-handoff`, `eco-frozen`, `eco-checks`) run
+from a checkout of commit f3cab9d (integration notes, Functional ECO).
 
 Each stage saves a database under `build/LEVEL/`, which is not part of the repository, and is
 redone when the content of its inputs changes. Placement and routing depend on the thread
@@ -135,20 +138,16 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 
 ## Open items
 
-- Release 1.2 is not signed off. Its first attempt (runs `eco_route_a`, `eco_signoff_a`)
-  misses the slew limit at SS on 9 pins, up to 350.6 ps: long new nets that the repair
-  stage judged on the placement's estimate, and nets of the base that gained the patch's
-  loads and were kept from repair. The leaves that took new flops stayed within 30 sinks
-  but grew in wire, so 5 clock pins reach 60.5 ps of slew at TT (limit 60), the core_clk
-  insertion reaches 596.9 ps (limit 595) and flat hold at FF falls from +6.7 to +2.1 ps.
-  A second attempt with buffers for the new loads of kept nets stopped in the detailed
-  route on two pins without access points (run `eco_route_b`), so its changes are not in
-  the tree. Every changed register brings its whole cone (596
-  cells for the scheduler's start enable), and cutting cones at equal logic of the base
-  by random simulation alone failed equivalence (run `eco_cuts_a`).
-- An abort trailer that replaces a normal trailer discarded from the skid register
-  counts its dropped configuration beats only from the discarded trailer (design review
-  F7); the interface specification does not settle it.
+- Release 1.3 is not signed off: its `make signoff` has not finished.
+- Release 1.2's functional ECO missed the slew limit at SS on 9 pins, the clock slew
+  limit at TT on 5 clock pins and the core_clk insertion by 1.9 ps (runs `eco_route_a`,
+  `eco_signoff_a`), because the leaves and nets of the base that took the patch's loads
+  were judged on estimates. Every changed register brings its whole cone, and cutting
+  cones at equal logic of the base by random simulation alone failed equivalence (run
+  `eco_cuts_a`). Release 1.3 is laid out by a new run instead.
+- A Gold occasion takes its first sample beat only once its whole reference is written,
+  because Gold writes a word every cycle. With `LOW_PAPR` and `REF_OFFSET` 4095 that is
+  526 cycles, which leaves rate case B at 79,755 cycles against 80,000.
 
 - The top's setup margin at SS is +1.6 ps, on its path from `coef_read` into
   `u_ref_seq.target_set` (16.0 ps in release 1.0), and its worst slew at SS is 315.4 ps
