@@ -31,16 +31,17 @@ report_stage 8_eco_before 5
 free_static_ports
 
 # threshold steps
-# SL is the fastest and R the slowest. flops, clock gates and the clock tree
-# keep their cells
-proc swap_candidate {pin} {
+# SL is the fastest and R the slowest. clock gates and the clock tree keep
+# their cells, and flops do too except as drivers of a slew violation, since a
+# scan hop can join two flops far apart
+proc swap_candidate {pin {flops 0}} {
   set name [get_full_name $pin]
   if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
     return ""
   }
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
-  if {[regexp {^(SDF|DFF|ICG)} $master] || [string match clk* [get_full_name $cell]]
+  if {(!$flops && [regexp {^(SDF|DFF)} $master]) || [regexp {^ICG} $master] || [string match clk* [get_full_name $cell]]
       || [string match clock_* [get_full_name $cell]]} {
     return ""
   }
@@ -182,7 +183,7 @@ foreach line [split $report \n] {
       error "eco: slew report line not read: $line"
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
-      set cell [swap_candidate $driver]
+      set cell [swap_candidate $driver 1]
       if {$cell ne "" && [lsearch -exact $drivers $cell] < 0} {
         lappend drivers $cell
       }
