@@ -449,3 +449,13 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - 876 after the second pass
      -
+   * - :doc:`top_route_h`
+     - 9923c14, ECO stage of c366e1c
+     - top
+     - final database of release 1.3's top from a new run (tag, reference timing, drop counts) on the unchanged tile; one slew miss at SS (321.75 ps at ``coef_set/SI``) repaired by a flop threshold swap in the ECO stage; 70 minutes to the hand-off views
+     - +9.2 (flow, extracted; +5.6 at global route)
+     - 0
+     - +9.0 at FF (flow, extracted)
+     - 0
+     - 0 router markers
+     - in run ``make_signoff_d``
