@@ -187,7 +187,7 @@ cycle after the last data beat.
 Results
 -------
 
-Results of commit RESULTS_COMMIT, built with the same Verilator options as sign-off and
+Results of commit 20bd531, built with the same Verilator options as sign-off and
 run with seed 1 by ``signoff run signoff/chest_top.toml --only
 lock,design,bench,coverage,mutants,faults -j 6``. Every check passes: design 14 of 14
 items, bench 16 of 16, coverage, mutants (below) and the eight faults. The figures are
@@ -259,7 +259,7 @@ beat only once its whole reference was written, show the repair:
 
    * - 273-PRB eight-layer occasion
      - before commit 2690bdc
-     - at commit RESULTS_COMMIT
+     - at commit 20bd531
    * - rate case A, Zadoff-Chu 50 cycles after its ``COMMIT``
      - 80,483
      - 78,891
