@@ -195,13 +195,20 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set net_limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_limit : $limit}]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $net_limit} {
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+      set levels [list [[$wire_path cget -layer] getRoutingLevel]]
+      while {[$wire_paths getNextShape $wire_shape]} {
+        lappend levels [[$wire_shape cget -layer] getRoutingLevel]
+      }
+      if {[tcl::mathfunc::max {*}$levels] > $net_limit} {
         lappend high [$net getName]
       }
     }
