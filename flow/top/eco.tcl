@@ -22,10 +22,14 @@ load_stage 7_3_fill.odb
 set_propagated_clock [all_clocks]
 
 # parasitics
-# each corner reads the SPEF on its own
+# each corner reads the SPEF on its own. the constraints are read again on the
+# extracted tree, since their port budgets count from the mean clock arrival
+# taken when they are read
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build/7_3_fill.spef
 }
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 hold_static_ports
 report_stage 8_eco_before 5
 free_static_ports
