@@ -450,12 +450,12 @@ clocks. Overflow is the global-route estimate after placement.
      - 876 after the second pass
      -
    * - :doc:`top_route_h`
-     - 9923c14, ECO stage of c366e1c
+     - 9923c14, ECO stage of c41ec7b
      - top
-     - final database of release 1.3's top from a new run (tag, reference timing, drop counts) on the unchanged tile; one slew miss at SS (321.75 ps at ``coef_set/SI``) repaired by a flop threshold swap in the ECO stage; 70 minutes to the hand-off views
-     - +9.2 (flow, extracted; +5.6 at global route)
+     - final database of release 1.3's top from a new run (tag, reference timing, drop counts) on the unchanged tile; one slew miss at SS (321.75 ps at ``coef_set/SI``) repaired by a flop threshold swap, and a setup miss of 18.4 ps at a port path that the ECO stage saw only once it read the constraints after the SPEF; 70 minutes to the hand-off views
+     - +6.9 (sign-off slack check; +5.6 at global route)
      - 0
-     - +9.0 at FF (flow, extracted)
+     - +9.0 at FF (sign-off slack check)
      - 0
      - 0 router markers
      - in run ``make_signoff_d``

@@ -2,7 +2,8 @@ Top route, run h
 ================
 
 The top of release 1.3, laid out by a new run from ``rtl/`` at commit 9923c14 (the
-configuration tag, the reference timing and the drop counts), on the tile of the same
+configuration tag, the reference timing and the drop counts), with the ECO stage of
+commit c41ec7b, on the tile of the same
 build folder, which is release 1.1's tile rebuilt from its unchanged sources. The folder
 is the clean clone in which run ``make_signoff_d`` then ran, at the pinned thread counts
 (8, 14 for the detailed route). The machine was shared with the function checks of the
@@ -65,8 +66,7 @@ violator's driver, but flops kept their cells there. On the routed database with
 SPEF, the SL cell of the same outline gives 279.1 ps at that pin with 44.5 ps of hold
 slack at its output. Commit c366e1c lets a flop that drives a slew violation take a
 faster threshold, with the hold margin still kept. The stage then made 2 swaps for slew
-(SLVT 89 of 30,723 cells) and the final report shows none over 320 ps. Setup and hold
-were unchanged (+9.2 and +9.0 ps).
+(SLVT 89 of 30,723 cells) and the final report shows none over 320 ps.
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,34 @@ were unchanged (+9.2 and +9.0 ps).
    * - hold cells, tree stage and global route
      - 916 and 1,008
      - 275 and 514
-   * - final setup at SS, the flow's report
+   * - final setup at SS
      - +1.6 ps (sign-off)
-     - +9.2 ps
-   * - final hold at FF, the flow's report
+     - +6.9 ps (sign-off's slack check, commit c41ec7b)
+   * - final hold at FF
      - +7.4 ps (sign-off)
-     - +9.0 ps
+     - +9.0 ps (sign-off's slack check, commit c41ec7b)
+
+Port budgets at the ECO stage
+-----------------------------
+
+A sign-off run of this top at commit c366e1c (its own folder, not kept) failed one
+check, setup at SS::
+
+   FAIL  slack        35 of 36 items passed, 112 s
+         fail setup/func/SS: -0.018358 ns (at least 0), m_axis_det_tready to
+         u_merge.tag_read_index[1]$_SDFFE_PP0P_/D; 2 of 18888 endpoints miss, by 0.03068 ns in all
+
+The path is the tag queue's pop, from the detector's ``tready`` through a hold cell
+(HB4xp67, 166 ps) to the read pointer. The ECO stage and the final report had seen
++9.2 ps there. The constraints take the mean core_clk arrival at the registers as the
+ports' reference when they are read, and the stage read them before the SPEF, so the
+input launched at 500.8 ps in the stage and at 528.3 ps in the sign-off. Commit c41ec7b
+reads the constraints again once the SPEF is in. The stage then saw -15.5 ps before its
+swaps and +9.8 ps after 4 faster thresholds on the path, and the sign-off's slack and
+electrical checks on the new final database passed with setup +6.9 ps at SS and hold
++9.0 ps at FF. The final report (``flow/report.tcl``) and the hand-off views
+(``flow/views.tcl``) still read the constraints before the SPEF, so their port paths
+are up to about 27 ps optimistic against the sign-off's.
 
 The sign-off's figures of this top are in run ``make_signoff_d``.
 
