@@ -9,10 +9,9 @@ port with per-bin Wiener coefficients into one estimate per antenna, bin and lay
 hardened partition placed eight times, and `chest_top`, which holds the tiles, twelve SRAMs
 and the shared logic.
 
-![chest_top after routing](runs/top_route_g.png)
+![chest_top after routing](runs/top_route_h.png)
 
-The top of release 1.1 after routing (run `top_route_g`, whose databases run
-`make_signoff_c` rebuilt byte for byte).
+The top of release 1.3 after routing (run `top_route_h`).
 
 **Status:** release 1.1 is signed off: a clean checkout of commit 625ff10 gave SIGNOFF PASS
 on both levels and every project check in `make signoff` (run `make_signoff_c`), and
@@ -21,12 +20,15 @@ on both levels and every project check in `make signoff` (run `make_signoff_c`),
 Release 1.3 adds the configuration tag in every trailer, takes the first sample beat of an
 occasion before its whole reference is written, carries the drop counts of a discarded
 trailer into the abort trailer that replaces it, and gives CI a verdict on every scan
-chain. Its top is laid out by a new run from `rtl/`, and the tile does not change. Its
-function checks pass (bench, coverage, mutants and eight deliberate faults, commit
-20bd531), but its `make signoff` has not finished, so release 1.3 is not signed off.
-Release 1.2, the same tag as a functional ECO on release 1.1's routed top, was never
-signed off and is replaced by release 1.3. Figures in the table below are release 1.1's
-where they name its run.
+chain. Its top is laid out by a new run from `rtl/` (run `top_route_h`), and the tile does
+not change. Its function checks pass (bench, coverage, mutants and eight deliberate
+faults, commit 20bd531), and the sign-off's slack and slew checks pass on its final top
+(setup +6.9 ps at SS, hold +9.0 ps at FF). `make signoff` from a clean clone of commit
+c41ec7b (run `make_signoff_d`) had not finished when this was written, and `signoff run
+--release` has not run on the top, so **release 1.3 is not signed off**. Release 1.2, the
+same tag as a functional ECO on release 1.1's routed top, was never signed off and is
+replaced by release 1.3. Figures in the table below name their run, and those of release
+1.1 name run `make_signoff_c`.
 
 ## Targets
 
@@ -45,15 +47,15 @@ Each measured figure names the run that made it and that run's commit.
 | tile routing, DRC, LVS | clean | pass (DRC deck on 36 of 120 windows) | sign-off, `make_signoff_c`, 625ff10 |
 | tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, `make_signoff_c`, 625ff10 |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319% (2.23 mV), VSS 0.369% (2.58 mV) | sign-off, `make_signoff_c`, 625ff10 |
-| top setup at SS, routed and extracted | met | +1.6 ps | sign-off, `make_signoff_c`, 625ff10 |
-| top hold at FF | met | +7.4 ps | sign-off, `make_signoff_c`, 625ff10 |
-| top slew | 320 ps | met, worst 315.4 ps at SS | sign-off, `make_signoff_c`, 625ff10 |
+| top setup at SS, routed and extracted | met | +6.9 ps (release 1.1: +1.6 ps) | sign-off's slack check on the final top of c41ec7b, run `top_route_h` |
+| top hold at FF | met | +9.0 ps (release 1.1: +7.4 ps) | sign-off's slack check on the final top of c41ec7b, run `top_route_h` |
+| top slew | 320 ps | met, worst 316 ps at SS (release 1.1: 315.4 ps) | sign-off's electrical check on the final top of c41ec7b, run `top_route_h` |
 | top clock pin slew at TT | 60 ps | met | sign-off, `make_signoff_c`, 625ff10 |
-| top global-route overflow, router markers | none | 0, 0 | overflow in `top_route_g`, 625ff10; markers in the detailed route and the sign-off's routing check, `make_signoff_c`, 625ff10 |
+| top global-route overflow, router markers | none | 0, 0 | overflow and the detailed route's markers in run `top_route_h`, 9923c14 |
 | top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, `make_signoff_c`, 625ff10 |
 | top static IR drop | 2% per rail | VDD 1.33% (9.29 mV), VSS 1.28% (8.94 mV), both estimates | sign-off, `make_signoff_c`, 625ff10 |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | sign-off, `make_signoff_c`, 625ff10 |
-| top cells of its own | about 14,000 (ceiling 28,000) | 24,060 synthesized; 29,451 placed, 5,308.9 um2 | sign-off, `make_signoff_c`, 625ff10 |
+| top cells of its own | about 14,000 (ceiling 28,000) | 25,246 synthesized (release 1.1: 24,060; 29,451 placed, 5,308.9 um2) | run `top_route_h`, 9923c14 |
 | SLVT share | at most 35% per level | tile 1.51%, top 0.01% | `make check-slvt`, `make_signoff_c`, 625ff10 |
 | utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 25.8% | `make check-utilization`, `make_signoff_c`, 625ff10 |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6% (core 111.456 x 89.100 um, die 113.616 x 91.260 um) | `make check-floorplan`, `make_signoff_c`, 625ff10 |
@@ -68,7 +70,7 @@ Each measured figure names the run that made it and that run's commit.
 | four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_c`, 625ff10 |
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_c`, 625ff10 |
 | power under the virus at TT | | tile 19.79 mW, top 255.62 mW with each tile at 19.79 mW (an estimate); the top's own cells 13.78 mW | sign-off, `make_signoff_c`, 625ff10; own cells in run `top_signoff_g` |
-| top hold cells at global route | | 2,261 of 29,446 cells (release 1.0: 7,711) | run `top_route_g`, 625ff10 |
+| top hold cells from the tree stage and global route | | 789: 275 and 514 (release 1.1: 2,261; release 1.0: 7,711) | run `top_route_h`, 9923c14 |
 | sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 29 | `make_signoff_c`, 625ff10 |
 | `make signoff` from a clean checkout | runs to the end | 13 steps passed, 0 open, 0 failed | `make_signoff_c`, 625ff10 |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 | `make_signoff_c`, 625ff10 |
@@ -138,7 +140,15 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 
 ## Open items
 
-- Release 1.3 is not signed off: its `make signoff` has not finished.
+- Release 1.3 is not signed off: its `make signoff` (run `make_signoff_d`) had not
+  finished, and `signoff run --release` has not run on the top.
+- The top's final report (`flow/report.tcl`) and its hand-off views (`flow/views.tcl`)
+  read the constraints before the SPEF, so their port paths count from a mean clock
+  arrival up to about 27 ps early, and read optimistic against the sign-off's. The ECO
+  stage reads them again after the SPEF (run `top_route_h`).
+- `scripts/check_floorplan.tcl` of release 1.3's commit stops on a routed database, since
+  this OpenROAD's `dbWire` has no `getShapes`. `make signoff` and CI judge placement
+  stages only, so they do not reach it; commit 7c4dde9 repairs it.
 - Release 1.2's functional ECO missed the slew limit at SS on 9 pins, the clock slew
   limit at TT on 5 clock pins and the core_clk insertion by 1.9 ps (runs `eco_route_a`,
   `eco_signoff_a`), because the leaves and nets of the base that took the patch's loads
@@ -149,18 +159,18 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   because Gold writes a word every cycle. With `LOW_PAPR` and `REF_OFFSET` 4095 that is
   526 cycles, which leaves rate case B at 79,755 cycles against 80,000.
 
-- The top's setup margin at SS is +1.6 ps, on its path from `coef_read` into
-  `u_ref_seq.target_set` (16.0 ps in release 1.0), and its worst slew at SS is 315.4 ps
-  against 320 ps. The tile's own setup margin at SS is 3.5 ps, in the despread, whose
-  product and cover-sum stages want another pipeline stage.
+- The top's setup margin at SS is +6.9 ps, on the tag queue's pop from
+  `m_axis_det_tready`, and its worst slew at SS is 316 ps against 320 ps. The tile's own
+  setup margin at SS is 3.5 ps, in the despread, whose product and cover-sum stages want
+  another pipeline stage.
 - Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins) come from
   release 1.0's correlation. Release 1.1's correlation by class puts the tile pins' worst
   loss at 31.3 ps against their 15 ps, and the scan SI pins' 99th percentile at 5.1 ps
   (run `top_route_g`); hold at sign-off is +7.4 ps at FF, so no class missed, but the
   margins are not set by class.
 - The top's build took 3 h 13 min in run `make_signoff_c` against 2 h 25 min in release
-  1.0, although global route fell from 52 to 11 minutes: the detailed route took 2 h 29
-  min against 66 minutes, on a shared machine. The cause has not been traced.
+  1.0, on a shared machine; release 1.3's took 70 minutes on another machine (run
+  `top_route_h`). The cause of the difference has not been traced.
 - The router's standalone rule check reads the saved top with 419 markers, all on the
   edges of its own tiles, where the sign-off's routing check finds none (run
   `top_markers_b`). An incremental route ends at 0 markers once the clock tree's
