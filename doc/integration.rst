@@ -569,8 +569,10 @@ Open items
 Release 1.1 is signed off on ``make signoff`` from a clean checkout of commit 625ff10
 (run ``make_signoff_c``): SIGNOFF PASS on both levels and every project check passed,
 then ``signoff run --release`` on both. Release 1.0 (commit 4718ef4, run
-``make_signoff_b``) stays buildable from its commit. The repository keeps no tags, and
-the README's release table names each release by its commit. What remains open:
+``make_signoff_b``) stays buildable from its commit. Release 1.3 (the configuration tag,
+the reference timing and the drop counts, on a new layout of the top) is not yet signed
+off. The repository keeps no tags, and the README's release table names each release by
+its commit. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -580,13 +582,19 @@ the README's release table names each release by its commit. What remains open:
      - figure
      - run
    * - setup margin at SS
-     - +1.6 ps flat and in the top's sign-off, on the top's path from ``coef_read``
-       into ``u_ref_seq.target_set`` (release 1.0: +16.0 ps in the top's sign-off,
-       +3.5 ps flat inside a tile). The worst slew at SS is 315.4 ps of 320 ps
-     - ``make_signoff_c``
+     - release 1.3: +6.9 ps in the sign-off's slack check, on the tag queue's pop from
+       ``m_axis_det_tready`` (release 1.1: +1.6 ps on ``coef_read`` into
+       ``u_ref_seq.target_set``). The worst slew at SS is 316 ps of 320 ps
+     - ``top_route_h``
+   * - port paths in the flow's reports
+     - the final report and the hand-off views read the constraints before the SPEF, so
+       their port budgets count from a mean clock arrival up to about 27 ps early; the
+       ECO stage reads them again after it
+     - ``top_route_h``
    * - hold margin at FF
-     - +6.7 ps flat, +7.4 ps in the top's sign-off (release 1.0: +0.4 and +0.36 ps)
-     - ``make_signoff_c``
+     - release 1.3: +9.0 ps in the sign-off's slack check (release 1.1: +6.7 ps flat,
+       +7.4 ps in the top's sign-off)
+     - ``top_route_h``
    * - global route's hold margins
      - 15 ps, and 25 ps more at the SRAM clock pins, from release 1.0's correlation.
        Release 1.1's correlation by class puts the tile pins' worst loss at 31.3 ps
@@ -598,9 +606,9 @@ the README's release table names each release by its commit. What remains open:
        (``signoff/pending``)
      - ``make virus-activity``
    * - top build time
-     - 3 h 13 min against 2 h 25 min in release 1.0; the detailed route took 2 h 29 min
-       against 66 minutes on a shared machine, not traced
-     - ``make_signoff_c``
+     - 3 h 13 min in release 1.1 against 2 h 25 min in release 1.0, on a shared
+       machine; release 1.3's took 70 minutes on another, not traced
+     - ``make_signoff_c``, ``top_route_h``
    * - metal ECO on a routed level
      - an incremental route with no edit ends at 0 markers on both levels once the
        clock tree's non-default rule is off the kept wires (Metal ECO); no ECO with an
