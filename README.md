@@ -21,14 +21,15 @@ Release 1.3 adds the configuration tag in every trailer, takes the first sample 
 occasion before its whole reference is written, carries the drop counts of a discarded
 trailer into the abort trailer that replaces it, and gives CI a verdict on every scan
 chain. Its top is laid out by a new run from `rtl/` (run `top_route_h`), and the tile does
-not change. Its function checks pass (bench, coverage, mutants and eight deliberate
-faults, commit 20bd531), and the sign-off's slack and slew checks pass on its final top
-(setup +6.9 ps at SS, hold +9.0 ps at FF). `make signoff` from a clean clone of commit
-c41ec7b (run `make_signoff_d`) had not finished when this was written, and `signoff run
---release` has not run on the top, so **release 1.3 is not signed off**. Release 1.2, the
-same tag as a functional ECO on release 1.1's routed top, was never signed off and is
-replaced by release 1.3. Figures in the table below name their run, and those of release
-1.1 name run `make_signoff_c`.
+not change. `make signoff` from a clean clone of commit c41ec7b (run `make_signoff_d`)
+gave SIGNOFF PASS on both levels, and flat timing, the total IR drop and the floorplan,
+SLVT and utilization checks pass, but `make check-clock-tree` fails at SS: the reference
+generator's gated flops reach 617.7 ps of core_clk insertion against 595 ps, the skew is
+137.3 ps against 100 ps and the fft_clk mean lies 45.2 ps after core_clk's against 30 ps
+(`signoff/pending`). **Release 1.3 is not signed off**, and release 1.1 is still the
+release. Release 1.2, the same tag as a functional ECO on release 1.1's routed top, was
+never signed off and is replaced by release 1.3. Figures in the table below name their
+run, and those of release 1.1 name run `make_signoff_c`.
 
 ## Targets
 
@@ -47,13 +48,13 @@ Each measured figure names the run that made it and that run's commit.
 | tile routing, DRC, LVS | clean | pass (DRC deck on 36 of 120 windows) | sign-off, `make_signoff_c`, 625ff10 |
 | tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, `make_signoff_c`, 625ff10 |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319% (2.23 mV), VSS 0.369% (2.58 mV) | sign-off, `make_signoff_c`, 625ff10 |
-| top setup at SS, routed and extracted | met | +6.9 ps (release 1.1: +1.6 ps) | sign-off's slack check on the final top of c41ec7b, run `top_route_h` |
-| top hold at FF | met | +9.0 ps (release 1.1: +7.4 ps) | sign-off's slack check on the final top of c41ec7b, run `top_route_h` |
-| top slew | 320 ps | met, worst 316 ps at SS (release 1.1: 315.4 ps) | sign-off's electrical check on the final top of c41ec7b, run `top_route_h` |
+| top setup at SS, routed and extracted | met | +6.9 ps (release 1.1: +1.6 ps) | sign-off, `make_signoff_d`, c41ec7b |
+| top hold at FF | met | +9.0 ps (release 1.1: +7.4 ps) | sign-off, `make_signoff_d`, c41ec7b |
+| top slew | 320 ps | met, worst 316 ps at SS (release 1.1: 315.4 ps) | sign-off, `make_signoff_d`, c41ec7b |
 | top clock pin slew at TT | 60 ps | met | sign-off, `make_signoff_c`, 625ff10 |
 | top global-route overflow, router markers | none | 0, 0 | overflow and the detailed route's markers in run `top_route_h`, 9923c14 |
 | top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, `make_signoff_c`, 625ff10 |
-| top static IR drop | 2% per rail | VDD 1.33% (9.29 mV), VSS 1.28% (8.94 mV), both estimates | sign-off, `make_signoff_c`, 625ff10 |
+| top static IR drop | 2% per rail | VDD 1.32% (9.24 mV), VSS 1.28% (8.93 mV), both estimates | sign-off, `make_signoff_d`, c41ec7b |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | sign-off, `make_signoff_c`, 625ff10 |
 | top cells of its own | about 14,000 (ceiling 28,000) | 25,246 synthesized (release 1.1: 24,060; 29,451 placed, 5,308.9 um2) | run `top_route_h`, 9923c14 |
 | SLVT share | at most 35% per level | tile 1.51%, top 0.01% | `make check-slvt`, `make_signoff_c`, 625ff10 |
@@ -63,10 +64,10 @@ Each measured figure names the run that made it and that run's commit.
 | channels between tiles | at most 10 um | 5.184 um, no cells | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a`, a578b75 |
 | clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b`, 544fc88 (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | 585.9 ps and 89.0 ps at SS, skew 64.4 ps at FF, flat over every core_clk register after routing | `make check-clock-tree`, `make_signoff_c`, 625ff10 |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | +25.7 ps and 34.7 ps at SS, -10.5 ps and 25.5 ps at FF | `make check-clock-tree`, `make_signoff_c`, 625ff10 |
-| flat timing across the levels | met in both modes at SS and FF | met: func setup +1.6 ps at SS, hold +6.7 ps at FF; shift hold +6.8 ps at FF | `make flat-timing`, `make_signoff_c`, 625ff10 |
-| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.63 mV (VDD, u_tile0), 14.17 mV (VSS, u_tile6); spine 11.61 and 11.17 mV (estimates) | `make check-ir-total`, `make_signoff_c`, 625ff10 |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | **missed**: 617.7 ps and 137.3 ps at SS, skew 93.5 ps at FF (release 1.1: 585.9 and 89.0 ps at SS) | `make check-clock-tree`, `make_signoff_d`, c41ec7b |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | **missed** at SS: +45.2 ps and 26.0 ps; +4.5 ps and 21.1 ps at FF (release 1.1: +25.7 ps at SS) | `make check-clock-tree`, `make_signoff_d`, c41ec7b |
+| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS, hold +6.8 ps at FF; shift setup +459.3 ps at SS | `make flat-timing`, `make_signoff_d`, c41ec7b |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.58 mV (VDD, u_tile0); spine 11.55 and 11.16 mV (estimates) | `make check-ir-total`, `make_signoff_d`, c41ec7b |
 | four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_c`, 625ff10 |
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_c`, 625ff10 |
 | power under the virus at TT | | tile 19.79 mW, top 255.62 mW with each tile at 19.79 mW (an estimate); the top's own cells 13.78 mW | sign-off, `make_signoff_c`, 625ff10; own cells in run `top_signoff_g` |
@@ -140,8 +141,11 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 
 ## Open items
 
-- Release 1.3 is not signed off: its `make signoff` (run `make_signoff_d`) had not
-  finished, and `signoff run --release` has not run on the top.
+- Release 1.3 is not signed off: in its `make signoff` (run `make_signoff_d`) the clock
+  tree check fails at SS on the flops behind the reference generator's clock gate, which
+  now also clocks the second x2 register of each symbol. Neither the top's tree stage nor
+  its reports hold gated branches to the insertion limit. The repair is in the tree stage,
+  with the top laid out again from there.
 - The top's final report (`flow/report.tcl`) and its hand-off views (`flow/views.tcl`)
   read the constraints before the SPEF, so their port paths count from a mean clock
   arrival up to about 27 ps early, and read optimistic against the sign-off's. The ECO
