@@ -29,9 +29,11 @@ below and, for a few minutes, with CI.
    PASS  flat_timing              304 s
    FAIL  clock_tree               177 s
    PASS  ir_total                   9 s
+   PASS  scan_shift               303 s
+   PASS  reset_x                    1 s
+   12 passed, 0 open, 1 failed
 
-``scan_shift`` and ``reset_x`` were still to run when the working session had to stop,
-so the run did not reach its totals line. Release 1.3 is not signed off.
+Release 1.3 is not signed off, because the clock tree check failed.
 
 Both sign-offs pass. The tile's gave release 1.1's figures except those that come from
 the bench (79,755 occasion cycles, 37,658 virus cycles, 19.736 mW). The top's, written
@@ -99,7 +101,8 @@ the build folder, beside ``make signoff``::
    SIGNOFF PASS chest_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
    levels, faults
 
-The tile's record check compared its figures with release 1.1's rows and passed. The
-top's ``--release`` run had passed every check up to ``goals`` (29 checks, DRC included)
-and was running its faults check when the session stopped. A release needs the project
-checks to pass as well, so release 1.3 is not signed off either way.
+   SIGNOFF PASS chest_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Each record check compared its level's figures with release 1.1's rows in
+``runs/signoff.csv`` and passed. A release needs the project checks to pass as well, so
+release 1.3 is not signed off.

@@ -462,7 +462,7 @@ clocks. Overflow is the global-route estimate after placement.
    * - :doc:`make_signoff_d`
      - c41ec7b
      - both
-     - ``make signoff`` for release 1.3 in a clean clone: SIGNOFF PASS on the tile (27 passed) and the top (30 passed), flat timing, IR total, floorplan, SLVT and utilization pass; the clock tree check fails at SS (insertion 617.7 ps, skew 137.3 ps, fft_clk mean +45.2 ps) on the reference generator's gated flops; scan shift and reset-x not reached; tile ``--release`` SIGNOFF PASS (28); not signed off
+     - ``make signoff`` for release 1.3 in a clean clone: SIGNOFF PASS on the tile (27 passed) and the top (30 passed), flat timing, IR total, floorplan, SLVT and utilization pass; the clock tree check fails at SS (insertion 617.7 ps, skew 137.3 ps, fft_clk mean +45.2 ps) on the reference generator's gated flops; scan shift and reset-x pass; 12 passed, 0 open, 1 failed; ``--release`` SIGNOFF PASS on the tile (28) and the top (31); not signed off
      - +6.9 (top), +3.5 (tile)
      - 0
      - +9.0 at FF (top), +6.2 (tile)

@@ -22,8 +22,9 @@ occasion before its whole reference is written, carries the drop counts of a dis
 trailer into the abort trailer that replaces it, and gives CI a verdict on every scan
 chain. Its top is laid out by a new run from `rtl/` (run `top_route_h`), and the tile does
 not change. `make signoff` from a clean clone of commit c41ec7b (run `make_signoff_d`)
-gave SIGNOFF PASS on both levels, and flat timing, the total IR drop and the floorplan,
-SLVT and utilization checks pass, but `make check-clock-tree` fails at SS: the reference
+gave SIGNOFF PASS on both levels, `signoff run --release` gave SIGNOFF PASS on both, and
+every project check but one passes (12 passed, 0 open, 1 failed), but `make
+check-clock-tree` fails at SS: the reference
 generator's gated flops reach 617.7 ps of core_clk insertion against 595 ps, the skew is
 137.3 ps against 100 ps and the fft_clk mean lies 45.2 ps after core_clk's against 30 ps
 (`signoff/pending`). **Release 1.3 is not signed off**, and release 1.1 is still the
@@ -72,9 +73,9 @@ Each measured figure names the run that made it and that run's commit.
 | scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_c`, 625ff10 |
 | power under the virus at TT | | tile 19.79 mW, top 255.62 mW with each tile at 19.79 mW (an estimate); the top's own cells 13.78 mW | sign-off, `make_signoff_c`, 625ff10; own cells in run `top_signoff_g` |
 | top hold cells from the tree stage and global route | | 789: 275 and 514 (release 1.1: 2,261; release 1.0: 7,711) | run `top_route_h`, 9923c14 |
-| sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 29 | `make_signoff_c`, 625ff10 |
-| `make signoff` from a clean checkout | runs to the end | 13 steps passed, 0 open, 0 failed | `make_signoff_c`, 625ff10 |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 30 | `make_signoff_c`, 625ff10 |
+| sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 30 | `make_signoff_d`, c41ec7b |
+| `make signoff` from a clean checkout | runs to the end | 12 steps passed, 0 open, **1 failed** (clock tree) (release 1.1: 13 passed) | `make_signoff_d`, c41ec7b |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 31 | `make_signoff_d`, c41ec7b |
 | CI (`make ci`) | passes | 11 passed, 0 open, 0 failed, in 14 minutes | clean clone of ae9b159, empty HOME (run `ci_a`) |
 
 The top's power and IR drop rest on the SRAMs' estimated power (3.0 and 2.0 mW a macro) and
