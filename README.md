@@ -69,8 +69,8 @@ Each measured figure names the run that made it and that run's commit.
 | fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | **missed** at SS: +45.2 ps and 26.0 ps; +4.5 ps and 21.1 ps at FF (release 1.1: +25.7 ps at SS) | `make check-clock-tree`, `make_signoff_d`, c41ec7b |
 | flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS, hold +6.8 ps at FF; shift setup +459.3 ps at SS | `make flat-timing`, `make_signoff_d`, c41ec7b |
 | static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.58 mV (VDD, u_tile0); spine 11.55 and 11.16 mV (estimates) | `make check-ir-total`, `make_signoff_d`, c41ec7b |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_c`, 625ff10 |
-| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_c`, 625ff10 |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_d`, c41ec7b |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_d`, c41ec7b |
 | power under the virus at TT | | tile 19.79 mW, top 255.62 mW with each tile at 19.79 mW (an estimate); the top's own cells 13.78 mW | sign-off, `make_signoff_c`, 625ff10; own cells in run `top_signoff_g` |
 | top hold cells from the tree stage and global route | | 789: 275 and 514 (release 1.1: 2,261; release 1.0: 7,711) | run `top_route_h`, 9923c14 |
 | sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 30 | `make_signoff_d`, c41ec7b |
@@ -96,6 +96,7 @@ scripts and make targets of the router's markers, which the build does not use.
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 4718ef4 | badaac9 | `make_signoff_b` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 | 1.1 | 625ff10 | dd16357 | `make_signoff_c` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
+| 1.3, not signed off | c41ec7b | | `make_signoff_d` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 12 steps passed, 0 open, 1 failed (`clock_tree`) |
 
 Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the top's cell
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
