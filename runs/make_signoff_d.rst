@@ -106,3 +106,14 @@ the build folder, beside ``make signoff``::
 Each record check compared its level's figures with release 1.1's rows in
 ``runs/signoff.csv`` and passed. A release needs the project checks to pass as well, so
 release 1.3 is not signed off.
+
+Static IR drop
+--------------
+
+The top under the virus at TT, drawn by ``scripts/ir_map.py`` from the top sign-off's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, blue for no drop and red for the net's
+worst (9.24 mV at ``u_est_mem7``, 8.93 mV at ``u_est_mem2``).
+
+.. image:: make_signoff_d_ir_vdd.png
+
+.. image:: make_signoff_d_ir_vss.png

@@ -469,3 +469,13 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 router markers; pass
      - 5,503.1 um2 of top cells
+   * - :doc:`ci_c`
+     - 7fbaa44, 012a9d4
+     - both
+     - CI from clean clones with an empty HOME, without the functional ECO and with the chain verdict: 12 passed, 0 open, 0 failed on each
+     -
+     -
+     -
+     -
+     - not run
+     -
