@@ -30,8 +30,10 @@ TOP_ENV = DESIGN=chest_top BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) MAX_LAYER=M7 THREAD
   MACRO_LIBS_FF="$(TOP_SRAM_LIBS) $(TOP_TILE_LIB_FF)"
 
 TOP_TILE_REPORT ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ss.txt
-TOP_CTS := flow/platform.tcl flow/top/cts.tcl flow/scan_stitch.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT)
-TOP_CTS_REPAIR := flow/platform.tcl flow/top/cts_repair.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_TILE_REPORT_FF ?= build/chest_tile/reports/$(TILE_VIEW_SOURCE)_ff.txt
+TOP_CTS := flow/platform.tcl flow/top/cts.tcl flow/scan_stitch.tcl flow/top/layer_rc.tcl flow/top/clock_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_REPORT) \
+  $(TOP_TILE_REPORT_FF)
+TOP_CTS_REPAIR := flow/platform.tcl flow/top/cts_repair.tcl flow/top/layer_rc.tcl flow/top/clock_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 TOP_GRT := flow/platform.tcl flow/global_route.tcl flow/top/route.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 TOP_ECO := flow/platform.tcl flow/top/eco.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 
@@ -113,7 +115,8 @@ $(TOP_BUILD)/reports/5_3_report.txt: $(TOP_BUILD)/5_3_report.sha
 $(TOP_BUILD)/6_cts_tree.sha: $(TOP_CTS) $(TOP_BUILD)/5_2_place.odb FORCE
 	$(call stamp,$^,TOP_THREADS TOP_SCAN_CHAINS)
 $(TOP_BUILD)/6_cts_tree.odb: $(TOP_BUILD)/6_cts_tree.sha
-	$(call run,$(TOP_ENV) CORNERS="SS FF" TILE_REPORT=$(TOP_TILE_REPORT) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
+	$(call run,$(TOP_ENV) CORNERS="SS FF" TILE_REPORT=$(TOP_TILE_REPORT) TILE_REPORT_FF=$(TOP_TILE_REPORT_FF) \
+	  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
 	  $(TOP_RUN) flow/top/cts.tcl,$(TOP_BUILD)/logs/6_cts_tree.log)
 $(TOP_BUILD)/6_cts.sha: $(TOP_CTS_REPAIR) $(TOP_BUILD)/6_cts_tree.odb FORCE
 	$(call stamp,$^,TOP_THREADS)

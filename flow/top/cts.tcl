@@ -1,11 +1,11 @@
 source flow/platform.tcl
 source flow/top/layer_rc.tcl
+source flow/top/clock_rc.tcl
 set static_ports {scan_en 0 test_mode 0}
 load_stage 5_2_place.odb
 free_static_ports
-# clock wires take the kit's M5 values: at them the tiles' clock pins came
-# out at 351.8 ps here against 349.6 ps after routing (run top_route_b)
-set_wire_rc -clock -resistance 1.93005e-02 -capacitance 1.71593e-01
+# clock wires take the fitted values of flow/top/layer_rc.tcl
+set_wire_rc -clock {*}$top_clock_wire_rc
 estimate_parasitics -placement
 
 set db [ord::get_db]
@@ -575,16 +575,25 @@ estimate_parasitics -placement
 # the top's registers of each column are delayed to the tiles' own mean
 # insertion behind the same tap, read from the tile's clock tree report, and
 # the fft_clk registers to the core_clk registers' mean
-set tile_insertion ""
-set tile_latest ""
-set handle [open $::env(TILE_REPORT)]
-foreach line [split [read $handle] "\n"] {
-  regexp {^insertion .* mean ([0-9.]+) .* max ([0-9.]+) ps} $line -> tile_insertion tile_latest
+proc tile_report {file} {
+  set handle [open $file]
+  set found {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^insertion +([0-9]+) flops .* mean ([0-9.]+) .* max ([0-9.]+) ps} $line -> count mean max]} {
+      set found [list $count $mean $max]
+    }
+  }
+  close $handle
+  if {$found eq ""} {
+    error "no insertion line with a register count, a mean and a max in $file"
+  }
+  return $found
 }
-close $handle
-if {$tile_insertion eq ""} {
-  error "no insertion line with a mean and a max in $::env(TILE_REPORT)"
-}
+lassign [tile_report $::env(TILE_REPORT)] tile_registers tile_insertion tile_latest
+# the tile's FF report gives late arrivals. with both corners loaded the
+# early arrivals are FF's, which the constraints derate by 0.95 against the
+# late 1.05
+set tile_insertion_ff [expr {[lindex [tile_report $::env(TILE_REPORT_FF)] 1] * 0.95 / 1.05}]
 
 proc root_of {iterm} {
   for {set step 0} {$step < 40} {incr step} {
@@ -609,14 +618,15 @@ proc root_of {iterm} {
   return ""
 }
 
-proc register_arrivals {} {
+# late arrivals are SS's and early ones FF's, since both corners are loaded
+proc register_arrivals {{property arrival_max_rise}} {
   set arrivals [dict create]
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
     set root [root_of $iterm]
     if {$root ne ""} {
-      dict lappend arrivals $root [get_property $pin arrival_max_rise]
+      dict lappend arrivals $root [get_property $pin $property]
     }
   }
   return $arrivals
@@ -674,6 +684,11 @@ proc branch_arrivals {column} {
   return $result
 }
 
+# a delay stage comes out off from the first one's step, since each drives
+# the next one's pin and a longer wire: the fft_clk tree's 12 stages, counted
+# from the first, left it 14.9 ps after its target (run top_route_h). once
+# the counted stages are in, each delayed branch more than half its step
+# from its target loses or gains a stage, for up to three rounds
 proc balance {report branches_of targets_of} {
   # every key's arrivals are read before any stage goes in, since a stage
   # on a net that two columns share changes the other column's arrivals
@@ -682,10 +697,14 @@ proc balance {report branches_of targets_of} {
     dict set arrivals_before $key [{*}$branches_of $key]
   }
   set first [dict create]
+  set latest [dict create]
   foreach key [dict keys $targets_of] {
     set branches [dict get $arrivals_before $key]
     set target [tcl::mathfunc::max {*}[dict values $branches]]
     dict for {branch now} $branches {
+      if {$now == $target} {
+        dict set latest $key $branch
+      }
       if {$target - $now >= 13.0} {
         if {[dict get $targets_of $key $branch] eq "none"} {
           puts $report [format "%s %s: %.1f ps early, with no branch to delay" $key $branch [expr {$target - $now}]]
@@ -697,15 +716,15 @@ proc balance {report branches_of targets_of} {
         dict set first $key $branch $now
       }
     }
-    dict set first $key target $target
   }
   estimate_parasitics -placement
+  set steps [dict create]
   dict for {key entries} $first {
-    set target [dict get $entries target]
     set branches [{*}$branches_of $key]
+    set target [dict get $branches [dict get $latest $key]]
     dict for {branch before} $entries {
-      if {$branch eq "target"} continue
       set step [expr {[dict get $branches $branch] - $before}]
+      dict set steps $key $branch $step
       set count [expr {max(0, round(($target - $before) / $step) - 1)}]
       foreach root [dict get $targets_of $key $branch] {
         add_stages $root $count
@@ -714,26 +733,70 @@ proc balance {report branches_of targets_of} {
     }
   }
   estimate_parasitics -placement
+  for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    dict for {key entries} $steps {
+      set branches [{*}$branches_of $key]
+      set target [dict get $branches [dict get $latest $key]]
+      dict for {branch step} $entries {
+        set off [expr {[dict get $branches $branch] - $target}]
+        if {abs($off) <= $step / 2} continue
+        foreach root [dict get $targets_of $key $branch] {
+          if {$off > 0} {
+            remove_stage $root
+          } else {
+            add_stages $root 1
+          }
+        }
+        set changed 1
+        puts $report [format "%s %s: %.1f ps off %.1f ps, one stage %s (round %d)" $key $branch $off $target \
+          [expr {$off > 0 ? "out" : "in"}] $round]
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
 }
 
-estimate_parasitics -placement
-set targets [dict create]
-foreach column {0 1 2 3} {
-  dict set targets $column [dict create tiles [list tiles$column tiles[expr {$column + 4}]] column column$column \
-    gates gates$column]
-  puts $report "column $column before: [branch_arrivals $column]"
-}
-balance $report branch_arrivals $targets
-foreach column {0 1 2 3} {
-  puts $report "column $column after: [branch_arrivals $column]"
+# the last delay stage in front of a root buffer is taken out
+proc remove_stage {root} {
+  global block
+  set input [[$block findInst clock_$root] findITerm A]
+  set middle [$input getNet]
+  set delay [net_driver $middle]
+  if {$delay eq "" || ![string match clock_${root}_delay* [$delay getName]]} {
+    error "no delay stage in front of clock_$root"
+  }
+  set upstream [[$delay findITerm A] getNet]
+  set middle_name [$middle getName]
+  $input disconnect
+  delete_instance [get_cells [$delay getName]]
+  delete_net [get_nets $middle_name]
+  $input connect $upstream
 }
 
-# clock gates
+# gated branches later than their root
 # the builder meets each gate's clock pin at the same time, so a gate with a
-# small tree below it clocks its flops early: the earliest flops of the top
-# were a column's gated read slots, 59 ps before the tiles' mean (run
-# top_route_b). each gate whose flops' mean lies a stage or more ahead of
-# its column's tiles gets delay stages in front of its clock pin
+# deep tree of its own clocks its flops late: the reference generator's gate
+# drives 423 flops through three levels below it. they were the latest
+# core_clk registers of the die, 617.7 ps at SS against the limit of 595 ps
+# (run make_signoff_d), and on that run's placement they lay 95.5 ps after
+# the other flops of their root in this stage.
+# before the branches are balanced, each gate of a core_clk gates root whose
+# flops' mean lies half a stage (13 ps) or more after the mean of the root's
+# other flops moves its clock pin up the builder's tree, toward the root, to
+# the net where that difference comes nearest to zero. the gain of each net
+# is read at the outputs of the buffers that drive them. the gate stays where
+# it stands
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc gate_of {iterm} {
   for {set step 0} {$step < 40} {incr step} {
     set driver ""
@@ -769,6 +832,66 @@ proc gate_arrivals {} {
   return $arrivals
 }
 
+set root_values [register_arrivals]
+set climbs 0
+dict for {name values} [gate_arrivals] {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set root [root_of $clock_pin]
+  if {![regexp {^gates\d$} $root]} continue
+  set all [dict get $root_values $root]
+  set others [expr {[llength $all] - [llength $values]}]
+  if {$others == 0} continue
+  set other_mean [expr {([tcl::mathop::+ {*}$all] - [tcl::mathop::+ {*}$values]) / double($others)}]
+  set late [expr {[mean $values] - $other_mean}]
+  if {$late < 13.0} continue
+  set net [$clock_pin getNet]
+  set base [get_property [get_pins [[net_driver $net] getName]/Y] arrival_max_rise]
+  set best_net $net
+  set best_gain 0.0
+  set levels 0
+  set best_levels 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set upper [net_driver $net]
+    if {$upper eq ""} break
+    incr levels
+    set gain [expr {$base - [get_property [get_pins [$upper getName]/Y] arrival_max_rise]}]
+    if {abs($late - $gain) < abs($late - $best_gain)} {
+      set best_net $net
+      set best_gain $gain
+      set best_levels $levels
+    }
+  }
+  puts $report [format "gate %s (%s, %d flops): %.1f ps after the root's other flops, %d levels up, %.1f ps gained" \
+    $name $root [llength $values] $late $best_levels $best_gain]
+  if {$best_levels > 0} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    incr climbs
+  }
+}
+puts $report "clock gates moved up their tree: $climbs"
+estimate_parasitics -placement
+set targets [dict create]
+foreach column {0 1 2 3} {
+  dict set targets $column [dict create tiles [list tiles$column tiles[expr {$column + 4}]] column column$column \
+    gates gates$column]
+  puts $report "column $column before: [branch_arrivals $column]"
+}
+balance $report branch_arrivals $targets
+foreach column {0 1 2 3} {
+  puts $report "column $column after: [branch_arrivals $column]"
+}
+
+# clock gates
+# the builder meets each gate's clock pin at the same time, so a gate with a
+# small tree below it clocks its flops early: the earliest flops of the top
+# were a column's gated read slots, 59 ps before the tiles' mean (run
+# top_route_b). each gate whose flops' mean lies a stage or more ahead of
+# its column's tiles gets delay stages in front of its clock pin
 set column_targets [dict create]
 foreach column {0 1 2 3} {
   dict set column_targets gates$column [dict get [branch_arrivals $column] tiles]
@@ -801,15 +924,23 @@ puts $report [format "top core_clk flops: min %.1f  max %.1f ps" [tcl::mathfunc:
   [tcl::mathfunc::max {*}$all_values]]
 
 # fft_clk: its ungated flops to its gated ones, then the whole tree to the
-# core_clk registers' mean
+# mean of every core_clk register, the tiles' included, each tile's at its
+# clock pin plus the tile's mean insertion. the top's core_clk registers
+# alone came out 8.9 ps after that mean (run make_signoff_d). the delay
+# stages are cells and much of the core_clk trunk is wire, so the offset of the
+# two means moves between the corners: +45.2 ps at SS and +4.5 ps at FF in
+# run make_signoff_d, against a limit of 30 ps at each. the tree is
+# therefore delayed until the sum of the SS and FF offsets comes nearest to
+# zero, which leaves them about equal and opposite
 proc fft_arrivals {key} {
   set arrivals [register_arrivals]
   return [dict create root [mean [dict get $arrivals fft_root]] gates [mean [dict get $arrivals fft_gates]]]
 }
 balance $report fft_arrivals [dict create fft [dict create root fft_root gates fft_gates]]
 
-proc core_and_fft {key} {
-  set arrivals [register_arrivals]
+proc core_and_fft_at {property insertion} {
+  global tiles tile_registers
+  set arrivals [register_arrivals $property]
   set core_values {}
   foreach column {0 1 2 3} {
     foreach branch {column gates} {
@@ -818,12 +949,34 @@ proc core_and_fft {key} {
       }
     }
   }
+  set sum [tcl::mathop::+ {*}$core_values]
+  set count [llength $core_values]
+  foreach tile [dict values $tiles] {
+    set pin [get_pins [$tile getName]/core_clk]
+    set sum [expr {$sum + $tile_registers * ([get_property $pin $property] + $insertion)}]
+    incr count $tile_registers
+  }
   set fft_values [concat [dict get $arrivals fft_root] [dict get $arrivals fft_gates]]
-  return [dict create core [mean $core_values] fft [mean $fft_values]]
+  return [list [expr {$sum / $count}] [mean $fft_values]]
 }
-puts $report "fft_clk before: [core_and_fft all]"
+
+proc core_and_fft {key} {
+  global tile_insertion tile_insertion_ff
+  lassign [core_and_fft_at arrival_max_rise $tile_insertion] core_ss fft_ss
+  lassign [core_and_fft_at arrival_min_rise $tile_insertion_ff] core_ff fft_ff
+  return [dict create core [expr {$core_ss + $core_ff}] fft [expr {$fft_ss + $fft_ff}]]
+}
+
+proc fft_offsets {} {
+  global tile_insertion tile_insertion_ff
+  lassign [core_and_fft_at arrival_max_rise $tile_insertion] core_ss fft_ss
+  lassign [core_and_fft_at arrival_min_rise $tile_insertion_ff] core_ff fft_ff
+  return [format "SS core %.1f fft %.1f (%+.1f), FF core %.1f fft %.1f (%+.1f) ps" $core_ss $fft_ss \
+    [expr {$fft_ss - $core_ss}] $core_ff $fft_ff [expr {$fft_ff - $core_ff}]]
+}
+puts $report "fft_clk before: [fft_offsets]"
 balance $report core_and_fft [dict create all [dict create core none fft fft_tap]]
-puts $report "fft_clk after: [core_and_fft all]"
+puts $report "fft_clk after: [fft_offsets]"
 close $report
 puts [exec cat $build/reports/6_cts_balance.txt]
 
@@ -854,15 +1007,6 @@ estimate_parasitics -placement
 set sram_hold_target 45.0
 set sram_setup_target 40.0
 set skew_floor 85.0
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 # the SRAM clock pin that a clock buffer drives
 proc sram_clock_pin {buffer} {

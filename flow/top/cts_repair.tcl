@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/top/layer_rc.tcl
+source flow/top/clock_rc.tcl
 set static_ports {scan_en 0 test_mode 0}
 
 # repair after the tree
@@ -18,7 +19,7 @@ set ::clock_tree_built 1
 load_stage 6_cts_tree.odb
 set_propagated_clock [all_clocks]
 free_static_ports
-set_wire_rc -clock -resistance 1.93005e-02 -capacitance 1.71593e-01
+set_wire_rc -clock {*}$top_clock_wire_rc
 estimate_parasitics -placement
 
 # repeaters on the spine's long nets
