@@ -511,12 +511,40 @@ west along the others, so that every chain starts and ends at its ports on the w
 edge. Buffers that fed the old chains are removed, and timing is then repaired in a
 stage of its own on the saved tree.
 
+The tree builder meets every clock gate's clock pin at the same time, so a gate with a
+deep tree of its own clocks its flops late, and one with a small tree clocks them
+early. Before the balance, a gate whose flops' mean lies half a stage (13 ps) or more
+after the other flops of its root takes its clock from a net higher up the builder's
+tree, the one where the difference comes nearest to zero, each net being timed with the
+gate on it. The reference generator's
+gate drives 423 flops through three levels of its own. Its flops were the latest
+core_clk registers of the die, 617.7 ps at SS against 595 ps (run
+``make_signoff_d``), and its clock now comes from two levels higher, @@GAIN ps earlier
+(run ``top_route_i``).
+
 The three branches of a column are then balanced at SS by delay stages (LVT BUFx4,
 about 26 ps each) ahead of the early ones: a gated branch arrives about 75 ps after an
 ungated one (run ``top_cts_a``), and the tiles add their own mean insertion, which is
-read from the tile's clock tree report. The fft_clk tree is built in the same way from
-its own port, its ungated flops are balanced to its gated ones, and the whole tree is
-then delayed to the mean arrival at the core_clk registers.
+read from the tile's clock tree report. The stages are counted from the first one's
+step, and a branch then left more than half a step from its target loses or gains a
+stage, for up to three rounds. After the balance, each gate whose flops lie a stage or
+more ahead of its column's tiles gets delay stages in front of its clock pin.
+
+The fft_clk tree is built in the same way from its own port, and its ungated flops are
+balanced to its gated ones. The whole tree is then delayed to the mean arrival at
+every core_clk register, the tiles' included, each tile's registers counting at its
+clock pin plus the tile's mean insertion, late at SS and early at FF, from the tile's
+reports. The delay stages are cells and much of the core_clk trunk is wire, so the
+offset of the two means differs between the corners: +45.2 ps at SS and +4.5 ps at FF
+in run ``make_signoff_d``, against 30 ps at each. The stages are therefore set where the
+sum of the SS offset of the late arrivals and the FF offset of the early ones comes
+nearest to zero, where the worse of the two is near its smallest.
+
+The tree is built and balanced on the placement estimate, in which clock wires take a
+resistance of 0.0146 kohm/um and M5's capacitance. The trunk routes on M6 and the trees
+on M4 to M7. On run ``top_route_h``'s routed top this resistance put the tiles' clock
+pins within 4 ps of their extracted arrivals at SS, where M5's put them 17 to 24 ps
+late.
 
 The tree builder's leaves can span up to 71 um whatever its cluster diameter, so a
 leaf whose loads span more than 40 um (width and height) is cut in two at the widest

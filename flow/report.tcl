@@ -7,6 +7,10 @@ load_stage $stage.odb
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
   read_spef $build/final.spef
+} elseif {$design eq "chest_top"} {
+  source flow/top/clock_rc.tcl
+  set_wire_rc -clock {*}$top_clock_wire_rc
+  estimate_parasitics -placement
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -14,25 +18,29 @@ if {$stage eq "final"} {
 report_stage ${stage}_$corner 5
 
 # insertion at the flops
-# late rising arrival at each flop's clock pin. it is counted from the first
-# cell inside the block, so the port's driving cell, which stands in for the
-# top's tree, is left out
+# rising arrival at each flop's clock pin, late and early. it is counted from
+# the first cell inside the block, so the port's driving cell, which stands
+# in for the top's tree, is left out
 set file $build/reports/${stage}_$corner.txt
-set origin 1e9
-foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction==input"] {
-  set origin [expr {min($origin, [get_property $pin arrival_max_rise])}]
-}
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-  lappend arrivals [expr {[get_property $pin arrival_max_rise] - $origin}]
-}
-set arrivals [lsort -real $arrivals]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set handle [open $file a]
-puts $handle [format "first cell    arrival %.1f ps from the port" $origin]
-puts $handle [format "insertion     %d flops  min %.1f  mean %.1f  max %.1f ps  spread %.1f ps" \
-  [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
-  [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+foreach {label property} {"insertion    " arrival_max_rise "early insertion" arrival_min_rise} {
+  set origin 1e9
+  foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction==input"] {
+    set origin [expr {min($origin, [get_property $pin $property])}]
+  }
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    lappend arrivals [expr {[get_property $pin $property] - $origin}]
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$property eq "arrival_max_rise"} {
+    puts $handle [format "first cell    arrival %.1f ps from the port" $origin]
+  }
+  puts $handle [format "%s %d flops  min %.1f  mean %.1f  max %.1f ps  spread %.1f ps" $label \
+    [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
 close $handle
 tee -file $file -append -quiet {report_clock_skew -setup -digits 1}
 tee -file $file -append -quiet {report_clock_skew -hold -digits 1}

@@ -4,7 +4,7 @@ source flow/top/clock_rc.tcl
 set static_ports {scan_en 0 test_mode 0}
 load_stage 5_2_place.odb
 free_static_ports
-# clock wires take the fitted values of flow/top/layer_rc.tcl
+# clock wires take the fitted values of flow/top/clock_rc.tcl
 set_wire_rc -clock {*}$top_clock_wire_rc
 estimate_parasitics -placement
 
@@ -575,25 +575,25 @@ estimate_parasitics -placement
 # the top's registers of each column are delayed to the tiles' own mean
 # insertion behind the same tap, read from the tile's clock tree report, and
 # the fft_clk registers to the core_clk registers' mean
-proc tile_report {file} {
+proc tile_report {file {kind late}} {
+  set prefix [expr {$kind eq "early" ? "early insertion" : "insertion"}]
   set handle [open $file]
   set found {}
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^insertion +([0-9]+) flops .* mean ([0-9.]+) .* max ([0-9.]+) ps} $line -> count mean max]} {
+    if {[regexp "^$prefix +(\[0-9\]+) flops .* mean (\[0-9.\]+) .* max (\[0-9.\]+) ps" $line -> count mean max]} {
       set found [list $count $mean $max]
     }
   }
   close $handle
   if {$found eq ""} {
-    error "no insertion line with a register count, a mean and a max in $file"
+    error "no $prefix line with a register count, a mean and a max in $file"
   }
   return $found
 }
 lassign [tile_report $::env(TILE_REPORT)] tile_registers tile_insertion tile_latest
-# the tile's FF report gives late arrivals. with both corners loaded the
-# early arrivals are FF's, which the constraints derate by 0.95 against the
-# late 1.05
-set tile_insertion_ff [expr {[lindex [tile_report $::env(TILE_REPORT_FF)] 1] * 0.95 / 1.05}]
+# with both corners loaded the late arrivals are SS's and the early ones FF's,
+# so the tile's FF figure is its early insertion
+set tile_insertion_ff [lindex [tile_report $::env(TILE_REPORT_FF) early] 1]
 
 proc root_of {iterm} {
   for {set step 0} {$step < 40} {incr step} {
@@ -785,8 +785,7 @@ proc remove_stage {root} {
 # before the branches are balanced, each gate of a core_clk gates root whose
 # flops' mean lies half a stage (13 ps) or more after the mean of the root's
 # other flops moves its clock pin up the builder's tree, toward the root, to
-# the net where that difference comes nearest to zero. the gain of each net
-# is read at the outputs of the buffers that drive them. the gate stays where
+# the net where that difference comes nearest to zero. the gate stays where
 # it stands
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -832,44 +831,78 @@ proc gate_arrivals {} {
   return $arrivals
 }
 
-set root_values [register_arrivals]
+# flop clock pins by their root and by their gate
+proc grouped_clock_pins {} {
+  set by_root [dict create]
+  set by_gate [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set root [root_of $iterm]
+    if {$root eq ""} continue
+    dict lappend by_root $root $pin
+    set gate [gate_of $iterm]
+    if {$gate ne ""} {
+      dict lappend by_gate [$gate getName] $pin
+    }
+  }
+  return [list $by_root $by_gate]
+}
+
+proc mean_arrival {pins} {
+  return [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# each candidate net is tried in turn and timed again, since the wire to it
+# and the gate's load on it change both groups' arrivals
+lassign [grouped_clock_pins] root_pins gate_pins
 set climbs 0
-dict for {name values} [gate_arrivals] {
+dict for {name pins} $gate_pins {
   set gate [$block findInst $name]
   set clock_pin [$gate findITerm CLK]
   set root [root_of $clock_pin]
   if {![regexp {^gates\d$} $root]} continue
-  set all [dict get $root_values $root]
-  set others [expr {[llength $all] - [llength $values]}]
-  if {$others == 0} continue
-  set other_mean [expr {([tcl::mathop::+ {*}$all] - [tcl::mathop::+ {*}$values]) / double($others)}]
-  set late [expr {[mean $values] - $other_mean}]
+  set own [dict create]
+  foreach pin $pins {
+    dict set own $pin 1
+  }
+  set others {}
+  foreach pin [dict get $root_pins $root] {
+    if {![dict exists $own $pin]} {
+      lappend others $pin
+    }
+  }
+  if {![llength $others]} continue
+  set late [expr {[mean_arrival $pins] - [mean_arrival $others]}]
   if {$late < 13.0} continue
-  set net [$clock_pin getNet]
-  set base [get_property [get_pins [[net_driver $net] getName]/Y] arrival_max_rise]
-  set best_net $net
-  set best_gain 0.0
-  set levels 0
+  set start [$clock_pin getNet]
+  set best_net $start
+  set best_late $late
   set best_levels 0
+  set net $start
+  set levels 0
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
     set net [[$driver findITerm A] getNet]
-    set upper [net_driver $net]
-    if {$upper eq ""} break
+    if {[net_driver $net] eq ""} break
     incr levels
-    set gain [expr {$base - [get_property [get_pins [$upper getName]/Y] arrival_max_rise]}]
-    if {abs($late - $gain) < abs($late - $best_gain)} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set now [expr {[mean_arrival $pins] - [mean_arrival $others]}]
+    if {abs($now) < abs($best_late)} {
       set best_net $net
-      set best_gain $gain
+      set best_late $now
       set best_levels $levels
     }
   }
-  puts $report [format "gate %s (%s, %d flops): %.1f ps after the root's other flops, %d levels up, %.1f ps gained" \
-    $name $root [llength $values] $late $best_levels $best_gain]
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  estimate_parasitics -placement
+  puts $report [format "gate %s (%s, %d flops): %.1f ps after the root's other flops, %d levels up, then %+.1f ps" \
+    $name $root [llength $pins] $late $best_levels $best_late]
   if {$best_levels > 0} {
-    $clock_pin disconnect
-    $clock_pin connect $best_net
     incr climbs
   }
 }
@@ -930,8 +963,9 @@ puts $report [format "top core_clk flops: min %.1f  max %.1f ps" [tcl::mathfunc:
 # stages are cells and much of the core_clk trunk is wire, so the offset of the
 # two means moves between the corners: +45.2 ps at SS and +4.5 ps at FF in
 # run make_signoff_d, against a limit of 30 ps at each. the tree is
-# therefore delayed until the sum of the SS and FF offsets comes nearest to
-# zero, which leaves them about equal and opposite
+# therefore delayed until the sum of the SS offset of the late arrivals and
+# the FF offset of the early ones comes nearest to zero, where the worse of
+# the two is near its smallest
 proc fft_arrivals {key} {
   set arrivals [register_arrivals]
   return [dict create root [mean [dict get $arrivals fft_root]] gates [mean [dict get $arrivals fft_gates]]]
