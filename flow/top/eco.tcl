@@ -36,8 +36,12 @@ free_static_ports
 
 # threshold steps
 # SL is the fastest and R the slowest. clock gates and the clock tree keep
-# their cells, and flops do too except as drivers of a slew violation, since a
-# scan hop can join two flops far apart
+# their cells. flops take a slower threshold for hold and a faster one only as
+# drivers of a slew violation, since a faster flop takes hold from its scan
+# hop, which can join two flops far apart. a hop with no cell between its
+# flops has only its launching flop to slow: u_sched.sample_pass[0] to
+# u_ref_seq.zc_write/SI, from a column 1 leaf to one of column 2 59 ps later,
+# routed to -2.7 ps of hold at FF (run top_route_i)
 proc swap_candidate {pin {flops 0}} {
   set name [get_full_name $pin]
   if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
@@ -80,11 +84,32 @@ proc slvt_count {} {
 # and, for timing swaps, the kit libraries' slew limit of 320 ps
 set slew_limit 320.0
 
+# a flop's own setup and hold times change with its threshold, so its data
+# inputs may fall below neither their slack before the swap nor the targets
+proc data_inputs {cell} {
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    return {}
+  }
+  return [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+}
+
 proc try_swap {cell target keep_property keep {check_slew 1}} {
   set before [get_property $cell ref_name]
+  set inputs [data_inputs $cell]
+  set floors {}
+  foreach input $inputs {
+    lappend floors [expr {min([get_property $input slack_max], $::setup_target)}] \
+      [expr {min([get_property $input slack_min], $::hold_target)}]
+  }
   replace_cell $cell $target
   set pin [get_pins -of_objects $cell -filter "direction == output"]
-  if {[get_property $pin $keep_property] < $keep
+  set inputs_kept 1
+  foreach input $inputs {setup_floor hold_floor} $floors {
+    if {[get_property $input slack_max] < $setup_floor || [get_property $input slack_min] < $hold_floor} {
+      set inputs_kept 0
+    }
+  }
+  if {!$inputs_kept || [get_property $pin $keep_property] < $keep
       || ($check_slew && [worst_load_slew [get_nets -of_objects $pin]] > $::slew_limit)} {
     replace_cell $cell $before
     return 0
@@ -99,12 +124,12 @@ proc try_swap {cell target keep_property keep {check_slew 1}} {
 
 # a path's endpoint and its cells that may be swapped, from the endpoint
 # back. they are read at once, since a swap invalidates the path
-proc path_work {paths} {
+proc path_work {paths {flops 0}} {
   set work {}
   foreach path $paths {
     set cells {}
     foreach point [lreverse [lrange [get_property $path points] 1 end]] {
-      set cell [swap_candidate [get_property $point pin]]
+      set cell [swap_candidate [get_property $point pin] $flops]
       if {$cell ne ""} {
         lappend cells $cell
       }
@@ -130,7 +155,7 @@ set swaps [dict create hold 0 setup 0 slew 0]
 # from the endpoint back, while the setup margin at each cell holds
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set work [path_work [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_target]]
+    -slack_max $hold_target] 1]
   if {[llength $work] == 0} break
   set changed 0
   foreach item $work {
