@@ -123,12 +123,13 @@ proc try_swap {cell target keep_property keep {check_slew 1}} {
 }
 
 # a path's endpoint and its cells that may be swapped, from the endpoint
-# back. they are read at once, since a swap invalidates the path
+# back. they are read at once, since a swap invalidates the path. a
+# launching flop's output is the path's first point
 proc path_work {paths {flops 0}} {
   set work {}
   foreach path $paths {
     set cells {}
-    foreach point [lreverse [lrange [get_property $path points] 1 end]] {
+    foreach point [lreverse [get_property $path points]] {
       set cell [swap_candidate [get_property $point pin] $flops]
       if {$cell ne ""} {
         lappend cells $cell
