@@ -435,6 +435,74 @@ the plan and the interface specification, and the RTL was read to confirm each c
      - The plan and the interface specification say so.
      - ``test=full``
 
+Top clock tree of release 1.3
+-----------------------------
+
+Release 1.3's first layout missed the clock tree targets at SS (run
+``make_signoff_d``): the reference generator's gated flops reached 617.7 ps of core_clk
+insertion, the skew was 137.3 ps and the fft_clk mean lay 45.2 ps after core_clk's. The
+tree stage then took the gate climb, the refined balance and the two-corner fft_clk
+balance of the plan (Design plan, Clock trees), and the change was reviewed from the
+requirements, the plan and the change alone, with read-only timing sessions on the tree
+stage's databases. Rows H1 to H6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The climb compares a gate with its root's other flops, and the later step for
+       early gates compares it with the column's tiles. The merge's stage gate (952 of
+       the root's 1,638 flops) climbs one level, the root's balance follows it, and
+       the early step then gives it a delay stage back: its flops end 19.1 ps after
+       the root's others, against 21.9 ps before, for one more stage.
+     - moderate
+     - Not changed. The gate's flops stay inside the spread of the tiles' registers,
+       and the check on the routed build measures the result.
+     - ``make check-clock-tree`` on run ``make_signoff_e``
+   * - H2
+     - The gain of each net was read at the outputs of the buffers that drive it,
+       which leaves out the new wire to the gate and its load on the upper net: 83.4 ps
+       read for the generator's two levels against 66.3 ps at its flops, and the
+       root's other flops 9.8 ps later.
+     - minor
+     - Each candidate net is tried and timed with the gate on it, and the gate's flops
+       are compared with the root's others there.
+     - the balance report of the tree stage (each gate's offset after its climb)
+   * - H3
+     - The two-corner fft_clk balance took the tile's FF insertion as its late figure
+       times 0.95/1.05 for the early arrivals: 104.1 ps against 99.8 ps measured.
+     - minor
+     - The stage reports give an early insertion line too, and the tree stage reads
+       the tile's from its FF report.
+     - the balance report of the tree stage; ``make check-clock-tree``
+   * - H4
+     - The fft_clk balance is read before its stacked delay stages are legalized and
+       moved beside the supplies. On the saved tree the SS offset read +20.9 ps
+       against the +16.7 ps that the balance reported.
+     - minor
+     - Not changed. The limit is 30 ps, and the check on the routed build measures
+       the final offset.
+     - ``make check-clock-tree`` on run ``make_signoff_e``
+   * - H5
+     - The top's stage reports timed clock wires with M5's values, unlike the stage,
+       so the tree stage's FF report showed hold -2.7 ps where the stage saw +4.0 ps.
+     - minor
+     - The top's stage reports take the same clock wire values as the stage.
+     - ``make top-cts`` (both reports against the stage's own)
+   * - H6
+     - Two comments named the wrong file for the clock wire values and gave too small
+       an error range for the tiles' clock pins.
+     - minor
+     - The comments give the file and the measured range, 3.8 ps before to 5.6 ps
+       after the extracted arrivals.
+     - reading ``flow/top/cts.tcl`` and ``flow/top/clock_rc.tcl``
+
 Changes after the review
 ------------------------
 

@@ -47,35 +47,39 @@ Clocks
      - port
      - func
      - shift
-     - mean arrival at the port registers, SS / TT / FF
+     - mean arrival at the top's own registers, SS / TT / FF
    * - ``core_clk``
      - ``core_clk``, west edge, on the spine's centre line
      - 1.000 ns
      - 10 ns
-     - 510.4 / 391.7 / 322.9 ps
+     - 486.6 / 370.5 / 303.5 ps
    * - ``fft_clk``
      - ``fft_clk``, west edge
      - 1.3563 ns (737.28 MHz)
      - 10 ns
-     - 515.8 / 381.6 / 302.8 ps
+     - 502.5 / 372.8 / 296.4 ps
 
-The arrivals come from the top's sign-off in run ``make_signoff_b``, the build of
-release 1.0. The core_clk insertion from the port is at most 595 ps at SS,
-and the FFT block and the detector balance their own clocks to it. Every port budget
+The arrivals are the mean clock arrival over the top's own registers, midway between
+early and late, that the constraints take as the ports' reference. They were read with
+the sign-off command's ``mean_clock_arrival`` from the top sign-off's layout, parasitics
+and constraints of run ``make_signoff_e``, the build of release 1.3, one session a
+corner. The core_clk insertion from the port is at most 595 ps at SS, and the FFT block
+and the detector balance their own clocks to it. Every port budget
 counts from the mean clock arrival at this block's port registers, so a neighbour
 whose registers are clocked at that mean needs no latency term. A neighbour's register
 clocked later than the mean loses the difference from the budget of the data that it
 launches and from the hold margin of the data that it captures, and one clocked
-earlier loses it the other way round. The port registers of each clock lie
-within 37.9 ps (core_clk, 282 registers) and 19.5 ps (fft_clk, 3,265 registers) of
-their mean at SS, against 5% of the period.
+earlier loses it the other way round. In release 1.0 the port registers of each clock
+lay within 37.9 ps (core_clk, 282 registers) and 19.5 ps (fft_clk, 3,265 registers) of
+their mean at SS, against 5% of the period (run ``make_signoff_b``); this figure has not
+been measured again.
 
 The fft_clk tree of this block is balanced to the core_clk insertion as well, so the
 FFT block sees ``tready`` change at the same time as its own registers' clock. Flat
-over every register after routing, the fft_clk mean is 15.2 ps after the core_clk mean
-at SS and 18.0 ps before it at FF, against 30 ps. The core_clk insertion from the port
-is 587.0 ps at SS against 595 ps, with 83.8 ps of skew at SS and 59.8 ps at FF against
-100 ps (``make check-clock-tree``, run ``make_signoff_b``).
+over every register after routing, the fft_clk mean is 23.3 ps after the core_clk mean
+at SS and 7.6 ps before it at FF, against 30 ps. The core_clk insertion from the port
+is 553.0 ps at SS against 595 ps, with 92.0 ps of skew at SS and 68.2 ps at FF against
+100 ps (``make check-clock-tree``, run ``make_signoff_e``).
 
 Resets
 ------
@@ -566,13 +570,13 @@ the power feed points under ``signoff/`` match the top's grid stage
 Open items
 ----------
 
-Release 1.1 is signed off on ``make signoff`` from a clean checkout of commit 625ff10
-(run ``make_signoff_c``): SIGNOFF PASS on both levels and every project check passed,
-then ``signoff run --release`` on both. Release 1.0 (commit 4718ef4, run
-``make_signoff_b``) stays buildable from its commit. Release 1.3 (the configuration tag,
-the reference timing and the drop counts, on a new layout of the top) is not yet signed
-off. The repository keeps no tags, and the README's release table names each release by
-its commit. What remains open:
+Release 1.3 (the configuration tag, the reference timing and the drop counts, on a new
+layout of the top) is signed off on ``make signoff`` from a clean checkout of commit
+6bda61f (run ``make_signoff_e``): SIGNOFF PASS on both levels and every project check
+passed, then ``signoff run --release`` on both. Releases 1.0 (commit 4718ef4, run
+``make_signoff_b``) and 1.1 (commit 625ff10, run ``make_signoff_c``) stay buildable from
+their commits. The repository keeps no tags, and the README's release table names each
+release by its commit. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -582,19 +586,23 @@ its commit. What remains open:
      - figure
      - run
    * - setup margin at SS
-     - release 1.3: +6.9 ps in the sign-off's slack check, on the tag queue's pop from
-       ``m_axis_det_tready`` (release 1.1: +1.6 ps on ``coef_read`` into
-       ``u_ref_seq.target_set``). The worst slew at SS is 316 ps of 320 ps
-     - ``top_route_h``
+     - release 1.3: +20.7 ps in the sign-off's slack check, in the reference generator
+       (release 1.1: +1.6 ps on ``coef_read`` into ``u_ref_seq.target_set``). The worst
+       slew is 307.2 ps at FF of 320 ps
+     - ``make_signoff_e``
    * - port paths in the flow's reports
      - the final report and the hand-off views read the constraints before the SPEF, so
        their port budgets count from a mean clock arrival up to about 27 ps early; the
        ECO stage reads them again after it
      - ``top_route_h``
    * - hold margin at FF
-     - release 1.3: +9.0 ps in the sign-off's slack check (release 1.1: +6.7 ps flat,
-       +7.4 ps in the top's sign-off)
-     - ``top_route_h``
+     - release 1.3: +4.3 ps in the sign-off's slack check, +4.2 ps flat, and +1.5 ps at
+       SS in shift mode flat (release 1.1: +6.7 ps flat, +7.4 ps in the top's sign-off)
+     - ``make_signoff_e``
+   * - clock tree margins
+     - core_clk skew 92.0 ps of 100 ps at SS, set by an SRAM clock pin that climbed
+       toward its tap; fft_clk mean +23.3 ps from the core_clk mean of 30 ps at SS
+     - ``make_signoff_e``
    * - global route's hold margins
      - 15 ps, and 25 ps more at the SRAM clock pins, from release 1.0's correlation.
        Release 1.1's correlation by class puts the tile pins' worst loss at 31.3 ps
@@ -607,8 +615,9 @@ its commit. What remains open:
      - ``make virus-activity``
    * - top build time
      - 3 h 13 min in release 1.1 against 2 h 25 min in release 1.0, on a shared
-       machine; release 1.3's took 70 minutes on another, not traced
-     - ``make_signoff_c``, ``top_route_h``
+       machine; release 1.3's took 70 minutes on another, and 62 minutes from the clock
+       tree stage, not traced
+     - ``make_signoff_c``, ``top_route_h``, ``top_route_i``
    * - metal ECO on a routed level
      - an incremental route with no edit ends at 0 markers on both levels once the
        clock tree's non-default rule is off the kept wires (Metal ECO); no ECO with an

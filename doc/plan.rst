@@ -429,8 +429,9 @@ The 595 ps of insertion and the 100 ps of skew are shared out between the levels
    * - top, from the port to the tile clock pins
      - 330 ps
      - 40 ps over its own registers
-     - tile pins at 349.6 ps after the tree and 343.3 ps after routing, own registers
-       at 487.9 to 604.2 ps (run ``top_route_b``)
+     - tile pins at 304.4 to 325.4 ps after routing, on the flow's extraction (run
+       ``top_route_i``), own registers at 468.7 to 553.0 ps flat (run
+       ``make_signoff_e``)
    * - tile, from its clock pin to its registers
      - 220 ps
      - 40 ps
@@ -446,9 +447,9 @@ The 595 ps of insertion and the 100 ps of skew are shared out between the levels
    * - every core_clk register, flat
      - 595 ps
      - 100 ps
-     - 496.9 to 585.9 ps, skew 89.0 ps (``make check-clock-tree``, run
-       ``make_signoff_c``, release 1.1); 503.2 to 587.0 ps, skew 83.8 ps in release 1.0
-       (run ``top_route_f``)
+     - 461.0 to 553.0 ps, skew 92.0 ps (``make check-clock-tree``, run
+       ``make_signoff_e``, release 1.3); 496.9 to 585.9 ps, skew 89.0 ps in release 1.1
+       (run ``make_signoff_c``)
 
 The tile's share holds its deepest branch, the window's gated clock, which has six
 stages (five BUFx12 and the gate) of 30 to 45 ps each (run ``tile_cts_a``). The top's
@@ -457,13 +458,15 @@ Each 120 um stage took 71 to 79 ps with the platform's wire estimate, and the ti
 were reached at 361 ps (run ``top_cts_a``). The 45 ps that remain let the top's
 registers of a column be delayed to the tiles' mean insertion behind the same tap.
 
-After routing, flat at SS, the registers of release 1.1 arrive between 496.9 and
-585.9 ps (mean 523.4 ps), and at FF between 308.2 and 372.6 ps, a skew of 64.4 ps.
-The fft_clk mean is 25.7 ps after the core_clk mean at SS and 10.5 ps before it at
-FF, with 34.7 ps and 25.5 ps of skew (run ``make_signoff_c``). In release 1.0 the
-tiles' registers arrived between 506.3 and 561.0 ps and the top's own between 503.2
-and 587.0 ps, so both the latest register and the spread lay among the top's own
-registers, whose gated branches set them (run ``top_route_f``).
+After routing, flat at SS, the registers of release 1.3 arrive between 461.0 and
+553.0 ps (mean 509.3 ps), and at FF between 285.8 and 353.9 ps, a skew of 68.2 ps.
+The earliest are SRAM clock pins that climbed toward their tap, and the latest are
+the top's own flops; the tiles' registers lie between 477.3 and 542.4 ps. The fft_clk
+mean is 23.3 ps after the core_clk mean at SS and 7.6 ps before it at FF, with 23.5 ps
+and 19.0 ps of skew (run ``make_signoff_e``). In release 1.3's first layout the
+generator's gated flops reached 617.7 ps and the fft_clk mean lay 45.2 ps after the
+core_clk mean at SS (run ``make_signoff_d``); release 1.1 gave 496.9 to 585.9 ps and
++25.7 ps (run ``make_signoff_c``).
 
 Clock trees
 ~~~~~~~~~~~
@@ -516,11 +519,10 @@ deep tree of its own clocks its flops late, and one with a small tree clocks the
 early. Before the balance, a gate whose flops' mean lies half a stage (13 ps) or more
 after the other flops of its root takes its clock from a net higher up the builder's
 tree, the one where the difference comes nearest to zero, each net being timed with the
-gate on it. The reference generator's
-gate drives 423 flops through three levels of its own. Its flops were the latest
-core_clk registers of the die, 617.7 ps at SS against 595 ps (run
-``make_signoff_d``), and its clock now comes from two levels higher, @@GAIN ps earlier
-(run ``top_route_i``).
+gate on it. The reference generator's gate drives 423 flops through three levels of its
+own. Its flops were the latest core_clk registers of the die, 617.7 ps at SS against
+595 ps (run ``make_signoff_d``). Its clock now comes from two levels higher, where its
+flops lie 10.1 ps after the root's others instead of 95.5 ps (run ``top_route_i``).
 
 The three branches of a column are then balanced at SS by delay stages (LVT BUFx4,
 about 26 ps each) ahead of the early ones: a gated branch arrives about 75 ps after an

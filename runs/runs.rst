@@ -479,3 +479,33 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - not run
      -
+   * - :doc:`top_route_i`
+     - b4bfa48, ECO stage of 6bda61f
+     - top
+     - release 1.3's top laid out again from its clock tree stage on run ``top_route_h``'s placement: the generator's gate climbs two levels, the fft_clk tree is balanced to every core_clk register at both corners; one hold miss of 2.7 ps at FF on a scan hop repaired by a flop threshold swap in the ECO stage; 62 minutes to the hand-off views
+     - +20.7 (sign-off slack check; +7.2 at global route)
+     - 0
+     - +4.3 at FF (sign-off slack check)
+     - 0
+     - 0 router markers
+     - in run ``make_signoff_e``
+   * - :doc:`make_signoff_e`
+     - 6bda61f
+     - both
+     - ``make signoff`` for release 1.3 in a clean clone: SIGNOFF PASS on the tile (27 passed) and the top (30 passed), and every project check passes, the clock tree at SS with insertion 553.0 ps, skew 92.0 ps and fft_clk mean +23.3 ps; 13 passed, 0 open, 0 failed; ``--release`` SIGNOFF PASS on the tile (28) and the top (31); signed off
+     - +20.7 (top), +3.5 (tile)
+     - 0
+     - +4.3 at FF (top), +6.2 (tile)
+     - 0
+     - 0 router markers; pass
+     - 5,462.7 um2 of top cells
+   * - :doc:`ci_e`
+     - 6bda61f
+     - both
+     - CI from a clean clone of release 1.3's build commit with an empty HOME: 12 passed, 0 open, 0 failed
+     -
+     -
+     -
+     -
+     - not run
+     -

@@ -9,28 +9,23 @@ port with per-bin Wiener coefficients into one estimate per antenna, bin and lay
 hardened partition placed eight times, and `chest_top`, which holds the tiles, twelve SRAMs
 and the shared logic.
 
-![chest_top after routing](runs/top_route_h.png)
+![chest_top after routing](runs/top_route_i.png)
 
-The top of release 1.3 after routing (run `top_route_h`).
+The top of release 1.3 after routing (run `top_route_i`).
 
-**Status:** release 1.1 is signed off: a clean checkout of commit 625ff10 gave SIGNOFF PASS
-on both levels and every project check in `make signoff` (run `make_signoff_c`), and
-`signoff run --release` gave SIGNOFF PASS on both. Release 1.1 is still the release.
+**Status:** release 1.3 is signed off: a clean checkout of commit 6bda61f gave SIGNOFF
+PASS on both levels and every project check in `make signoff` (run `make_signoff_e`),
+and `signoff run --release` gave SIGNOFF PASS on both.
 
 Release 1.3 adds the configuration tag in every trailer, takes the first sample beat of an
 occasion before its whole reference is written, carries the drop counts of a discarded
 trailer into the abort trailer that replaces it, and gives CI a verdict on every scan
-chain. Its top is laid out by a new run from `rtl/` (run `top_route_h`), and the tile does
-not change. `make signoff` from a clean clone of commit c41ec7b (run `make_signoff_d`)
-gave SIGNOFF PASS on both levels, `signoff run --release` gave SIGNOFF PASS on both, and
-every project check but one passes (12 passed, 0 open, 1 failed), but `make
-check-clock-tree` fails at SS: the reference
-generator's gated flops reach 617.7 ps of core_clk insertion against 595 ps, the skew is
-137.3 ps against 100 ps and the fft_clk mean lies 45.2 ps after core_clk's against 30 ps
-(`signoff/pending`). **Release 1.3 is not signed off**, and release 1.1 is still the
-release. Release 1.2, the same tag as a functional ECO on release 1.1's routed top, was
-never signed off and is replaced by release 1.3. Figures in the table below name their
-run, and those of release 1.1 name run `make_signoff_c`.
+chain. Its top is laid out by a new run from `rtl/` (run `top_route_h`), whose clock
+tree missed the insertion, skew and fft_clk balance targets at SS (run
+`make_signoff_d`); the top was then laid out again from its clock tree stage (run
+`top_route_i`). The tile does not change. Release 1.2, the same tag as a functional ECO
+on release 1.1's routed top, was never signed off and is replaced by release 1.3.
+Figures in the table below name their run.
 
 ## Targets
 
@@ -49,34 +44,34 @@ Each measured figure names the run that made it and that run's commit.
 | tile routing, DRC, LVS | clean | pass (DRC deck on 36 of 120 windows) | sign-off, `make_signoff_c`, 625ff10 |
 | tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, `make_signoff_c`, 625ff10 |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319% (2.23 mV), VSS 0.369% (2.58 mV) | sign-off, `make_signoff_c`, 625ff10 |
-| top setup at SS, routed and extracted | met | +6.9 ps (release 1.1: +1.6 ps) | sign-off, `make_signoff_d`, c41ec7b |
-| top hold at FF | met | +9.0 ps (release 1.1: +7.4 ps) | sign-off, `make_signoff_d`, c41ec7b |
-| top slew | 320 ps | met, worst 316 ps at SS (release 1.1: 315.4 ps) | sign-off, `make_signoff_d`, c41ec7b |
-| top clock pin slew at TT | 60 ps | met | sign-off, `make_signoff_c`, 625ff10 |
-| top global-route overflow, router markers | none | 0, 0 | overflow and the detailed route's markers in run `top_route_h`, 9923c14 |
-| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, `make_signoff_c`, 625ff10 |
-| top static IR drop | 2% per rail | VDD 1.32% (9.24 mV), VSS 1.28% (8.93 mV), both estimates | sign-off, `make_signoff_d`, c41ec7b |
+| top setup at SS, routed and extracted | met | +20.7 ps (release 1.1: +1.6 ps) | sign-off, `make_signoff_e`, 6bda61f |
+| top hold at FF | met | +4.3 ps (release 1.1: +7.4 ps) | sign-off, `make_signoff_e`, 6bda61f |
+| top slew | 320 ps | met, worst 301 ps at SS and 307.2 ps at FF (release 1.1: 315.4 ps) | sign-off, `make_signoff_e`, 6bda61f |
+| top clock pin slew at TT | 60 ps | met, worst 42.5 ps | sign-off, `make_signoff_e`, 6bda61f |
+| top global-route overflow, router markers | none | 0, 0 | overflow and the detailed route's markers in run `top_route_i`, b4bfa48 |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, `make_signoff_e`, 6bda61f |
+| top static IR drop | 2% per rail | VDD 1.32% (9.23 mV), VSS 1.28% (8.93 mV), both estimates | sign-off, `make_signoff_e`, 6bda61f |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | sign-off, `make_signoff_c`, 625ff10 |
-| top cells of its own | about 14,000 (ceiling 28,000) | 25,246 synthesized (release 1.1: 24,060; 29,451 placed, 5,308.9 um2) | run `top_route_h`, 9923c14 |
-| SLVT share | at most 35% per level | tile 1.51%, top 0.01% | `make check-slvt`, `make_signoff_c`, 625ff10 |
-| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 25.8% | `make check-utilization`, `make_signoff_c`, 625ff10 |
+| top cells of its own | about 14,000 (ceiling 28,000) | 25,246 synthesized (release 1.1: 24,060), 5,462.7 um2 after routing | sign-off, `make_signoff_e`, 6bda61f |
+| SLVT share | at most 35% per level | tile 1.51%, top 0.03% | `make check-slvt`, `make_signoff_e`, 6bda61f |
+| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 26.5% | `make check-utilization`, `make_signoff_e`, 6bda61f |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6% (core 111.456 x 89.100 um, die 113.616 x 91.260 um) | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | spine height | at least 65 um, set by a track count | 65.34 um | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | channels between tiles | at most 10 um | 5.184 um, no cells | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a`, a578b75 |
-| clock insertion, top to the tile pins | 330 ps at SS (plan share) | 349.6 ps | run `top_route_b`, 544fc88 (clock tree stage) |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | **missed**: 617.7 ps and 137.3 ps at SS, skew 93.5 ps at FF (release 1.1: 585.9 and 89.0 ps at SS) | `make check-clock-tree`, `make_signoff_d`, c41ec7b |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | **missed** at SS: +45.2 ps and 26.0 ps; +4.5 ps and 21.1 ps at FF (release 1.1: +25.7 ps at SS) | `make check-clock-tree`, `make_signoff_d`, c41ec7b |
-| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS, hold +6.8 ps at FF; shift setup +459.3 ps at SS | `make flat-timing`, `make_signoff_d`, c41ec7b |
-| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.58 mV (VDD, u_tile0); spine 11.55 and 11.16 mV (estimates) | `make check-ir-total`, `make_signoff_d`, c41ec7b |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_d`, c41ec7b |
-| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_d`, c41ec7b |
-| power under the virus at TT | | tile 19.79 mW, top 255.62 mW with each tile at 19.79 mW (an estimate); the top's own cells 13.78 mW | sign-off, `make_signoff_c`, 625ff10; own cells in run `top_signoff_g` |
-| top hold cells from the tree stage and global route | | 789: 275 and 514 (release 1.1: 2,261; release 1.0: 7,711) | run `top_route_h`, 9923c14 |
-| sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 30 | `make_signoff_d`, c41ec7b |
-| `make signoff` from a clean checkout | runs to the end | 12 steps passed, 0 open, **1 failed** (clock tree) (release 1.1: 13 passed) | `make_signoff_d`, c41ec7b |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 31 | `make_signoff_d`, c41ec7b |
-| CI (`make ci`) | passes | 11 passed, 0 open, 0 failed, in 14 minutes | clean clone of ae9b159, empty HOME (run `ci_a`) |
+| clock insertion, top to the tile pins | 330 ps at SS (plan share) | 304.4 to 325.4 ps, on the flow's extraction | run `top_route_i`, b4bfa48 |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | met: 553.0 ps and 92.0 ps at SS, skew 68.2 ps at FF (release 1.1: 585.9 and 89.0 ps at SS) | `make check-clock-tree`, `make_signoff_e`, 6bda61f |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | met: +23.3 ps and 23.5 ps at SS, -7.6 ps and 19.0 ps at FF (release 1.1: +25.7 ps at SS) | `make check-clock-tree`, `make_signoff_e`, 6bda61f |
+| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS, hold +4.2 ps at FF; shift hold +1.5 ps at SS, setup +457.3 ps at SS | `make flat-timing`, `make_signoff_e`, 6bda61f |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.58 mV (VDD, u_tile0); spine 11.54 and 11.16 mV (estimates) | `make check-ir-total`, `make_signoff_e`, 6bda61f |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_e`, 6bda61f |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_e`, 6bda61f |
+| power under the virus at TT | | tile 19.74 mW, top 255.20 mW with each tile at 19.74 mW (an estimate); the top's own cells 13.78 mW in release 1.1 | sign-off, `make_signoff_e`, 6bda61f; own cells in run `top_signoff_g` |
+| top hold cells from the tree stage and global route | | 1,188: 625 and 563 (release 1.1: 2,261; release 1.0: 7,711) | run `top_route_i`, b4bfa48 |
+| sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 30 | `make_signoff_e`, 6bda61f |
+| `make signoff` from a clean checkout | runs to the end | 13 steps passed, 0 open, 0 failed | `make_signoff_e`, 6bda61f |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 31 | `make_signoff_e`, 6bda61f |
+| CI (`make ci`) | passes | 12 passed, 0 open, 0 failed, in about 18 minutes beside a sign-off run | clean clone of 6bda61f, empty HOME (run `ci_e`) |
 
 The top's power and IR drop rest on the SRAMs' estimated power (3.0 and 2.0 mW a macro) and
 every path through an SRAM on its typical-only Liberty with a 10% derate, so these figures
@@ -90,13 +85,15 @@ A release is found by the commit that its `make signoff` built, since no tags ar
 release stays buildable from a checkout of its build commit, where `make signoff` rebuilds it
 and judges it again. Its record commit differs from the build commit only in this README,
 the documents, the run records (`runs/signoff.csv` among them) and, for 1.1, the diagnostic
-scripts and make targets of the router's markers, which the build does not use.
+scripts and make targets of the router's markers, which the build does not use. For 1.3 it
+also drops the three clock tree rows from `signoff/pending`, which its `make signoff`
+passed.
 
 | release | built from | recorded in | `make signoff` run | `chest_tile` | `chest_top` | project checks |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 4718ef4 | badaac9 | `make_signoff_b` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 | 1.1 | 625ff10 | dd16357 | `make_signoff_c` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
-| 1.3, not signed off | c41ec7b | | `make_signoff_d` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 12 steps passed, 0 open, 1 failed (`clock_tree`) |
+| 1.3 | 6bda61f | @@REC | `make_signoff_e` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 13 steps passed, 0 open, 0 failed |
 
 Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the top's cell
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
@@ -143,18 +140,20 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
 
 ## Open items
 
-- Release 1.3 is not signed off: in its `make signoff` (run `make_signoff_d`) the clock
-  tree check fails at SS on the flops behind the reference generator's clock gate, which
-  now also clocks the second x2 register of each symbol. Neither the top's tree stage nor
-  its reports hold gated branches to the insertion limit. The repair is in the tree stage,
-  with the top laid out again from there.
 - The top's final report (`flow/report.tcl`) and its hand-off views (`flow/views.tcl`)
   read the constraints before the SPEF, so their port paths count from a mean clock
   arrival up to about 27 ps early, and read optimistic against the sign-off's. The ECO
   stage reads them again after the SPEF (run `top_route_h`).
-- `scripts/check_floorplan.tcl` of release 1.3's commit stops on a routed database, since
-  this OpenROAD's `dbWire` has no `getShapes`. `make signoff` and CI judge placement
-  stages only, so they do not reach it; commit 7c4dde9 repairs it.
+- The top's clock tree stage balances on the placement estimate. Release 1.3's core_clk
+  skew is 92.0 ps against 100 ps at SS, set by an SRAM clock pin that climbed toward its
+  tap (461.0 ps) and the top's latest flop (553.0 ps), and its fft_clk mean lies 23.3 ps
+  after the core_clk mean against 30 ps (run `make_signoff_e`). The fft_clk balance is
+  read before its delay stages are legalized, which cost about 4 ps, and a climbed clock
+  gate can take a delay stage back from the later step for early gates (design review,
+  rows H1 and H4).
+- Release 1.3's tree stage put 625 hold cells where its first layout put 275 (runs
+  `top_route_i` and `top_route_h`); the cause has not been traced. Hold at FF is +4.3 ps
+  at sign-off, and +1.5 ps at SS in shift mode flat (run `make_signoff_e`).
 - Release 1.2's functional ECO missed the slew limit at SS on 9 pins, the clock slew
   limit at TT on 5 clock pins and the core_clk insertion by 1.9 ps (runs `eco_route_a`,
   `eco_signoff_a`), because the leaves and nets of the base that took the patch's loads
@@ -165,10 +164,10 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   because Gold writes a word every cycle. With `LOW_PAPR` and `REF_OFFSET` 4095 that is
   526 cycles, which leaves rate case B at 79,755 cycles against 80,000.
 
-- The top's setup margin at SS is +6.9 ps, on the tag queue's pop from
-  `m_axis_det_tready`, and its worst slew at SS is 316 ps against 320 ps. The tile's own
-  setup margin at SS is 3.5 ps, in the despread, whose product and cover-sum stages want
-  another pipeline stage.
+- The top's setup margin at SS is +20.7 ps, in the reference generator
+  (`u_ref_seq.info_position[0]` to `u_ref_seq.g_sign[1].sine_part[0]`), and its worst
+  slew is 307.2 ps at FF against 320 ps. The tile's own setup margin at SS is 3.5 ps, in
+  the despread, whose product and cover-sum stages want another pipeline stage.
 - Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins) come from
   release 1.0's correlation. Release 1.1's correlation by class puts the tile pins' worst
   loss at 31.3 ps against their 15 ps, and the scan SI pins' 99th percentile at 5.1 ps
@@ -176,7 +175,8 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   margins are not set by class.
 - The top's build took 3 h 13 min in run `make_signoff_c` against 2 h 25 min in release
   1.0, on a shared machine; release 1.3's took 70 minutes on another machine (run
-  `top_route_h`). The cause of the difference has not been traced.
+  `top_route_h`), and 62 minutes from the clock tree stage (run `top_route_i`). The cause
+  of the difference has not been traced.
 - The router's standalone rule check reads the saved top with 419 markers, all on the
   edges of its own tiles, where the sign-off's routing check finds none (run
   `top_markers_b`). An incremental route ends at 0 markers once the clock tree's
