@@ -7,6 +7,11 @@ and the tile of the same build folder. The folder is the clean clone in which ru
 ``make_signoff_e`` then ran, at the pinned thread counts (8, 14 for the detailed route).
 The RTL, synthesis and placement are those of run ``top_route_h``.
 
+Before this run, the tree stage of commits 52d69e0 and b4bfa48 and the global route of
+52d69e0 were tried in a build folder of their own on the same placement, and judged
+there: 0 overflow, setup +7.2 ps and hold +5.4 ps at global route. The balance report
+of b4bfa48's trial equals this run's.
+
 The tree stage takes the changes of the plan (Design plan, Clock trees): a gated branch
 later than its root climbs the builder's tree, the balance refines its stage counts, the
 fft_clk tree is balanced to every core_clk register at both corners, and clock wires
