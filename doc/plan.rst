@@ -336,13 +336,20 @@ with the set before it waits. The two reference memories are single-ported, and 
 and a write of one memory never share a cycle.
 
 * A Gold reference fills the memory of its own set, one word of 16 values for both
-  symbols a cycle, after skipping 1600 + 2 ``REF_OFFSET`` bits of the sequence in
-  2-bit steps for ``REF_OFFSET`` mod 16 and 32-bit steps for the rest. With
-  ``LOW_PAPR`` the two CDM groups share x1 and the skip, each has its own x2, and their
-  words alternate. At 273 PRBs and ``REF_OFFSET`` 4095 this takes 15 + 305 + 2 x 103
-  cycles. The skip writes no memory, so it runs while a Zadoff-Chu occasion still
-  samples, and only the words wait for that occasion's last sample beat. An occasion
-  takes its first sample beat once its Gold reference is complete.
+  symbols a cycle, after skipping 1600 + 2 ``REF_OFFSET`` bits of the sequence: 2-bit
+  steps for ``REF_OFFSET`` mod 16, then steps of 1,024, 64 and 32 bits, each a fixed
+  linear map of the 31-bit x1 and x2 registers. With ``LOW_PAPR`` the two CDM groups
+  share x1 and the skip, each has its own x2, and their words alternate. At 273 PRBs and
+  ``REF_OFFSET`` 4095 this takes 15 + 18 + 2 x 103 cycles. The skip writes no memory, so
+  it runs while a Zadoff-Chu occasion still samples, and only the words wait for that
+  occasion's last sample beat.
+* A Gold occasion takes its first sample beat once the first two words of both groups
+  are written, and reads its memory while the rest are written. A take has the memory's
+  cycle and the generator holds for it, and each take waits until the word after its own
+  is written, decided a cycle ahead. The first beat is decided while the occasion before
+  may still read the other set, so it waits for the generator's word count alone. The
+  generator writes a word in at most two free cycles and the takes read a new word at
+  most every 32 beats, so only the first beat waits.
 * A Zadoff-Chu reference fills both memories, seven phases of each symbol a word, one
   word every seven cycles, and starts once the occasion before has taken its last
   sample beat. Its occasion takes the first sample beat once the word that the beat
@@ -353,9 +360,13 @@ and a write of one memory never share a cycle.
   Zadoff-Chu reference whose occasion an FFT reset aborts is left unfinished once a
   commit waits behind it.
 
-An eight-layer occasion at 273 PRBs therefore waits at most about 530 cycles for its
-reference, against the 1,376 cycles between the lanes' 78,624 and the limit of 80,000
-(interface specification, Rate).
+A 273-PRB eight-layer occasion takes the lanes' 78,624 cycles, about 266 more for the
+window fill of each pass, and up to about 830 more when the next set is written in one
+burst of all its 557 beats on stream 0, since the streams are taken in lockstep and
+stream 0's samples wait behind the burst. A Gold occasion whose samples follow its
+``COMMIT`` directly waits about 40 cycles for its skip and first words, and no other
+reference waits, which leaves about 250 cycles against the limit of 80,000 (interface
+specification, Rate; rate case D of ``test=full``).
 
 Resets
 ------

@@ -46,11 +46,16 @@ Runs
        PRBs with eight layers of Gold (``OCC`` 0x7511, ``LOW_PAPR`` 1, ``REF_OFFSET``
        4095), 50 cycles after its ``COMMIT``, with the next set (237 or 269 beats,
        ending with ``COMMIT``) written on stream 0 in one burst after the 1,000th
-       sample beat and used by a 4-PRB occasion. Last, rate case C: a 273-PRB
+       sample beat and used by a 4-PRB occasion. Then rate case C: a 273-PRB
        Zadoff-Chu occasion starts, a Gold set (``OCC`` 0x7511, ``REF_OFFSET`` 4095, 109
        beats) is committed within its first 400 cycles, a minimum FFT reset aborts it,
-       and the Gold occasion then runs at the full rate
-     - ``occasion_cycles``, the slowest of the five 273-PRB eight-layer occasions, each
+       and the Gold occasion then runs at the full rate. Last, rate case D, twice after
+       a core reset: a Gold occasion set up as in case B, its samples 50 cycles after
+       its ``COMMIT`` (D1) or queued right behind it on stream 0, so that the first
+       sample beat follows at the next fft_clk edge (D2). Each time the next set, with
+       every register and all 256 rows (557 beats, ending with ``COMMIT``), is written
+       in one burst after the 1,000th sample beat and used by a 4-PRB occasion
+     - ``occasion_cycles``, the slowest of the seven 273-PRB eight-layer occasions, each
        from the transfer of its first sample beat on stream 0 to the transfer of its
        trailer, at most 80,000
    * - ``test=virus``
@@ -156,12 +161,13 @@ A run also fails when its cases are not reached:
      - reached when
    * - ``test=full``
      - each rate case has a set pending at its first sample beat and ends with a normal
-       trailer; the first sample beat of cases A and B follows the ``COMMIT`` by 49 to
-       51 cycles; the second Zadoff-Chu occasion starts before the first one's
-       trailer; case B's next set is 210 to 300 beats, none of them dropped, and its
-       ``COMMIT`` goes before case B's trailer; case C's ``COMMIT`` comes within 400
-       cycles of the Zadoff-Chu occasion's first sample beat, and that occasion is
-       aborted
+       trailer; the first sample beat of cases A, B and D1 follows the ``COMMIT`` by 49
+       to 51 cycles, and that of case D2 is transferred at the fft_clk edge after the
+       ``COMMIT``'s; the second Zadoff-Chu occasion starts before the first one's
+       trailer; case B's next set is 210 to 300 beats and case D's 557, none of them
+       dropped, and each ``COMMIT`` goes before its case's trailer; case C's ``COMMIT``
+       comes within 400 cycles of the Zadoff-Chu occasion's first sample beat, and
+       that occasion is aborted
    * - ``test=tag``
      - stream 1's ``tready`` low for at least 8 cycles (back to back); at least 16
        stream-0 beats behind the tag write enter before the earlier trailer; both

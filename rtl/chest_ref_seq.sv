@@ -64,6 +64,39 @@ module chest_ref_seq (
     return result;
   endfunction
 
+  // state after a number of steps, one row of mask bits over the present state for each bit
+  function automatic logic [30:0][30:0] advance_matrix(input logic second, input int steps);
+    logic [30:0][30:0] window;
+    logic [30:0] next;
+    for (int position = 0; position < 31; position++) begin
+      window[position] = 31'd1 << position;
+    end
+    for (int step = 0; step < steps; step++) begin
+      next = window[3] ^ window[0];
+      if (second) begin
+        next = next ^ window[2] ^ window[1];
+      end
+      for (int position = 0; position < 30; position++) begin
+        window[position] = window[position+1];
+      end
+      window[30] = next;
+    end
+    return window;
+  endfunction
+
+  function automatic logic [30:0] advance(input logic [30:0][30:0] matrix, input logic [30:0] value);
+    logic [30:0] result;
+    for (int position = 0; position < 31; position++) begin
+      result[position] = ^(matrix[position] & value);
+    end
+    return result;
+  endfunction
+
+  localparam logic [30:0][30:0] FIRST_LONG = advance_matrix(1'b0, 1024);
+  localparam logic [30:0][30:0] FIRST_PAIR = advance_matrix(1'b0, 64);
+  localparam logic [30:0][30:0] SECOND_LONG = advance_matrix(1'b1, 1024);
+  localparam logic [30:0][30:0] SECOND_PAIR = advance_matrix(1'b1, 64);
+
   // parameters of the set being generated
   logic        target_set;
   logic        target_zc;
@@ -89,6 +122,15 @@ module chest_ref_seq (
   logic [8:0]  word_count;
   logic [8:0]  skip_count;
   logic [8:0]  first_count;
+  logic        skip_long;
+  logic        skip_pair;
+  logic        skip_last;
+  logic [8:0]  skip_left;
+  logic        gold_running;
+  logic        gold_shared;
+  logic        gold_yield;
+  logic        gold_write;
+  logic        gold_open;
   logic        working;
   logic        group_done;
   logic        skip_two;
@@ -104,20 +146,34 @@ module chest_ref_seq (
   // reference skips meanwhile, since the skip writes no memory, and waits only to write its words
   assign memory_free = target_zc ? ~sampling : ~(sampling & sample_zc[sample_set]);
   assign skip_two = target_offset[3:0] != 4'd0;
-  assign skip_count = 9'd49 + {1'b0, target_offset[11:4]};
+  assign skip_count = 9'd50 + {1'b0, target_offset[11:4]};
   assign first_count = skip_two ? {5'd0, target_offset[3:0]} - 9'd1 : skip_count;
+  // the word skip counts 32-bit steps and takes 32 of them, 2 or 1 a cycle
+  assign skip_long = count[8:5] != 4'd0;
+  assign skip_pair = ~skip_long & (count[4:1] != 4'd0);
+  assign skip_last = (count == 9'd32) | (count == 9'd2) | (count == 9'd1);
+  assign skip_left = skip_long ? count - 9'd32 : skip_pair ? count - 9'd2 : count - 9'd1;
   assign word_count = 9'(({1'b0, target_bins} + 11'd7) >> 3) - 9'd1;
   assign group_done = ~target_low_papr | group;
   // a zadoff-chu reference whose occasion an FFT reset aborted is left, so that a commit held
   // behind it does not wait the rest of its 1,638 cycles
   assign abandon = (state == ZC_OUTPUT) & start_owed & ~sampling;
-  assign finish = ((state == GOLD_OUTPUT) & (count == '0) & group_done)
+  assign finish = (gold_write & (count == '0) & group_done)
                 | ((state == ZC_OUTPUT) & (slot == 3'd6) & (phase_count >= {target_bins, 1'b0} - 11'd1));
 
+  // a gold occasion reads its own memory while the words are written, and a take there has the
+  // memory's cycle, so the generator holds for it
+  assign gold_running = (state == SKIP_TWO) | (state == SKIP_WORD) | (state == GOLD_OUTPUT);
+  assign gold_shared = gold_running & (target_set == read_set);
+  assign gold_yield = take & gold_shared;
+  assign gold_write = (state == GOLD_OUTPUT) & ~gold_yield;
+  // the first beat is decided while the occasion before may still read the other set
+  assign gold_open = (state == GOLD_OUTPUT) & (word > 8'd1);
+
   // the generator's registers change only while it works
-  assign skip_held = (state == SKIP_WORD) & (count == '0) & ~memory_free;
+  assign skip_held = (state == SKIP_WORD) & skip_last & ~memory_free;
   assign working = ((state == WAIT) & (memory_free | ~target_zc)) | (state == ZC_PREPARE) | (state == SKIP_TWO)
-                 | ((state == SKIP_WORD) & ~skip_held) | (state == GOLD_OUTPUT) | (state == ZC_OUTPUT);
+                 | ((state == SKIP_WORD) & ~skip_held) | gold_write | (state == ZC_OUTPUT);
 
   // a commit can meet a busy generator, since a zadoff-chu occasion takes its set while the
   // generator still writes it, so every commit is held here and started from IDLE
@@ -173,7 +229,7 @@ module chest_ref_seq (
           end
         end
         SKIP_WORD: begin
-          if ((count == '0) & memory_free) begin
+          if (skip_last & memory_free) begin
             state <= GOLD_OUTPUT;
           end
         end
@@ -201,8 +257,8 @@ module chest_ref_seq (
     .gated_clock (generator_clock)
   );
 
-  // counts: 2-bit steps for REF_OFFSET mod 16, then 32-bit steps for the rest of
-  // 1600 + 2 REF_OFFSET, then one output word per step, or per two steps with low-papr,
+  // counts: 2-bit steps for REF_OFFSET mod 16, then steps of 1024, 64 or 32 bits for the rest
+  // of 1600 + 2 REF_OFFSET, then one output word per step, or per two steps with low-papr,
   // which writes word w of group 0 and then of group 1
   always_ff @(posedge generator_clock) begin
     case (state)
@@ -217,7 +273,7 @@ module chest_ref_seq (
         count <= (count == '0) ? skip_count : count - 9'd1;
       end
       SKIP_WORD: begin
-        count <= (count == '0) ? word_count : count - 9'd1;
+        count <= skip_last ? word_count : skip_left;
         word <= '0;
       end
       GOLD_OUTPUT: begin
@@ -251,6 +307,10 @@ module chest_ref_seq (
       first_state <= 31'd1;
     end else if (state == SKIP_TWO) begin
       first_state <= first_sequence[32:2];
+    end else if ((state == SKIP_WORD) & skip_long) begin
+      first_state <= advance(FIRST_LONG, first_state);
+    end else if ((state == SKIP_WORD) & skip_pair) begin
+      first_state <= advance(FIRST_PAIR, first_state);
     end else if ((state != GOLD_OUTPUT) | group_done) begin
       first_state <= first_sequence[62:32];
     end
@@ -291,6 +351,12 @@ module chest_ref_seq (
       end else if (state == SKIP_TWO) begin
         second_state <= second_sequence[32:2];
         other_state <= other_sequence[32:2];
+      end else if ((state == SKIP_WORD) & skip_long) begin
+        second_state <= advance(SECOND_LONG, second_state);
+        other_state <= advance(SECOND_LONG, other_state);
+      end else if ((state == SKIP_WORD) & skip_pair) begin
+        second_state <= advance(SECOND_PAIR, second_state);
+        other_state <= advance(SECOND_PAIR, other_state);
       end else if ((state == GOLD_OUTPUT) & target_low_papr) begin
         second_state <= other_state;
         other_state <= second_sequence[62:32];
@@ -335,7 +401,7 @@ module chest_ref_seq (
   end
 
   for (genvar memory = 0; memory < 2; memory++) begin : g_memory
-    assign write_now[memory] = ((state == GOLD_OUTPUT) & (target_set == memory)) | zc_write;
+    assign write_now[memory] = (gold_write & (target_set == memory)) | zc_write;
   end
 
   // read side
@@ -343,6 +409,7 @@ module chest_ref_seq (
   logic [7:0]  zc_word;
   logic [2:0]  zc_slot;
   logic [10:0] index;
+  logic [6:0]  read_word;
   logic [7:0]  zc_address;
   logic [2:0]  zc_position;
   logic [7:0]  gold_address;
@@ -356,17 +423,25 @@ module chest_ref_seq (
   assign read_zc = read_set ? zadoff_chu[1] : zadoff_chu[0];
   assign read_low_papr = read_set ? low_papr[1] : low_papr[0];
   assign index = bin_index + {10'd0, next_sub[1]};
-  assign gold_address = {next_sub[0] & read_low_papr, index[10:4]};
+  assign read_word = index[10:4];
+  assign gold_address = {next_sub[0] & read_low_papr, read_word};
   assign zc_address = (next_sub[1] & (zc_slot == 3'd6)) ? zc_word + 8'd1 : zc_word;
   assign zc_position = ~next_sub[1] ? zc_slot : (zc_slot == 3'd6) ? 3'd0 : zc_slot + 3'd1;
   assign read_address = read_zc ? zc_address : gold_address;
 
-  // the committed set can be read once it is whole, or behind a zadoff-chu generator that writes
-  // it. there a take waits for a cycle without a write and for its word to be written, decided a
-  // cycle ahead for take_allowed, where the address can have grown by one
-  assign reference_open = generation_done | ((state == ZC_OUTPUT) & ~start_owed);
-  assign reference_readable = ~((state == ZC_PREPARE) | (state == ZC_OUTPUT))
-                            | (~zc_write_next & ({1'b0, word} > {1'b0, zc_address} + 9'd1));
+  // the committed set can be read once it is whole, or behind the generator that writes it. there a
+  // take waits for its word to be written, decided a cycle ahead for take_allowed, where the address
+  // can have grown by one. behind zadoff-chu it also waits for a cycle without a write
+  assign reference_open = generation_done | ((gold_open | (state == ZC_OUTPUT)) & ~start_owed);
+  always_comb begin
+    if ((state == ZC_PREPARE) | (state == ZC_OUTPUT)) begin
+      reference_readable = ~zc_write_next & ({1'b0, word} > {1'b0, zc_address} + 9'd1);
+    end else if (gold_shared) begin
+      reference_readable = (state == GOLD_OUTPUT) & ({1'b0, word} > {2'b0, read_word} + 9'd1);
+    end else begin
+      reference_readable = 1'b1;
+    end
+  end
 
   always_comb begin
     for (int memory = 0; memory < 2; memory++) begin

@@ -173,6 +173,8 @@ module chest_tb;
   bit aborted [int];
   string rate_case [int];
   longint commit_cycle [int];
+  longint gap_least [int];
+  longint gap_most [int];
   bit trailer_either [int];
   longint trailer_transfers;
   longint last_data_cycle;
@@ -855,7 +857,39 @@ module chest_tb;
     while (core_cycle < commit + delay - 2) @(posedge core_clk);
     push_samples(occasion, first, stop);
     commit_cycle[occasion.trailer_number] = commit;
+    gap_least[occasion.trailer_number] = delay - 1;
+    gap_most[occasion.trailer_number] = delay + 1;
     rate_case[occasion.trailer_number] = name;
+  endtask
+
+  // The first sample beat is queued on stream 0 right behind the COMMIT, so with stream 0 ready it is
+  // transferred at the fft_clk edge after the COMMIT's, one or two core_clk cycles later.
+  task automatic push_behind_commit(chest_occasion occasion, int first, int stop, string name);
+    longint commit_index = source_transfers[0] + source_queue[0].size();
+    longint start = core_cycle;
+    longint commit_edge;
+    int seq;
+    if (!model.pending) fail({"bench: no set pending before ", name});
+    if (source_queue[0].size() == 0 || !source_queue[0][$].user || source_queue[0][$].data[47:40] != OP_COMMIT)
+      fail_now({"bench: stream 0 does not end with the COMMIT before ", name});
+    push_samples(occasion, first, stop);
+    seq = occasion.trailer_number;
+    while (source_transfers[0] < commit_index) begin
+      @(negedge fft_clk);
+      if (core_cycle - start > 20000) fail_now({"bench: commit before ", name, " not transferred"});
+    end
+    commit_cycle[seq] = source_transfer_cycle[0];
+    commit_edge = fft_cycle;
+    while (source_transfers[0] == commit_index) begin
+      @(negedge fft_clk);
+      if (core_cycle - start > 20000) fail_now({"bench: first sample beat of ", name, " not transferred"});
+    end
+    $display("%s: first sample beat %0d fft_clk cycles after the COMMIT", name, fft_cycle - commit_edge);
+    if (fft_cycle - commit_edge != 1)
+      fail($sformatf("bench: %s started %0d fft_clk cycles after the COMMIT, not 1", name, fft_cycle - commit_edge));
+    gap_least[seq] = longint'($floor(FFT_PERIOD / core_period));
+    gap_most[seq] = longint'($ceil(FFT_PERIOD / core_period));
+    rate_case[seq] = name;
   endtask
 
   // 273 PRBs, eight layers, and Zadoff-Chu steps that use every reference index
@@ -881,8 +915,9 @@ module chest_tb;
       if (commit_cycle.exists(seq)) begin
         longint gap = first_cycle[seq] - commit_cycle[seq];
         $display("%s: first sample beat %0d cycles after the COMMIT", rate_case[seq], gap);
-        if (gap < 49 || gap > 51)
-          fail($sformatf("bench: %s started %0d cycles after the COMMIT, not 50", rate_case[seq], gap));
+        if (gap < gap_least[seq] || gap > gap_most[seq])
+          fail($sformatf("bench: %s started %0d cycles after the COMMIT, not %0d to %0d", rate_case[seq], gap,
+                         gap_least[seq], gap_most[seq]));
       end
       $display("%s: occasion %0d took %0d cycles", rate_case[seq], seq, cycles);
       if (cycles > 80000)
@@ -892,6 +927,60 @@ module chest_tb;
     if (slowest < 0) fail("no figure for occasion_cycles");
     else $display("FIGURE occasion_cycles %0d", slowest);
   endfunction
+
+  // Rate case D: Gold with LOW_PAPR and REF_OFFSET 4095 after a core reset, 50 cycles after its COMMIT
+  // or right behind it, and the next set with every register and all 256 rows in one burst after the
+  // 1,000th sample beat, used by a 4-PRB occasion.
+  task automatic rate_case_d(bit behind, string name, string label);
+    chest_set gold_set = rate_settings(0, 1);
+    chest_set next_set = random_settings(4, 8, 0, 0, 16);
+    chest_occasion gold = new_occasion(273, 2048);
+    chest_occasion after_gold = new_occasion(4, 2048);
+    longint commit_index;
+    longint commit_transfer;
+    longint start;
+    int burst;
+    int seq;
+
+    set_resets(0, 1);
+    forget_after_core_reset();
+    restart_sources(0, 0, 0);
+    #(RESET_MIN_NS);
+    set_resets(1, 1);
+    gold_set.regs[REG_REF_OFFSET] = 32'hFFF;
+    if (gold_set.regs[REG_OCC] != 32'h7511)
+      fail($sformatf("bench: %s has OCC %08x, not 00007511", label, gold_set.regs[REG_OCC]));
+    queue_settings(gold_set, 0, 1);
+    queue_commit();
+    drain_backlog();
+    if (behind) push_behind_commit(gold, 0, 1000, name);
+    else push_after_commit(gold, 0, 1000, 50, name);
+    seq = gold.trailer_number;
+
+    // the 44 registers in address order, 256 rows and COMMIT
+    queue_settings(next_set, 1, 1);
+    queue_commit();
+    burst = config_backlog.size();
+    if (burst != 557) fail($sformatf("bench: %s, the next set has %0d beats, not 557", label, burst));
+    drain_backlog();
+    commit_index = source_transfers[0] + source_queue[0].size();
+    push_samples(gold, 1000, PASSES * gold.subcarriers);
+    if (!model.pending || drops_stream0.exists(seq))
+      fail($sformatf("bench: %s, the next set was not written and committed during the occasion", label));
+    push_occasion(after_gold);
+
+    start = core_cycle;
+    while (source_transfers[0] < commit_index) begin
+      @(negedge fft_clk);
+      if (core_cycle - start > 200000) fail_now($sformatf("bench: %s, the next set's COMMIT not transferred", label));
+    end
+    commit_transfer = source_transfer_cycle[0];
+    wait_done(200000, name);
+    if (stream0_at_trailer[seq] < commit_index || !trailer_cycle.exists(seq) || trailer_cycle[seq] <= commit_transfer)
+      fail($sformatf("bench: %s, the next set's COMMIT came after the occasion's trailer", label));
+    $display("%s: next set of %0d beats in one burst after the 1,000th sample beat, COMMIT transferred %0d cycles after the first sample beat and %0d before the trailer",
+             label, burst, commit_transfer - first_cycle[seq], trailer_cycle[seq] - commit_transfer);
+  endtask
 
   // the rate cases and run 1 with review case R1: two back-to-back 273-PRB eight-layer Zadoff-Chu
   // occasions; 273 PRBs and eight layers of Gold, then 64 PRBs and four layers, then 5 PRBs, then 273 PRBs
@@ -1048,6 +1137,9 @@ module chest_tb;
     release_at_minimum();
     wait_done(200000, "rate case C");
     if (!aborted.exists(zc_cut.trailer_number)) fail("bench: rate case C, the Zadoff-Chu occasion was not aborted");
+
+    rate_case_d(0, "rate case D1, Gold 50 cycles after its COMMIT", "rate case D1");
+    rate_case_d(1, "rate case D2, Gold right behind its COMMIT", "rate case D2");
     report_rate();
     finish_test();
   endtask
