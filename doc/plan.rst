@@ -344,12 +344,13 @@ and a write of one memory never share a cycle.
   it runs while a Zadoff-Chu occasion still samples, and only the words wait for that
   occasion's last sample beat.
 * A Gold occasion takes its first sample beat once the first two words of both groups
-  are written, and reads its memory while the rest are written. A take has the memory's
-  cycle and the generator holds for it, and each take waits until the word after its own
-  is written, decided a cycle ahead. The first beat is decided while the occasion before
+  are written, and reads its memory while the rest are written. The generator holds in
+  each cycle in which the scheduler allows a take on that memory, and each take waits
+  until the word after its own is written, decided a cycle ahead. The first beat is decided while the occasion before
   may still read the other set, so it waits for the generator's word count alone. The
-  generator writes a word in at most two free cycles and the takes read a new word at
-  most every 32 beats, so only the first beat waits.
+  generator writes a word in two free cycles and the takes read a new word every 32
+  beats, so after the first beat a take can wait for a word only in the window fill,
+  where the takes follow the arrivals and leave the generator few cycles.
 * A Zadoff-Chu reference fills both memories, seven phases of each symbol a word, one
   word every seven cycles, and starts once the occasion before has taken its last
   sample beat. Its occasion takes the first sample beat once the word that the beat

@@ -20,6 +20,7 @@ module chest_ref_seq (
   input  logic [1:0][1:0][31:0]  zc_astep,
 
   input  logic                   take,
+  input  logic                   take_allowed,
   input  logic                   take_bin_end,
   input  logic                   take_pass_end,
   input  logic [1:0]             next_sub,
@@ -161,11 +162,11 @@ module chest_ref_seq (
   assign finish = (gold_write & (count == '0) & group_done)
                 | ((state == ZC_OUTPUT) & (slot == 3'd6) & (phase_count >= {target_bins, 1'b0} - 11'd1));
 
-  // a gold occasion reads its own memory while the words are written, and a take there has the
-  // memory's cycle, so the generator holds for it
+  // a gold occasion reads its own memory while the words are written, and a cycle that may take
+  // there is the read's, so the generator holds in it
   assign gold_running = (state == SKIP_TWO) | (state == SKIP_WORD) | (state == GOLD_OUTPUT);
   assign gold_shared = gold_running & (target_set == read_set);
-  assign gold_yield = take & gold_shared;
+  assign gold_yield = take_allowed & gold_shared;
   assign gold_write = (state == GOLD_OUTPUT) & ~gold_yield;
   // the first beat is decided while the occasion before may still read the other set
   assign gold_open = (state == GOLD_OUTPUT) & (word > 8'd1);

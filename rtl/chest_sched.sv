@@ -7,6 +7,7 @@ module chest_sched #(
 
   input  logic [7:0]             head_sample,
   output logic                   take,
+  output logic                   take_allowed,
 
   input  logic                   parser_pop,
   input  logic                   bound_set,
@@ -57,7 +58,6 @@ module chest_sched #(
   logic       sample_active;
   logic [2:0] sample_pass;
   logic [9:0] sample_bin;
-  logic       take_allowed;
   logic       staged;
   logic [1:0] staged_timer;
   logic       staged_ready;

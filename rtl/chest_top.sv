@@ -170,6 +170,7 @@ module chest_top (
   logic [7:0]       config_dropped;
   logic [7:0][47:0] sample_data;
   logic             take;
+  logic             take_allowed;
   logic             parser_pop;
 
   assign stream_pop = {{7{take}}, take | parser_pop};
@@ -487,6 +488,7 @@ module chest_top (
     .reset              (read_reset),
     .head_sample        (head_sample),
     .take               (take),
+    .take_allowed       (take_allowed),
     .parser_pop         (parser_pop),
     .bound_set          (bound_set),
     .reference_ready    (reference_ready),
@@ -553,6 +555,7 @@ module chest_top (
     .zc_qstep          (zc_qstep),
     .zc_astep          (zc_astep),
     .take              (take),
+    .take_allowed      (take_allowed),
     .take_bin_end      (take_bin_end),
     .take_pass_end     (take_pass_end),
     .next_sub          (next_sub),
