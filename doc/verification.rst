@@ -330,7 +330,16 @@ copy of the RTL, and the bench must fail on it.
    * - a Zadoff-Chu reference whose occasion an FFT reset aborted is written to its
        end, so a held commit waits up to 1,638 cycles
        (``zadoff_chu_not_abandoned.patch``)
-     - ``test=full``: rate case C takes 80,726 cycles
+     - ``test=full``: rate case C takes 80,726 cycles (80,234 at commit ca49e54)
+   * - the Gold generator writes in cycles in which the scheduler allows a take on
+       the memory that it writes (``gold_write_over_take.patch``)
+     - ``test=full``: the Gold occasion behind its full set, whose reference is still
+       written at its first beat, gets estimates that differ from the model
+   * - a Gold set is opened to its first sample beat while the generator still skips,
+       so the beat's word check is made on the occasion before's set
+       (``gold_open_in_skip.patch``)
+     - ``test=reference``: the Gold occasion whose set was committed during a
+       Zadoff-Chu occasion reads words that are not yet written
 
 Other broken versions, not kept as patches, were tried by hand against the twelve runs
 of the functional ECO's bench: the set bit inverted is caught by every run, tags that a
@@ -502,7 +511,10 @@ survivors of seed 1 below, and 19 of 20 in control logic. The control survivor i
 the reset value of ``zc_write`` in ``chest_ref_seq``, so both reference memories take
 one write in the first cycle after a core reset. Every reference is written again after
 its commit before an occasion reads it, and an occasion before the first commit after a
-core reset is left open by the interface specification, so no test can see it.
+core reset is left open by the interface specification, so no test can see it. At
+commit ca49e54, where a Gold occasion reads its reference while it is written, the first
+draw again catches 28 of 30 and 19 of 20 in control logic, with the same three
+survivors (coverage and mutant checks of that commit).
 
 .. list-table::
    :header-rows: 1

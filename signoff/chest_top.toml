@@ -95,3 +95,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/zadoff_chu_not_abandoned.patch"
 fails = "bench"
+
+# deliberate faults of the Gold reads behind the generator
+[[fault]]
+patch = "tests/faults/gold_write_over_take.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gold_open_in_skip.patch"
+fails = "bench"
