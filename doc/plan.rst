@@ -340,34 +340,37 @@ and a write of one memory never share a cycle.
   steps for ``REF_OFFSET`` mod 16, then steps of 1,024, 64 and 32 bits, each a fixed
   linear map of the 31-bit x1 and x2 registers. With ``LOW_PAPR`` the two CDM groups
   share x1 and the skip, each has its own x2, and their words alternate. At 273 PRBs and
-  ``REF_OFFSET`` 4095 this takes 15 + 18 + 2 x 103 cycles. The skip writes no memory, so
-  it runs while a Zadoff-Chu occasion still samples, and only the words wait for that
-  occasion's last sample beat.
+  ``REF_OFFSET`` 4095 this takes 15 + 18 + 2 x 103 cycles. The longest skip, 15 + 24
+  cycles, is at ``REF_OFFSET`` 3807. The skip writes no memory, so it runs while a
+  Zadoff-Chu occasion still samples, and only the words wait for that occasion's last
+  sample beat.
 * A Gold occasion takes its first sample beat once the first two words of both groups
-  are written, and reads its memory while the rest are written. The generator holds in
-  each cycle in which the scheduler allows a take on that memory, and each take waits
-  until the word after its own is written, decided a cycle ahead. The first beat is decided while the occasion before
-  may still read the other set, so it waits for the generator's word count alone. The
-  generator writes a word in two free cycles and the takes read a new word every 32
-  beats, so after the first beat a take can wait for a word only in the window fill,
-  where the takes follow the arrivals and leave the generator few cycles.
+  are written, and reads its memory while the rest are written. The generator writes
+  only in cycles in which the scheduler allows no take on that memory, a word in one
+  such cycle or in two with ``LOW_PAPR``, and each take waits until the word after its
+  own is written, decided a cycle ahead. The first beat is decided while the occasion
+  before may still read the other set, so it waits for the generator's word count
+  alone. The takes read a new word every 32 beats. While they follow the arrivals, with
+  few layers until the estimate memories fill, a take can wait two to four cycles at
+  each new word, which the input FIFOs absorb.
 * A Zadoff-Chu reference fills both memories, seven phases of each symbol a word, one
   word every seven cycles, and starts once the occasion before has taken its last
   sample beat. Its occasion takes the first sample beat once the word that the beat
   reads and the word after it are written. While the generator runs, no take shares a
   cycle with a write, and each take waits until the word after its own is written,
   both decided a cycle ahead. The generator makes a phase a cycle and the takes read
-  at most two phases in four cycles, so only the first takes wait for words. A
-  Zadoff-Chu reference whose occasion an FFT reset aborts is left unfinished once a
-  commit waits behind it.
+  at most two phases in four cycles, so only the first takes wait for words.
+* A reference of either kind whose occasion an FFT reset aborts is left unfinished once
+  a commit waits behind it. Its set is read again only after its next commit, which
+  writes it anew.
 
 A 273-PRB eight-layer occasion takes the lanes' 78,624 cycles, about 266 more for the
 window fill of each pass, and up to about 830 more when the next set is written in one
 burst of all its 557 beats on stream 0, since the streams are taken in lockstep and
 stream 0's samples wait behind the burst. A Gold occasion whose samples follow its
-``COMMIT`` directly waits about 40 cycles for its skip and first words, and no other
-reference waits, which leaves about 250 cycles against the limit of 80,000 (interface
-specification, Rate; rate case D of ``test=full``).
+``COMMIT`` directly waits at most about 45 cycles for its skip and first words, and no
+other reference waits, which leaves about 250 cycles against the limit of 80,000
+(interface specification, Rate; rate case D of ``test=full``).
 
 Resets
 ------

@@ -156,9 +156,9 @@ module chest_ref_seq (
   assign skip_left = skip_long ? count - 9'd32 : skip_pair ? count - 9'd2 : count - 9'd1;
   assign word_count = 9'(({1'b0, target_bins} + 11'd7) >> 3) - 9'd1;
   assign group_done = ~target_low_papr | group;
-  // a zadoff-chu reference whose occasion an FFT reset aborted is left, so that a commit held
-  // behind it does not wait the rest of its 1,638 cycles
-  assign abandon = (state == ZC_OUTPUT) & start_owed & ~sampling;
+  // a reference whose occasion an FFT reset aborted is left once a commit waits behind it, so that
+  // the commit does not wait for the rest of it. the set is read again only after its next commit
+  assign abandon = ((state == ZC_OUTPUT) | gold_running) & start_owed & ~sampling;
   assign finish = (gold_write & (count == '0) & group_done)
                 | ((state == ZC_OUTPUT) & (slot == 3'd6) & (phase_count >= {target_bins, 1'b0} - 11'd1));
 
@@ -225,17 +225,21 @@ module chest_ref_seq (
           state <= ZC_OUTPUT;
         end
         SKIP_TWO: begin
-          if (count == '0) begin
+          if (abandon) begin
+            state <= IDLE;
+          end else if (count == '0) begin
             state <= SKIP_WORD;
           end
         end
         SKIP_WORD: begin
-          if (skip_last & memory_free) begin
+          if (abandon) begin
+            state <= IDLE;
+          end else if (skip_last & memory_free) begin
             state <= GOLD_OUTPUT;
           end
         end
         GOLD_OUTPUT: begin
-          if (finish) begin
+          if (finish | abandon) begin
             state <= IDLE;
           end
         end
