@@ -503,6 +503,68 @@ stage's databases. Rows H1 to H6 are its findings.
        after the extracted arrivals.
      - reading ``flow/top/cts.tcl`` and ``flow/top/clock_rc.tcl``
 
+Gold reference reads of release 1.4
+-----------------------------------
+
+A 273-PRB eight-layer Gold occasion committed just before its samples, with the next
+set's 557 beats written on stream 0 during it, took 80,190 and 80,241 cycles (rate case
+D of ``test=full``), since a Gold occasion waited for its whole reference. Commits
+bdabd52 and ca49e54 made the skip take steps of up to 1,024 bits and let the occasion
+read its memory behind the generator (Design plan, Reference generation). That change
+was then reviewed from the requirements, the plan, the interface specification and the
+RTL, with each case worked by hand, the skip's counts and matrices checked against a
+plain LFSR for all 4,096 values of ``REF_OFFSET`` by a script, and one bench run. Rows
+K1 to K4 are its findings. It found no read of an unwritten word and no read and write
+of one memory in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - An FFT reset aborts a Gold occasion whose reference is still written. Nothing
+       is pending and the set is readable, so while the input is idle the scheduler
+       allows a take in every cycle and the generator, which writes only in cycles
+       that allow none, writes nothing. A commit of the other set then waits for the
+       rest of that reference, up to about 178 cycles, and an occasion right behind
+       that commit with the next full set written during it takes about 79,930
+       cycles (by hand). Rate case E, whose second set is only its registers, takes
+       79,882 cycles before the fix and its first take comes 185 cycles after the
+       ``COMMIT``.
+     - moderate
+     - A Gold reference is left, as a Zadoff-Chu one is, once a commit waits behind
+       it and its occasion no longer samples (commit 1bdbb57). The set is read again
+       only after its next commit.
+     - ``test=full``, rate case E, whose first take must come within 100 cycles of
+       its ``COMMIT``; the fault ``gold_not_abandoned`` fails it
+   * - K2
+     - The longest skip is no longer at ``REF_OFFSET`` 4095 (15 + 18 cycles) but at
+       3807 (15 + 24), so rate cases B and D missed the slowest case by about 6
+       cycles.
+     - minor
+     - The plan states the longest skip, and rate case D3 runs it.
+     - ``test=full``, rate case D3
+   * - K3
+     - The plan said that a take could wait for a word only in the window fill. The
+       fill reads words 0 and 1, which the first beat already waits for; with few
+       layers the takes follow the arrivals after the fill and can wait two to four
+       cycles at each new word.
+     - minor
+     - The plan's text states when a take waits; the input FIFOs absorb the waits.
+     - text only
+   * - K4
+     - A set used again without a commit while its Gold reference is still written,
+       after an FFT reset aborts the occasion that read it, had no run.
+     - minor
+     - None needed in the RTL: the reset clears the read index and the word check
+       holds for the new occasion.
+     - ``test=fft_reset``, the Gold set used again after an abort
+
 Changes after the review
 ------------------------
 

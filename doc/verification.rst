@@ -16,7 +16,7 @@ from a seed (``+seed=N``, default 1), so the project keeps no test input files.
 
 The bench drives core_clk from ``+period_ns`` and fft_clk at 1.356 ns (a half period of
 0.678 ns) with a phase that follows the seed. Each run ends with ``BENCH PASS`` or
-``BENCH FAIL``, and a watchdog fails it after 800 us (``test=full``), 150 us
+``BENCH FAIL``, and a watchdog fails it after 1,000 us (``test=full``), 150 us
 (``test=virus``) or 200 us (the others). Besides the beats, every run checks the port
 rules that it can see: no transfer while ``tready`` is low, an offered output beat held
 until taken, ``tready`` low within three fft_clk edges of either reset,
@@ -49,13 +49,24 @@ Runs
        sample beat and used by a 4-PRB occasion. Then rate case C: a 273-PRB
        Zadoff-Chu occasion starts, a Gold set (``OCC`` 0x7511, ``REF_OFFSET`` 4095, 109
        beats) is committed within its first 400 cycles, a minimum FFT reset aborts it,
-       and the Gold occasion then runs at the full rate. Last, rate case D, twice after
-       a core reset: a Gold occasion set up as in case B, its samples 50 cycles after
-       its ``COMMIT`` (D1) or queued right behind it on stream 0, so that the first
-       sample beat follows at the next fft_clk edge (D2). Each time the next set, with
-       every register and all 256 rows (557 beats, ending with ``COMMIT``), is written
-       in one burst after the 1,000th sample beat and used by a 4-PRB occasion
-     - ``occasion_cycles``, the slowest of the seven 273-PRB eight-layer occasions, each
+       and the Gold occasion then runs at the full rate. Then rate case D, three times
+       after a core reset: a Gold occasion set up as in case B, its samples 50 cycles
+       after its ``COMMIT`` (D1) or queued right behind it on stream 0, so that the
+       first sample beat follows at the next fft_clk edge (D2), and D2 again with
+       ``REF_OFFSET`` 3807, the longest skip (D3). Each time the next set, with every
+       register and all 256 rows (557 beats, ending with ``COMMIT``), is written in one
+       burst after the 1,000th sample beat and used by a 4-PRB occasion.
+
+       Rate case E, after a core reset: a Gold occasion (``OCC`` 0x7511) right behind
+       its ``COMMIT`` is aborted by a minimum FFT reset 12 cycles after its ninth sample
+       beat enters, while its reference is still written. The input then stays idle for
+       300 cycles, and case D2 follows on the other set, whose registers alone are
+       written (45 beats), on the 256 rows that case D3's next set left in its bank.
+       The first sample beat of D2, D3 and E must be taken within 100 cycles of the
+       ``COMMIT``. The bench sees the take at the ports as the transfer of the ninth
+       sample beat, because the core takes beats from the heads of the eight-entry
+       FIFOs
+     - ``occasion_cycles``, the slowest of the nine 273-PRB eight-layer occasions, each
        from the transfer of its first sample beat on stream 0 to the transfer of its
        trailer, at most 80,000
    * - ``test=virus``
@@ -84,7 +95,10 @@ Runs
      - FFT reset alone in mid-traffic: abort trailer, a pending commit kept, a beat in
        the first cycle after the reset ends. Then an FFT reset with no occasion in
        flight while a committed set's reference is generated (no trailer, the set kept),
-       and one with two occasions in flight, then a full check
+       and one with two occasions in flight. Last, a 273-PRB four-layer low-PAPR Gold
+       occasion right behind its ``COMMIT`` is aborted as in rate case E, and an
+       occasion follows on the same set with no commit while its reference is still
+       written, then a full check
      -
    * - ``test=reset_sweep``
      - forty resets of minimum length, alone and together, swept over successive
@@ -162,12 +176,18 @@ A run also fails when its cases are not reached:
    * - ``test=full``
      - each rate case has a set pending at its first sample beat and ends with a normal
        trailer; the first sample beat of cases A, B and D1 follows the ``COMMIT`` by 49
-       to 51 cycles, and that of case D2 is transferred at the fft_clk edge after the
-       ``COMMIT``'s; the second Zadoff-Chu occasion starts before the first one's
-       trailer; case B's next set is 210 to 300 beats and case D's 557, none of them
-       dropped, and each ``COMMIT`` goes before its case's trailer; case C's ``COMMIT``
-       comes within 400 cycles of the Zadoff-Chu occasion's first sample beat, and
-       that occasion is aborted
+       to 51 cycles, and that of cases D2 and D3 is transferred at the fft_clk edge
+       after the ``COMMIT``'s; the second Zadoff-Chu occasion starts before the first
+       one's trailer; case B's next set is 210 to 300 beats and case D's 557, none of
+       them dropped, and each ``COMMIT`` goes before its case's trailer; case C's
+       ``COMMIT`` comes within 400 cycles of the Zadoff-Chu occasion's first sample
+       beat, and that occasion is aborted. In case E the first sample beat of the
+       occasion to abort is taken before the FFT reset, that occasion ends with an
+       abort trailer, and the first sample beat of the occasion after it follows at the
+       fft_clk edge after the ``COMMIT``'s, as in D2 and D3
+   * - ``test=fft_reset``
+     - the occasion aborted before its set is used again has its first sample beat
+       taken before the FFT reset, and it ends with an abort trailer
    * - ``test=tag``
      - stream 1's ``tready`` low for at least 8 cycles (back to back); at least 16
        stream-0 beats behind the tag write enter before the earlier trailer; both
@@ -340,6 +360,11 @@ copy of the RTL, and the bench must fail on it.
        (``gold_open_in_skip.patch``)
      - ``test=reference``: the Gold occasion whose set was committed during a
        Zadoff-Chu occasion reads words that are not yet written
+   * - a Gold reference whose occasion an FFT reset aborted is written to its end, and
+       the generator writes nothing while the idle input leaves a take allowed
+       (``gold_not_abandoned.patch``)
+     - ``test=full``: rate case E's first sample beat is taken 185 cycles after its
+       ``COMMIT``, against 100
 
 Other broken versions, not kept as patches, were tried by hand against the twelve runs
 of the functional ECO's bench: the set bit inverted is caught by every run, tags that a

@@ -104,3 +104,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gold_open_in_skip.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gold_not_abandoned.patch"
+fails = "bench"

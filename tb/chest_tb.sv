@@ -23,6 +23,9 @@ module chest_tb;
   // The input FIFOs hold 8 beats, so once this many beats of an occasion have entered every stream
   // the core has taken its first sample beat and the occasion is in flight.
   localparam int START_MARGIN = 24;
+  // The core takes sample beats from the FIFO heads, so the ninth beat of an occasion enters a stream
+  // only after the core has taken the occasion's first sample beat.
+  localparam int FIFO_ENTRIES = 8;
   localparam int NO_OCCASION = 16'hFFFF;
 
   string test_name;
@@ -175,6 +178,8 @@ module chest_tb;
   longint commit_cycle [int];
   longint gap_least [int];
   longint gap_most [int];
+  longint taken_by [int];
+  longint take_most [int];
   bit trailer_either [int];
   longint trailer_transfers;
   longint last_data_cycle;
@@ -266,6 +271,7 @@ module chest_tb;
   function automatic void count_sample(int stream, int seq);
     int key = STREAMS * seq + stream;
     occasion_beats[key] = (occasion_beats.exists(key) ? occasion_beats[key] : 0) + 1;
+    if (occasion_beats[key] == FIFO_ENTRIES + 1 && !taken_by.exists(seq)) taken_by[seq] = core_cycle;
     if (occasion_beats[key] != START_MARGIN || occasion_ended(seq)) return;
     for (int other = 0; other < STREAMS; other++) begin
       int other_key = STREAMS * seq + other;
@@ -889,6 +895,8 @@ module chest_tb;
       fail($sformatf("bench: %s started %0d fft_clk cycles after the COMMIT, not 1", name, fft_cycle - commit_edge));
     gap_least[seq] = longint'($floor(FFT_PERIOD / core_period));
     gap_most[seq] = longint'($ceil(FFT_PERIOD / core_period));
+    // about 45 cycles for the skip and the first words, and no wait for any other reference
+    take_most[seq] = 100;
     rate_case[seq] = name;
   endtask
 
@@ -918,6 +926,16 @@ module chest_tb;
         if (gap < gap_least[seq] || gap > gap_most[seq])
           fail($sformatf("bench: %s started %0d cycles after the COMMIT, not %0d to %0d", rate_case[seq], gap,
                          gap_least[seq], gap_most[seq]));
+        if (!taken_by.exists(seq)) begin
+          fail($sformatf("bench: %s, no ninth sample beat seen", rate_case[seq]));
+        end else begin
+          longint take = taken_by[seq] - commit_cycle[seq];
+          $display("%s: first sample beat taken within %0d cycles of the COMMIT, by the ninth beat's transfer",
+                   rate_case[seq], take);
+          if (take_most.exists(seq) && take > take_most[seq])
+            fail($sformatf("%s: first sample beat taken %0d cycles after the COMMIT, more than %0d", rate_case[seq], take,
+                           take_most[seq]));
+        end
       end
       $display("%s: occasion %0d took %0d cycles", rate_case[seq], seq, cycles);
       if (cycles > 80000)
@@ -928,10 +946,40 @@ module chest_tb;
     else $display("FIGURE occasion_cycles %0d", slowest);
   endfunction
 
-  // Rate case D: Gold with LOW_PAPR and REF_OFFSET 4095 after a core reset, 50 cycles after its COMMIT
-  // or right behind it, and the next set with every register and all 256 rows in one burst after the
-  // 1,000th sample beat, used by a 4-PRB occasion.
-  task automatic rate_case_d(bit behind, string name, string label);
+  // A 273-PRB LOW_PAPR Gold occasion right behind its COMMIT is aborted by a minimum FFT reset 12 cycles
+  // after its ninth sample beat enters, and so soon after the core has taken its first, while its
+  // reference is still being written. The reset is left asserted, with the sources cleared and restart
+  // markers queued.
+  task automatic abort_unfinished_gold(chest_set settings, string label, output int seq);
+    chest_occasion occasion = new_occasion(273, 2048);
+    longint start = core_cycle;
+    if (settings.regs[REG_OCC][10:0] != 11'h511)
+      fail($sformatf("bench: %s, the occasion to abort has OCC %08x", label, settings.regs[REG_OCC]));
+    queue_settings(settings, 0, 1);
+    queue_commit();
+    drain_backlog();
+    push_samples(occasion, 0, 64);
+    seq = occasion.trailer_number;
+    while (!taken_by.exists(seq)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 20000)
+        fail_now($sformatf("bench: %s, the first sample beat of occasion %0d was not taken", label, seq));
+    end
+    wait_cycles(12);
+    $display("%s: FFT reset %0d cycles after occasion %0d's first sample beat entered and %0d after its ninth", label,
+             core_cycle - first_cycle[seq], seq, core_cycle - taken_by[seq]);
+    set_resets(1, 0);
+    mark_abort();
+    repeat (4) @(posedge fft_clk);
+    restart_sources(0, 0, 0);
+    open_seq = -1;
+  endtask
+
+  // Rate case D: Gold with LOW_PAPR and the given REF_OFFSET after a core reset, 50 cycles after its
+  // COMMIT or right behind it, and the next set with every register and all 256 rows in one burst after
+  // the 1,000th sample beat, used by a 4-PRB occasion. In rate case E an aborted Gold occasion on the
+  // other set and an idle input come first.
+  task automatic rate_case_d(bit behind, int offset, bit after_abort, string name, string label);
     chest_set gold_set = rate_settings(0, 1);
     chest_set next_set = random_settings(4, 8, 0, 0, 16);
     chest_occasion gold = new_occasion(273, 2048);
@@ -941,16 +989,26 @@ module chest_tb;
     longint start;
     int burst;
     int seq;
+    int aborted_seq;
 
     set_resets(0, 1);
     forget_after_core_reset();
     restart_sources(0, 0, 0);
     #(RESET_MIN_NS);
     set_resets(1, 1);
-    gold_set.regs[REG_REF_OFFSET] = 32'hFFF;
+    if (after_abort) begin
+      abort_unfinished_gold(rate_settings(0, 1), label, aborted_seq);
+      release_at_minimum();
+      // idle for longer than a whole reference takes
+      wait_cycles(300);
+    end
+    gold_set.regs[REG_REF_OFFSET] = 32'(offset);
     if (gold_set.regs[REG_OCC] != 32'h7511)
       fail($sformatf("bench: %s has OCC %08x, not 00007511", label, gold_set.regs[REG_OCC]));
-    queue_settings(gold_set, 0, 1);
+
+    // After the abort only the registers are written, so that just 45 beats come between the idle input
+    // and the occasion. Its rows are those that the case before left in the bank of set 0.
+    queue_settings(gold_set, 0, !after_abort);
     queue_commit();
     drain_backlog();
     if (behind) push_behind_commit(gold, 0, 1000, name);
@@ -980,6 +1038,8 @@ module chest_tb;
       fail($sformatf("bench: %s, the next set's COMMIT came after the occasion's trailer", label));
     $display("%s: next set of %0d beats in one burst after the 1,000th sample beat, COMMIT transferred %0d cycles after the first sample beat and %0d before the trailer",
              label, burst, commit_transfer - first_cycle[seq], trailer_cycle[seq] - commit_transfer);
+    if (after_abort && !aborted.exists(aborted_seq))
+      fail($sformatf("bench: %s, occasion %0d was not aborted", label, aborted_seq));
   endtask
 
   // the rate cases and run 1 with review case R1: two back-to-back 273-PRB eight-layer Zadoff-Chu
@@ -1138,8 +1198,11 @@ module chest_tb;
     wait_done(200000, "rate case C");
     if (!aborted.exists(zc_cut.trailer_number)) fail("bench: rate case C, the Zadoff-Chu occasion was not aborted");
 
-    rate_case_d(0, "rate case D1, Gold 50 cycles after its COMMIT", "rate case D1");
-    rate_case_d(1, "rate case D2, Gold right behind its COMMIT", "rate case D2");
+    rate_case_d(0, 4095, 0, "rate case D1, Gold 50 cycles after its COMMIT", "rate case D1");
+    rate_case_d(1, 4095, 0, "rate case D2, Gold right behind its COMMIT", "rate case D2");
+    rate_case_d(1, 3807, 0, "rate case D3, Gold with REF_OFFSET 3807 right behind its COMMIT", "rate case D3");
+    rate_case_d(1, 4095, 1, "rate case E, Gold right behind its COMMIT after an aborted Gold occasion",
+                "rate case E");
     report_rate();
     finish_test();
   endtask
@@ -1415,6 +1478,9 @@ module chest_tb;
     chest_occasion double_first = new_occasion(8, 2048);
     chest_occasion double_second = new_occasion(8, 2048);
     chest_occasion final_occasion = new_occasion(8, 2048);
+    chest_set reused_set;
+    chest_occasion reused;
+    int reused_seq;
     power_on();
     limit_scale = 2.0;
     ready_percent = 60;
@@ -1474,6 +1540,19 @@ module chest_tb;
     push_occasion(final_occasion);
     #(RESET_MIN_NS);
     set_resets(1, 1);
+
+    // The set of an aborted Gold occasion is used again with no commit while its reference is still
+    // being written, so the reference must be written to its end. With no commit the set keeps its 273
+    // PRBs, and four layers hold the occasion to the output's rate.
+    wait_done(30000, "occasions after the last FFT reset");
+    ready_percent = 100;
+    reused_set = random_settings(273, 4, 0, 1, 4);
+    abort_unfinished_gold(reused_set, "set used again", reused_seq);
+    reused = new_occasion(273, 2048);
+    push_occasion(reused);
+    release_at_minimum();
+    wait_done(120000, "occasion on the set used again");
+    if (!aborted.exists(reused_seq)) fail($sformatf("bench: occasion %0d on the set used again was not aborted", reused_seq));
     finish_test();
   endtask
 
@@ -2263,7 +2342,8 @@ module chest_tb;
       begin
         longint limit;
         case (test_name)
-          "full": limit = 800000;
+          // the run simulates about 800 us
+          "full": limit = 1000000;
           "virus": limit = 150000;
           default: limit = 200000;
         endcase
