@@ -65,38 +65,35 @@ module chest_ref_seq (
     return result;
   endfunction
 
-  // state after a number of steps, one row of mask bits over the present state for each bit
-  function automatic logic [30:0][30:0] advance_matrix(input logic second, input int steps);
-    logic [30:0][30:0] window;
+  // state after a number of steps: bits 31 i to 31 i + 30 mask the present state for bit i
+  function automatic logic [960:0] advance_matrix(input logic second, input int steps);
+    logic [960:0] window;
     logic [30:0] next;
     for (int position = 0; position < 31; position++) begin
-      window[position] = 31'd1 << position;
+      window[31*position+:31] = 31'd1 << position;
     end
     for (int step = 0; step < steps; step++) begin
-      next = window[3] ^ window[0];
+      next = window[93+:31] ^ window[0+:31];
       if (second) begin
-        next = next ^ window[2] ^ window[1];
+        next = next ^ window[62+:31] ^ window[31+:31];
       end
-      for (int position = 0; position < 30; position++) begin
-        window[position] = window[position+1];
-      end
-      window[30] = next;
+      window = {next, window[960:31]};
     end
     return window;
   endfunction
 
-  function automatic logic [30:0] advance(input logic [30:0][30:0] matrix, input logic [30:0] value);
+  function automatic logic [30:0] advance(input logic [960:0] matrix, input logic [30:0] value);
     logic [30:0] result;
     for (int position = 0; position < 31; position++) begin
-      result[position] = ^(matrix[position] & value);
+      result[position] = ^(matrix[31*position+:31] & value);
     end
     return result;
   endfunction
 
-  localparam logic [30:0][30:0] FIRST_LONG = advance_matrix(1'b0, 1024);
-  localparam logic [30:0][30:0] FIRST_PAIR = advance_matrix(1'b0, 64);
-  localparam logic [30:0][30:0] SECOND_LONG = advance_matrix(1'b1, 1024);
-  localparam logic [30:0][30:0] SECOND_PAIR = advance_matrix(1'b1, 64);
+  localparam logic [960:0] FIRST_LONG = advance_matrix(1'b0, 1024);
+  localparam logic [960:0] FIRST_PAIR = advance_matrix(1'b0, 64);
+  localparam logic [960:0] SECOND_LONG = advance_matrix(1'b1, 1024);
+  localparam logic [960:0] SECOND_PAIR = advance_matrix(1'b1, 64);
 
   // parameters of the set being generated
   logic        target_set;
