@@ -52,17 +52,17 @@ Clocks
      - ``core_clk``, west edge, on the spine's centre line
      - 1.000 ns
      - 10 ns
-     - 486.6 / 370.5 / 303.5 ps
+     - 506.7 / 387.9 / 319.1 ps
    * - ``fft_clk``
      - ``fft_clk``, west edge
      - 1.3563 ns (737.28 MHz)
      - 10 ns
-     - 502.5 / 372.8 / 296.4 ps
+     - 496.2 / 367.3 / 291.7 ps
 
 The arrivals are the mean clock arrival over the top's own registers, midway between
 early and late, that the constraints take as the ports' reference. They were read with
 the sign-off command's ``mean_clock_arrival`` from the top sign-off's layout, parasitics
-and constraints of run ``make_signoff_e``, the build of release 1.3, one session a
+and constraints of run ``make_signoff_f``, the build of release 1.4, one session a
 corner. The core_clk insertion from the port is at most 595 ps at SS, and the FFT block
 and the detector balance their own clocks to it. Every port budget
 counts from the mean clock arrival at this block's port registers, so a neighbour
@@ -76,10 +76,10 @@ been measured again.
 
 The fft_clk tree of this block is balanced to the core_clk insertion as well, so the
 FFT block sees ``tready`` change at the same time as its own registers' clock. Flat
-over every register after routing, the fft_clk mean is 23.3 ps after the core_clk mean
-at SS and 7.6 ps before it at FF, against 30 ps. The core_clk insertion from the port
-is 553.0 ps at SS against 595 ps, with 92.0 ps of skew at SS and 68.2 ps at FF against
-100 ps (``make check-clock-tree``, run ``make_signoff_e``).
+over every register after routing, the fft_clk mean is 4.7 ps before the core_clk mean
+at SS and 28.3 ps before it at FF, against 30 ps. The core_clk insertion from the port
+is 577.9 ps at SS against 595 ps, with 75.9 ps of skew at SS and 50.1 ps at FF against
+100 ps (``make check-clock-tree``, run ``make_signoff_f``).
 
 Resets
 ------
@@ -570,12 +570,12 @@ the power feed points under ``signoff/`` match the top's grid stage
 Open items
 ----------
 
-Release 1.3 (the configuration tag, the reference timing and the drop counts, on a new
-layout of the top) is signed off on ``make signoff`` from a clean checkout of commit
-6bda61f (run ``make_signoff_e``): SIGNOFF PASS on both levels and every project check
-passed, then ``signoff run --release`` on both. Releases 1.0 (commit 4718ef4, run
-``make_signoff_b``) and 1.1 (commit 625ff10, run ``make_signoff_c``) stay buildable from
-their commits. The repository keeps no tags, and the README's release table names each
+Release 1.4 (Gold reference reads behind the generator, on a new layout of the top) is
+signed off on ``make signoff`` from a clean checkout of commit 08f3758 (run
+``make_signoff_f``): SIGNOFF PASS on both levels and every project check passed, then
+``signoff run --release`` on both. Releases 1.0 (commit 4718ef4, run
+``make_signoff_b``), 1.1 (commit 625ff10, run ``make_signoff_c``) and 1.3 (commit
+6bda61f, run ``make_signoff_e``) stay buildable from their commits. The repository keeps no tags, and the README's release table names each
 release by its commit. What remains open:
 
 .. list-table::
@@ -586,23 +586,24 @@ release by its commit. What remains open:
      - figure
      - run
    * - setup margin at SS
-     - release 1.3: +20.7 ps in the sign-off's slack check, in the reference generator
-       (release 1.1: +1.6 ps on ``coef_read`` into ``u_ref_seq.target_set``). The worst
-       slew is 307.2 ps at FF of 320 ps
-     - ``make_signoff_e``
+     - release 1.4: +13.7 ps in the sign-off's slack check, on the scan output path
+       ``u_tile5/scan_out[0]`` to ``scan_out[4]``, +18.1 ps inside (release 1.3: +20.7
+       ps). The worst slew is 315.8 ps at SS of 320 ps
+     - ``make_signoff_f``
    * - port paths in the flow's reports
      - the final report and the hand-off views read the constraints before the SPEF, so
        their port budgets count from a mean clock arrival up to about 27 ps early; the
        ECO stage reads them again after it
      - ``top_route_h``
    * - hold margin at FF
-     - release 1.3: +4.3 ps in the sign-off's slack check, +4.2 ps flat, and +1.5 ps at
-       SS in shift mode flat (release 1.1: +6.7 ps flat, +7.4 ps in the top's sign-off)
-     - ``make_signoff_e``
+     - release 1.4: +6.5 ps in the sign-off's slack check and flat, in both modes at FF
+       (release 1.3: +4.3 ps, +4.2 ps flat and +1.5 ps at SS in shift mode flat)
+     - ``make_signoff_f``
    * - clock tree margins
-     - core_clk skew 92.0 ps of 100 ps at SS, set by an SRAM clock pin that climbed
-       toward its tap; fft_clk mean +23.3 ps from the core_clk mean of 30 ps at SS
-     - ``make_signoff_e``
+     - fft_clk mean -28.3 ps from the core_clk mean of 30 ps at FF, fft_clk skew 42.2
+       ps of 50 ps and core_clk insertion 577.9 ps of 595 ps at SS; the tiles' clock
+       pins at 332.3 to 350.3 ps at SS against the plan's share of 330 ps
+     - ``make_signoff_f``
    * - global route's hold margins
      - 15 ps, and 25 ps more at the SRAM clock pins, from release 1.0's correlation.
        Release 1.1's correlation by class puts the tile pins' worst loss at 31.3 ps
@@ -616,8 +617,8 @@ release by its commit. What remains open:
    * - top build time
      - 3 h 13 min in release 1.1 against 2 h 25 min in release 1.0, on a shared
        machine; release 1.3's took 70 minutes on another, and 62 minutes from the clock
-       tree stage, not traced
-     - ``make_signoff_c``, ``top_route_h``, ``top_route_i``
+       tree stage, and release 1.4's 68 minutes, not traced
+     - ``make_signoff_c``, ``top_route_h``, ``top_route_i``, ``top_route_j``
    * - metal ECO on a routed level
      - an incremental route with no edit ends at 0 markers on both levels once the
        clock tree's non-default rule is off the kept wires (Metal ECO); no ECO with an

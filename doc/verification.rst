@@ -213,100 +213,96 @@ cycle after the last data beat.
 Results
 -------
 
-Results of commit 20bd531, built with the same Verilator options as sign-off and
-run with seed 1 by ``signoff run signoff/chest_top.toml --only
-lock,design,bench,coverage,mutants,faults -j 6``. Every check passes: design 14 of 14
-items, bench 16 of 16, coverage, mutants (below) and the eight faults. The figures are
-cycle counts, so they hold at any corner. The wall times are Verilator's, with six runs
-in parallel, 14.9 s in all.
+Results of commit 08f3758, run with seed 1 by the tile's sign-off in run
+``make_signoff_f`` (the first nine runs) and the top's (all twelve). Every check passes:
+design 14 of 14 items, bench 16 of 16, coverage, mutants (below) and the eleven faults.
+The figures are cycle counts, so they hold at any corner. The twelve runs took 22.2 s of
+simulation in the tile's sign-off, on a machine shared with the top's build.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-     - wall time
      - figure
    * - ``test=full``
      - pass
-     - 12.0 s
      - occasion_cycles 79,755
    * - ``test=virus``
      - pass
-     - 1.2 s
-     - virus_cycles 37,658 (896 to 38,554 ns)
+     - virus_cycles 37,377 (896 to 38,273 ns)
    * - ``test=small``
      - pass
-     - 0.3 s
      -
    * - ``test=reference``
      - pass
-     - 0.5 s
      -
    * - ``test=core_reset``
      - pass
-     - 0.4 s
      -
    * - ``test=fft_reset``
      - pass
-     - 0.3 s
      -
    * - ``test=reset_sweep``
      - pass
-     - 1.4 s
      -
    * - ``test=backpressure``
      - pass
-     - 0.6 s
-     - four_layer_cycles 6,472 (64 B = 6,144)
+     - four_layer_cycles 6,245 (64 B = 6,144)
    * - ``test=config``
      - pass
-     - 0.4 s
      -
    * - ``test=tag``
      - pass
-     - 0.6 s
      -
    * - ``test=tag_stall``
      - pass
-     - 0.6 s
      -
    * - ``test=tag_abort``
      - pass
-     - 0.5 s
      -
 
-``test=full`` runs 467 us of simulated time. Its rate cases against the RTL of the top
-as delivered with the tag, where an occasion whose set was pending took its first sample
-beat only once its whole reference was written, show the repair:
+``test=full`` runs 794 us of simulated time. Its rate cases on the RTL of release 1.3
+(commit 6081650) and at commit 08f3758:
 
 .. list-table::
    :header-rows: 1
 
    * - 273-PRB eight-layer occasion
-     - before commit 2690bdc
-     - at commit 20bd531
+     - release 1.3
+     - at commit 08f3758
    * - rate case A, Zadoff-Chu 50 cycles after its ``COMMIT``
-     - 80,483
+     - 78,891
      - 78,891
    * - Zadoff-Chu right behind Zadoff-Chu
-     - 80,536
+     - 78,951
      - 78,951
    * - Gold behind its full set of all 256 rows
-     - 79,237
      - 79,241
+     - 78,917
    * - rate case B, Gold with ``LOW_PAPR`` and ``REF_OFFSET`` 4095
-     - 80,072
      - 79,755
+     - 79,228
    * - rate case C, Gold after an aborted Zadoff-Chu occasion
-     - not run
      - 79,384
+     - 78,891
+   * - rate case D1, Gold 50 cycles after its ``COMMIT``, next set during it
+     - 80,190 (fails)
+     - 79,714
+   * - rate case D2, Gold right behind its ``COMMIT``, next set during it
+     - 80,241 (fails)
+     - 79,751
+   * - rate case D3, as D2 with ``REF_OFFSET`` 3807
+     - not run
+     - 79,755
+   * - rate case E, as D2 after an aborted Gold occasion
+     - not run
+     - 79,749, first take within 53 cycles of the ``COMMIT``
 
-Before the repair, seeds 2 to 4 gave 80,480 to 80,483 for case A and 80,026 to 80,076
-for case B. In ``test=tag_abort`` the sweep reported 0 and 0 drops at offsets 4 to 7,
-and the exact case 0 and 0, on seeds 1 to 4; after it every step reports its drops. Rate
-case C and the drain sweep were added with the repairs of rows G4 and G5 of the design
-review, and fail on their faults below.
+Seeds 2 and 3 gave 80,191 and 80,194 for D1 and 80,239 and 80,237 for D2 on release
+1.3's RTL, and 79,756 and 79,757 for the slowest case at commit 08f3758. On the RTL of
+commit f784b98, before the repair of row K1 of the design review, rate case E takes
+79,882 cycles and fails its check with its first take 185 cycles after the ``COMMIT``.
 
 Deliberate faults
 -----------------

@@ -509,3 +509,33 @@ clocks. Overflow is the global-route estimate after placement.
      -
      - not run
      -
+   * - :doc:`top_route_j`
+     - 1bdbb57 (08f3758 the same netlist)
+     - top
+     - release 1.4's top laid out by a new run from ``rtl/`` after the Gold reference reads behind the generator: setup -2.4 and hold -6.7 at global route after the hold cells' legalization, 0 violations after 46 detailed-route passes, 2 hold and 2 slew threshold swaps in the ECO stage; 68 minutes to the hand-off views
+     - +13.7 (sign-off slack check; -2.4 at global route)
+     - 0
+     - +6.5 at FF (sign-off slack check)
+     - 0
+     - 0 router markers
+     - in run ``make_signoff_f``
+   * - :doc:`make_signoff_f`
+     - 08f3758
+     - both
+     - ``make signoff`` for release 1.4 in a clean clone: SIGNOFF PASS on the tile (27 passed) and the top (30 passed), and every project check passes, the clock tree with insertion 577.9 ps at SS and fft_clk mean -28.3 ps at FF; 13 passed, 0 open, 0 failed; ``--release`` SIGNOFF PASS on the tile (28) and the top (31); signed off
+     - +13.7 (top), +3.5 (tile)
+     - 0
+     - +6.5 at FF (top), +6.2 (tile)
+     - 0
+     - 0 router markers; pass
+     - 5,683.1 um2 of top cells
+   * - :doc:`ci_f`
+     - 08f3758
+     - both
+     - CI from a clean clone of release 1.4's build commit with an empty HOME: 12 passed, 0 open, 0 failed
+     -
+     -
+     -
+     -
+     - not run
+     -

@@ -9,23 +9,23 @@ port with per-bin Wiener coefficients into one estimate per antenna, bin and lay
 hardened partition placed eight times, and `chest_top`, which holds the tiles, twelve SRAMs
 and the shared logic.
 
-![chest_top after routing](runs/top_route_i.png)
+![chest_top after routing](runs/top_route_j.png)
 
-The top of release 1.3 after routing (run `top_route_i`).
+The top of release 1.4 after routing (run `top_route_j`).
 
-**Status:** release 1.3 is signed off: a clean checkout of commit 6bda61f gave SIGNOFF
-PASS on both levels and every project check in `make signoff` (run `make_signoff_e`),
+**Status:** release 1.4 is signed off: a clean checkout of commit 08f3758 gave SIGNOFF
+PASS on both levels and every project check in `make signoff` (run `make_signoff_f`),
 and `signoff run --release` gave SIGNOFF PASS on both.
 
-Release 1.3 adds the configuration tag in every trailer, takes the first sample beat of an
-occasion before its whole reference is written, carries the drop counts of a discarded
-trailer into the abort trailer that replaces it, and gives CI a verdict on every scan
-chain. Its top is laid out by a new run from `rtl/` (run `top_route_h`), whose clock
-tree missed the insertion, skew and fft_clk balance targets at SS (run
-`make_signoff_d`); the top was then laid out again from its clock tree stage (run
-`top_route_i`). The tile does not change. Release 1.2, the same tag as a functional ECO
-on release 1.1's routed top, was never signed off and is replaced by release 1.3.
-Figures in the table below name their run.
+Release 1.4 lets a Gold occasion take its first sample beat once the generator has written
+two words of its reference, and read the rest behind the generator, and skips the Gold
+sequence in steps of up to 1,024 bits. A 273-PRB eight-layer Gold occasion committed just
+before its samples, with the next full set written during it, took up to 80,241 cycles in
+release 1.3 against the limit of 80,000 (rate case D); it now takes 79,751, and the slowest
+such occasion of the bench 79,755 (rate case D3). A Gold reference whose occasion an FFT
+reset aborted is left once a commit waits behind it, as a Zadoff-Chu one was (design
+review, rows K1 to K4). The top is laid out by a new run from `rtl/` (run `top_route_j`),
+and the tile does not change. Figures in the table below name their run.
 
 ## Targets
 
@@ -33,10 +33,10 @@ Each measured figure names the run that made it and that run's commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| occasion, 273 PRBs, 8 layers | at most 80,000 cycles | 79,755 cycles, the slowest of five such occasions (Zadoff-Chu and Gold references made right before them) | bench `test=full`, function checks of commit 20bd531 |
-| power virus length | under 40,000 cycles | 37,660 cycles | bench `test=virus`, `make_signoff_c`, 625ff10 |
+| occasion, 273 PRBs, 8 layers | at most 80,000 cycles | 79,755 cycles, the slowest of nine such occasions (rate case D3: Gold with `LOW_PAPR` and `REF_OFFSET` 3807 right behind its `COMMIT`, the next set's 557 beats written during it); release 1.3: 80,241 in rate case D2 | bench `test=full`, `make_signoff_f`, 08f3758 |
+| power virus length | under 40,000 cycles | 37,377 cycles | bench `test=virus`, `make_signoff_f`, 08f3758 |
 | SRAMs active in the virus | every SRAM each cycle | reference 100%, coefficient banks 47.5% and 47.8%, estimate memories 49.0% to 57.1% of cycles, limited by the interface (listed in `signoff/pending`) | `make virus-activity`, commit 278bd9c |
-| bench runs, coverage of lines and branches, mutants | all pass, 90%, 26 of 30 and 14 of 20 in control | pass on both levels | sign-off, `make_signoff_c`, 625ff10 |
+| bench runs, coverage of lines and branches, mutants | all pass, 90%, 26 of 30 and 14 of 20 in control | pass on both levels; 11 of 11 deliberate faults caught | sign-off, `make_signoff_f`, 08f3758 |
 | tile setup at SS, routed and extracted | met | +3.5 ps | sign-off, `make_signoff_c`, 625ff10 |
 | tile hold at SS and FF, routed and extracted | met | +6.2 ps at FF | sign-off, `make_signoff_c`, 625ff10 |
 | tile slew, capacitance, fanout | within limits | met, worst slew 313.7 ps at FF | sign-off, `make_signoff_c`, 625ff10 |
@@ -44,34 +44,34 @@ Each measured figure names the run that made it and that run's commit.
 | tile routing, DRC, LVS | clean | pass (DRC deck on 36 of 120 windows) | sign-off, `make_signoff_c`, 625ff10 |
 | tile equivalence, structure, crossings, gate-level bench | pass | pass | sign-off, `make_signoff_c`, 625ff10 |
 | tile static IR drop | 0.4% (the tile's share) | VDD 0.319% (2.23 mV), VSS 0.369% (2.58 mV) | sign-off, `make_signoff_c`, 625ff10 |
-| top setup at SS, routed and extracted | met | +20.7 ps (release 1.1: +1.6 ps) | sign-off, `make_signoff_e`, 6bda61f |
-| top hold at FF | met | +4.3 ps (release 1.1: +7.4 ps) | sign-off, `make_signoff_e`, 6bda61f |
-| top slew | 320 ps | met, worst 301 ps at SS and 307.2 ps at FF (release 1.1: 315.4 ps) | sign-off, `make_signoff_e`, 6bda61f |
-| top clock pin slew at TT | 60 ps | met, worst 42.5 ps | sign-off, `make_signoff_e`, 6bda61f |
-| top global-route overflow, router markers | none | 0, 0 | overflow and the detailed route's markers in run `top_route_i`, b4bfa48 |
-| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, `make_signoff_e`, 6bda61f |
-| top static IR drop | 2% per rail | VDD 1.32% (9.23 mV), VSS 1.28% (8.93 mV), both estimates | sign-off, `make_signoff_e`, 6bda61f |
+| top setup at SS, routed and extracted | met | +13.7 ps on `u_tile5/scan_out[0]` to `scan_out[4]`, +18.1 ps inside (release 1.3: +20.7 ps) | sign-off, `make_signoff_f`, 08f3758 |
+| top hold at FF | met | +6.5 ps (release 1.3: +4.3 ps) | sign-off, `make_signoff_f`, 08f3758 |
+| top slew | 320 ps | met, worst 315.8 ps at SS (`hold10120/Y`) and 267.4 ps at FF (release 1.3: 301 and 307.2 ps) | sign-off, `make_signoff_f`, 08f3758 |
+| top clock pin slew at TT | 60 ps | met, worst 42.3 ps | sign-off, `make_signoff_f`, 08f3758 |
+| top global-route overflow, router markers | none | 0, 0 | overflow and the detailed route's markers in run `top_route_j`, 1bdbb57 |
+| top routing, LVS, DRC, equivalence, RTL, structure, crossings, gate-level bench | pass | pass (DRC deck on 240 of 1,200 windows) | sign-off, `make_signoff_f`, 08f3758 |
+| top static IR drop | 2% per rail | VDD 1.31% (9.20 mV), VSS 1.28% (8.96 mV), both estimates | sign-off, `make_signoff_f`, 08f3758 |
 | tile cells | about 28,000 (ceiling 56,000) | 42,380 synthesized | sign-off, `make_signoff_c`, 625ff10 |
-| top cells of its own | about 14,000 (ceiling 28,000) | 25,246 synthesized (release 1.1: 24,060), 5,462.7 um2 after routing | sign-off, `make_signoff_e`, 6bda61f |
-| SLVT share | at most 35% per level | tile 1.51%, top 0.03% | `make check-slvt`, `make_signoff_e`, 6bda61f |
-| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 26.5% | `make check-utilization`, `make_signoff_e`, 6bda61f |
+| top cells of its own | about 14,000 (ceiling 28,000) | 26,342 synthesized (release 1.3: 25,246), 5,683.1 um2 after routing | sign-off, `make_signoff_f`, 08f3758 |
+| SLVT share | at most 35% per level | tile 1.51%, top 0.03% | `make check-slvt`, `make_signoff_f`, 08f3758 |
+| utilization after routing | tile core 70%, spine rows 50% | tile 59.4%, spine 27.6% | `make check-utilization`, `make_signoff_f`, 08f3758 |
 | tile outline | 1.25:1 at 54% starting utilization | 1.251:1 at 53.6% (core 111.456 x 89.100 um, die 113.616 x 91.260 um) | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | spine height | at least 65 um, set by a track count | 65.34 um | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | channels between tiles | at most 10 um | 5.184 um, no cells | `make check-floorplan`, `make_signoff_c`, 625ff10 |
 | clock insertion, tile share | 220 ps at SS | 215.0 ps, spread 39.6 ps | run `tile_route_a`, a578b75 |
-| clock insertion, top to the tile pins | 330 ps at SS (plan share) | 304.4 to 325.4 ps, on the flow's extraction | run `top_route_i`, b4bfa48 |
-| clock insertion and skew, from the top port | 595 ps, 100 ps | met: 553.0 ps and 92.0 ps at SS, skew 68.2 ps at FF (release 1.1: 585.9 and 89.0 ps at SS) | `make check-clock-tree`, `make_signoff_e`, 6bda61f |
-| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | met: +23.3 ps and 23.5 ps at SS, -7.6 ps and 19.0 ps at FF (release 1.1: +25.7 ps at SS) | `make check-clock-tree`, `make_signoff_e`, 6bda61f |
-| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS, hold +4.2 ps at FF; shift hold +1.5 ps at SS, setup +457.3 ps at SS | `make flat-timing`, `make_signoff_e`, 6bda61f |
-| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.58 mV (VDD, u_tile0); spine 11.54 and 11.16 mV (estimates) | `make check-ir-total`, `make_signoff_e`, 6bda61f |
-| four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_e`, 6bda61f |
-| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_e`, 6bda61f |
-| power under the virus at TT | | tile 19.74 mW, top 255.20 mW with each tile at 19.74 mW (an estimate); the top's own cells 13.78 mW in release 1.1 | sign-off, `make_signoff_e`, 6bda61f; own cells in run `top_signoff_g` |
-| top hold cells from the tree stage and global route | | 1,188: 625 and 563 (release 1.1: 2,261; release 1.0: 7,711) | run `top_route_i`, b4bfa48 |
-| sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 30 | `make_signoff_e`, 6bda61f |
-| `make signoff` from a clean checkout | runs to the end | 13 steps passed, 0 open, 0 failed | `make_signoff_e`, 6bda61f |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 31 | `make_signoff_e`, 6bda61f |
-| CI (`make ci`) | passes | 12 passed, 0 open, 0 failed, in about 18 minutes beside a sign-off run | clean clone of 6bda61f, empty HOME (run `ci_e`) |
+| clock insertion, top to the tile pins | 330 ps at SS (plan share) | 332.3 to 350.3 ps, over the share by up to 20.3 ps (release 1.3: 304.4 to 325.4 ps on the flow's extraction) | sign-off's extraction at SS, `make_signoff_f`, 08f3758 |
+| clock insertion and skew, from the top port | 595 ps, 100 ps | met: 577.9 ps and 75.9 ps at SS, skew 50.1 ps at FF (release 1.3: 553.0 and 92.0 ps at SS) | `make check-clock-tree`, `make_signoff_f`, 08f3758 |
+| fft_clk against core_clk, flat after routing | within 30 ps, 50 ps skew | met: -4.7 ps and 42.2 ps at SS, -28.3 ps and 29.7 ps at FF (release 1.3: +23.3 ps at SS, -7.6 ps at FF) | `make check-clock-tree`, `make_signoff_f`, 08f3758 |
+| flat timing across the levels | met in both modes at SS and FF | met: func setup +3.5 ps at SS, hold +6.5 ps at FF; shift hold +6.5 ps at FF and +25.0 ps at SS, setup +539.5 ps at SS | `make flat-timing`, `make_signoff_f`, 08f3758 |
+| static IR drop over every node, tile and top together | 21 mV per rail at 1.25 x virus power | worst 14.66 mV (VDD, u_tile0); spine 11.51 and 11.21 mV (estimates) | `make check-ir-total`, `make_signoff_f`, 08f3758 |
+| four-state reset simulation | no control output unknown after reset | passes on the RTL | `make reset-x`, `make_signoff_f`, 08f3758 |
+| scan shift through every chain | every chain | passes on the final databases of both levels | `make scan-shift`, `make_signoff_f`, 08f3758 |
+| power under the virus at TT | | tile 19.85 mW, top 256.05 mW with each tile at 19.85 mW (an estimate); the top's own cells 13.78 mW in release 1.1 | sign-off, `make_signoff_f`, 08f3758; own cells in run `top_signoff_g` |
+| top hold cells from the tree stage and global route | | 1,196: 625 and 571 (release 1.3: 1,188) | run `top_route_j`, 1bdbb57 |
+| sign-off of each level | SIGNOFF PASS | SIGNOFF PASS, tile 27 checks passed, top 30 | `make_signoff_f`, 08f3758 |
+| `make signoff` from a clean checkout | runs to the end | 13 steps passed, 0 open, 0 failed | `make_signoff_f`, 08f3758 |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS on both levels, tile 28 checks passed, top 31 | `make_signoff_f`, 08f3758 |
+| CI (`make ci`) | passes | 12 passed, 0 open, 0 failed, in about 26 minutes beside a sign-off run | clean clone of 08f3758, empty HOME (run `ci_f`) |
 
 The top's power and IR drop rest on the SRAMs' estimated power (3.0 and 2.0 mW a macro) and
 every path through an SRAM on its typical-only Liberty with a 10% derate, so these figures
@@ -94,6 +94,7 @@ passed.
 | 1.0 | 4718ef4 | badaac9 | `make_signoff_b` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 | 1.1 | 625ff10 | dd16357 | `make_signoff_c` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 | 1.3 | 6bda61f | 4c9f57b | `make_signoff_e` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 13 steps passed, 0 open, 0 failed |
+| 1.4 | 08f3758 | @@RECORD@@ | `make_signoff_f` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 13 steps passed, 0 open, 0 failed |
 
 Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the top's cell
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
@@ -101,7 +102,9 @@ area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (
 fdad5ac, and an RTL change after it needs a reason from a report, a review or a failing
 test, written in its commit. Release 1.3's RTL changes are in commits bb8797f (the tag
 and the two reset fixes of release 1.2), 2690bdc (reference timing and drop counts) and
-9923c14.
+9923c14. Release 1.4's are in commits bdabd52, ca49e54 and 1bdbb57 (Gold reference reads
+behind the generator, design review rows K1 to K4) and 08f3758 (the skip matrices as flat
+vectors, with the same netlist).
 
 ## Using the repository
 
@@ -144,29 +147,40 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   read the constraints before the SPEF, so their port paths count from a mean clock
   arrival up to about 27 ps early, and read optimistic against the sign-off's. The ECO
   stage reads them again after the SPEF (run `top_route_h`).
-- The top's clock tree stage balances on the placement estimate. Release 1.3's core_clk
-  skew is 92.0 ps against 100 ps at SS, set by an SRAM clock pin that climbed toward its
-  tap (461.0 ps) and the top's latest flop (553.0 ps), and its fft_clk mean lies 23.3 ps
-  after the core_clk mean against 30 ps (run `make_signoff_e`). The fft_clk balance is
-  read before its delay stages are legalized, which cost about 4 ps, and a climbed clock
-  gate can take a delay stage back from the later step for early gates (design review,
-  rows H1 and H4).
-- Release 1.3's tree stage put 625 hold cells where its first layout put 275 (runs
-  `top_route_i` and `top_route_h`); the cause has not been traced. Hold at FF is +4.3 ps
-  at sign-off, and +1.5 ps at SS in shift mode flat (run `make_signoff_e`).
+- The top's clock tree stage balances on the placement estimate. Release 1.4's fft_clk
+  mean lies 28.3 ps before the core_clk mean at FF against 30 ps, its fft_clk skew is
+  42.2 ps at SS against 50 ps, and the core_clk insertion is 577.9 ps at SS against 595
+  ps (run `make_signoff_f`; release 1.3: +23.3 ps at SS, 23.5 ps and 553.0 ps). The tile
+  pins' insertion, 332.3 to 350.3 ps at SS on the sign-off's extraction, is over the
+  plan's share of 330 ps. The fft_clk balance is read before its delay stages are
+  legalized, which cost about 4 ps, and a climbed clock gate can take a delay stage back
+  from the later step for early gates (design review, rows H1 and H4).
+- The tree stage puts 625 hold cells (runs `top_route_i` and `top_route_j`) where release
+  1.3's first layout put 275 (run `top_route_h`), and a build of commit ca49e54 put 1,554
+  at global route against 571 in run `top_route_j`; neither cause has been traced. Hold
+  at FF is +6.5 ps at sign-off and flat (run `make_signoff_f`).
 - Release 1.2's functional ECO missed the slew limit at SS on 9 pins, the clock slew
   limit at TT on 5 clock pins and the core_clk insertion by 1.9 ps (runs `eco_route_a`,
   `eco_signoff_a`), because the leaves and nets of the base that took the patch's loads
   were judged on estimates. Every changed register brings its whole cone, and cutting
   cones at equal logic of the base by random simulation alone failed equivalence (run
   `eco_cuts_a`). Release 1.3 is laid out by a new run instead.
-- A Gold occasion takes its first sample beat only once its whole reference is written,
-  because Gold writes a word every cycle. With `LOW_PAPR` and `REF_OFFSET` 4095 that is
-  526 cycles, which leaves rate case B at 79,755 cycles against 80,000.
-
-- The top's setup margin at SS is +20.7 ps, in the reference generator
-  (`u_ref_seq.info_position[0]` to `u_ref_seq.g_sign[1].sine_part[0]`), and its worst
-  slew is 307.2 ps at FF against 320 ps. The tile's own setup margin at SS is 3.5 ps, in
+- A Gold occasion whose samples follow its `COMMIT` directly waits for its skip and its
+  first two words, at most about 45 cycles. The slowest 273-PRB eight-layer occasion of
+  the bench, rate case D3 at 79,755 cycles, leaves 245 cycles against 80,000 (design
+  plan, Reference generation). The rate cases start from an idle core or right behind an
+  abort; the back-to-back case in which the Gold set is committed during the occasion
+  before and its samples follow its `COMMIT` directly is not run with a full next set
+  written during it. Rate case E writes only the registers of its second set, since with
+  a full set the parser's beats left the generator the cycles that the fault of row K1
+  took, and the bench could not tell the fault from the repair.
+- With few layers, the takes of a Gold occasion whose reference is still written can wait
+  two to four cycles at each new word after the window fill, which the input FIFOs absorb
+  (design review, row K3). No run measures these waits.
+- The top's setup margin at SS is +13.7 ps, on the scan output path `u_tile5/scan_out[0]`
+  to `scan_out[4]`, and +18.1 ps inside the top, on `m_axis_det_tready` to
+  `u_merge.owed[1]`; its worst slew is 315.8 ps at SS against 320 ps, on the hold cell
+  `hold10120` (run `make_signoff_f`). The tile's own setup margin at SS is 3.5 ps, in
   the despread, whose product and cover-sum stages want another pipeline stage.
 - Global route's hold margins (15 ps, and 25 ps more at the SRAM clock pins) come from
   release 1.0's correlation. Release 1.1's correlation by class puts the tile pins' worst
@@ -175,8 +189,9 @@ count, so each level's is fixed (`TILE_THREADS` 8, `TOP_THREADS` 8, `TOP_ROUTE_T
   margins are not set by class.
 - The top's build took 3 h 13 min in run `make_signoff_c` against 2 h 25 min in release
   1.0, on a shared machine; release 1.3's took 70 minutes on another machine (run
-  `top_route_h`), and 62 minutes from the clock tree stage (run `top_route_i`). The cause
-  of the difference has not been traced.
+  `top_route_h`), and 62 minutes from the clock tree stage (run `top_route_i`); release
+  1.4's took 68 minutes, 41 of them in the detailed route's 46 passes (run
+  `top_route_j`). The cause of the difference has not been traced.
 - The router's standalone rule check reads the saved top with 419 markers, all on the
   edges of its own tiles, where the sign-off's routing check finds none (run
   `top_markers_b`). An incremental route ends at 0 markers once the clock tree's
