@@ -94,7 +94,7 @@ passed.
 | 1.0 | 4718ef4 | badaac9 | `make_signoff_b` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 | 1.1 | 625ff10 | dd16357 | `make_signoff_c` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed; `--release` SIGNOFF PASS, 30 passed | 13 steps passed, 0 open, 0 failed |
 | 1.3 | 6bda61f | 4c9f57b | `make_signoff_e` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 13 steps passed, 0 open, 0 failed |
-| 1.4 | 08f3758 | @@RECORD@@ | `make_signoff_f` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 13 steps passed, 0 open, 0 failed |
+| 1.4 | 08f3758 | 94879d6 | `make_signoff_f` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | 13 steps passed, 0 open, 0 failed |
 
 Release 1.1 takes the top's hold cells at global route from 7,711 to 2,261, the top's cell
 area from 5,712.2 to 5,308.9 um2 and its own virus power from 14.1 to 13.78 mW (runs
