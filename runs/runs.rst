@@ -519,6 +519,26 @@ clocks. Overflow is the global-route estimate after placement.
      - 0
      - 0 router markers
      - in run ``make_signoff_f``
+   * - :doc:`top_route_j` (build of ca49e54)
+     - ca49e54
+     - top
+     - the top rebuilt after the hold decision moved to ``take_allowed``: +11.2 at placement, +9.8 and hold +7.3 at global route with 1,554 hold cells; stopped in the detailed route when review row K1 came in
+     - +9.8 (global route)
+     - 0
+     - +7.3 (global route)
+     - 0
+     - not run
+     -
+   * - :doc:`ci_f` (first run)
+     - 6101c58
+     - both
+     - CI from a clean clone with an empty HOME: ``reset_x`` failed to build, since Icarus Verilog has no packed array parameters; the run was stopped and commit 08f3758 is the repair
+     -
+     -
+     -
+     -
+     - not run
+     -
    * - :doc:`make_signoff_f`
      - 08f3758
      - both
